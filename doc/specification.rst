@@ -1,0 +1,388 @@
+Abacus-LBM specification
+========================
+
+Abacus-LBM advances a strip of a D2Q9 lattice Boltzmann domain by N timesteps in
+one pass. The strip arrives row by row on a 256-bit AXI4-Stream at one site per
+core cycle, passes through a cascade of N collide tiles, each of which applies
+one stream-and-collide step, and leaves on a second 256-bit stream. N is 8 at
+the design point, so the engine performs 8 site-updates per cycle, of which 7
+survive once the halo is dropped. The engine is one hard macro on ASAP7 at
+1.06 GHz (943 ps at SS, 0.63 V, 100 C).
+
+The engine is built at two levels. The tile ``collide_tile`` is hardened once
+and placed N times in a row. The top ``abacus_lbm`` holds the tiles, the 27
+row-buffer macros, the input feeder, the output writer and the configuration
+block. Ports and registers are listed in :doc:`interface`.
+
+Sites and streams
+-----------------
+
+A site is nine 16-bit populations and a 2-bit tag, 146 bits in all. Population
+``i`` occupies bits ``16i+15`` to ``16i`` in the D2Q9 order rest, E, N, W, S,
+NE, NW, SW, SE, and the tag occupies bits 145 to 144.
+
+=====  =======  ==========================
+Tag    Name     Meaning
+=====  =======  ==========================
+0      fluid    collided
+1      wall     half-way bounce-back wall
+2      inlet    fixed equilibrium
+3      halo     outside the valid region
+=====  =======  ==========================
+
+Sites are addressed as ``(x, r)``, with column ``x`` from 0 to W-1 and row
+``r`` counted in arrival order. North is the direction of increasing ``r``. The
+lattice velocities in ``(x, r)`` are therefore rest (0,0), E (1,0), N (0,1),
+W (-1,0), S (0,-1), NE (1,1), NW (-1,1), SW (-1,-1) and SE (1,-1).
+
+Rows are packed back to back from bit 0 of a row's first beat, so site ``j`` of
+a row occupies bits ``146j+145`` to ``146j`` of the row's bit string, and beat
+``b`` carries bits ``256b+255`` to ``256b``. Every row starts on a new beat, so a
+row of W sites takes ``ceil(146 W / 256)`` beats, and a 128-site row is exactly
+73 beats. TLAST marks the last beat of each row on both streams. On the output
+stream TKEEP marks the bytes of the last beat that hold row bits, and the rest
+of that beat reads zero.
+
+Runs and strips
+---------------
+
+A run is a number of strips of the same width W and height H, sent back to
+back. The feeder unpacks beats into one site per cycle and attaches five marks
+to each site.
+
+====  ============  ======================================
+Bit   Mark          Set on
+====  ============  ======================================
+0     first column  ``x = 0``
+1     last column   ``x = W-1``
+2     first row     ``r = 0`` of a strip
+3     last row      ``r = H-1`` of a strip
+4     flush         every site of a flush row
+====  ============  ======================================
+
+After the last strip of a run the feeder appends N+1 flush rows of W halo
+sites (tag 3, populations zero, column marks as usual, row marks clear), which
+push the run's last rows out of the cascade. Strips inside a run need no flush
+rows, so the rate stays at one site per cycle across strip boundaries.
+
+The stream positions are counted in valid sites. Invalid cycles (gaps) carry
+nothing, and every unit advances its counters only on valid sites.
+
+One timestep
+------------
+
+The result of one tile on one strip is defined on the whole strip, and the
+reference model (``model/lbm_reference_pkg.sv``) computes it this way.
+
+Neighbours outside columns 0 to W-1 and rows 0 to H-1 of the strip read as
+halo. For a centre site ``(x, r)`` with tag T:
+
+* A halo site stays halo. A wall site stays wall. Both output zero populations.
+* An inlet site keeps its tag and outputs the equilibrium of the configured
+  inlet density and velocity.
+* A fluid site with any of its eight neighbours halo becomes halo and outputs
+  zero populations.
+* Any other fluid site pulls ``p_i = g_i(x - cx_i, r - cr_i)`` for each
+  direction ``i``. Where that upstream neighbour is a wall, it pulls its own
+  opposite population instead, ``p_i = g_opp(i)(x, r)`` (half-way bounce-back).
+  ``p_0`` is its own rest population. It then collides as below.
+
+After N steps at most N columns at each side are halo. The writer drops exactly
+N sites at each end of every row, so an output row has W-2N sites. Rows of a
+strip within N of its first or last row come out halo unless those rows are
+walls, so the first and last rows of a strip should be boundary rows.
+
+Arithmetic
+----------
+
+Populations ``g`` are deviations from the lattice weight in 16-bit two's
+complement with 14 fraction bits (Q1.14). The relaxation rate omega is 12-bit
+unsigned with 11 fraction bits. Inlet density deviation ``rho_in`` and velocity
+``ux_in``, ``uy_in`` are in the population format. All intermediate values below
+are exact integers in units of ``2^-14`` (``2^-28`` for squares), and only the
+named steps round or saturate.
+
+``rne(v, s)`` divides the integer ``v`` by ``2^s`` and rounds half to even:
+with ``q = floor(v / 2^s)`` and ``f = v - q 2^s``, the result is ``q + 1``
+where ``f > 2^(s-1)``, or where ``f = 2^(s-1)`` and ``q`` is odd, and ``q``
+otherwise. ``sat16(v)`` clamps to -32768 to 32767.
+
+1. Moments. ``dr = sum p_i``, ``jx = p_E - p_W + p_NE - p_NW - p_SW + p_SE`` and
+   ``jy = p_N - p_S + p_NE + p_NW - p_SW - p_SE``, each saturated by ``sat16``.
+   An inlet site takes ``dr = rho_in``, ``jx = ux_in`` and ``jy = uy_in``.
+2. Squares, exact: ``qx = jx^2``, ``qy = jy^2``, ``qp = (jx + jy)^2`` and
+   ``qm = (jx - jy)^2``.
+3. Projections ``u_i = c_i . j``: 0, ``jx``, ``jy``, ``-jx``, ``-jy``,
+   ``jx+jy``, ``jy-jx``, ``-jx-jy``, ``jx-jy``, with squares ``s_i`` = 0, ``qx``,
+   ``qy``, ``qx``, ``qy``, ``qp``, ``qm``, ``qp``, ``qm``.
+4. Equilibrium terms: ``t_i = rne(9 s_i, 15)`` (4.5 u squared) and
+   ``t_j = rne(3 (qx + qy), 15)`` (1.5 j squared).
+5. Bracket: ``a_i = dr + 3 u_i + t_i - t_j``.
+6. Equilibrium: ``geq_i = sat16(rne(a_i w_i, 16))`` with the weights 29127
+   (rest), 7282 (E, N, W, S) and 1820 (diagonals), which are 4/9, 1/9 and 1/36
+   rounded to 16 fraction bits.
+7. Relaxation: ``d_i = p_i - geq_i`` and ``m_i = rne(omega d_i, 11)``.
+8. Result: ``g'_i = sat16(p_i - m_i)`` for a fluid site and ``g'_i = geq_i``
+   for an inlet site.
+
+Omega of 0 leaves the pulled populations unchanged, and omega of 2048 (1.0)
+returns the equilibrium exactly.
+
+Collide tile
+------------
+
+Stream order
+~~~~~~~~~~~~
+
+When input site ``(x, r+1)`` arrives, the tile emits the updated site
+``(x-1, r)``, and the first site of a row releases the last site of the row
+before the centre row. Every input site therefore yields exactly one output
+site, and the tile lags its input by W+1 sites. The cascade lags by N(W+1)
+sites plus ``N TILE_LATENCY`` cycles. The first W+1 sites that a tile emits after
+reset are flush sites.
+
+The column marks of an emitted site are those of the input one site earlier,
+which has the same column. Each tile keeps the row marks of the two delayed
+rows in registers that reset to flush, and shifts them when a site with the
+first-column mark arrives. The emitted site carries the row marks of its own
+row.
+
+Window and row delays
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile holds a 3x3 window of three columns. Each valid input shifts a new
+column into it: the arriving site (row ``r+1``), the same column of the centre
+row from the one-row delay, and the same column of the row before from the
+second-row delay. Each column carries the marks of its three rows. Populations
+that move south come from the arriving row. The rest, E and W populations and
+the three that move north (N, NE, NW) of the centre row come from the one-row
+delay in two macros (6 populations and the tag, 98 bits). The north-moving
+populations of the row before come from the second-row delay in the third macro
+(3 populations and the tag, 50 bits).
+
+.. table:: Row-buffer words
+
+   =======  ================  =======================================
+   Macro    Bits              Contents
+   =======  ================  =======================================
+   0        63:0              rest, E, W, N (16 bits each)
+   1        33:0              NE, NW, tag; bits 63:34 written zero
+   2        49:0              N, NE, NW, tag; bits 63:50 written zero
+   =======  ================  =======================================
+
+Column ``x`` of the row buffers is read when input column ``x`` arrives and
+written one valid site later, so a read and a write never meet on one address
+(the next read of a column comes a row later). Read data is captured in the
+tile's stage-0 register in the cycle after the read.
+
+The tile reflects at walls when it writes the second-row delay. The
+north-moving slots of a wall site ``(x, r)`` are overwritten with the opposite
+populations of the fluid sites that they face in the arriving row: N with
+``g_S(x, r+1)``, NE with ``g_SW(x+1, r+1)`` and NW with ``g_SE(x-1, r+1)``. This is
+why the write of column ``x`` waits for the next valid site. The centre then
+pulls those slots as usual, and no extra storage is needed.
+
+Marks are never stored in the macros. A site read from a row marked flush is
+treated as halo, both when it is emitted and when it is copied into the
+second-row delay, so macro contents from before a reset, from a wider earlier
+strip or from power-up are never used. Window positions beyond the centre's
+first or last column, and the rows beyond its first or last row, read as halo.
+
+Pipeline
+~~~~~~~~
+
+=======  ===========================================================
+Stage    Work
+=======  ===========================================================
+0        West input register, row-buffer read data registered on arrival
+1        3x3 window
+2        Pull, bounce-back, inlet and halo rules, start of moment sums
+3        dr, jx, jy and the four squares
+4 to 5   Equilibrium for nine directions
+6        omega times (p - geq), subtract, round, saturate
+7        East output register
+=======  ===========================================================
+
+``TILE_LATENCY`` in ``rtl/lbm_pkg.sv`` is the number of cycles from a valid site
+on ``site_in`` to the site that it releases on ``site_out``. Stages 2 onward
+advance every cycle and carry a valid bit. Their registers are clock-gated by
+that valid bit. The pass-through bus register is not gated.
+
+The tile receives its configuration from the top's run copy and registers it on
+arrival. The configuration is stable from a run's start to the end of its
+flush, so these registers are never captured while they change.
+
+Flow control
+------------
+
+The cascade has no stall signal. The feeder holds 128 writer credits. Each site
+that it issues pushes out of the last tile the site issued N(W+1) positions
+earlier, and the feeder spends a credit only when that pushed-out site is one
+that the writer will keep (not in a flush row, and with column from N to
+W-N-1). The writer returns a credit each time it reads an entry out. A credit
+spent and one returned in the same cycle leave the count unchanged. So the only
+kept sites in flight are those in the pipeline stages (about ``N TILE_LATENCY``
+cycles' worth), and the writer can never overflow whatever the sink does.
+Under back-pressure, or when the input stream runs dry, the feeder leaves a gap
+and every tile carries it as an invalid cycle.
+
+The feeder follows the pushed-out site with a second set of column, row and
+strip counters that start N(W+1) issues after the run's first issue. Until then
+the pushed-out sites belong to the previous run's flush rows, or to the flush
+state after reset, and are not kept.
+
+Output writer
+-------------
+
+The writer drops flush sites and the halo columns. It counts columns from the
+first-column mark and keeps columns N to W-N-1, so a row closes at its
+(W-2N)th kept site. Kept sites are stored one per 192-bit entry across its
+three macros (146 site bits and a row-end bit), read out at one site per cycle
+and packed into 256-bit beats. Every output row starts on a new beat, and TKEEP
+marks the valid bytes of its last beat: a row of K sites has
+``ceil(146 K / 8) - 32 (ceil(146 K / 256) - 1)`` valid bytes in its last beat,
+28 for K = 112.
+
+Configuration and run control
+-----------------------------
+
+The fabric side holds the registers of :doc:`interface`. The core starts a run
+only from idle, when the synchronized CONTROL.ENABLE is high and has been seen
+low since the last start or reset. It copies the registers at that start and
+keeps the copy only if ENABLE is still high three core cycles later, longer
+than the synchronizer's latency, so a fabric reset that lands during the copy
+cancels the start. It then checks its copy (W from 2N+1 to 128, H and the strip
+count not zero) and sets the sticky error bit instead of starting where the copy
+is out of range. Every start decision (started, cancelled or refused) is
+acknowledged to the fabric side.
+
+A run ends after its strips, or at the next strip boundary if ENABLE falls or
+the feeder finds a misplaced TLAST. The decision to stop is taken before the
+feeder accepts the first beat of a strip. Once that beat is accepted, the whole
+strip is processed. After a decision to stop, ``s_axis_tready`` stays low until
+the next run. The feeder then issues the N+1 flush rows. The core stays busy
+until the last flush site has left the last tile (``N TILE_LATENCY`` cycles
+after it was issued), every credit has returned, and the writer's last beat has
+been accepted.
+
+Resets
+------
+
+Resets are asynchronous inputs ``core_rst_n`` and ``fabric_rst_n``, each taken
+through a two-flop synchronizer and then used synchronously, because ASAP7's
+scan flops have no asynchronous reset. The tile's ``core_rst_n`` is that
+synchronized reset, registered again inside the tile.
+
+=================  ===================  ================================================
+Reset              Minimum length       Effect of this reset alone
+=================  ===================  ================================================
+``core_rst_n``     16 ``core_clk``      Stops the engine, empties the pipelines, sets
+                   cycles               every tile's row marks to flush, returns all
+                                        credits and clears READY and the sticky error.
+                                        The stream partners must be reset with it.
+``fabric_rst_n``   16 ``fabric_clk``    Clears the registers and ENABLE, so the core
+                   cycles               finishes its strip, flushes and stops. BUSY
+                                        reads 1 until the core's state has been sampled.
+=================  ===================  ================================================
+
+The minimum lengths cover the two synchronizer stages, the tile's own reset
+register and the three-cycle start check with margin. No port accepts a
+transfer while the logic behind it is in reset: ``s_axis_tready``,
+``m_axis_tvalid`` and ``ahb_readyout`` responses are held inactive during reset
+(``ahb_readyout`` reads 1 with no transfer accepted).
+
+Clocks and test
+---------------
+
+==============  ============  ======================================  ===========
+Clock           Port          Functional                              Scan shift
+==============  ============  ======================================  ===========
+``core_clk``    core_clk      943 ps                                  10 ns
+``fabric_clk``  fabric_clk    2.5 ns, asynchronous to core_clk        10 ns
+==============  ============  ======================================  ===========
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both.
+
+Clock gating uses the kit's ICG cells behind the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``. Every flop is a scan flop. Each tile has 8
+chains with ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and a lockup latch at
+each scan output. The top has 8 chains. Top chain k runs through a segment of
+the top's own flops and then through chain k of tiles 0 to N-1 in order. The
+fabric-domain flops make up one segment, which ends in a lockup latch, and in
+shift mode both clock ports carry the same shift clock. No chain ends on a
+synchronizer's first stage. ``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+The tile's edges are fixed by the row. Stream and bus enter on the west and
+leave on the east at identical offsets. Row-buffer ports face north, and
+configuration, clock and scan enter on the south. Inside the tile the stream
+pins take the lower part of the west and east edges and the bus pins the upper
+part. The 265 bus flops sit in a band across the middle of the tile, the
+row-buffer interface flops along the north edge, and the site stream flops
+along the west and east edges.
+
+The tile is square at 58% utilization. At about 27,000 cells of about
+0.13 um2 each (3,500 um2) the outline is about 6,050 um2, 78 um a side. Its size
+is fixed by the first synthesis, and ``runs/`` records the figure.
+
+The row-buffer macros (8.36 x 33.6 um) are placed R90, so their pin edge faces
+south, in two rows along the top's north edge. Each tile's three macros stand
+directly above it, two in the first row (67.2 um on a 78 um tile) and one in the
+second. The writer's three macros take the second-row pockets above tiles 5 to
+7, with the writer's logic beside them and beside tile 7's east edge. The feeder
+sits at the west end, beside tile 0's west edge, and the configuration block
+and the macros' clock buffers take the middle pockets. A strip along the south
+edge only a few rows tall carries the pins, the clock trunk and the wires to the
+tiles' south edges. Channels between tiles are about 2 um and lie within the
+tiles' halos, so the tile-to-tile wires are straight and a few microns long.
+
+The top's outline follows from its utilization target. The area that tiles,
+macros and their halos leave free must be about 1.9 times the top's own cell
+area (17,000 cells, about 2,200 um2), so about 4,300 um2. The floorplan script
+reports the free area and the top utilization that result.
+
+Clock
+~~~~~
+
+The core clock enters at the middle of the south edge and runs in a balanced
+trunk along the south strip to each tile's clock pin, which is at the same
+place in every tile. The macros' clock is scheduled about 50 ps ahead of the
+tile registers, so that their 50 ps hold is met without a buffer on every pin.
+Skew is held to 100 ps over every register and macro clock pin of the core
+domain.
+
+Power
+~~~~~
+
+The tile uses M1 to M6, with its own rails, M5 and M6 straps and power pins on
+M6. The top routes signals up to M7 and carries its supply mesh on M8 and M9,
+joined to the tiles' M6 straps and to macro grids over the macros. The top is
+fed at bump sites on M9 at a pitch of at most 50 um for each rail. The static
+IR limit of 2% is split into 0.4% for the tile and 1.6% for the top, because
+their drops add.
+
+Budgets
+-------
+
+=========================  ==========================================================
+Item                       Budget
+=========================  ==========================================================
+Cells                      tile 27,000, top's own logic 17,000, 233,000 at N = 8
+Cascade depth N            8 planned, 6 to 8 accepted
+Throughput                 N(128-2N)/128 site-updates per cycle, 7 at N = 8
+Tile-to-tile path          upstream 45%, channel and skew 10%, downstream 45%
+Kept sites in flight       at most about 100 of the writer's 128 entries
+Static IR drop             tile 0.4%, top 1.6%, 2% in all, 1.5 mW for each macro
+Vt mix                     SLVT at most 28% of cells
+Layers                     tile M1 to M6, top M1 to M7, supply M8 and M9
+=========================  ==========================================================
+
+Port budgets at the top count from the mean clock arrival at the registers: 377
+ps for the streams, 472 ps for the bus and 1.125 ns for AHB-Lite, with a BUFx4
+driver and a 10 fF load. At the tile level the site stream ports carry an input
+and output delay of 55% of the cycle, and the bus ports 60%, because the bus
+also crosses the feeder's and the writer's margins at the ends of the row. Both
+have a minimum input delay that allows for the skew between neighbours.

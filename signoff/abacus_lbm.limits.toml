@@ -1,0 +1,86 @@
+# Abacus-LBM engine, top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 34000                  # ceiling: twice the top's own estimate of 17,000
+
+[limits]
+ir_drop_pct = 1.6              # of the 2% per rail; the tile holds the other 0.4%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["result_bus_*"]
+modes = ["func"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[goal]]
+figure = "bench_cascade_depth"
+min = 6
+max = 8
+
+[[goal]]
+figure = "bench_site_updates_per_cycle"
+min = 5.33                     # 98% of N(128-2N)/128 at the smallest accepted depth, N = 6
+
+[[goal]]
+figure = "site_updates_of_peak"
+value = "bench_site_updates_per_cycle * 128 / (bench_cascade_depth * (128 - 2 * bench_cascade_depth))"
+min = 0.98
