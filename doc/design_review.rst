@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by a reading of the plan against
+limits, errors and resets. Each finding below was worked through a concrete
+case. The plan was then fixed, and the table names the test or run that covers
+each finding. Runs of the testbench are named by their ``+test`` plusarg
+(``tb/README.rst``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With credits spent on input sites, W = 128 and N = 8, the feeder stops
+       after 152 issues while the first kept site leaves the cascade only after
+       about 1,040. No credit returns and the engine deadlocks.
+     - Serious
+     - A credit is spent for the site that an issue pushes out of the last tile,
+       N(W+1) issues earlier, when the writer will keep it. Only the pipeline
+       stages are then in flight. Admission is per site, so rows stay back to
+       back.
+     - ``workload`` (first strip after reset, figure 7.0 at N = 8),
+       ``stalls`` (random sink stalls with the credit and overflow assertions
+       in the RTL)
+   * - R2
+     - Flush rows after every strip of H = 32 cost 8 of 40 row times, 5.6
+       site-updates per cycle, while a figure timed over one strip hid it.
+     - Serious
+     - Strips in a run are separated by row marks. The N+1 flush rows follow
+       only the last strip. The figure spans two strip boundaries.
+     - ``workload`` prints the figure over two strip boundaries
+   * - R3
+     - The first row that each tile emits after reset takes its marks from
+       unwritten macro words. In four-state simulation ``m_axis_tvalid`` goes
+       unknown, and in silicon a stale mark wraps the window mid-row.
+     - Serious
+     - Marks are never stored in the macros. Row marks sit in registers that
+       reset to flush, and a site read from a flush row is halo.
+     - ``core_reset``, ``limits`` (W = 64 then W = 128), gate-level runs
+       from random and all-ones starts, the four-state check after reset
+   * - R4
+     - A wall site emitted a row later cannot rebuild its south-moving
+       populations, which are not stored.
+     - Minor
+     - Wall and halo sites output zero populations with their tags.
+     - Reference model and ``boundaries``
+   * - R5
+     - A fabric reset during the core's copy of the registers corrupts the copy.
+       A still-high ENABLE after a core reset starts a run by itself.
+     - Serious
+     - A run starts only from idle with ENABLE seen low since the last start or
+       reset. The copy is kept only if ENABLE is still high three core cycles
+       later. The fabric's BUSY resets to 1.
+     - ``fabric_reset`` (reset at each fabric cycle around the ENABLE write),
+       ``core_reset``, ``enable``
+   * - R6
+     - H = 0 waits for 65,536 rows, W = 0 aliases the 7-bit row-buffer
+       addresses, and W of 2N or less keeps no site.
+     - Serious
+     - Such writes are refused with ERROR, and the core checks its copy and sets
+       a sticky error bit.
+     - ``illegal_config``, ``limits`` (W = 2N+1, W = 128, H = 1)
+   * - R7
+     - A writer that frames rows from the strip's start keeps columns 0 to 111
+       instead of 8 to 119, and the last N sites of a run stay in the cascade.
+     - Minor
+     - The writer frames rows from the first-column mark and closes each at its
+       (W-2N)th kept site. The run flush is N+1 rows.
+     - Every run compares every output site with the model
+   * - R8
+     - With a separate south band the top reaches only 20 to 34% utilization of
+       its free area.
+     - Serious
+     - The outline is derived from 52%. Channels lie inside the tiles' halos
+       and the top's logic fills the second macro row's pockets.
+     - Floorplan run reports free area and utilization (``runs/abacus_lbm.rst``)
+   * - R9
+     - About 2 to 3 W/mm2 on about 0.07 mm2 gives 1.3 to 2.7% drop at a 50 um
+       feed pitch, against 1.6% for the top.
+     - Serious
+     - IR split 0.4% tile and 1.6% top. The top's mesh is sized from a power
+       estimate before the first grid.
+     - Power estimate at first placement, static IR at the first full pass
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - With N = 8 and W = 17, BUSY could fall about 70 cycles before the run's
+       last sites leave the cascade, and a new run's omega or W would then
+       apply to them.
+     - Serious
+     - The core stays busy until the last flush site has left the last tile,
+       every credit has returned and the writer's last beat was accepted.
+     - ``limits`` (new run right after BUSY falls at W = 2N+1)
+   * - S2
+     - With the fabric out of reset first, software sets ENABLE while the core
+       is still in reset. The core never sees ENABLE low and never starts.
+     - Serious
+     - READY tells software that the core has sampled ENABLE low. A write that
+       sets ENABLE while READY is clear is refused.
+     - ``illegal_config``, ``resets``
+   * - S3
+     - ENABLE falls just after the next strip's first beat was accepted. The
+       beat is either kept for a later run or lost, and the source cannot know.
+     - Serious
+     - The stop decision is taken before a strip's first beat is accepted. A
+       strip once started is processed whole, and ``s_axis_tready`` stays low
+       after a stop.
+     - ``enable``
+   * - S4
+     - A read of BUSY right behind the ENABLE write returns 0, so software
+       takes the run as finished and clears ENABLE.
+     - Serious
+     - BUSY reads 1 from the ENABLE write until the core acknowledges its start
+       decision. Clearing ENABLE while the start is pending is refused.
+     - ``illegal_config``
+   * - S5
+     - A core reset alone in mid-row leaves the source mid-row, so the next run
+       is misaligned and TLAST is never checked.
+     - Serious
+     - The stream partners are reset with the core. The feeder checks TLAST
+       against the row's beat count and stops with FRAME_ERROR.
+     - ``core_reset``, ``tlast``
+   * - S6
+     - With 55% external delay on the tile's bus ports, the west edge's 472 ps
+       plus the tile's 424 ps leave 47 ps for the port driver, wire and skew.
+     - Serious
+     - The tile's bus ports carry 60% external delay, the site stream 55%.
+     - Tile constraints, flat timing across the hierarchy
