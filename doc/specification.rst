@@ -171,9 +171,16 @@ populations of the row before come from the second-row delay in the third macro
    =======  ================  =======================================
 
 Column ``x`` of the row buffers is read when input column ``x`` arrives and
-written one valid site later, so a read and a write never meet on one address
-(the next read of a column comes a row later). Read data is captured in the
-tile's stage-0 register in the cycle after the read.
+written back once the next valid site has entered the window, three sites after
+its read when sites come back to back and at least two sites after it with
+gaps. A read and a write can therefore meet on one address only in a row of
+fewer than four sites, and rows are at least 2N+1 sites wide. Read data is
+captured in the tile's window register in the cycle after the read.
+
+After reset each tile emits one site with reset marks before its first real
+row, so tile k sees k sites without a first-column mark ahead of the run. The
+column counter resets to 64, so those sites take columns 65 and up and never
+meet the first real row's columns.
 
 The tile reflects at walls when it writes the second-row delay. The
 north-moving slots of a wall site ``(x, r)`` are overwritten with the opposite
@@ -191,17 +198,23 @@ first or last column, and the rows beyond its first or last row, read as halo.
 Pipeline
 ~~~~~~~~
 
-=======  ===========================================================
-Stage    Work
-=======  ===========================================================
-0        West input register, row-buffer read data registered on arrival
-1        3x3 window
-2        Pull, bounce-back, inlet and halo rules, start of moment sums
-3        dr, jx, jy and the four squares
-4 to 5   Equilibrium for nine directions
-6        omega times (p - geq), subtract, round, saturate
-7        East output register
-=======  ===========================================================
+=======  ======  ===========================================================
+Stage    Cycle   Work
+=======  ======  ===========================================================
+0        1, 2    West input register, read address issued, then read data
+                 registered on arrival while the site waits one cycle
+1        3       3x3 window, whose east column is the read-data register
+2        4       Pull, bounce-back, inlet and halo rules
+3        5       dr, jx, jy and the four squares
+4 to 5   6, 7    Equilibrium for nine directions
+6        8       omega times (p - geq), subtract, round, saturate
+7        9       East output register
+=======  ======  ===========================================================
+
+The cycle column counts from the cycle in which a site is on ``site_in``. The
+read address must come from a register loaded with the site, so its data is in
+a register two cycles after the input register, and nine cycles is the least
+that these rules allow.
 
 ``TILE_LATENCY`` in ``rtl/lbm_pkg.sv`` is the number of cycles from a valid site
 on ``site_in`` to the site that it releases on ``site_out``. Stages 2 onward

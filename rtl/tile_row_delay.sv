@@ -73,10 +73,15 @@ module tile_row_delay
   logic                        write_clock;
 
   // Count columns from the first-column mark; the counter is the read address
+  // Reset the counter to mid-range. Each tile emits one site with reset marks
+  // before its first real row, so tile k sees k sites with no first-column
+  // mark, which then count up from 65 and are written back three sites later.
+  // Starting at 0 would put them on the first real row's columns 1 and 2 and
+  // make a read and a write meet on one address.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_enable <= 1'b0;
-      column <= '0;
+      column <= COLUMN_BITS'(MAX_WIDTH / 2);
     end else begin
       read_enable <= site_in_valid;
       if (site_in_valid) begin
