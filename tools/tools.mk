@@ -1,0 +1,19 @@
+# Tool set
+
+# Tools
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+VIEWER_TOOL := openroad
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(VIEWER_TOOL) -version 2>&1 | head -1)
+
+# Command lines
+# Synthesis takes its settings from SYNTH_* variables in the environment.
+SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synthesis.tcl
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+VIEWER = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+# Highlights need the window, which runs offscreen; the script ends with exit
+VIEWER_WINDOW = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -gui -no_init -no_splash -threads $(THREADS)
