@@ -1,0 +1,177 @@
+# Abacus-LBM physical design
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+THREADS := 4
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# Kit libraries
+# The Liberty files are unpacked into the build folder for every tool to read.
+KIT_LIB := $(BUILD)/asap7/lib
+KIT_GROUPS := AO INVBUF OA SIMPLE SEQ
+KIT_VTS := LVT SLVT RVT
+KIT_CORNERS := SS TT FF
+KIT_SOURCES := $(foreach group,$(KIT_GROUPS),$(foreach vt,$(KIT_VTS),$(foreach corner,$(KIT_CORNERS),\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib*))))
+KIT_LIBERTY := $(patsubst %.gz,%,$(addprefix $(KIT_LIB)/,$(notdir $(KIT_SOURCES))))
+kit_liberty = $(filter %_SEQ_$(firstword $(2))_$(1)_nldm_220123.lib $(foreach vt,$(2),$(foreach group,$(filter-out SEQ,$(KIT_GROUPS)),%_$(group)_$(vt)_$(1)_nldm_211120.lib %_$(group)_$(vt)_$(1)_nldm_220122.lib)),$(KIT_LIBERTY))
+kit_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+$(KIT_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Input stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content and never on a new date alone.
+.PHONY: FORCE
+FORCE:
+
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@hash=$$( { cat $(STAMP_FILES) && echo '$(STAMP_WORDS)'; } | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo $$hash > $@; echo "$* inputs changed"; fi
+
+# Stages of a level
+# $(1) is the block. A level sets <block>_RTL, _SDC, _SHIFT_SDC, _VTS, _DONT_USE
+# and _SYNTH_DONT_USE before it calls this, and keeps its settings and floorplan
+# in flow/<block>/.
+define block_flow
+
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SETUP := flow/common/setup.tcl flow/$(1)/setup.tcl
+$(1)_ENV := FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_LIB=$(KIT_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_VTS="$$($(1)_VTS)" FLOW_DONT_USE="$$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)" FLOW_SDC=$$($(1)_SDC) FLOW_CORNERS=SS
+$(1)_STAGE_WORDS := $$(TOOL_VERSIONS) threads $(THREADS) vts $$($(1)_VTS) dont_use $$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)
+
+# Synthesis
+$$($(1)_DIR)/stamps/synth.hash: STAMP_FILES = $$($(1)_RTL) tools/synthesis.tcl $$($(1)_SDC)
+$$($(1)_DIR)/stamps/synth.hash: STAMP_WORDS = $$(TOOL_VERSIONS) threads $(THREADS) vts $$($(1)_VTS) dont_use $$($(1)_DONT_USE) $$($(1)_SYNTH_DONT_USE) $$($(1)_RTL) \
+	$$($(1)_SYNTH_EFFORT) $$($(1)_SYNTH_LEAK_PRICE) $$($(1)_SYNTH_MARGIN) $$($(1)_FAST_VT) $$($(1)_FAST_VT_LIMIT)
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.hash | $$(call kit_liberty,SS,$$($(1)_VTS))
+	@mkdir -p $$($(1)_DIR)/logs
+	printf '%s\n' $$($(1)_RTL) > $$($(1)_DIR)/1_synth.f
+	SYNTH_TOP=$(1) SYNTH_FILE_LIST=$$($(1)_DIR)/1_synth.f SYNTH_SDC=$$($(1)_SDC) \
+	SYNTH_LIBERTY="$$(call kit_liberty,SS,$$($(1)_VTS))" SYNTH_LEF="$$(call kit_lef,$$($(1)_VTS))" \
+	SYNTH_DONT_USE="$$($(1)_DONT_USE) $$($(1)_SYNTH_DONT_USE)" SYNTH_EFFORT=$$($(1)_SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$$($(1)_SYNTH_LEAK_PRICE) SYNTH_MARGIN=$$($(1)_SYNTH_MARGIN) SYNTH_FAST_VT="$$($(1)_FAST_VT)" SYNTH_FAST_VT_LIMIT=$$($(1)_FAST_VT_LIMIT) \
+	SYNTH_THREADS=$(THREADS) SYNTH_OUTPUT=$$@ SYNTH_REPORTS=$$($(1)_DIR)/reports/synth \
+	$$(SYNTHESIZE) > $$($(1)_DIR)/logs/1_synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
+	grep -h "^Cells" $$($(1)_DIR)/logs/1_synth.log
+
+# Layout stages: name, script, input, other scripts that the stage reads
+$$(eval $$(call layout_stage,$(1),2_floorplan,floorplan,1_synth.v,flow/common/scan_swap.tcl flow/common/port_flops.tcl flow/$(1)/floorplan.tcl))
+$$(eval $$(call layout_stage,$(1),3_1_global,global_place,2_floorplan.odb))
+$$(eval $$(call layout_stage,$(1),3_2_scan,scan_stitch,3_1_global.odb))
+$$(eval $$(call layout_stage,$(1),3_3_repair,repair,3_2_scan.odb))
+$$(eval $$(call layout_stage,$(1),3_place,detail_place,3_3_repair.odb))
+
+# Picture and floorplan check of the placed block
+$$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl flow/common/port_flops.tcl
+	$$($(1)_ENV) FLOW_DEF=$$($(1)_DIR)/3_place.def FLOW_IMAGE=$$@ \
+	$$(VIEWER_WINDOW) flow/common/image.tcl > $$($(1)_DIR)/logs/3_place_image.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/3_place_image.log; exit 1; }
+
+$$($(1)_DIR)/reports/check_floorplan.log: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl doc/interface.rst flow/$(1)/setup.tcl
+	$$($(1)_ENV) FLOW_DEF=$$($(1)_DIR)/3_place.def \
+	$$(VIEWER) scripts/check_floorplan.tcl 2>&1 | tee $$@.partial
+	mv $$@.partial $$@
+
+# Abstract: one session for each corner, from constraints without driving cells
+$$($(1)_DIR)/abstract/$(1)_view.sdc: $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
+
+$$($(1)_DIR)/stamps/abstract.hash: STAMP_FILES = $$($(1)_DIR)/3_place.odb flow/common/abstract.tcl $$($(1)_SETUP) $$($(1)_DIR)/abstract/$(1)_view.sdc
+$$($(1)_DIR)/stamps/abstract.hash: STAMP_WORDS = $$($(1)_STAGE_WORDS)
+$$($(1)_DIR)/stamps/abstract.hash: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/abstract/$(1)_view.sdc
+$$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/stamps/abstract.hash | $$(foreach corner,$(KIT_CORNERS),$$(call kit_liberty,$$(corner),$$($(1)_VTS)))
+	$$($(1)_ENV) FLOW_CORNERS=$$(shell echo $$* | tr a-z A-Z) FLOW_SDC=$$($(1)_DIR)/abstract/$(1)_view.sdc \
+	FLOW_INPUT=$$($(1)_DIR)/3_place.odb FLOW_VIEW=$$@ \
+	$$(LAYOUT) flow/common/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$*.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/abstract_$$*.log; exit 1; }
+$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract/$(1)_ss.lib
+
+# Targets of the level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-abstract $(1)-check $(1)-image
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-global: $$($(1)_DIR)/3_1_global.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb
+$(1)-image: $$($(1)_DIR)/3_place.png
+$(1)-check: $$($(1)_DIR)/reports/check_floorplan.log
+$(1)-abstract: $$(foreach corner,ss tt ff,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib)
+
+endef
+
+# One layout stage: $(1) block, $(2) stage name, $(3) script, $(4) input in the
+# block's folder, $(5) other scripts that it reads
+define layout_stage
+
+$$($(1)_DIR)/stamps/$(2).hash: STAMP_FILES = $$($(1)_DIR)/$(4) flow/common/$(3).tcl $$($(1)_SETUP) $(5) $$($(1)_SDC)
+$$($(1)_DIR)/stamps/$(2).hash: STAMP_WORDS = $$($(1)_STAGE_WORDS)
+$$($(1)_DIR)/stamps/$(2).hash: $$($(1)_DIR)/$(4)
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/stamps/$(2).hash | $$(call kit_liberty,SS,$$($(1)_VTS))
+	@mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_ENV) FLOW_INPUT=$$($(1)_DIR)/$(4) FLOW_STAGE=$(2) \
+	$$(LAYOUT) flow/common/$(3).tcl > $$($(1)_DIR)/logs/$(2).log 2>&1 || { tail -30 $$($(1)_DIR)/logs/$(2).log; exit 1; }
+	grep -h "^stage " $$($(1)_DIR)/logs/$(2).log || true
+
+endef
+
+# Collide tile
+collide_tile_RTL ?= rtl/lbm_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/collision_*.sv) $(wildcard rtl/tile_*.sv)) rtl/collide_tile.sv
+collide_tile_SDC := constraints/collide_tile_func.sdc
+collide_tile_SHIFT_SDC := constraints/collide_tile_shift.sdc
+collide_tile_VTS := LVT SLVT
+collide_tile_SYNTH_EFFORT := high
+# Weak cells crowd the routing, and flops other than DFFHQN have no scan twin.
+collide_tile_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx1* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+collide_tile_SYNTH_DONT_USE := SDF*
+collide_tile_SYNTH_LEAK_PRICE := 0.2
+# Paths between registers are built 10% short, for the wires of placement, so that
+# the die, sized from this netlist, already holds most of what repair adds.
+collide_tile_SYNTH_MARGIN := 0.10
+collide_tile_FAST_VT := *_ASAP7_75t_SL
+# Synthesis sets the threshold mix; layout repair adds no SLVT cells.
+collide_tile_LAYOUT_DONT_USE := $(collide_tile_FAST_VT)
+collide_tile_FAST_VT_LIMIT := 0.28
+
+BLOCKS := collide_tile
+$(eval $(call block_flow,collide_tile))
+
+# The top's level
+-include flow/abacus_lbm.mk
+
+# Every level
+.PHONY: help synth floorplan place abstract ci-flow clean-%
+synth: $(addsuffix -synth,$(BLOCKS))
+floorplan: $(addsuffix -floorplan,$(BLOCKS))
+place: $(addsuffix -place,$(BLOCKS))
+abstract: $(addsuffix -abstract,$(BLOCKS))
+
+# The tile through global placement, for continuous integration
+ci-flow: collide_tile-global
+
+# Tile picture for the documentation
+doc/images/collide_tile_placed.png: $(BUILD)/collide_tile/3_place.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+help:
+	@echo "make <block>-synth | -floorplan | -global | -place | -check | -image | -abstract"
+	@echo "make synth | floorplan | place | abstract      every level: $(BLOCKS)"
+	@echo "make ci-flow                                    collide_tile through global placement"
+	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
