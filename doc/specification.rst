@@ -205,16 +205,18 @@ Stage    Cycle   Work
                  registered on arrival while the site waits one cycle
 1        3       3x3 window, whose east column is the read-data register
 2        4       Pull, bounce-back, inlet and halo rules
-3        5       dr, jx, jy and the four squares
-4 to 5   6, 7    Equilibrium for nine directions
-6        8       omega times (p - geq), subtract, round, saturate
-7        9       East output register
+3        5       dr, jx and jy with saturation
+4        6       The four squares and the 1.5 j squared term
+5        7       The 4.5 u squared terms and the nine brackets
+6        8       Weight products, equilibrium saturation, p - geq
+7        9       omega times (p - geq), round, subtract, saturate
+8        10      East output register
 =======  ======  ===========================================================
 
 The cycle column counts from the cycle in which a site is on ``site_in``. The
 read address must come from a register loaded with the site, so its data is in
-a register two cycles after the input register, and nine cycles is the least
-that these rules allow.
+a register two cycles after the input register. The collision arithmetic takes
+five stages at 943 ps on the SS corner, so ``TILE_LATENCY`` is 10.
 
 ``TILE_LATENCY`` in ``rtl/lbm_pkg.sv`` is the number of cycles from a valid site
 on ``site_in`` to the site that it releases on ``site_out``. Stages 2 onward

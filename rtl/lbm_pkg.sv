@@ -61,10 +61,10 @@ package lbm_pkg;
   // writer buffer
   localparam int WRITER_ENTRIES = 128;
 
-  // collision datapath, stage-2 register to stage-6 register
-  localparam int COLLISION_LATENCY = 4;
+  // collision datapath, stage-2 register to stage-7 register
+  localparam int COLLISION_LATENCY = 5;
 
   // cycles from a valid site on site_in to the site that it releases on site_out
-  localparam int TILE_LATENCY = 9;
+  localparam int TILE_LATENCY = 10;
 
 endpackage
