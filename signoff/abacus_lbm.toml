@@ -1,4 +1,4 @@
-include = "signoff/abacus_lbm.limits.toml"
+include = ["signoff/abacus_lbm.limits.toml", "signoff/abacus_lbm_power.toml"]
 design = "design.json"
 
 [files]
@@ -22,4 +22,4 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "collide_tile"
 lef = "build/collide_tile/abstract/collide_tile.lef"
 gds = "build/collide_tile/6_final.gds"
-lib = { slow = "build/collide_tile/abstract/collide_tile_slow.lib", fast = "build/collide_tile/abstract/collide_tile_fast.lib", typical = "build/collide_tile/abstract/collide_tile_typical.lib" }
+lib = { slow = "build/collide_tile/abstract/collide_tile_ss.lib", typical = "build/collide_tile/abstract/collide_tile_tt.lib", fast = "build/collide_tile/abstract/collide_tile_ff.lib" }

@@ -1,0 +1,108 @@
+# Abacus-LBM top level
+
+abacus_lbm_DIR := $(BUILD)/abacus_lbm
+abacus_lbm_RTL ?= rtl/lbm_pkg.sv rtl/clock_gate.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv \
+	rtl/config_registers.sv rtl/run_control.sv rtl/credit_counter.sv rtl/stream_unpacker.sv rtl/input_feeder.sv \
+	rtl/stream_packer.sv rtl/output_writer.sv rtl/row_buffer_ram.sv rtl/abacus_lbm.sv
+abacus_lbm_SDC := constraints/abacus_lbm_func.sdc
+abacus_lbm_SHIFT_SDC := constraints/abacus_lbm_shift.sdc
+abacus_lbm_VTS := LVT SLVT
+abacus_lbm_SYNTH_EFFORT := high
+abacus_lbm_DONT_USE := $(collide_tile_DONT_USE)
+abacus_lbm_SYNTH_DONT_USE := SDF*
+abacus_lbm_FAST_VT := *_ASAP7_75t_SL
+abacus_lbm_FAST_VT_LIMIT := 0.28
+
+# The tile's abstract; a stand-in folder with the same files may be named instead
+abacus_lbm_TILE_VIEWS ?= $(BUILD)/collide_tile/abstract
+abacus_lbm_TILE_FILES := $(addprefix $(abacus_lbm_TILE_VIEWS)/,collide_tile.lef collide_tile_ss.lib collide_tile_tt.lib)
+abacus_lbm_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+abacus_lbm_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+abacus_lbm_ENV := FLOW_BLOCK=abacus_lbm FLOW_BUILD=$(abacus_lbm_DIR) FLOW_LIB=$(KIT_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_VTS="$(abacus_lbm_VTS)" FLOW_DONT_USE="$(abacus_lbm_DONT_USE)" FLOW_SDC=$(abacus_lbm_SDC) \
+	FLOW_CORNERS=SS TILE_VIEWS=$(abacus_lbm_TILE_VIEWS)
+abacus_lbm_WORDS := $(TOOL_VERSIONS) threads $(THREADS) vts $(abacus_lbm_VTS) dont_use $(abacus_lbm_DONT_USE) \
+	tile_views $(abacus_lbm_TILE_VIEWS)
+abacus_lbm_SETUP := flow/common/setup.tcl flow/abacus_lbm/setup.tcl
+
+# Synthesis, with the tile and the macros as cells of their Liberty; the macros'
+# view comes last, since the first file sets the units
+$(abacus_lbm_DIR)/stamps/synth.hash: STAMP_FILES = $(abacus_lbm_RTL) tools/synthesis.tcl $(abacus_lbm_SDC) \
+	$(abacus_lbm_TILE_VIEWS)/collide_tile_ss.lib
+$(abacus_lbm_DIR)/stamps/synth.hash: STAMP_WORDS = $(abacus_lbm_WORDS) $(abacus_lbm_SYNTH_DONT_USE) \
+	$(abacus_lbm_RTL) $(abacus_lbm_SYNTH_EFFORT) $(abacus_lbm_FAST_VT) $(abacus_lbm_FAST_VT_LIMIT)
+$(abacus_lbm_DIR)/stamps/synth.hash: $(abacus_lbm_TILE_VIEWS)/collide_tile_ss.lib
+$(abacus_lbm_DIR)/1_synth.v: $(abacus_lbm_DIR)/stamps/synth.hash | $(call kit_liberty,SS,$(abacus_lbm_VTS))
+	@mkdir -p $(abacus_lbm_DIR)/logs
+	printf '%s\n' $(abacus_lbm_RTL) > $(abacus_lbm_DIR)/1_synth.f
+	SYNTH_TOP=abacus_lbm SYNTH_FILE_LIST=$(abacus_lbm_DIR)/1_synth.f SYNTH_SDC=$(abacus_lbm_SDC) \
+	SYNTH_LIBERTY="$(call kit_liberty,SS,$(abacus_lbm_VTS)) $(abacus_lbm_TILE_VIEWS)/collide_tile_ss.lib $(abacus_lbm_MACRO_LIB)" \
+	SYNTH_LEF="$(call kit_lef,$(abacus_lbm_VTS)) $(abacus_lbm_MACRO_LEF) $(abacus_lbm_TILE_VIEWS)/collide_tile.lef" \
+	SYNTH_DONT_USE="$(abacus_lbm_DONT_USE) $(abacus_lbm_SYNTH_DONT_USE)" SYNTH_EFFORT=$(abacus_lbm_SYNTH_EFFORT) \
+	SYNTH_FAST_VT="$(abacus_lbm_FAST_VT)" SYNTH_FAST_VT_LIMIT=$(abacus_lbm_FAST_VT_LIMIT) SYNTH_LEAK_PRICE= \
+	SYNTH_THREADS=$(THREADS) SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(abacus_lbm_DIR)/reports/synth \
+	$(SYNTHESIZE) > $(abacus_lbm_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/1_synth.log; exit 1; }
+	grep -h "FLOW-040\|^Cells" $(abacus_lbm_DIR)/logs/1_synth.log || true
+
+# Power of the tile's and the top's netlists at the typical corner, for the mesh
+abacus_lbm_NETLIST_collide_tile := $(BUILD)/collide_tile/1_synth.v
+abacus_lbm_NETLIST_abacus_lbm := $(abacus_lbm_DIR)/1_synth.v
+$(abacus_lbm_DIR)/stamps/power_collide_tile.hash: STAMP_FILES = $(abacus_lbm_NETLIST_collide_tile) \
+	flow/abacus_lbm/power_estimate.tcl $(abacus_lbm_SETUP)
+$(abacus_lbm_DIR)/stamps/power_abacus_lbm.hash: STAMP_FILES = $(abacus_lbm_NETLIST_abacus_lbm) \
+	flow/abacus_lbm/power_estimate.tcl $(abacus_lbm_SETUP) $(abacus_lbm_TILE_FILES)
+$(abacus_lbm_DIR)/stamps/power_collide_tile.hash $(abacus_lbm_DIR)/stamps/power_abacus_lbm.hash: STAMP_WORDS = $(abacus_lbm_WORDS)
+$(abacus_lbm_DIR)/stamps/power_collide_tile.hash: $(abacus_lbm_NETLIST_collide_tile)
+$(abacus_lbm_DIR)/stamps/power_abacus_lbm.hash: $(abacus_lbm_NETLIST_abacus_lbm) $(abacus_lbm_TILE_FILES)
+$(abacus_lbm_DIR)/reports/power_%.txt: $(abacus_lbm_DIR)/stamps/power_%.hash | $(call kit_liberty,TT,$(abacus_lbm_VTS))
+	@mkdir -p $(abacus_lbm_DIR)/logs $(@D)
+	$(abacus_lbm_ENV) FLOW_CORNERS=TT POWER_TOP=$* POWER_NETLIST=$(abacus_lbm_NETLIST_$*) POWER_REPORT=$@ \
+	$(LAYOUT) flow/abacus_lbm/power_estimate.tcl > $(abacus_lbm_DIR)/logs/power_$*.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/power_$*.log; exit 1; }
+	tail -1 $(abacus_lbm_DIR)/logs/power_$*.log
+
+# Floorplan: outline, tiles, macros, halos, pins, mesh and scan flops
+abacus_lbm_FLOORPLAN_INPUTS := $(abacus_lbm_DIR)/1_synth.v $(abacus_lbm_DIR)/reports/power_collide_tile.txt \
+	$(abacus_lbm_DIR)/reports/power_abacus_lbm.txt
+$(abacus_lbm_DIR)/stamps/floorplan.hash: STAMP_FILES = $(abacus_lbm_FLOORPLAN_INPUTS) $(abacus_lbm_SETUP) \
+	flow/abacus_lbm/floorplan.tcl flow/abacus_lbm/mesh_estimate.py flow/common/scan_swap.tcl \
+	$(abacus_lbm_SDC) $(abacus_lbm_TILE_FILES)
+$(abacus_lbm_DIR)/stamps/floorplan.hash: STAMP_WORDS = $(abacus_lbm_WORDS)
+$(abacus_lbm_DIR)/stamps/floorplan.hash: $(abacus_lbm_FLOORPLAN_INPUTS)
+$(abacus_lbm_DIR)/2_floorplan.odb: $(abacus_lbm_DIR)/stamps/floorplan.hash | $(call kit_liberty,SS,$(abacus_lbm_VTS))
+	@mkdir -p $(abacus_lbm_DIR)/logs
+	$(abacus_lbm_ENV) FLOW_INPUT=$(abacus_lbm_DIR)/1_synth.v \
+	$(LAYOUT) flow/abacus_lbm/floorplan.tcl > $(abacus_lbm_DIR)/logs/2_floorplan.log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/2_floorplan.log; exit 1; }
+	grep -h "^Die\|^Free\|^Note\|^chosen\|^stage " $(abacus_lbm_DIR)/logs/2_floorplan.log
+
+# Placement: global, scan stitch, repair, legalization
+$(abacus_lbm_DIR)/stamps/place.hash: STAMP_FILES = $(abacus_lbm_DIR)/2_floorplan.odb $(abacus_lbm_SETUP) \
+	flow/abacus_lbm/place.tcl flow/abacus_lbm/scan_stitch.tcl $(abacus_lbm_SDC) $(abacus_lbm_TILE_FILES)
+$(abacus_lbm_DIR)/stamps/place.hash: STAMP_WORDS = $(abacus_lbm_WORDS)
+$(abacus_lbm_DIR)/stamps/place.hash: $(abacus_lbm_DIR)/2_floorplan.odb
+$(abacus_lbm_DIR)/3_place.odb $(abacus_lbm_DIR)/3_place.def &: $(abacus_lbm_DIR)/stamps/place.hash | $(call kit_liberty,SS,$(abacus_lbm_VTS))
+	$(abacus_lbm_ENV) FLOW_INPUT=$(abacus_lbm_DIR)/2_floorplan.odb \
+	$(LAYOUT) flow/abacus_lbm/place.tcl > $(abacus_lbm_DIR)/logs/3_place.log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/3_place.log; exit 1; }
+	grep -h "^stage " $(abacus_lbm_DIR)/logs/3_place.log
+
+# Floorplan check of the placed top
+$(abacus_lbm_DIR)/reports/check_top_floorplan.log: $(abacus_lbm_DIR)/3_place.def scripts/check_top_floorplan.tcl \
+	flow/abacus_lbm/setup.tcl
+	$(abacus_lbm_ENV) FLOW_DEF=$(abacus_lbm_DIR)/3_place.def \
+	$(VIEWER) scripts/check_top_floorplan.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+# Picture of the placed top
+doc/images/abacus_lbm_placed.png: $(abacus_lbm_DIR)/3_place.def flow/abacus_lbm/image.tcl
+	@mkdir -p $(@D)
+	$(abacus_lbm_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+	$(VIEWER) flow/abacus_lbm/image.tcl > $(abacus_lbm_DIR)/logs/image.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/image.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: abacus_lbm-synth abacus_lbm-power abacus_lbm-floorplan abacus_lbm-place abacus_lbm-check abacus_lbm-image
+abacus_lbm-synth: $(abacus_lbm_DIR)/1_synth.v
+abacus_lbm-power: $(abacus_lbm_DIR)/reports/power_collide_tile.txt $(abacus_lbm_DIR)/reports/power_abacus_lbm.txt
+abacus_lbm-floorplan: $(abacus_lbm_DIR)/2_floorplan.odb
+abacus_lbm-place: $(abacus_lbm_DIR)/3_place.odb
+abacus_lbm-check: $(abacus_lbm_DIR)/reports/check_top_floorplan.log
+abacus_lbm-image: doc/images/abacus_lbm_placed.png

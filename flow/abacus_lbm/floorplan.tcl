@@ -1,0 +1,538 @@
+# Abacus-LBM top floorplan
+
+source flow/common/setup.tcl
+read_kit_lefs
+read_level_lefs
+read_level_liberty $corner
+
+read_verilog $::env(FLOW_INPUT)
+link_design $block
+read_sdc $::env(FLOW_SDC)
+set_wire_parasitics
+
+set db_block [ord::get_db_block]
+set dbu [$db_block getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc gcd {a b} {
+    while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+    return $a
+}
+
+# Area covered by a list of boxes {x0 y0 x1 y1}, overlaps counted once
+proc covered_area {boxes} {
+    set edges {}
+    foreach box $boxes { lappend edges [lindex $box 0] [lindex $box 2] }
+    set edges [lsort -real -unique $edges]
+    set area 0.0
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} { lappend spans [list $y0 $y1] }
+        }
+        set length 0.0
+        set top -1e9
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y1 <= $top} continue
+            set length [expr {$length + $y1 - max($y0, $top)}]
+            set top $y1
+        }
+        set area [expr {$area + ($right - $left) * $length}]
+    }
+    return $area
+}
+
+# Find the tiles and put them in cascade order
+set tiles {}
+set macros {}
+foreach inst [$db_block getInsts] {
+    switch [[$inst getMaster] getName] {
+        collide_tile { lappend tiles $inst }
+        fakeregfile_128x64 { lappend macros $inst }
+    }
+}
+puts "Tiles: [llength $tiles], row-buffer macros: [llength $macros]"
+
+proc driver_of {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set upstream {}
+foreach tile $tiles {
+    dict set upstream [$tile getName] [driver_of $tile site_in_valid]
+}
+set cascade {}
+foreach tile $tiles {
+    if {[lsearch -exact $tiles [dict get $upstream [$tile getName]]] < 0} { lappend cascade $tile }
+}
+if {[llength $cascade] != 1} { error "expected one tile fed from outside the cascade, found [llength $cascade]" }
+while {[llength $cascade] < [llength $tiles]} {
+    set last [lindex $cascade end]
+    set next ""
+    foreach tile $tiles {
+        if {[dict get $upstream [$tile getName]] eq $last} { set next $tile }
+    }
+    if {$next eq ""} { error "the cascade breaks after [$last getName]" }
+    lappend cascade $next
+}
+foreach tile $cascade { puts "  cascade [lsearch $cascade $tile]: [$tile getName]" }
+
+# Give each macro to its tile by the write data it takes, or to the writer
+set writer_macros {}
+foreach macro $macros {
+    set source [driver_of $macro {wdata_in[0]}]
+    set index [lsearch -exact $cascade $source]
+    if {$index < 0} {
+        lappend writer_macros $macro
+        continue
+    }
+    set bit -1
+    foreach iterm [[[$macro findITerm {wdata_in[0]}] getNet] getITerms] {
+        if {[$iterm getInst] eq $source} {
+            regexp {^rowbuf_write_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit
+        }
+    }
+    if {$bit < 0} {
+        lappend writer_macros $macro
+    } else {
+        dict set rowbuf $index [expr {$bit / 64}] $macro
+    }
+}
+set writer_macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $writer_macros]
+puts "Writer macros: [llength $writer_macros]"
+foreach index [dict keys $rowbuf] {
+    if {[dict size [dict get $rowbuf $index]] != 3} { error "tile $index has [dict size [dict get $rowbuf $index]] row-buffer macros" }
+}
+
+# Sizes of the objects
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [microns [$macro_master getHeight]]
+set macro_height [microns [$macro_master getWidth]]
+set row_height 0.27
+set site_width 0.054
+
+# Placement grids, so that the tiles' pins fall on the top's tracks
+set tile_layers {}
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] { dict set tile_layers [[$geometry getTechLayer] getName] 1 }
+    }
+}
+set x_step_nm [expr {round($site_width * 1000)}]
+set y_step_nm [expr {round($row_height * 1000)}]
+foreach name [dict keys $tile_layers] {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set pitch [$layer getPitch]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set y_step_nm [expr {$y_step_nm * $pitch / [gcd $y_step_nm $pitch]}]
+    } else {
+        set x_step_nm [expr {$x_step_nm * $pitch / [gcd $x_step_nm $pitch]}]
+    }
+}
+set x_grid [expr {$x_step_nm / 1000.0}]
+set y_grid [expr {$y_step_nm / 1000.0}]
+puts [format "Tile %.2f x %.2f um, pins on %s, placed on a %.3f x %.3f um grid" \
+    $tile_width $tile_height [lsort [dict keys $tile_layers]] $x_grid $y_grid]
+
+# Halos and channels: the tile pitch stays on the grid
+set tile_pitch [snap_up [expr {$tile_width + $channel_least}] $x_grid]
+set channel [expr {$tile_pitch - $tile_width}]
+set halo [expr {$channel / 2}]
+set strip [snap_up $strip_height $y_grid]
+puts [format "Channel %.3f um, halo %.3f um, south strip %.2f um" $channel $halo $strip]
+
+# Heights: south strip, tiles, first macro row, second macro row at the north
+# edge. Below each macro row a few rows between the halos take the ties and
+# buffers of the macros' pins.
+proc above_gap {top} {
+    global halo row_height pin_rows
+    expr {[snap_up [expr {$top + $halo}] $row_height] + $pin_rows * $row_height + $halo}
+}
+set tile_y $strip
+set first_row_y [above_gap [expr {$tile_y + $tile_height}]]
+set second_row_y [above_gap [expr {$first_row_y + $macro_height}]]
+set die_height [snap_up [expr {$second_row_y + $macro_height}] $row_height]
+
+# Centre of each macro's pins on the tile's north edge, from the tile's west edge
+proc pin_centre {master macro} {
+    set sum 0.0
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {![regexp {^rowbuf_(\w+)\[(\d+)\]$} [$mterm getName] -> kind bit]} continue
+        set width [expr {[string match *enable $kind] ? 1 : ([string match *address $kind] ? 7 : 64)}]
+        if {$bit / $width != $macro} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+                incr count
+            }
+        }
+    }
+    if {!$count} { error "the tile has no pins for row-buffer macro $macro" }
+    microns [expr {$sum / $count}]
+}
+set centres {}
+foreach k {0 1 2} { lappend centres [list $k [pin_centre $tile_master $k]] }
+set centres [lsort -real -index 1 $centres]
+set first_row [list [lindex $centres 0 0] [lindex $centres 2 0]]
+set second_row [lindex $centres 1 0]
+set second_centre [lindex $centres 1 1]
+puts [format "Macro pins on the tile's north edge centred at %s um; macros %s in the first row" \
+    [join [lmap entry [lsort -index 0 $centres] { format %.1f [lindex $entry 1] }] ", "] [join $first_row " and "]]
+
+# M5 tracks under the macros' pins after the quarter turn: a pin at height y in
+# the macro lies at x = left + macro width - y
+set reference [lindex [[lindex [[$macro_master findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {$macro_width - [microns [expr {([$reference yMin] + [$reference yMax]) / 2}]]}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set track_pitch [microns [$m5 getPitch]]
+proc on_track {left} {
+    global pin_offset track_pitch
+    set x [expr {$left + $pin_offset - $track_pitch / 4}]
+    expr {round($x / $track_pitch) * $track_pitch + $track_pitch / 4 - $pin_offset}
+}
+
+# Macro places above the tile at x: the outer two by their pins in the first row,
+# side by side and centred; the middle one above its pins in the second row, or,
+# where the writer's macro shares the row, west of it, which leaves the writer's
+# macros nearer the writer
+set pair_offset [expr {($tile_width - 2 * $macro_width - 2 * $halo) / 2}]
+if {$pair_offset < -$halo} { error "two macros do not fit above a tile" }
+set writer_first [expr {[llength $cascade] - [llength $writer_macros]}]
+proc macro_places {index x} {
+    global pair_offset macro_width halo tile_width first_row second_row second_centre
+    global first_row_y second_row_y writer_first
+    set left [expr {$x + $pair_offset}]
+    set right [expr {$left + $macro_width + 2 * $halo}]
+    set places [list [lindex $first_row 0] [on_track $left] $first_row_y \
+        [lindex $first_row 1] [on_track $right] $first_row_y]
+    if {$index >= $writer_first} {
+        lappend places $second_row [on_track $left] $second_row_y writer [on_track $right] $second_row_y
+    } else {
+        set centred [expr {$x + $second_centre - $macro_width / 2}]
+        lappend places $second_row [on_track [expr {min(max($centred, $left), $right)}]] $second_row_y
+    }
+    return $places
+}
+
+# Blocked boxes for a given west column, to derive the free area
+proc blocked_boxes {west} {
+    global tile_width tile_height tile_pitch tile_y halo macro_width macro_height die_height cascade
+    set boxes {}
+    for {set i 0} {$i < [llength $cascade]} {incr i} {
+        set x [expr {$west + $i * $tile_pitch}]
+        lappend boxes [list [expr {$x - $halo}] [expr {$tile_y - $halo}] \
+            [expr {$x + $tile_width + $halo}] [expr {$tile_y + $tile_height + $halo}]]
+        foreach {macro mx my} [macro_places $i $x] {
+            lappend boxes [list [expr {$mx - $halo}] [expr {$my - $halo}] \
+                [expr {$mx + $macro_width + $halo}] [expr {min($my + $macro_height + $halo, $die_height)}]]
+        }
+    }
+    return $boxes
+}
+
+# Outline from the utilization target. The top's logic needs free area at the
+# target; the feeder's share must lie beside the first tiles and the writer's
+# beside the last. The west column grows until the west end, with the pockets
+# above the first tiles, holds the feeder's share. The writer's macros fill the
+# second row above the last tiles and the strip is kept for wires, so the east
+# column takes the writer's whole share. The configuration takes the middle
+# pockets and the strip at its pins.
+set own_area 0.0
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set twin [scan_twin $master]
+    if {$twin ne ""} { set master $twin }
+    set own_area [expr {$own_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Area of a unit: its registers and the logic in front of them
+proc unit_area {pattern} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        if {[string match $pattern [get_full_name $cell]]} { lappend registers $cell }
+    }
+    set cells [concat $registers [get_fanin -to [get_pins -of_objects $registers -filter "direction == input"] \
+        -only_cells -flat -trace_arcs timing]]
+    set area 0.0
+    set seen {}
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set master [$inst getMaster]
+        dict set seen [$inst getName] 1
+        set twin [scan_twin $master]
+        if {$twin ne ""} { set master $twin }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+set west_area [unit_area $west_logic]
+set east_area [unit_area $east_logic]
+set free_target [expr {$own_area / $utilization}]
+set west_target [expr {$west_area / $utilization}]
+set east_target [expr {$east_area / $utilization}]
+# Each column also carries a site stream between the tiles and the top's logic,
+# on M5 and M7 with half of their tracks for it: the feeder's down to the first
+# tile's stream pins, and the last tile's into the writer beside the write
+# stream's pins
+set stream_pins 0
+foreach mterm [$tile_master getMTerms] {
+    if {[string match site_in_* [$mterm getName]]} { incr stream_pins }
+}
+set tracks_per_um 0.0
+foreach name {M5 M7} {
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [[[ord::get_db_tech] findLayer $name] getPitch]]}]
+}
+set stream_column [expr {$stream_pins / ($tracks_per_um * $route_share)}]
+set least_column [expr {$halo + max($column_least, $stream_column)}]
+puts [format "Columns at least %.2f um: %d stream wires on %.1f tracks a micron" $least_column $stream_pins $tracks_per_um]
+set tiles_width [expr {[llength $cascade] * $tile_pitch - $channel}]
+
+# Free area of the die between x0 and x1, for a given west column
+proc free_between {west x0 x1} {
+    global die_height
+    set boxes {}
+    foreach box [blocked_boxes $west] {
+        lassign $box bx0 by0 bx1 by1
+        set bx0 [expr {max($bx0, $x0)}]
+        set bx1 [expr {min($bx1, $x1)}]
+        if {$bx1 > $bx0} { lappend boxes [list $bx0 [expr {max($by0, 0)}] $bx1 $by1] }
+    }
+    expr {($x1 - $x0) * $die_height - [covered_area $boxes]}
+}
+
+set west_free [free_between $least_column 0 [expr {$least_column + $west_tiles * $tile_pitch - $channel / 2}]]
+set west [snap_up [expr {$least_column + max(0.0, ($west_target - $west_free) / $die_height)}] $x_grid]
+set west_end [expr {$west + $west_tiles * $tile_pitch - $channel / 2}]
+set east_start [expr {$west + ([llength $cascade] - [llength $writer_macros]) * $tile_pitch - $channel / 2}]
+set east [expr {$least_column + $east_target / $die_height}]
+set die_width [snap_up [expr {$west + $tiles_width + $east}] $x_grid]
+set east [expr {$die_width - $west - $tiles_width}]
+set free_area [free_between $west 0 $die_width]
+puts [format "Own cells %.0f um2 with scan flops, %.0f of them the feeder's and %.0f the writer's" $own_area $west_area $east_area]
+puts [format "At %.0f%% they need %.0f um2 free, %.0f of it at the west end and %.0f at the east end" \
+    [expr {100 * $utilization}] $free_target $west_target $east_target]
+puts [format "Die %.3f x %.3f um, west column %.3f um, east column %.3f um" $die_width $die_height $west $east]
+puts [format "Free area %.0f um2, utilization %.1f%%" $free_area [expr {100 * $own_area / $free_area}]]
+if {$free_area > 1.02 * $free_target} {
+    puts [format "Note: %.0f%% is out of reach: the pockets and the strip between the ends leave %.0f um2 that the configuration needs only part of" \
+        [expr {100 * $utilization}] [free_between $west $west_end $east_start]]
+}
+
+# Size the M8 and M9 mesh from the power estimate, on this outline
+set estimate [exec python3 flow/abacus_lbm/mesh_estimate.py \
+    --tile $reports/power_collide_tile.txt --top $reports/power_abacus_lbm.txt \
+    --width $die_width --height $die_height --budget-pct $mesh_budget_pct \
+    --tcl $build/mesh.tcl --sources $reports/power_sources.toml]
+puts $estimate
+set out [open $reports/mesh_estimate.txt w]
+puts $out $estimate
+close $out
+source $build/mesh.tcl
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# Place the tiles west to east
+for {set i 0} {$i < [llength $cascade]} {incr i} {
+    set tile [lindex $cascade $i]
+    place_inst -name [$tile getName] -location [list [expr {$west + $i * $tile_pitch}] $tile_y] \
+        -orientation R0 -status FIRM
+}
+
+# Place each tile's macros above it, pin edge south, and the writer's in the
+# second row above the last tiles
+for {set i 0} {$i < [llength $cascade]} {incr i} {
+    foreach {k mx my} [macro_places $i [expr {$west + $i * $tile_pitch}]] {
+        if {$k eq "writer"} {
+            set macro [lindex $writer_macros [expr {$i - $writer_first}]]
+        } else {
+            set macro [dict get $rowbuf $i $k]
+        }
+        place_inst -name [$macro getName] -location [list $mx $my] -orientation R90 -status FIRM
+    }
+}
+
+# Keep cells off the blocks' edges
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [concat $tiles $macros] {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $halo -halo_width_y $halo
+set row_area 0.0
+foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+puts [format "Rows after cutting: %.0f um2" $row_area]
+
+# South pins: read stream under the west end, AHB-Lite in the middle, write
+# stream under the east end, and clock, resets and scan about the die's centre
+proc place_row {names x0 x1 layer edge} {
+    global die_height
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set tracks [[[ord::get_db_block] findTrackGrid $tech_layer] getGridX]
+    set pitch [microns [$tech_layer getPitch]]
+    set offset [microns [lindex $tracks 0]]
+    set step [expr {($x1 - $x0) / max([llength $names], 1)}]
+    foreach name $names {
+        set x [expr {round(($x0 + $step / 2 - $offset) / $pitch) * $pitch + $offset}]
+        set y [expr {$edge eq "south" ? 0 : $die_height}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x0 [expr {$x0 + $step}]
+    }
+}
+
+proc ports {pattern} {
+    lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
+}
+
+set tile_first_x $west
+set tile_last_x [expr {$west + ([llength $cascade] - 1) * $tile_pitch}]
+set centre [expr {$die_width / 2}]
+# The streams' pins stand close together at the ends, below the feeder's and the
+# writer's columns, where their registers are: each pin further in costs a track
+# along the strip.
+set read_stream [concat [ports s_axis_tdata*] [ports {s_axis_tvalid s_axis_tlast s_axis_tready}]]
+place_row $read_stream 1.0 [expr {1.0 + [llength $read_stream] * $stream_pin_pitch}] $stream_pin_layer south
+set write_stream [concat [ports {m_axis_tdata*}] [ports {m_axis_tkeep*}] [ports {m_axis_tvalid m_axis_tready m_axis_tlast}]]
+set write_start [expr {$die_width - 1.0 - [llength $write_stream] * $stream_pin_pitch}]
+place_row $write_stream $write_start [expr {$die_width - 1.0}] $stream_pin_layer south
+set ahb [concat [ports {ahb_sel ahb_write ahb_trans* ahb_size* ahb_ready ahb_readyout ahb_resp}] \
+    [ports {ahb_addr*}] [ports {ahb_wdata*}] [ports {ahb_rdata*}]]
+set test_west [concat [ports {scan_in*}] [ports {fabric_clk fabric_rst_n}]]
+set test_east [concat [ports {core_rst_n scan_en}] [ports {scan_out*}]]
+set test_west_x [expr {$centre - 0.5 - [llength $test_west] * $control_pin_pitch}]
+set ahb_west [expr {$test_west_x - [llength $ahb] * $control_pin_pitch}]
+place_row $ahb $ahb_west $test_west_x $stream_pin_layer south
+place_row $test_west $test_west_x [expr {$centre - 0.5}] $stream_pin_layer south
+place_row {core_clk} [expr {$centre - 0.5}] [expr {$centre + 0.5}] $stream_pin_layer south
+place_row $test_east [expr {$centre + 0.5}] [expr {$centre + 0.5 + [llength $test_east] * $control_pin_pitch}] \
+    $stream_pin_layer south
+
+# Bus pins at the first and last tiles' pin heights
+proc place_beside {tile tile_pin port edge} {
+    global dbu die_width
+    set iterm [$tile findITerm $tile_pin]
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set geometry [lindex [$mpin getGeometry] 0]
+    set layer [[$geometry getTechLayer] getName]
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {$edge eq "west" ? 0 : $die_width}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+set first [lindex $cascade 0]
+set last [lindex $cascade end]
+foreach port [ports {result_bus_in*}] {
+    regexp {\[(\d+)\]} $port -> bit
+    place_beside $first "result_bus_in\[$bit\]" $port west
+}
+foreach port [ports {result_bus_out*}] {
+    regexp {\[(\d+)\]} $port -> bit
+    place_beside $last "result_bus_out\[$bit\]" $port east
+}
+
+# Keep the strip for the wires to the tiles' south edges, the clock trunk and
+# the buffers of the pins: soft blockages between the columns keep global
+# placement's logic, which would crowd its horizontal tracks, out of it, and
+# leave it to buffers. The stretch at the AHB-Lite pins stays open, since
+# HREADYOUT and HRESP follow the bus inputs through logic in the same cycle.
+set open_west [expr {$ahb_west - $ahb_margin}]
+set open_east [expr {$centre + $ahb_margin}]
+create_blockage -region [list $west 0 $open_west [expr {$tile_y - $halo}]] -soft
+create_blockage -region [list $open_east 0 [expr {$west + $tiles_width}] [expr {$tile_y - $halo}]] -soft
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Grid for the top's own rows: rails, M5 straps, and the M8 and M9 mesh over
+# the whole die. The rows take no M6 straps, which would run into the tiles' M6
+# pins; their M5 straps join M8 directly. Every connection above M5 spaces its
+# cuts wider than pdngen's default arrays, whose V6 and V8 cuts stand too close
+# for the deck.
+define_pdn_grid -name core -voltage_domains Core -pins $power_pin_layer -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+# Tiles: their M6 straps join the M9 straps that cross them. The via stacks
+# stay two cuts wide, where a stack as wide as the strap would block the M7
+# tracks under it, the top's only layer across a tile. The macro grids'
+# halos stop a row short of the placement halo, so that the straps reach the
+# rails of the first row beside a block.
+set grid_halo [expr {$halo - $row_height}]
+define_pdn_grid -macro -cells collide_tile -name tile -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_connect -grid tile -layers {M6 M9} -max_columns 2 -cut_pitch $stack_cut_pitch
+
+# Row buffers: their M4 pins join the M8 straps that cross them, by stacks two
+# cuts tall, so that M6 stays free over the macros for the wires along the
+# macro rows
+define_pdn_grid -macro -cells fakeregfile_128x64 -name rowbuf -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_connect -grid rowbuf -layers {M4 M8} -max_rows 2 -cut_pitch $stack_cut_pitch
+pdngen
+
+# Make the supply pins again, one on each M9 strap: the grid's pins also take
+# the rails and M8 straps where they reach the die's edge
+set pin_layer [[ord::get_db_tech] findLayer $power_pin_layer]
+foreach name {VDD VSS} {
+    set net [$db_block findNet $name]
+    set term [lindex [$net getBTerms] 0]
+    foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $pin_layer} continue
+            set pin [odb::dbBPin_create $term]
+            odb::dbBox_create $pin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $pin setPlacementStatus FIRM
+            incr count
+        }
+    }
+    puts "Supply pins of $name: $count on $power_pin_layer"
+}
+
+# Record the outline's figures for the later stages and checks
+set figures [open $reports/floorplan_figures.txt w]
+puts $figures [format "die_width_um %.3f\ndie_height_um %.3f\nwest_column_um %.3f\neast_column_um %.3f" \
+    $die_width $die_height $west $east]
+puts $figures [format "strip_um %.3f\nchannel_um %.3f\nhalo_um %.3f\nown_area_um2 %.1f" $strip $channel $halo $own_area]
+puts $figures [format "free_area_um2 %.1f\nrow_area_um2 %.1f\nutilization_target %.3f" $free_area $row_area $utilization]
+close $figures
+
+source flow/common/scan_swap.tcl
+report_stage 2_floorplan
+save_stage 2_floorplan
+write_def $build/2_floorplan.def

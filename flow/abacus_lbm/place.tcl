@@ -1,0 +1,68 @@
+# Abacus-LBM top placement
+
+source flow/common/setup.tcl
+read_level_liberty $corner
+load_stage
+
+# Give each tied pin a tie cell of its own beside it: one tie holds the write
+# masks of all the macros in the netlist
+repair_tie_fanout -separation 0.5
+
+# Keep repairs off the wires from block to block: they cross a channel or a
+# halo a few microns wide, where no row is, and a buffer would sit far away
+set block_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set on_blocks 1
+    foreach iterm $iterms {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set on_blocks 0; break }
+    }
+    if {$on_blocks} {
+        $net setDoNotTouch 1
+        incr block_nets
+    }
+}
+puts "Nets from block to block kept whole: $block_nets"
+
+# Spread the cells over the pockets, strip and columns, timing first
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+save_stage 3_1_global
+
+# Stitch the scan chains by location
+source flow/abacus_lbm/scan_stitch.tcl
+save_stage 3_2_scan
+
+# Buffer long and heavy nets and legalize, then repair setup on legal places,
+# so that legalization moves no repaired path far
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+report_stage 3_3_repair
+save_stage 3_3_repair
+
+# Legalize the repairs
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage 3_place
+report_checks -path_delay max -group_path_count 20 -digits 1 -format end > $reports/3_place_ends.rpt
+save_stage 3_place
+write_def $build/3_place.def
+
+# Routing demand of the placement, from a trial global route that is not kept.
+# Count the gcell edges whose demand exceeds the whole layer, not only the
+# share left after the adjustment.
+set adjustment 0.3
+set_global_routing_layer_adjustment M2-M7 $adjustment
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
+set file [open $reports/3_place_congestion.rpt]
+set over 0
+foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+    if {$usage > $capacity / (1 - $adjustment)} { incr over }
+}
+close $file
+puts "stage 3_place: $over gcell edges over the whole layer in the trial route"

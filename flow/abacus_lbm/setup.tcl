@@ -1,0 +1,64 @@
+# Abacus-LBM top settings
+
+# Floorplan
+set utilization 0.52
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set channel_least 2.0
+set strip_height 4.32
+set column_least 1.08
+set route_share 0.5
+set pin_rows 4
+set west_logic u_feeder.*
+set east_logic u_writer.*
+set west_tiles 2
+set ahb_margin 40
+
+# Pins
+set stream_pin_layer M5
+set stream_pin_pitch 0.096
+set control_pin_pitch 0.768
+set power_pin_layer M9
+
+# Grid
+set strap_pitch_m5 2.16
+set mesh_budget_pct 1.0
+set stack_cut_pitch 0.114
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.70
+set place_seed 1
+
+# Scan
+set scan_chains 8
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 20
+
+# Threshold mix
+set fast_vt *_ASAP7_75t_SL
+
+# Views of the tile and the row-buffer macros. The macros have a typical view
+# only, which stands for every corner; read it after the kit, whose first file
+# sets the units.
+proc read_level_lefs {} {
+    read_lef $::platform/lef/fakeregfile_128x64.lef
+    read_lef $::env(TILE_VIEWS)/collide_tile.lef
+}
+
+proc read_level_liberty {corner} {
+    read_liberty $::env(TILE_VIEWS)/collide_tile_[string tolower $corner].lib
+    read_liberty $::platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+proc read_kit_lefs {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $::env(FLOW_VTS) {
+        read_lef $::platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+    }
+}

@@ -1,0 +1,198 @@
+Abacus-LBM top runs
+===================
+
+This record follows the top from its first floorplan to a placed top that
+meets its clocks and leaves global routing with little overflow. You rerun it
+with ``make abacus_lbm-place``, ``make abacus_lbm-check`` and
+``make abacus_lbm-image``; reports are in ``build/abacus_lbm/reports/`` and logs
+in ``build/abacus_lbm/logs/``. Timing is at SS (0.63 V, 100 C) with ideal
+clocks, from ``constraints/abacus_lbm_func.sdc``: 30 ps of setup uncertainty,
+5% derates on cells and nets, 10% on the row-buffer macros, scan flops and
+clock gates in. Congestion is that of a trial global route after placement,
+with 30% of each layer held back, counted as the gcell edges whose demand
+exceeds the whole layer; the placement stage prints that count.
+
+The first runs used a stand-in for the tile. The RTL of the top changed between
+runs, so cell counts move a little from row to row.
+
+Power estimate and mesh
+-----------------------
+
+The estimate runs on the netlists at TT before the grid is drawn: the tile at
+18,094 cells and 10.9 mW, the top's own logic at 9,540 cells and 8.2 mW, with
+data nets switching in a fifth of the cycles, a micron of wire on each net and
+a clock tree at twice the flops' clock pins. The tile's netlist is 9,000 cells
+under its budget and will grow, so each part's power a cell is taken at the
+larger of its cells and its budget, 233,000 cells in all. A factor of 1.25
+covers glitches, and the 27 macros add 40.5 mW::
+
+    tile netlist 18094 cells, 10.89 mW; at 27000 cells 16.25 mW
+    top netlist 9540 cells, 8.21 mW; at 17000 cells 14.64 mW
+    logic 233000 cells, 144.6 mW, 0.621 uW a cell
+    estimate 1.25 x 144.6 mW + 27 x 1.5 mW = 221.3 mW
+    die 604.4 x 97.2 um, 0.0587 mm2, 3.77 W/mm2, 316 mA
+
+The first estimate took the netlists' 154,253 cells with a factor of 1.5
+(183.7 mW) and chose 1.2 um straps, which would not hold the budgets' cells.
+
+The mesh is solved strap by strap for each rail, fed by 16 um bumps at 50 um
+for each rail, against 1.0% of the supply (7.0 mV), which leaves 0.6% of the
+top's 1.6% for vias and lower layers:
+
+==========  ==========  =============  ==========
+Strap       Pitch a     Share of       Worst drop
+width       rail        M8 and M9      on the mesh
+==========  ==========  =============  ==========
+0.8 um      10.8 um     15%            41.7 mV
+2.0 um      10.8 um     37%            16.7 mV
+0.8 um      5.4 um      30%            12.6 mV
+1.2 um      5.4 um      44%            8.4 mV
+**1.6 um**  **5.4 um**  **59%**        **6.3 mV**
+2.0 um      5.4 um      74%            5.0 mV
+==========  ==========  =============  ==========
+
+The first choice put the bumps of the two rails in rows offset by half a pitch.
+A rail then reached the die's end 50 um from its last bump, and VSS dropped
+twice as much as VDD; the rails now share the rows and alternate every 25 um,
+centred on the die. The drop is a model of the mesh only; no static IR analysis
+has run.
+
+Free area and utilization
+-------------------------
+
+The outline comes from 52% of the synthesized cells with scan flops
+(1,644 um2), which asks for 3,162 um2 of free area. The die came out at
+604.368 x 97.200 um with 7,958 um2 free (7,824 um2 in rows). At the first
+placement the top's cells take 2,177 um2, 27.8% of the rows; by the
+synthesized netlist it is 20.7%::
+
+    pass  utilization 27.8%: 2177 um2 of the top's cells in 7824 um2 of rows, die 604.37 x 97.20 um
+    note  under the 52% target
+
+The target is out of reach. The tiles block M1 to M6 and the top's M7 runs
+north and south, so all horizontal wiring lies in the strip, the macro rows
+and the columns, and those were sized by congestion, not by cells. The strip
+(1,852 um2 of rows) holds 22% cells, the rows below the macro rows (1,435 um2)
+23%, the pockets above the first five tiles (1,529 um2) 7%. With the strip at
+2.16 um and two rows below each macro row the die reached 51% at placement, but
+a fifth of it overflowed in global routing. An east column at the larger of its
+two needs rather than their sum (15.0 um, not 23.2 um) reached 37.4%, but
+repair then added 430 um2 of buffers to the crowded writer, for the same
+overflow and 5 ps less slack, so the sum stands.
+
+Runs
+----
+
+=====================================================  =========  =========  ======  ===========
+Run                                                    WNS        TNS        Cells   Overflow
+=====================================================  =========  =========  ======  ===========
+Stand-in tile 77.76 um, strip 2.16 um                  +8.3 ps    0          13,713  none
+Tile view from its placement, clock through no tree    -1,373 ps  -244 ns    28,910  not judged
+Tile view with an ideal clock                          -258 ps    -9.4 ns    22,325  not judged
+False path to scan_out, block-to-block nets kept       -46.8 ps   -607 ps    18,389  not judged
+East column holds the writer's share                   +54.3 ps   0          16,746  22% of die
+Strip 4.32 um, columns for the stream, pins packed     +63.2 ps   0          15,935  16% of die
+Soft blockage in the strip, M4-M8 macro stacks         -119.5 ps  -215 ps    16,798  5% of die
+Strip open at the AHB-Lite pins                        +59.1 ps   0          16,067  4% of die
+Writer's macros east of the tiles' macros              +65.8 ps   0          15,468  3% of die
+Tile's own abstract, 2 rows below each macro row       +54.7 ps   0          16,693  7,763 edges
+4 rows below each macro row                            +58.1 ps   0          16,724  296 edges
+Vias above M5 at a 0.114 um cut pitch                  +56.6 ps   0          17,013  358 edges
+Mesh for 233,000 cells, 1.6 um straps                  +59.6 ps   0          16,727  267 edges
+=====================================================  =========  =========  ======  ===========
+
+Overflow is the share of the die that the trial route reports over capacity,
+and from the tile's own abstract on the count of gcell edges whose demand
+exceeds the whole layer. The first run's route left every edge with free
+tracks.
+
+*Stand-in tile.* The first tile view built from the tile's placement timed
+its clock through the unbuilt tree, 1.26 ns late, so every tile arc was
+600 ps too long and repair buffered the whole top. With an ideal clock the
+view matched the tile's budgets.
+
+*Scan outputs and block-to-block nets.* Eight paths ran from the last tile's
+lockup latches, which open on the falling edge, to ``scan_out`` with its 377 ps
+budget; no layout meets that. In functional operation the tester does not read
+``scan_out``, so the functional constraints now false-path it and shift mode
+times it. Repair also hung 6,800 buffers on the two-micron wires between
+tiles and macros and placed them in the pockets, 35 um away; those 6,431
+nets are now kept whole.
+
+*The writer.* Its read data pulled the writer's registers towards its macros
+above the middle tiles, where no rows are, and its output registers along the
+strip, 450 um from the rest::
+
+    u_writer.u_packer.m_axis_tdata*  256  x  89.0  578.9  584.4
+    Endpoint: u_writer.u_packer.partial[177]$_SDFF_PP0_   -40.5 ps
+
+The east column now takes the writer's whole share at 52%, which took the
+worst path to +54 ps.
+
+*Congestion.* The trial route then overflowed in the strip (36,000 tracks)
+and in the west column, where the feeder's 152 site wires run down to the first
+tile. The strip went to 4.32 um, each column to at least the width that the
+site stream needs on half of M5's and M7's tracks, and the stream pins to the
+ends, 0.096 um apart. Logic still crowded the strip, so it carries a soft
+blockage, which moved the configuration away from the AHB-Lite pins and broke
+the combinational path to HREADYOUT by 119 ps; the strip stays open 40 um each
+side of those pins. The rows below the macro rows finally took the overflow of
+the writer's 430 wires to its macros, which cross into the east column over
+the macro rows:
+
+=====================  ==========  ============  ======================
+Rows below macro row   Free area   Utilization,  Edges over the layer
+                                   synthesized
+=====================  ==========  ============  ======================
+2                      7,347 um2   22.4%         7,763 (6,014 at the
+                                                 macros)
+3                      7,674 um2   21.4%         6,516
+4                      7,958 um2   20.7%         296 (236 in the strip)
+=====================  ==========  ============  ======================
+
+Worst paths
+-----------
+
+The worst path ends in the feeder's control, and the fabric side's worst is
+the combinational path from the AHB-Lite inputs to HREADYOUT, which the
+strip's opening at those pins keeps short::
+
+    u_feeder.leaves_beat$_SDFFE_PP0P_/D    884.1  824.5   59.6 (MET)
+    ahb_readyout (output)                 1345.0 1277.1   67.9 (MET)
+    u_core_reset.u_sync.stage1$_DFF_P_/D   440.5   11.9  428.6 (MET)
+
+The tiles' views are ideal-clock models, so the tile-to-tile and tile-to-macro
+paths have no clock skew in them yet.
+
+Check of the floorplan
+----------------------
+
+``scripts/check_top_floorplan.tcl`` passes on the placed top. On a copy of
+the DEF with one macro turned back to R0, which also pushes it 13.6 um over the
+north edge and onto its neighbours' cells, it exits with 1::
+
+    MISS  macros turned R90, pin edge south
+    MISS  second row -13.566 um from the north edge
+    MISS  _16926_ stands in a halo
+    MISS  no cell in a halo
+    FAIL: 8 misses
+
+Sign-off's early run on the placed DEF (``signoff run signoff/abacus_lbm.toml
+--early build/abacus_lbm/3_place.def``) passes its checks of the constraints,
+the exceptions and the taps. It finds no Liberty for the tile under the name
+that ``signoff/abacus_lbm.toml`` gives, so paths through the tiles were not
+judged there.
+
+What is open
+------------
+
+* No clock tree yet: skew, the macros' early clock and hold at FF are for the
+  next round, and so is the scan-shift mode's hold (3 ps short at ideal
+  clocks).
+* No detailed route and no DRC. The via stacks above M5 now space their cuts
+  0.114 um apart, which should clear the V6 and V8 spacing rules; no deck has
+  judged them.
+* The drop is a model of the mesh; static IR waits for routing.
+* The 430 wires between the writer and its three macros above the last tiles
+  are the floorplan's densest crossing. Macros beside the writer's column would
+  remove it.
