@@ -17,3 +17,13 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 VIEWER = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # Highlights need the window, which runs offscreen; the script ends with exit
 VIEWER_WINDOW = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -gui -no_init -no_splash -threads $(THREADS)
+
+# Notes of the layout tool that carry no warning: a file read, a step's time and
+# a supply net found whole. A check of a placed block takes any other line
+# between its markers for a fault.
+LAYOUT_NOTES := ^read [^ ]+ generated-by: |^\[INFO LPN-0001\] |^\[INFO PSM-0040\] All shapes on net [^ ]+ are connected\.$$
+
+include tools/equivalence.mk
+
+# Hooks that turn the flow's settings into the tools' own options
+LAYOUT_HOOKS := tools/hooks/clock_tree.tcl
