@@ -23,6 +23,11 @@ KIT_SOURCES := $(foreach group,$(KIT_GROUPS),$(foreach vt,$(KIT_VTS),$(foreach c
 KIT_LIBERTY := $(patsubst %.gz,%,$(addprefix $(KIT_LIB)/,$(notdir $(KIT_SOURCES))))
 kit_liberty = $(filter %_SEQ_$(firstword $(2))_$(1)_nldm_220123.lib $(foreach vt,$(2),$(foreach group,$(filter-out SEQ,$(KIT_GROUPS)),%_$(group)_$(vt)_$(1)_nldm_211120.lib %_$(group)_$(vt)_$(1)_nldm_220122.lib)),$(KIT_LIBERTY))
 kit_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+kit_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+# GDS merge
+STREAM = klayout -zz -r
+KLAYOUT_VERSION := $(shell klayout -v 2>&1 | head -1)
 
 $(KIT_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -52,7 +57,8 @@ define block_flow
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SETUP := flow/common/setup.tcl flow/$(1)/setup.tcl
 $(1)_ENV := FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_LIB=$(KIT_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_VTS="$$($(1)_VTS)" FLOW_DONT_USE="$$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)" FLOW_SDC=$$($(1)_SDC) FLOW_CORNERS=SS
+	FLOW_VTS="$$($(1)_VTS)" FLOW_DONT_USE="$$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)" FLOW_SDC=$$($(1)_SDC) FLOW_CORNERS=SS \
+	FLOW_SHIFT_SDC=$$($(1)_SHIFT_SDC) FLOW_HOOKS="$(LAYOUT_HOOKS)"
 $(1)_STAGE_WORDS := $$(TOOL_VERSIONS) threads $(THREADS) vts $$($(1)_VTS) dont_use $$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)
 
 # Synthesis
@@ -76,38 +82,65 @@ $$(eval $$(call layout_stage,$(1),3_1_global,global_place,2_floorplan.odb))
 $$(eval $$(call layout_stage,$(1),3_2_scan,scan_stitch,3_1_global.odb))
 $$(eval $$(call layout_stage,$(1),3_3_repair,repair,3_2_scan.odb))
 $$(eval $$(call layout_stage,$(1),3_place,detail_place,3_3_repair.odb))
+$$(eval $$(call layout_stage,$(1),4_cts,cts,3_place.odb,flow/$(1)/clock.tcl $$($(1)_SHIFT_SDC) $(LAYOUT_HOOKS)))
+$$(eval $$(call layout_stage,$(1),5_1_grt,global_route,4_cts.odb,$$($(1)_SHIFT_SDC)))
+$$(eval $$(call layout_stage,$(1),5_2_route,detail_route,5_1_grt.odb))
+$$(eval $$(call layout_stage,$(1),6_final,finish,$$($(1)_ROUTED),$$($(1)_SHIFT_SDC)))
+$$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v: $$($(1)_DIR)/6_final.odb
+	@test -f $$@
 
-# Picture and floorplan check of the placed block
+# GDS: the cells' layouts merged into the routed DEF
+$$($(1)_DIR)/stamps/gds.hash: STAMP_FILES = $$($(1)_DIR)/6_final.def flow/common/gds.py
+$$($(1)_DIR)/stamps/gds.hash: STAMP_WORDS = $$(KLAYOUT_VERSION) $$(call kit_lef,$$($(1)_VTS)) $$(call kit_gds,$$($(1)_VTS))
+$$($(1)_DIR)/stamps/gds.hash: $$($(1)_DIR)/6_final.def
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/stamps/gds.hash
+	DEF=$$($(1)_DIR)/6_final.def GDS=$$@ TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	LEF="$$(call kit_lef,$$($(1)_VTS))" CELL_GDS="$$(call kit_gds,$$($(1)_VTS))" \
+	$$(STREAM) flow/common/gds.py > $$($(1)_DIR)/logs/6_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
+	tail -1 $$($(1)_DIR)/logs/6_gds.log
+
+# Pictures and floorplan check of the placed block
 $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl flow/common/port_flops.tcl
 	$$($(1)_ENV) FLOW_DEF=$$($(1)_DIR)/3_place.def FLOW_IMAGE=$$@ \
 	$$(VIEWER_WINDOW) flow/common/image.tcl > $$($(1)_DIR)/logs/3_place_image.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/3_place_image.log; exit 1; }
+
+$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.def flow/common/routed_image.tcl
+	$$($(1)_ENV) FLOW_DEF=$$($(1)_DIR)/6_final.def FLOW_IMAGE=$$@ \
+	$$(VIEWER_WINDOW) flow/common/routed_image.tcl > $$($(1)_DIR)/logs/6_final_image.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/6_final_image.log; exit 1; }
 
 $$($(1)_DIR)/reports/check_floorplan.log: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl doc/interface.rst flow/$(1)/setup.tcl
 	$$($(1)_ENV) FLOW_DEF=$$($(1)_DIR)/3_place.def \
 	$$(VIEWER) scripts/check_floorplan.tcl 2>&1 | tee $$@.partial
 	mv $$@.partial $$@
 
-# Abstract: one session for each corner, from constraints without driving cells
+# Abstract of the routed block: one session for each corner, from constraints
+# without driving cells
 $$($(1)_DIR)/abstract/$(1)_view.sdc: $$($(1)_SDC)
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 
-$$($(1)_DIR)/stamps/abstract.hash: STAMP_FILES = $$($(1)_DIR)/3_place.odb flow/common/abstract.tcl $$($(1)_SETUP) $$($(1)_DIR)/abstract/$(1)_view.sdc
+$$($(1)_DIR)/stamps/abstract.hash: STAMP_FILES = $$($(1)_DIR)/6_final.odb flow/common/abstract.tcl $$($(1)_SETUP) $$($(1)_DIR)/abstract/$(1)_view.sdc
 $$($(1)_DIR)/stamps/abstract.hash: STAMP_WORDS = $$($(1)_STAGE_WORDS)
-$$($(1)_DIR)/stamps/abstract.hash: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/abstract/$(1)_view.sdc
+$$($(1)_DIR)/stamps/abstract.hash: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/abstract/$(1)_view.sdc
 $$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/stamps/abstract.hash | $$(foreach corner,$(KIT_CORNERS),$$(call kit_liberty,$$(corner),$$($(1)_VTS)))
 	$$($(1)_ENV) FLOW_CORNERS=$$(shell echo $$* | tr a-z A-Z) FLOW_SDC=$$($(1)_DIR)/abstract/$(1)_view.sdc \
-	FLOW_INPUT=$$($(1)_DIR)/3_place.odb FLOW_VIEW=$$@ \
+	FLOW_INPUT=$$($(1)_DIR)/6_final.odb FLOW_VIEW=$$@ \
 	$$(LAYOUT) flow/common/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$*.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/abstract_$$*.log; exit 1; }
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract/$(1)_ss.lib
 
 # Targets of the level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-abstract $(1)-check $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds \
+	$(1)-abstract $(1)-check $(1)-image
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-global: $$($(1)_DIR)/3_1_global.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
-$(1)-image: $$($(1)_DIR)/3_place.png
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-grt: $$($(1)_DIR)/5_1_grt.odb
+$(1)-route: $$($(1)_DIR)/5_2_route.odb
+$(1)-final: $$($(1)_DIR)/6_final.odb
+$(1)-gds: $$($(1)_DIR)/6_final.gds
+$(1)-image: $$($(1)_DIR)/3_place.png $$($(1)_DIR)/6_final.png
 $(1)-check: $$($(1)_DIR)/reports/check_floorplan.log
 $(1)-abstract: $$(foreach corner,ss tt ff,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib)
 
@@ -145,12 +178,25 @@ collide_tile_FAST_VT := *_ASAP7_75t_SL
 # Synthesis sets the threshold mix; layout repair adds no SLVT cells.
 collide_tile_LAYOUT_DONT_USE := $(collide_tile_FAST_VT)
 collide_tile_FAST_VT_LIMIT := 0.28
+# The final stage reads the routed tile after its hold ECO
+collide_tile_ROUTED := 5_3_eco.odb
 
 BLOCKS := collide_tile
 $(eval $(call block_flow,collide_tile))
 
+# Hold ECO on the routed tile
+$(collide_tile_DIR)/stamps/5_3_eco.hash: STAMP_FILES = $(collide_tile_DIR)/5_2_route.odb flow/collide_tile/eco.tcl \
+	$(collide_tile_SETUP) $(collide_tile_SDC) $(collide_tile_SHIFT_SDC)
+$(collide_tile_DIR)/stamps/5_3_eco.hash: STAMP_WORDS = $(collide_tile_STAGE_WORDS)
+$(collide_tile_DIR)/stamps/5_3_eco.hash: $(collide_tile_DIR)/5_2_route.odb
+$(collide_tile_DIR)/5_3_eco.odb: $(collide_tile_DIR)/stamps/5_3_eco.hash | $(call kit_liberty,SS,$(collide_tile_VTS))
+	$(collide_tile_ENV) FLOW_INPUT=$(collide_tile_DIR)/5_2_route.odb FLOW_STAGE=5_3_eco \
+	$(LAYOUT) flow/collide_tile/eco.tcl > $(collide_tile_DIR)/logs/5_3_eco.log 2>&1 || { tail -30 $(collide_tile_DIR)/logs/5_3_eco.log; exit 1; }
+	grep -h "^stage " $(collide_tile_DIR)/logs/5_3_eco.log || true
+
 # The top's level
 -include flow/abacus_lbm.mk
+-include flow/ci.mk
 
 # Every level
 .PHONY: help synth floorplan place abstract ci-flow clean-%
@@ -162,8 +208,12 @@ abstract: $(addsuffix -abstract,$(BLOCKS))
 # The tile through global placement, for continuous integration
 ci-flow: collide_tile-global
 
-# Tile picture for the documentation
+# Tile pictures for the documentation
 doc/images/collide_tile_placed.png: $(BUILD)/collide_tile/3_place.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/images/collide_tile_routed.png: $(BUILD)/collide_tile/6_final.png
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -172,6 +222,8 @@ clean-%:
 
 help:
 	@echo "make <block>-synth | -floorplan | -global | -place | -check | -image | -abstract"
+	@echo "make <block>-cts | -grt | -route | -final | -gds                     after placement"
 	@echo "make synth | floorplan | place | abstract      every level: $(BLOCKS)"
 	@echo "make ci-flow                                    collide_tile through global placement"
 	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
+	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"

@@ -66,10 +66,10 @@ set_input_delay {*}$outside -min $neighbour_earliest $top_registers
 
 # Scan inputs reach only scan flops' SI pins, which no flop samples while scan_en is
 # low; half a period keeps them constrained. Scan outputs reach only the next tile's
-# scan inputs, so nothing outside needs time from them here and their budget is zero.
-# Shift mode times the chains.
+# scan inputs, so little outside needs time from them here. They get 20% of the
+# period, because an output budget must stay above zero. Shift mode times the chains.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $scan_inputs
 set_input_delay {*}$outside -min $neighbour_earliest $scan_inputs
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.20 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min [expr {-$neighbour_hold}] [get_ports {scan_out[*]}]

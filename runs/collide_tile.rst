@@ -126,3 +126,182 @@ What is open
   the routed one.
 * The die's side follows the netlist. Once the RTL settles, pin the side from
   that synthesis, so that the top can fix its row.
+
+Routing and sign-off
+--------------------
+
+This part takes the tile from placement to a routed database, a GDS and its
+views, and records the whole sign-off. You rerun it with
+``make collide_tile-gds collide_tile-abstract doc/images/collide_tile_routed.png``
+and ``signoff run signoff/collide_tile.toml --out build/signoff/tile_full -j 8``.
+Each stage saves a database in ``build/collide_tile/``:
+
+==============  ================================  ===========================================
+Database        Script                            What the stage does
+==============  ================================  ===========================================
+``4_cts``       ``flow/common/cts.tcl``           port buffers, clock tree, setup and hold repair
+``5_1_grt``     ``flow/common/global_route.tcl``  global route, repair on the routes
+``5_2_route``   ``flow/common/detail_route.tcl``  decap and fill, detailed route, antenna check
+``5_3_eco``     ``flow/collide_tile/eco.tcl``     hold ECO on the extracted routed tile
+``6_final``     ``flow/common/finish.tcl``        final database, DEF, netlist, SPEF, reports
+==============  ================================  ===========================================
+
+From the clock tree on, every repair and report times the functional and the
+shift mode at SS and FF in one session, so hold on the scan chains is repaired
+with the functional paths. The GDS comes from ``flow/common/gds.py`` in
+KLayout, and the views from the final database, one corner a session.
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the south clock pin, is estimated and routed on M4 to M6,
+and is built from LVT buffers with its skew bounded to 30 ps and its slew
+aimed at 50 ps at SS. After the tree the flow reads both constraint files
+again with ``::clock_tree_built`` set, so that the port budgets count from the
+built tree::
+
+    [INFO CTS-0901]  Latency 155.9 - 175.0 ps, skew 19.1 ps, largest slew at a register 49.7 ps, wire 4550 um
+
+Hold repair after the tree inserted 962 buffers at 891 endpoints, most of them
+on scan paths in shift mode and on input ports at FF. Utilization rose from
+59.4% to 62.8%.
+
+Ports
+~~~~~
+
+The first sign-off run of the timing and layout groups failed on three faults
+of the database, each of which the flow now mends:
+
+* 160 ``rowbuf_read_data`` inputs, and six ``scan_out`` outputs driven
+  straight from the lockup latches, met logic with no buffer. The tree stage
+  now buffers every input port and each output that a latch or gate drives.
+* The scan enable tree names each buffer and its output net alike, which
+  Yosys refuses when it reads the final netlist; the power and drop checks
+  could not run. The tree stage renames such nets with a ``_net`` suffix.
+* DEF can only describe the placement bands as fences, which readers take as
+  exclusive, so 39 cells that share the bands failed the placement check.
+  The final stage drops the bands, which have done their work by then.
+
+The functional constraints gave ``scan_out`` an output budget of zero, which
+sign-off refuses. The budget is now 20% of the period. The path from the
+lockup latch keeps 169 ps at TT.
+
+Power grid
+~~~~~~~~~~
+
+The IR maps placed the worst drop at single rows of dense adder logic, within
+a micron of an M5 strap. Setting the resistance of one group of layers to
+zero at a time on the placed tile showed where the drop sits:
+
+=====================================  ==========
+Resistance taken out                   Worst drop
+=====================================  ==========
+none                                   3.07%
+M1 and M2 rails                        0.36%
+V2 to V4 stacks from M2 to M5          1.76%
+M5, V5 and M6                          2.69%
+V1                                     3.02%
+=====================================  ==========
+
+The drop sits in the M1 and M2 rails between the via stacks to M5, so the
+feed points and the M6 pin shapes are not the cause; the pins already cover
+every M6 strap. M2 can't be widened, since the kit's LEF notes that wide
+follow rails break its rules. The M5 pairs now stand every 1.08 um instead of 2.16 um, which halves
+each rail's span and doubles the stacks. On the same placed tile that took the
+worst drop from 3.07% to 1.65%.
+
+The rest of the estimate's drop comes from its default activity, which
+propagates between 1 and 85 transitions a cycle onto 9,000 nets. With every
+net at 0.5 transitions a cycle, the routed tile drops 0.24% with the old
+pitch and 0.12% with the new one. Sign-off, at the workload's activity
+(12.2 mW at TT), reads 0.12%, at clock buffers::
+
+    drop/VDD 0.109 % (at most 0.4), 0.763 mV at clkbuf_0_core_clk (32.616, 28.89)
+    drop/VSS 0.11643 % (at most 0.4), 0.815 mV at clkbuf_leaf_1__03052_ (28.242, 65.34)
+
+Routing
+~~~~~~~
+
+Global routing ends with no gcell edge over its real tracks. About 15 edges
+go one track past the 25% reserve, down the middle of the tile where the bus
+enters the bus band and at the west stream pins::
+
+    [INFO GRT-9010] 17 gcell edges exceed the adjusted capacity by 18 tracks; all have free tracks.
+
+Detailed routing runs M2 to M6 for signals, with supply pins on M6, and ends
+with no violation after five passes. The kit has no antenna rules.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+Hold at FF came out at 4.8 ps after detailed routing, against 10 ps at global
+routing, because the routed tree moved the port registers' clock against the
+mean arrival that the input budgets count from. A scripted ECO on the
+extracted routed tile pads hold back to 10 ps and routes the touched nets
+again; the first ECO left 6.6 ps, because its constraints chose their
+reference register before the parasitics were read. Both the ECO and the
+final stage now read the constraints again after the SPEF.
+
+Results
+~~~~~~~
+
+===============================  ==============  ==============
+Figure                           Placed tile     Routed tile
+===============================  ==============  ==============
+Cells without fill and taps      18,486          20,964
+Cell area                        2,795 um2       2,990 um2
+Utilization                      59.4%           64.0%
+SLVT share                       3.2%            2.9%
+Setup WNS at SS (flow)           +36.5 ps        +23.4 ps
+Hold at FF (flow)                not repaired    +10.2 ps
+Global route overflow            not routed      0 real, 15 edges over reserve
+Router violations                not routed      0
+Static drop (default activity)   2.0%            2.2%
+Static drop at the workload      not run         0.12%
+===============================  ==============  ==============
+
+Sign-off
+~~~~~~~~
+
+The whole run took 12 minutes on 8 jobs and ends ``SIGNOFF OPEN``: 24 checks
+pass, and the three that fail stand in ``signoff/pending``. Its timing at each
+corner, both modes alike:
+
+=========  ==========  =========
+Corner     Setup       Hold
+=========  ==========  =========
+SS         +32.3 ps    +13.5 ps
+TT         +176.1 ps   +13.5 ps
+FF         +196.3 ps   +10.2 ps
+=========  ==========  =========
+
+The clock reaches the registers at 152 ps on average at SS, with 23 ps of
+skew, port registers within 12.6 ps of the mean (47 ps allowed) and at most
+36.9 ps of clock slew at TT (60 ps allowed). DRC, LVS by trace, routing,
+equivalence and the RTL comparison pass, and the bench covers 97.8% of lines
+and 94.9% of branches. The first whole run failed also on the row-buffer bits
+that carry no data, now listed under ``[[allow]]``, and on the six
+``scan_out`` ports that now have buffers.
+
+========  ================================================================
+Check     State
+========  ================================================================
+gatesim   The top's bench fails from seed 3 and from all ones, on the
+          synthesized netlist as on the final one, at an assertion of the
+          feeder's credit counter (182 credits). The bench is being finished.
+mutants   The top's bench catches 22 of 30 mutants (73.3%, 85% needed).
+record    ``runs/signoff.csv`` has no row for the tile yet.
+========  ================================================================
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+* The three checks above.
+* Hold at FF keeps 10.2 ps, which is the margin that flat timing at the top
+  needs; an RTL change that reruns the flow can leave it a few ps lower, so
+  read the ECO's report after each run.
+* ``flow/collide_tile/setup.tcl`` still sets ``strap_pitch_m5``, which the
+  grid no longer reads.
+* The top's sign-off configuration names the tile's Liberty files by role
+  (``collide_tile_slow.lib``), while the flow writes them by corner
+  (``collide_tile_ss.lib``).
