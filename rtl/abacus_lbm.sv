@@ -51,6 +51,7 @@ module abacus_lbm
   localparam int ROWBUF_WORD_BITS = ROWBUF_MACROS * ROWBUF_DATA_BITS;
 
   logic                   core_reset_n;
+  logic                   check_enable;
   logic                   fabric_reset_n;
 
   // Fabric registers
@@ -102,6 +103,12 @@ module abacus_lbm
     .async_reset_n(core_rst_n),
     .sync_reset_n(core_reset_n)
   );
+
+  // Arm the assertions once both the reset pin and its synchronized copy are
+  // released. The pin is low from the first cycle, so a simulation from a
+  // random start never judges registers that no reset has reached yet. No
+  // cell is built from this signal.
+  assign check_enable = core_rst_n && core_reset_n;
 
   reset_synchronizer u_fabric_reset (
     .clock(fabric_clk),
@@ -176,6 +183,7 @@ module abacus_lbm
     .clock(core_clk),
     .reset_n(core_reset_n),
     .test_enable(scan_en),
+    .check_enable(check_enable),
     .run_start(run_start),
     .enable(run_enable),
     .width_last(width_last),
@@ -238,6 +246,7 @@ module abacus_lbm
     for (genvar k = 0; k < ROWBUF_MACROS; k++) begin : g_buffer
       row_buffer_ram u_buffer (
         .clock(core_clk),
+        .check_enable(check_enable),
         .read_enable(read_enable[k]),
         .read_address(read_address[k*ROWBUF_ADDR_BITS +: ROWBUF_ADDR_BITS]),
         .read_data(read_data[k*ROWBUF_DATA_BITS +: ROWBUF_DATA_BITS]),
@@ -255,6 +264,7 @@ module abacus_lbm
     .clock(core_clk),
     .reset_n(core_reset_n),
     .test_enable(scan_en),
+    .check_enable(check_enable),
     .kept_last(kept_last),
     .site_valid(chain_valid[N]),
     .site_data(chain_data[N]),

@@ -5,6 +5,7 @@ module credit_counter
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic check_enable,
   input  logic spend,
   input  logic credit_return,
   output logic available,
@@ -43,9 +44,9 @@ module credit_counter
 
   assign full = credits == COUNT_BITS'(WRITER_ENTRIES);
 
-  // Check the count against the writer's size
+  // Check the count against the writer's size, once a reset has acted
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (credits <= COUNT_BITS'(WRITER_ENTRIES))
         else $error("credit_counter: %0d credits, more than the writer holds", credits);
       assert (available == (credits != '0))

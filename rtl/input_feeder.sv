@@ -9,6 +9,7 @@ module input_feeder
   input  logic                   clock,
   input  logic                   reset_n,
   input  logic                   test_enable,
+  input  logic                   check_enable,
 
   // Run control
   input  logic                   run_start,
@@ -403,6 +404,7 @@ module input_feeder
   credit_counter u_credits (
     .clock(clock),
     .reset_n(reset_n),
+    .check_enable(check_enable),
     .spend(spend),
     .credit_return(credit_return),
     .available(credit_available),

@@ -8,6 +8,7 @@ module output_writer
   input  logic                    clock,
   input  logic                    reset_n,
   input  logic                    test_enable,
+  input  logic                    check_enable,
 
   // Run configuration: the last kept column, W-N-1
   input  logic [COLUMN_BITS-1:0]  kept_last,
@@ -84,6 +85,7 @@ module output_writer
   for (genvar k = 0; k < ROWBUF_MACROS; k++) begin : g_buffer
     row_buffer_ram u_buffer (
       .clock(clock),
+      .check_enable(check_enable),
       .read_enable(read_enable),
       .read_address(read_pointer),
       .read_data(read_entry[k*ROWBUF_DATA_BITS +: ROWBUF_DATA_BITS]),
@@ -144,9 +146,9 @@ module output_writer
 
   assign idle = (stored == '0) && !write_enable && !read_valid && packer_idle;
 
-  // Check that the credits keep the FIFO from overflowing
+  // Check that the credits keep the FIFO from overflowing, once a reset has acted
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!(write_enable && stored == COUNT_BITS'(WRITER_ENTRIES)))
         else $error("output_writer: site written into a full buffer");
     end

@@ -4,6 +4,7 @@ module row_buffer_ram
   import lbm_pkg::*;
 (
   input  logic                        clock,
+  input  logic                        check_enable,
   input  logic                        read_enable,
   input  logic [ROWBUF_ADDR_BITS-1:0] read_address,
   output logic [ROWBUF_DATA_BITS-1:0] read_data,
@@ -24,10 +25,11 @@ module row_buffer_ram
     .wmask_in({ROWBUF_DATA_BITS{1'b1}})
   );
 
-  // Check that no cycle reads and writes one word; case equality keeps an
-  // unknown enable before reset from firing it
+  // Check that no cycle reads and writes one word. The check waits for
+  // check_enable, which rises only after a reset has reached every register,
+  // because a simulation from a random start state holds any enables before it.
   always_ff @(posedge clock) begin
-    if (read_enable === 1'b1 && write_enable === 1'b1) begin
+    if (check_enable && read_enable === 1'b1 && write_enable === 1'b1) begin
       assert (read_address !== write_address)
         else $error("row_buffer_ram: read and write of word %0d in one cycle", read_address);
     end
