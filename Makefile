@@ -153,7 +153,7 @@ define layout_stage
 $$($(1)_DIR)/stamps/$(2).hash: STAMP_FILES = $$($(1)_DIR)/$(4) flow/common/$(3).tcl $$($(1)_SETUP) $(5) $$($(1)_SDC)
 $$($(1)_DIR)/stamps/$(2).hash: STAMP_WORDS = $$($(1)_STAGE_WORDS)
 $$($(1)_DIR)/stamps/$(2).hash: $$($(1)_DIR)/$(4)
-$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/stamps/$(2).hash | $$(call kit_liberty,SS,$$($(1)_VTS))
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/stamps/$(2).hash | $$(foreach corner,$(KIT_CORNERS),$$(call kit_liberty,$$(corner),$$($(1)_VTS)))
 	@mkdir -p $$($(1)_DIR)/logs
 	$$($(1)_ENV) FLOW_INPUT=$$($(1)_DIR)/$(4) FLOW_STAGE=$(2) \
 	$$(LAYOUT) flow/common/$(3).tcl > $$($(1)_DIR)/logs/$(2).log 2>&1 || { tail -30 $$($(1)_DIR)/logs/$(2).log; exit 1; }
@@ -189,7 +189,7 @@ $(collide_tile_DIR)/stamps/5_3_eco.hash: STAMP_FILES = $(collide_tile_DIR)/5_2_r
 	$(collide_tile_SETUP) $(collide_tile_SDC) $(collide_tile_SHIFT_SDC)
 $(collide_tile_DIR)/stamps/5_3_eco.hash: STAMP_WORDS = $(collide_tile_STAGE_WORDS)
 $(collide_tile_DIR)/stamps/5_3_eco.hash: $(collide_tile_DIR)/5_2_route.odb
-$(collide_tile_DIR)/5_3_eco.odb: $(collide_tile_DIR)/stamps/5_3_eco.hash | $(call kit_liberty,SS,$(collide_tile_VTS))
+$(collide_tile_DIR)/5_3_eco.odb: $(collide_tile_DIR)/stamps/5_3_eco.hash | $(foreach corner,$(KIT_CORNERS),$(call kit_liberty,$(corner),$(collide_tile_VTS)))
 	$(collide_tile_ENV) FLOW_INPUT=$(collide_tile_DIR)/5_2_route.odb FLOW_STAGE=5_3_eco \
 	$(LAYOUT) flow/collide_tile/eco.tcl > $(collide_tile_DIR)/logs/5_3_eco.log 2>&1 || { tail -30 $(collide_tile_DIR)/logs/5_3_eco.log; exit 1; }
 	grep -h "^stage " $(collide_tile_DIR)/logs/5_3_eco.log || true
@@ -205,8 +205,9 @@ floorplan: $(addsuffix -floorplan,$(BLOCKS))
 place: $(addsuffix -place,$(BLOCKS))
 abstract: $(addsuffix -abstract,$(BLOCKS))
 
-# The tile through global placement, for continuous integration
-ci-flow: collide_tile-global
+# The tile through detailed placement, for continuous integration; flow/ci.mk
+# adds the checks of the placed tile
+ci-flow: collide_tile-place
 
 # Tile pictures for the documentation
 doc/images/collide_tile_placed.png: $(BUILD)/collide_tile/3_place.png
@@ -224,6 +225,6 @@ help:
 	@echo "make <block>-synth | -floorplan | -global | -place | -check | -image | -abstract"
 	@echo "make <block>-cts | -grt | -route | -final | -gds                     after placement"
 	@echo "make synth | floorplan | place | abstract      every level: $(BLOCKS)"
-	@echo "make ci-flow                                    collide_tile through global placement"
+	@echo "make ci-flow                                    collide_tile through detailed placement, checked"
 	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
 	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"

@@ -243,7 +243,15 @@ module abacus_lbm
       .scan_out(chain_scan[t+1])
     );
 
+    // Tie the data bits that no row-delay word uses at the macro, not at the
+    // tile's constant outputs, which the tile's timing view leaves unclocked
     for (genvar k = 0; k < ROWBUF_MACROS; k++) begin : g_buffer
+      localparam int USED_BITS = ROWBUF_WORD_USED[k];
+
+      logic [ROWBUF_DATA_BITS-1:0] macro_write_data;
+
+      assign macro_write_data = ROWBUF_DATA_BITS'(write_data[k*ROWBUF_DATA_BITS +: USED_BITS]);
+
       row_buffer_ram u_buffer (
         .clock(core_clk),
         .check_enable(check_enable),
@@ -252,7 +260,7 @@ module abacus_lbm
         .read_data(read_data[k*ROWBUF_DATA_BITS +: ROWBUF_DATA_BITS]),
         .write_enable(write_enable[k]),
         .write_address(write_address[k*ROWBUF_ADDR_BITS +: ROWBUF_ADDR_BITS]),
-        .write_data(write_data[k*ROWBUF_DATA_BITS +: ROWBUF_DATA_BITS])
+        .write_data(macro_write_data)
       );
     end
   end

@@ -48,6 +48,10 @@ package lbm_pkg;
   localparam int ROWBUF_ADDR_BITS = 7;
   localparam int ROWBUF_DATA_BITS = 64;
 
+  // bits of each macro's word that a row delay uses: 98 across macros 0 and 1
+  // (six populations and the tag), 50 in macro 2 (three and the tag)
+  localparam int ROWBUF_WORD_USED[ROWBUF_MACROS] = '{64, 34, 50};
+
   // pass-through bus
   localparam int RESULT_BUS_BITS = 265;
 
