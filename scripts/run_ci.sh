@@ -7,13 +7,15 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+verdicts=build/ci/verdicts
+mkdir -p "${verdicts}"
 
-# run one named step and count it
+# Run one named step and count it
 step() {
   local name=$1
   shift
   echo "=== ${name}: $*"
-  local start=$SECONDS
+  local start=${SECONDS}
   if "$@"; then
     passed=$((passed + 1))
     echo "=== ${name}: passed in $((SECONDS - start)) s"
@@ -24,26 +26,24 @@ step() {
   fi
 }
 
-# require a partial or better verdict from a limited sign-off run
+# Require exit 0 and the partial verdict, the best that a limited sign-off run gives
 signoff_partial() {
-  local log
-  log=$(mktemp)
-  signoff run "$@" 2>&1 | tee "${log}"
+  local name=$1
+  shift
+  signoff run "$@" -j 8 2>&1 | tee "${verdicts}/${name}.log"
   local status=${PIPESTATUS[0]}
-  local verdict
-  verdict=$(tail -n 1 "${log}")
-  rm -f "${log}"
-  [ "${status}" -eq 0 ] && [[ "${verdict}" == "SIGNOFF PARTIAL"* || "${verdict}" == "SIGNOFF PASS"* || "${verdict}" == "SIGNOFF OPEN"* ]]
+  [ "${status}" -eq 0 ] && [[ "$(tail -n 1 "${verdicts}/${name}.log")" == "SIGNOFF PARTIAL"* ]]
 }
 
-step lock signoff lock
-step top_function signoff_partial signoff/abacus_lbm.toml --only lock,design,bench,mutants --out build/signoff/ci_top
-step tile_function signoff_partial signoff/collide_tile.toml --only lock,design,bench --out build/signoff/ci_tile
-step tile_flow make ci-flow
-step tile_equivalence make ci-equivalence
-step tile_early signoff_partial signoff/collide_tile.toml --early build/collide_tile/3_place.def --out build/signoff/ci_tile_early
-step top_early signoff_partial signoff/abacus_lbm.toml --early build/abacus_lbm/1_synth.v --out build/signoff/ci_top_early
-step tile_floorplan make check-floorplan
+# Steps of CI
+step top_function signoff_partial top_function signoff/abacus_lbm.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step tile_function signoff_partial tile_function signoff/collide_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+step tile_flow make --no-print-directory ci-flow
+step tile_equivalence make --no-print-directory ci-equivalence
+step tile_early signoff_partial tile_early signoff/collide_tile.toml --early build/collide_tile/3_place.def --out build/signoff/ci_tile_early
+step top_synthesis make --no-print-directory collide_tile-abstract abacus_lbm-synth
+step top_early signoff_partial top_early signoff/abacus_lbm.toml --early build/abacus_lbm/1_synth.v --out build/signoff/ci_top_early
+step tile_floorplan make --no-print-directory collide_tile-check
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
