@@ -31,7 +31,7 @@ $$($(1)_EQUIVALENCE)/in/stages/ladder.txt: $$($(1)_DIR)/1_synth.v
 # Reference without the added outputs
 $$($(1)_EQUIVALENCE)/in/reference.v: $$($(1)_RTL) | $$($(1)_EQUIVALENCE_LIBERTY)
 	@mkdir -p $$(@D)
-	$$(SYNTHESIS_TOOL) ref --top $(1) $$(addprefix --lib ,$$($(1)_EQUIVALENCE_LIBERTY)) $$(addprefix --remove-port ,$(5)) \
+	$$(SYNTHESIS_TOOL) ref --top $(1) --threads $(THREADS) $$(addprefix --lib ,$$($(1)_EQUIVALENCE_LIBERTY)) $$(addprefix --remove-port ,$(5)) \
 		--findings $$($(1)_EQUIVALENCE)/reference_findings.txt -o $$@ $$($(1)_RTL) > $$($(1)_EQUIVALENCE)/reference.log 2>&1 \
 		|| { tail -20 $$($(1)_EQUIVALENCE)/reference.log; exit 1; }
 
