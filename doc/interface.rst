@@ -118,7 +118,9 @@ ENABLE written to 1 during the core's copy               The core copies only fr
                                                          the next start.
 Fabric reset during the core's copy                      The copy is discarded, because ENABLE is low three
                                                          core cycles after the copy.
-ENABLE cleared during a run                              The run stops before the next strip's first beat.
+ENABLE cleared during a run                              The run stops before the next strip's first beat,
+                                                         even if ENABLE is set again before that boundary.
+                                                         A new run then starts once the flush is done.
 Configuration write while BUSY                           Refused with ERROR.
 Core reset during a run                                  The run ends at once. The tiles' row marks become
                                                          flush, credits return to 128, READY clears.

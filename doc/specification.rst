@@ -271,8 +271,9 @@ count not zero) and sets the sticky error bit instead of starting where the copy
 is out of range. Every start decision (started, cancelled or refused) is
 acknowledged to the fabric side.
 
-A run ends after its strips, or at the next strip boundary if ENABLE falls or
-the feeder finds a misplaced TLAST. The decision to stop is taken before the
+A run ends after its strips, or at the next strip boundary once ENABLE has been
+seen low during the run (even if it is high again by then), or once the feeder
+has found a misplaced TLAST. The decision to stop is taken before the
 feeder accepts the first beat of a strip. Once that beat is accepted, the whole
 strip is processed. After a decision to stop, ``s_axis_tready`` stays low until
 the next run. The feeder then issues the N+1 flush rows. The core stays busy

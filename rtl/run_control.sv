@@ -99,7 +99,9 @@ module run_control
   assign enable_valid = sample_valid[1];
   assign enable_high = enable_valid && enable_sync;
   assign enable_low = enable_valid && !enable_sync;
-  assign run_enable = enable_high;
+  // Stop at the next strip boundary once ENABLE has been seen low in this run,
+  // even if it is high again by then, so that a short clear is never lost
+  assign run_enable = enable_high && !seen_low;
 
   // Note ENABLE low once since reset (READY) and since the last start
   always_ff @(posedge clock) begin
