@@ -1947,6 +1947,22 @@ module abacus_lbm_tb;
     style.wall_percent = 15;
     run_strips("scattered halo and walls", make_config(3400, 700, 1300, -900), width, 8, 2, style,
                15, 15);
+
+    // fluid first and last rows, so the halo erodes N rows in from each end
+    width = 2 * depth + 7;
+    style = channel_style(width, 2 * depth + 4, depth);
+    style.wall_rows = 0;
+    style.inlet_column = -1;
+    style.obstacle_column = -1;
+    style.limit = 3000;
+    run_strips("row erosion", make_config(2600, 0, 0, 0), width, 2 * depth + 4, 1, style, 0, 0);
+
+    // wide populations over many fluid sites, to reach the rounding of every product
+    width = 64;
+    style = channel_style(width, 10, depth);
+    style.limit = 16000;
+    style.wall_percent = 4;
+    run_strips("wide populations", make_config(2900, 3000, -2500, 1700), width, 10, 2, style, 0, 0);
   endtask
 
   // Main
