@@ -147,3 +147,87 @@ Second reading
      - Serious
      - The tile's bus ports carry 60% external delay, the site stream 55%.
      - Tile constraints, flat timing across the hierarchy
+
+RTL review
+----------
+
+The RTL of the feeder's flow control, the row counters and the configuration
+crossing was read against the "RTL Review Checklist", area by area (sections 5
+to 18). Each row gives what the code does and the test or assertion that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Area
+     - Finding in the code
+     - Covered by
+   * - A, decision traceability
+     - Credits are spent for the pushed-out site (``input_feeder``,
+       ``pushout_kept``), the stop is decided before a strip's first beat
+       (``stop``), and the core stays busy through the drain
+       (``run_control``, ``RUN_DRAIN``). ``lag_sites`` carries its derivation
+       N(W+1) in a comment.
+     - ``workload``, ``stalls``, ``enable``, ``limits``
+   * - B, accepted events
+     - Beats are counted on ``s_axis_tvalid && s_axis_tready``, TLAST is
+       checked only on accepted beats, and credits return when the writer
+       reads an entry out, not when it is offered.
+     - ``tlast``, ``stalls``
+   * - C, simultaneous events
+     - A spend and a return in one cycle cancel in ``credit_counter``. A strip
+       entering and leaving the trailing counters in one cycle leaves
+       ``lag_strips`` unchanged. Setting the start-pending flag wins over its
+       clear in one fabric cycle. A read right behind a write returns the new
+       value.
+     - Credit assertions in ``credit_counter``, ``illegal_config``
+   * - D, width and sign
+     - Credits are 8 bits for 0 to 128, the lag counter 11 bits for up to
+       8 x 129, row and strip counters 16 bits. ``rows_last`` and
+       ``width_last`` subtract one from values that the range check keeps
+       non-zero. A zero width computed before the check is never used,
+       because the run is refused in ``RUN_CHECK``.
+     - ``illegal_config``, ``limits`` (W = 2N+1, H = 1)
+   * - E, reset
+     - Each domain has its own synchronizer and synchronous reset. A core
+       reset returns the credits to 128, sets the tiles' row marks to flush and
+       clears READY and the sticky errors, which the specification ties to
+       the core reset. The ENABLE synchronizer has no reset, and a
+       reset-cleared shift register marks when its samples are real.
+     - ``core_reset``, ``fabric_reset``, ``resets``
+   * - F, state machines
+     - ``run_control`` and the feeder have a default branch back to idle.
+       The drain waits on the sink by design, since BUSY must cover the last
+       accepted beat.
+     - ``stalls`` (sink freeze), ``limits``
+   * - G, clock domain crossings
+     - Only levels cross: ENABLE, BUSY, READY, both errors, and the start
+       acknowledge as a toggle whose edge is taken after the second stage.
+       The configuration words are held stable by refusing writes while
+       ENABLE or BUSY is set, and the core copies them only when the
+       synchronized ENABLE allows. Either side can be reset alone.
+     - ``fabric_reset`` (reset at each fabric cycle around the ENABLE write),
+       ``resets``
+   * - H, states after recovery
+     - After a core reset the first sites of each tile carry reset marks and
+       sit at columns 65 and up, so their row-buffer writes never meet a read
+       of the first real row. The start pending flag clears when READY falls.
+     - ``core_reset``, the row-buffer assertion
+   * - I, parameters
+     - ``CASCADE_DEPTH`` (6 to 8) sizes the lag, the drain
+       (N ``TILE_LATENCY`` + 4 cycles) and the width limit 2N+1. No
+       elaboration-time check rejects other depths, because the RTL allows
+       system tasks only in assertions.
+     - Scratch runs at N = 6, 7 and 8
+   * - J, assertions
+     - The credit count, the writer's overflow and the row-buffer address
+       rule are asserted in the RTL. They are armed only after the reset pin
+       and its synchronized copy are released, because gate-level runs start
+       from random states.
+     - ``stalls`` reaches 125 of 128 entries, so the antecedents occur
+   * - K, X propagation
+     - Row marks, valid bits and addresses are reset. Data registers are not,
+       and unwritten macro words never reach a tag or a control output,
+       because flush rows are forced to halo.
+     - Four-state runs of every test, the four-state check after reset
