@@ -21,7 +21,7 @@ abacus_lbm_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 abacus_lbm_ENV := FLOW_BLOCK=abacus_lbm FLOW_BUILD=$(abacus_lbm_DIR) FLOW_LIB=$(KIT_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_VTS="$(abacus_lbm_VTS)" FLOW_DONT_USE="$(abacus_lbm_DONT_USE)" FLOW_SDC=$(abacus_lbm_SDC) \
-	FLOW_CORNERS=SS TILE_VIEWS=$(abacus_lbm_TILE_VIEWS)
+	FLOW_CORNERS=SS TILE_VIEWS=$(abacus_lbm_TILE_VIEWS) FLOW_SHIFT_SDC=$(abacus_lbm_SHIFT_SDC)
 abacus_lbm_WORDS := $(TOOL_VERSIONS) threads $(THREADS) vts $(abacus_lbm_VTS) dont_use $(abacus_lbm_DONT_USE) \
 	tile_views $(abacus_lbm_TILE_VIEWS)
 abacus_lbm_SETUP := flow/common/setup.tcl flow/abacus_lbm/setup.tcl
@@ -99,10 +99,89 @@ doc/images/abacus_lbm_placed.png: $(abacus_lbm_DIR)/3_place.def flow/abacus_lbm/
 	$(VIEWER) flow/abacus_lbm/image.tcl > $(abacus_lbm_DIR)/logs/image.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/image.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
-.PHONY: abacus_lbm-synth abacus_lbm-power abacus_lbm-floorplan abacus_lbm-place abacus_lbm-check abacus_lbm-image
+# Stages after placement: $(1) stage, $(2) script, $(3) input in the top's
+# folder, $(4) other files that the stage reads. They time both corners.
+abacus_lbm_TILE_FAST := $(abacus_lbm_TILE_VIEWS)/collide_tile_ff.lib
+# The routed database that the final stage reads; an ECO stage may stand in between
+abacus_lbm_ROUTED := 5_2_route.odb
+define abacus_lbm_stage
+
+$(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_FILES = $(abacus_lbm_DIR)/$(3) $(abacus_lbm_SETUP) flow/abacus_lbm/$(2).tcl \
+	flow/abacus_lbm/corners.tcl $(abacus_lbm_SDC) $(abacus_lbm_SHIFT_SDC) $(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST) $(4)
+$(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_WORDS = $(abacus_lbm_WORDS)
+$(abacus_lbm_DIR)/stamps/$(1).hash: $(abacus_lbm_DIR)/$(3)
+$(abacus_lbm_DIR)/$(1).odb: $(abacus_lbm_DIR)/stamps/$(1).hash | $(foreach corner,$(KIT_CORNERS),$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
+	$(abacus_lbm_ENV) FLOW_INPUT=$(abacus_lbm_DIR)/$(3) FLOW_STAGE=$(1) \
+	$(LAYOUT) flow/abacus_lbm/$(2).tcl > $(abacus_lbm_DIR)/logs/$(1).log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/$(1).log; exit 1; }
+	grep -h "^stage \|^clock \|^route " $(abacus_lbm_DIR)/logs/$(1).log || true
+
+endef
+
+$(eval $(call abacus_lbm_stage,4_cts,clock,3_place.odb))
+$(eval $(call abacus_lbm_stage,5_1_grt,global_route,4_cts.odb))
+$(eval $(call abacus_lbm_stage,5_2_route,detail_route,5_1_grt.odb))
+$(eval $(call abacus_lbm_stage,6_final,finish,$(abacus_lbm_ROUTED)))
+$(abacus_lbm_DIR)/6_final.def $(abacus_lbm_DIR)/6_final.v: $(abacus_lbm_DIR)/6_final.odb
+	@test -f $@
+
+# Extracted wires and timing of the final layout at every corner
+$(abacus_lbm_DIR)/6_final.spef: $(abacus_lbm_DIR)/6_final.odb flow/abacus_lbm/final_report.tcl flow/abacus_lbm/corners.tcl
+	$(abacus_lbm_ENV) FLOW_INPUT=$< \
+	$(LAYOUT) flow/abacus_lbm/final_report.tcl > $(abacus_lbm_DIR)/logs/6_report.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/6_report.log; exit 1; }
+	grep -h "^stage " $(abacus_lbm_DIR)/logs/6_report.log
+
+# GDS: the cells' and the tiles' layouts merged into the routed DEF. The
+# row-buffer macros have no layout and stay empty cells.
+abacus_lbm_TILE_LAYOUT ?= $(BUILD)/collide_tile
+$(abacus_lbm_DIR)/stamps/gds.hash: STAMP_FILES = $(abacus_lbm_DIR)/6_final.def flow/abacus_lbm/gds.py \
+	$(abacus_lbm_TILE_LAYOUT)/6_final.gds $(abacus_lbm_TILE_VIEWS)/collide_tile.lef
+$(abacus_lbm_DIR)/stamps/gds.hash: STAMP_WORDS = $(KLAYOUT_VERSION) $(call kit_lef,$(abacus_lbm_VTS)) $(call kit_gds,$(abacus_lbm_VTS))
+$(abacus_lbm_DIR)/stamps/gds.hash: $(abacus_lbm_DIR)/6_final.def
+$(abacus_lbm_DIR)/6_final.gds: $(abacus_lbm_DIR)/stamps/gds.hash
+	DEF=$(abacus_lbm_DIR)/6_final.def GDS=$@ TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	LEF="$(call kit_lef,$(abacus_lbm_VTS)) $(abacus_lbm_MACRO_LEF) $(abacus_lbm_TILE_VIEWS)/collide_tile.lef" \
+	CELL_GDS="$(call kit_gds,$(abacus_lbm_VTS))" BLOCK_GDS=$(abacus_lbm_TILE_LAYOUT)/6_final.gds EMPTY_CELLS=fakeregfile_128x64 \
+	$(STREAM) flow/abacus_lbm/gds.py > $(abacus_lbm_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/6_gds.log; exit 1; }
+	tail -3 $(abacus_lbm_DIR)/logs/6_gds.log
+
+# Picture of the routed top
+doc/images/abacus_lbm_routed.png: $(abacus_lbm_DIR)/6_final.def flow/abacus_lbm/routed_image.tcl
+	@mkdir -p $(@D)
+	$(abacus_lbm_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=2400 \
+	$(VIEWER_WINDOW) flow/abacus_lbm/routed_image.tcl > $(abacus_lbm_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/routed_image.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+# Flat timing and clock skew across the hierarchy, from each level's final
+# netlist and parasitics, one corner a session
+abacus_lbm_FLAT_ENV = $(abacus_lbm_ENV) TOP_NETLIST=$(abacus_lbm_DIR)/6_final.v TOP_SPEF=$(abacus_lbm_DIR)/6_final.spef \
+	TILE_NETLIST=$(abacus_lbm_TILE_LAYOUT)/6_final.v TILE_SPEF=$(abacus_lbm_TILE_LAYOUT)/6_final.spef
+abacus_lbm_FLAT_INPUTS = $(abacus_lbm_DIR)/6_final.v $(abacus_lbm_DIR)/6_final.spef $(abacus_lbm_TILE_LAYOUT)/6_final.v \
+	$(abacus_lbm_TILE_LAYOUT)/6_final.spef flow/abacus_lbm/flat_design.tcl $(abacus_lbm_SDC)
+abacus_lbm_FLAT_SDC ?= $(abacus_lbm_SDC)
+$(abacus_lbm_DIR)/reports/flat_timing_%.txt: $(abacus_lbm_FLAT_INPUTS) scripts/flat_timing.tcl | $(foreach corner,SS FF,$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
+	$(abacus_lbm_FLAT_ENV) FLAT_CORNER=$* FLAT_SDC=$(abacus_lbm_FLAT_SDC) FLAT_REPORT=$@.partial \
+	$(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(abacus_lbm_DIR)/logs/flat_timing_$*.log | grep "^flat timing"
+	mv $@.partial $@
+
+$(abacus_lbm_DIR)/reports/clock_skew_%.txt: $(abacus_lbm_FLAT_INPUTS) scripts/clock_skew.tcl | $(foreach corner,SS FF,$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
+	$(abacus_lbm_FLAT_ENV) FLAT_CORNER=$* FLAT_SDC=$(abacus_lbm_SDC) SKEW_LIMIT=100 \
+	$(LAYOUT) scripts/clock_skew.tcl 2>&1 | tee $(abacus_lbm_DIR)/logs/clock_skew_$*.log | grep "^clock skew" | tee $@.partial
+	mv $@.partial $@
+
+.PHONY: abacus_lbm-synth abacus_lbm-power abacus_lbm-floorplan abacus_lbm-place abacus_lbm-cts abacus_lbm-grt abacus_lbm-route \
+	abacus_lbm-final abacus_lbm-report abacus_lbm-gds abacus_lbm-routed-image abacus_lbm-flat abacus_lbm-skew abacus_lbm-check abacus_lbm-image
 abacus_lbm-synth: $(abacus_lbm_DIR)/1_synth.v
 abacus_lbm-power: $(abacus_lbm_DIR)/reports/power_collide_tile.txt $(abacus_lbm_DIR)/reports/power_abacus_lbm.txt
 abacus_lbm-floorplan: $(abacus_lbm_DIR)/2_floorplan.odb
 abacus_lbm-place: $(abacus_lbm_DIR)/3_place.odb
+abacus_lbm-cts: $(abacus_lbm_DIR)/4_cts.odb
+abacus_lbm-grt: $(abacus_lbm_DIR)/5_1_grt.odb
+abacus_lbm-route: $(abacus_lbm_DIR)/5_2_route.odb
+abacus_lbm-final: $(abacus_lbm_DIR)/6_final.odb
+abacus_lbm-gds: $(abacus_lbm_DIR)/6_final.gds
+abacus_lbm-report: $(abacus_lbm_DIR)/6_final.spef
+abacus_lbm-routed-image: doc/images/abacus_lbm_routed.png
+abacus_lbm-flat: $(foreach corner,SS FF,$(abacus_lbm_DIR)/reports/flat_timing_$(corner).txt)
+abacus_lbm-skew: $(foreach corner,SS FF,$(abacus_lbm_DIR)/reports/clock_skew_$(corner).txt)
 abacus_lbm-check: $(abacus_lbm_DIR)/reports/check_top_floorplan.log
 abacus_lbm-image: doc/images/abacus_lbm_placed.png

@@ -23,3 +23,40 @@ name = "collide_tile"
 lef = "build/collide_tile/abstract/collide_tile.lef"
 gds = "build/collide_tile/6_final.gds"
 lib = { slow = "build/collide_tile/abstract/collide_tile_ss.lib", typical = "build/collide_tile/abstract/collide_tile_tt.lib", fast = "build/collide_tile/abstract/collide_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement; the RTL passes scan_in through the tiles to scan_out"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the fabric-domain segment of the last chain ends in a lockup latch, open while fabric_clk is low, so that the core-domain flop after it can't take the new bit in the same edge"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset.u_sync.stage1", "u_fabric_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each taken through a two-flop synchronizer on its own clock and then used synchronously, as the specification's Resets section requires"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.control_enable"]
+to = ["u_run_control.u_enable_sync.stage1"]
+reason = "CONTROL.ENABLE enters the core through a two-flop synchronizer, whose output starts, holds and ends a run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_run_control.busy", "u_run_control.ready", "u_run_control.config_error", "u_run_control.frame_error", "u_run_control.start_acknowledge"]
+reason = "BUSY, READY, the two error bits and the start acknowledge each come from a core register and enter the fabric side through two-flop synchronizers; the acknowledge is a toggle, so one edge carries each decision"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.config_omega", "u_config.config_rho_in", "u_config.config_ux_in", "u_config.config_uy_in", "u_config.config_width", "u_config.config_rows", "u_config.config_strips"]
+to = ["u_run_control.run_omega", "u_run_control.run_rho_in", "u_run_control.run_ux_in", "u_run_control.run_uy_in", "u_run_control.run_width", "u_run_control.run_rows", "u_run_control.run_strips"]
+gated_by = ["u_run_control.u_enable_sync.stage2"]
+reason = "the run copy is clocked through u_copy_gate only while the synchronized ENABLE is high and the registers are static, and the copy is kept only if ENABLE is still high three core cycles later, longer than the synchronizer's latency"

@@ -167,8 +167,19 @@ proc above_gap {top} {
     expr {[snap_up [expr {$top + $halo}] $row_height] + $pin_rows * $row_height + $halo}
 }
 set tile_y $strip
-set first_row_y [above_gap [expr {$tile_y + $tile_height}]]
-set second_row_y [above_gap [expr {$first_row_y + $macro_height}]]
+
+# Raise each macro row until the macros' M4 pins, which face south after the
+# quarter turn, lie on M4 tracks; the router finds no way into a pin between them
+set pin_shape [lindex [[lindex [[$macro_master findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_height_offset [microns [expr {([$pin_shape xMin] + [$pin_shape xMax]) / 2}]]
+set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+proc on_m4_track {bottom} {
+    global pin_height_offset m4_pitch
+    set y [expr {$bottom + $pin_height_offset - $m4_pitch / 4}]
+    expr {ceil($y / $m4_pitch - 1e-9) * $m4_pitch + $m4_pitch / 4 - $pin_height_offset}
+}
+set first_row_y [on_m4_track [above_gap [expr {$tile_y + $tile_height}]]]
+set second_row_y [on_m4_track [above_gap [expr {$first_row_y + $macro_height}]]]
 set die_height [snap_up [expr {$second_row_y + $macro_height}] $row_height]
 
 # Centre of each macro's pins on the tile's north edge, from the tile's west edge
@@ -306,6 +317,10 @@ foreach name {M5 M7} {
 set stream_column [expr {$stream_pins / ($tracks_per_um * $route_share)}]
 set least_column [expr {$halo + max($column_least, $stream_column)}]
 puts [format "Columns at least %.2f um: %d stream wires on %.1f tracks a micron" $least_column $stream_pins $tracks_per_um]
+# The west column also carries the bus from its west pins, with the repeaters
+# that its hold needs, beside the feeder's wires into the first tile; at the
+# stream's width it overflowed across its length
+set west_least [expr {max($least_column, $halo + $west_column_least)}]
 set tiles_width [expr {[llength $cascade] * $tile_pitch - $channel}]
 
 # Free area of the die between x0 and x1, for a given west column
@@ -321,8 +336,8 @@ proc free_between {west x0 x1} {
     expr {($x1 - $x0) * $die_height - [covered_area $boxes]}
 }
 
-set west_free [free_between $least_column 0 [expr {$least_column + $west_tiles * $tile_pitch - $channel / 2}]]
-set west [snap_up [expr {$least_column + max(0.0, ($west_target - $west_free) / $die_height)}] $x_grid]
+set west_free [free_between $west_least 0 [expr {$west_least + $west_tiles * $tile_pitch - $channel / 2}]]
+set west [snap_up [expr {$west_least + max(0.0, ($west_target - $west_free) / $die_height)}] $x_grid]
 set west_end [expr {$west + $west_tiles * $tile_pitch - $channel / 2}]
 set east_start [expr {$west + ([llength $cascade] - [llength $writer_macros]) * $tile_pitch - $channel / 2}]
 set east [expr {$least_column + $east_target / $die_height}]
@@ -459,11 +474,14 @@ foreach port [ports {result_bus_out*}] {
 # Keep the strip for the wires to the tiles' south edges, the clock trunk and
 # the buffers of the pins: soft blockages between the columns keep global
 # placement's logic, which would crowd its horizontal tracks, out of it, and
-# leave it to buffers. The stretch at the AHB-Lite pins stays open, since
-# HREADYOUT and HRESP follow the bus inputs through logic in the same cycle.
+# leave it to buffers. The stretch at the AHB-Lite pins takes the bus logic,
+# since HREADYOUT and HRESP follow the bus inputs through logic in the same
+# cycle, but only at a low density: the 60 configuration wires to every tile
+# cross it as well, and at full density the cells' own wires overflowed it.
 set open_west [expr {$ahb_west - $ahb_margin}]
 set open_east [expr {$centre + $ahb_margin}]
 create_blockage -region [list $west 0 $open_west [expr {$tile_y - $halo}]] -soft
+create_blockage -region [list $open_west 0 $open_east [expr {$tile_y - $halo}]] -max_density $ahb_density
 create_blockage -region [list $open_east 0 [expr {$west + $tiles_width}] [expr {$tile_y - $halo}]] -soft
 
 # Supply nets

@@ -104,7 +104,9 @@ def main():
     parser.add_argument("--feed-pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad side, um")
     parser.add_argument("--widths", default="0.8 1.2 1.6 2.0", help="M8 and M9 allow 2 um at most")
-    parser.add_argument("--pitches", default="10.8 5.4")
+    parser.add_argument("--pitches", default="10.8 6.4 5.4")
+    parser.add_argument("--spacing", type=float, default=1.0,
+                        help="least gap between a VDD and a VSS strap; M8 and M9 want 1 um beside straps 1 um wide")
     parser.add_argument("--tcl", required=True, help="mesh settings for the floorplan")
     parser.add_argument("--sources", required=True, help="feed points for sign-off")
     args = parser.parse_args()
@@ -138,7 +140,7 @@ def main():
     print("width_um pitch_um metal_pct vdd_mv vss_mv")
     for pitch in (float(value) for value in args.pitches.split()):
         for width in (float(value) for value in args.widths.split()):
-            if 2 * width >= pitch:
+            if pitch / 2 - width < args.spacing:
                 continue
             offset = pitch / 4
             vdd, vdd_points = mesh_drop(args, current_density, width, pitch, offset, 0)

@@ -28,6 +28,28 @@ puts "Nets from block to block kept whole: $block_nets"
 
 # Spread the cells over the pockets, strip and columns, timing first
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# Drop the density cap at the AHB-Lite pins once the cells are spread: the
+# legalizer takes it as a hard blockage and refuses the taps under it
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Put each clock gate beside the cell that drives its enable. The gate's clock
+# pin sits high in the tree, a good part of the tree's latency ahead of the
+# registers, so its enable has far less time than a register's input; the
+# gated clock is then buffered out to its registers by the tree.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    $inst setLocation {*}[[$driver getInst] getLocation]
+    incr moved
+}
+puts "Clock gates moved beside their enable's driver: $moved"
 save_stage 3_1_global
 
 # Stitch the scan chains by location

@@ -8,12 +8,14 @@ set tap_distance 25
 set channel_least 2.0
 set strip_height 4.32
 set column_least 1.08
+set west_column_least 12.0
 set route_share 0.5
 set pin_rows 4
 set west_logic u_feeder.*
 set east_logic u_writer.*
 set west_tiles 2
-set ahb_margin 40
+set ahb_margin 80
+set ahb_density 30
 
 # Pins
 set stream_pin_layer M5

@@ -1,0 +1,332 @@
+# Abacus-LBM top clock tree
+
+source flow/common/setup.tcl
+source flow/abacus_lbm/corners.tcl
+load_stage
+load_modes
+
+set db_block [ord::get_db_block]
+set dbu [$db_block getDbUnitsPerMicron]
+
+# Buffer the ports, so that each switching port sees one cell. scan_en is held
+# by case analysis, which buffer_ports skips.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_port -net_name scan_enable_port_output
+detailed_placement
+estimate_parasitics -placement
+
+# Estimate the tree on M5, whose wires have a third of the resistance that the
+# kit's clock estimate assumes, and route it on M4 to M7
+set_wire_rc -clock -layer M5
+set_routing_layers -clock M4-$max_routing_layer
+
+# Take the tiles and the row-buffer macros off the core clock. The tiles get a
+# trunk of their own, and the macros a branch of each tile's trunk, because the
+# tree builder would clock the macros far ahead of the registers.
+set tiles {}
+set macros {}
+foreach inst [$db_block getInsts] {
+    switch [[$inst getMaster] getName] {
+        collide_tile { lappend tiles $inst }
+        fakeregfile_128x64 { lappend macros $inst }
+    }
+}
+set tiles [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles]
+foreach tile $tiles {
+    [$tile findITerm core_clk] disconnect
+}
+foreach macro $macros {
+    foreach pin {rclk wclk} { [$macro findITerm $pin] disconnect }
+}
+puts "clock: [llength $tiles] tiles and [llength $macros] macros taken off core_clk"
+
+# Register trees of both clocks, in LVT buffers
+set register_skew 30
+set clock_slew 50
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew $register_skew -max_slew $clock_slew
+set core_port [[$db_block findBTerm core_clk] getNet]
+set register_root [lindex [lmap iterm [$core_port getITerms] { $iterm getInst }] 0]
+puts "clock: register tree of core_clk from [$register_root getName]"
+
+# A clock buffer at x y in microns, driven by a net, with a new net on its output
+proc clock_buffer {name master x y input} {
+    global db_block dbu trunk_cells
+    set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $db_block ${name}_output]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    [$inst findITerm VDD] connect [$db_block findNet VDD]
+    [$inst findITerm VSS] connect [$db_block findNet VSS]
+    lappend trunk_cells $inst
+    return $output
+}
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# Trunk: from the port along the strip, halving at each level, to a leaf
+# buffer under each tile's clock pin. Every tile's pin sits at the same offset,
+# so equal halves give equal wires.
+set trunk_cells {}
+set trunk_y 1.62
+set pin_x {}
+foreach tile $tiles {
+    set box [[$tile findITerm core_clk] getBBox]
+    lappend pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set middle [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2}]
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set leaf_buffer BUFx6f_ASAP7_75t_L
+set root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $middle $trunk_y $core_port]
+set half_width [expr {([lindex $pin_x 4] - [lindex $pin_x 0]) / 2}]
+foreach side {west east} sign {-1 1} {
+    set x [expr {$middle + $sign * $half_width / 2}]
+    set repeated [clock_buffer clock_trunk_$side $trunk_buffer $x $trunk_y $root]
+    set quarter($side) [clock_buffer clock_trunk_${side}_half $trunk_buffer \
+        [expr {$middle + $sign * $half_width}] $trunk_y $repeated]
+}
+set leaves {}
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+    lassign $pair a b
+    set side [expr {$a < 4 ? "west" : "east"}]
+    set x [expr {([lindex $pin_x $a] + [lindex $pin_x $b]) / 2}]
+    set branch [clock_buffer clock_trunk_tiles_$a$b $trunk_buffer $x $trunk_y $quarter($side)]
+    foreach index $pair {
+        set leaf [clock_buffer clock_tile_$index $leaf_buffer [lindex $pin_x $index] $trunk_y $branch]
+        [[lindex $tiles $index] findITerm core_clk] connect $leaf
+        dict set branch_of $index $branch
+    }
+}
+
+# Macro branches: each tile's branch climbs over the tile to the rows below its
+# macros. Each macro's two clock pins take 50 fF, so every macro gets a buffer
+# of its own below them, and all macros see the same load.
+set macro_drivers {}
+set macro_gap 1.08
+set channel_dbu [expr {round(2.0 * $dbu)}]
+set first_row [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
+for {set index 0} {$index < [llength $tiles]} {incr index} {
+    set tile_box [[lindex $tiles $index] getBBox]
+    set x [lindex $pin_x $index]
+    set climb [clock_buffer clock_macros_$index BUFx12f_ASAP7_75t_L $x \
+        [expr {[microns $first_row] - $macro_gap}] [dict get $branch_of $index]]
+    set count 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre < [$tile_box xMin] - $channel_dbu || $centre >= [$tile_box xMax] + $channel_dbu} continue
+        set pins_x [lmap pin {rclk wclk} { set pin_box [[$macro findITerm $pin] getBBox]; expr {([$pin_box xMin] + [$pin_box xMax]) / 2} }]
+        set macro_net [clock_buffer clock_macro_[string map {\\ {} [ _ ] _ . _} [$macro getName]] BUFx8_ASAP7_75t_L \
+            [microns [expr {[tcl::mathop::+ {*}$pins_x] / 2}]] [expr {[microns [$box yMin]] - $macro_gap}] $climb]
+        foreach pin {rclk wclk} { [$macro findITerm $pin] connect $macro_net }
+        incr count
+    }
+    lappend macro_drivers [$db_block findInst clock_macros_$index]
+    puts "clock: tile $index clocks $count macros"
+}
+set unclocked [llength [lmap macro $macros { if {[[$macro findITerm wclk] getNet] ne "NULL"} continue; set macro }]]
+if {$unclocked} { error "$unclocked macros have no clock branch" }
+
+# Legalize the new buffers and hold them where they stand
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Insertion delay of the tiles, by their Liberty: mean of the shortest and
+# longest tree path at the slew on the clock pin
+proc liberty_table {file pin kind} {
+    set text [read [set stream [open $file]]]
+    close $stream
+    set start [string first "pin(\"$pin\")" $text]
+    set at [string first "timing_type : $kind;" $text $start]
+    regexp -start $at {cell_rise\((\w+)\)\s*\x7b\s*values\("([^"]+)"\)} $text -> template values
+    regexp "lu_table_template\\($template\\)\\s*\\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
+    list [split $index ,] [split $values ,]
+}
+
+proc interpolate {table x} {
+    lassign $table index values
+    for {set k 1} {$k < [llength $index] - 1 && $x > [lindex $index $k]} {incr k} {}
+    set x0 [lindex $index [expr {$k - 1}]]
+    set x1 [lindex $index $k]
+    set y0 [lindex $values [expr {$k - 1}]]
+    set y1 [lindex $values $k]
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+set tile_liberty $::env(TILE_VIEWS)/collide_tile_[string tolower $corner].lib
+set shortest [liberty_table $tile_liberty core_clk min_clock_tree_path]
+set longest [liberty_table $tile_liberty core_clk max_clock_tree_path]
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc tile_arrivals {} {
+    global tiles shortest longest
+    set result {}
+    foreach tile $tiles {
+        set pin [get_pins [$tile getName]/core_clk]
+        set slew [get_property $pin slew_max_rise]
+        set at [get_property $pin arrival_max_rise]
+        lappend result [list [expr {$at + [interpolate $shortest $slew]}] [expr {$at + [interpolate $longest $slew]}]]
+    }
+    return $result
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc register_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isBlock]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc register_arrivals {} {
+    lmap pin [register_pins] { get_property $pin arrival_max_rise }
+}
+
+proc macro_arrivals {macros} {
+    set result {}
+    foreach macro $macros {
+        foreach pin {rclk wclk} { lappend result [arrival [$macro getName]/$pin] }
+    }
+    return $result
+}
+
+proc tile_mean {} {
+    mean [lmap pair [tile_arrivals] { mean $pair }]
+}
+
+# Balance the register tree against the tiles' registers: delay whichever
+# side comes first by buffers ahead of it, one at a time
+set delay_buffer BUFx2_ASAP7_75t_L
+set balance_tolerance 8
+set balance_steps 12
+set fabric_steps 30
+set step 0
+while {1} {
+    set gap [expr {[tile_mean] - [mean [register_arrivals]]}]
+    puts [format "clock: tiles' registers %.1f ps after the top's" $gap]
+    if {abs($gap) < $balance_tolerance || [incr step] > $balance_steps} break
+    if {$gap > 0} {
+        set load [$register_root findITerm A]
+    } else {
+        set load [[$db_block findInst clock_trunk_root] findITerm A]
+    }
+    set location [lmap value [[$load getInst] getLocation] { microns $value }]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [[$load getInst] getName]/A] \
+        -location $location -buffer_name clock_balance -net_name clock_balance_output
+    lappend trunk_cells [[[$load getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
+}
+
+# Balance the fabric tree against the core registers, since in shift mode
+# both ports carry the one shift clock and their registers meet at the
+# crossings' flops
+set fabric_root [lindex [lmap iterm [[[$db_block findBTerm fabric_clk] getNet] getITerms] { $iterm getInst }] 0]
+set step 0
+while {1} {
+    set fabric [lmap pin [all_registers -clock fabric_clk -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+    set gap [expr {[mean [register_arrivals]] - [mean $fabric]}]
+    puts [format "clock: core registers %.1f ps after the fabric registers" $gap]
+    if {$gap < $balance_tolerance || [incr step] > $fabric_steps} break
+    set load [$fabric_root findITerm A]
+    set location [lmap value [$fabric_root getLocation] { microns $value }]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [$fabric_root getName]/A] \
+        -location $location -buffer_name clock_fabric_delay -net_name clock_fabric_delay_output
+    set fabric_root [[[$load getNet] getFirstOutput] getInst]
+    lappend trunk_cells $fabric_root
+    estimate_parasitics -placement
+}
+
+# Schedule each tile's macros ahead of its registers by the macros' hold
+set macro_advance 50
+for {set index 0} {$index < [llength $tiles]} {incr index} {
+    set driver [lindex $macro_drivers $index]
+    set group {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "wclk"} { lappend group [$load getInst] }
+        }
+    }
+    set target [expr {[mean [lindex [tile_arrivals] $index]] - $macro_advance}]
+    set step 0
+    while {1} {
+        set gap [expr {$target - [mean [macro_arrivals $group]]}]
+        if {$gap < $balance_tolerance || [incr step] > $balance_steps} break
+        set location [lmap value [$driver getLocation] { microns $value }]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [list [$driver getName]/A] \
+            -location $location -buffer_name clock_macros_${index}_delay -net_name clock_macros_${index}_delay_output
+        lappend trunk_cells [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+        estimate_parasitics -placement
+    }
+    puts [format "clock: tile %d macros %.1f ps ahead of its registers" $index \
+        [expr {[mean [lindex [tile_arrivals] $index]] - [mean [macro_arrivals $group]]}]]
+}
+
+# Keep repair off the trunk and the branches
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
+# Spread of the arrivals over every register and macro clock pin of core_clk,
+# with the tiles' registers at their pins plus the Liberty's tree paths
+proc report_spread {label} {
+    global macros
+    set registers [register_arrivals]
+    set tile_ends [join [tile_arrivals]]
+    set macro_ends [macro_arrivals $macros]
+    set all [concat $registers $tile_ends $macro_ends]
+    set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    puts [format "clock %s: top registers %.1f to %.1f, tiles' registers %.1f to %.1f, macros %.1f to %.1f, spread %.1f ps" \
+        $label [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        [tcl::mathfunc::min {*}$tile_ends] [tcl::mathfunc::max {*}$tile_ends] \
+        [tcl::mathfunc::min {*}$macro_ends] [tcl::mathfunc::max {*}$macro_ends] $spread]
+}
+estimate_parasitics -placement
+report_spread built
+
+# Read the constraints again so that port budgets count from the built tree
+set ::clock_tree_built 1
+load_modes
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold with margin at both corners and in both modes
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_spread repaired
+report_clock_skew >> $reports/4_cts_skew.rpt
+foreach scene {func_SS func_FF shift_SS shift_FF} {
+    report_check_types -scenes $scene -max_delay -min_delay -max_slew -max_capacitance -digits 1 > $reports/4_cts_$scene.rpt
+}
+report_stage 4_cts
+save_stage 4_cts

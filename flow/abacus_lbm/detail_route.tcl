@@ -1,0 +1,28 @@
+# Abacus-LBM top detailed route
+
+source flow/common/setup.tcl
+read_level_liberty $corner
+load_stage
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Fill the rows before routing, decap first; decap placed after routing can land
+# against wires. Each threshold's implant needs fillers of its own.
+set fillers {}
+foreach vt $::env(FLOW_VTS) {
+    set suffix _ASAP7_75t_[string map {VT ""} $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers $cell$suffix
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Route signals on M1 to M7 only; M8 and M9 carry the mesh
+detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    -output_drc $reports/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_2_antenna.rpt
+
+save_stage 5_2_route
