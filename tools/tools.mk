@@ -27,3 +27,8 @@ include tools/equivalence.mk
 
 # Hooks that turn the flow's settings into the tools' own options
 LAYOUT_HOOKS := tools/hooks/clock_tree.tcl
+
+# Simulation in four states from an unknown start: $(1) a file list, $(2) the top.
+# A netlist runs without its cells' timing.
+SIMULATE = $(SIMULATOR_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
+SIMULATE_NETLIST = $(SIMULATOR_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
