@@ -44,8 +44,8 @@ scan_out               out    8      scan chain outputs
 Both streams follow AXI4-Stream. A beat moves in a cycle where TVALID and
 TREADY are both high. The writer holds TDATA, TKEEP and TLAST stable while
 TVALID is high and TREADY low. ``s_axis_tready`` is low during ``core_rst_n``,
-while the core is idle and after a stop decision. ``m_axis_tvalid`` is low
-during ``core_rst_n``.
+while the core is idle and after a stop decision. ``m_axis_tvalid``, ``m_axis_tkeep`` and
+``m_axis_tlast`` are low during ``core_rst_n``.
 
 Registers
 ---------

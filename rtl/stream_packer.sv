@@ -141,7 +141,7 @@ module stream_packer
   assign send_final = final_pending && out_free;
   assign take = fine_valid && (fine.closes ? (out_free && !final_pending)
                                            : (out_free || !final_pending));
-  assign load_out = send_final || (take && fine.closes);
+  assign load_out = send_final || (take && fine.closes) || !reset_n;
   assign load_partial = send_final || take || !reset_n;
 
   function automatic logic [STREAM_BYTES-1:0] keep_mask(logic [BYTE_COUNT_BITS-1:0] bytes);
@@ -164,17 +164,26 @@ module stream_packer
   always_ff @(posedge out_clock) begin
     if (final_pending) begin
       m_axis_tdata <= partial;
-      m_axis_tkeep <= keep_mask(final_bytes);
-      m_axis_tlast <= 1'b1;
     end else begin
       m_axis_tdata <= merged;
-      if (fine.row_end && !fine.spills) begin
-        m_axis_tkeep <= keep_mask(fine.bytes);
-        m_axis_tlast <= 1'b1;
-      end else begin
-        m_axis_tkeep <= '1;
-        m_axis_tlast <= 1'b0;
-      end
+    end
+  end
+
+  // Clear the beat's framing in reset, so that TKEEP and TLAST are known
+  // before the first beat; the gate opens for it
+  always_ff @(posedge out_clock) begin
+    if (!reset_n) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (final_pending) begin
+      m_axis_tkeep <= keep_mask(final_bytes);
+      m_axis_tlast <= 1'b1;
+    end else if (fine.row_end && !fine.spills) begin
+      m_axis_tkeep <= keep_mask(fine.bytes);
+      m_axis_tlast <= 1'b1;
+    end else begin
+      m_axis_tkeep <= '1;
+      m_axis_tlast <= 1'b0;
     end
   end
 
