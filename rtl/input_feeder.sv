@@ -41,6 +41,27 @@ module input_feeder
 
   localparam int QUEUE_BEATS = 3;
 
+  // Run figures
+  logic [COLUMN_BITS-1:0]      width_last_copy;
+  logic [15:0]                 rows_last_copy;
+  logic [15:0]                 strips_last_copy;
+  logic [6:0]                  beats_last_copy;
+  logic [LAG_BITS-1:0]         lag_sites_copy;
+  logic [COLUMN_BITS-1:0]      kept_last_copy;
+
+  // Copy the run's figures beside the logic that reads them. They are derived
+  // while the run is copied and hold still until the engine is idle again, so
+  // the copy settles cycles before run_start; without it placement draws this
+  // logic toward the run control and away from the stream pins.
+  always_ff @(posedge clock) begin
+    width_last_copy <= width_last;
+    rows_last_copy <= rows_last;
+    strips_last_copy <= strips_last;
+    beats_last_copy <= beats_last;
+    lag_sites_copy <= lag_sites;
+    kept_last_copy <= kept_last;
+  end
+
   typedef enum logic [1:0] {
     ISSUE_IDLE,
     ISSUE_STRIPS,
@@ -111,8 +132,8 @@ module input_feeder
 
   // Take beats in
   assign accept = ready && s_axis_tvalid;
-  assign row_last_beat = in_beat == beats_last;
-  assign strip_last_row = in_row == rows_last;
+  assign row_last_beat = in_beat == beats_last_copy;
+  assign strip_last_row = in_row == rows_last_copy;
   assign mismatch = accept && (s_axis_tlast != row_last_beat);
 
   always_comb begin
@@ -135,7 +156,7 @@ module input_feeder
   // Decide at each strip boundary, before its first beat, whether to go on
   assign strip_last_beat = row_last_beat && strip_last_row;
   assign at_boundary_next = accept ? strip_last_beat : at_boundary;
-  assign input_complete = accept && strip_last_beat && (in_strip == strips_last);
+  assign input_complete = accept && strip_last_beat && (in_strip == strips_last_copy);
   assign stop = at_boundary_next && (!enable || frame_error_seen || mismatch);
   assign accepting_next = accepting && !input_complete && !stop;
 
@@ -232,7 +253,7 @@ module input_feeder
 
   // Issue one site a cycle while beats and credits allow; the decision
   // reads only registered flags, because it fans out to the whole feeder
-  assign row_end = column == width_last;
+  assign row_end = column == width_last_copy;
   assign strip_first = (column == '0) && (row == '0);
 
   always_comb begin
@@ -266,7 +287,7 @@ module input_feeder
       issue_mark[MARK_FLUSH] = 1'b1;
     end else begin
       issue_mark[MARK_FIRST_ROW] = row == '0;
-      issue_mark[MARK_LAST_ROW] = row == rows_last;
+      issue_mark[MARK_LAST_ROW] = row == rows_last_copy;
     end
   end
 
@@ -311,7 +332,7 @@ module input_feeder
           if (issue) begin
             if (row_end) begin
               column <= '0;
-              if (row == rows_last) begin
+              if (row == rows_last_copy) begin
                 row <= '0;
               end else begin
                 row <= row + 1'b1;
@@ -348,11 +369,11 @@ module input_feeder
   // Follow the site that each issue pushes out of the last tile; it trails
   // the issued site by lag_sites issues, and before that nothing is kept
   assign lag_step = issue && lag_active;
-  assign lag_strip_end = (lag_column == width_last) && (lag_row == rows_last);
+  assign lag_strip_end = (lag_column == width_last_copy) && (lag_row == rows_last_copy);
 
   always_ff @(posedge clock) begin
     if (!reset_n || run_start) begin
-      lag_wait <= lag_sites;
+      lag_wait <= lag_sites_copy;
       lag_active <= 1'b0;
     end else if (issue && !lag_active) begin
       lag_wait <= lag_wait - 1'b1;
@@ -367,10 +388,10 @@ module input_feeder
       lag_row <= '0;
       lag_column_kept <= 1'b0;
     end else if (lag_step) begin
-      if (lag_column == width_last) begin
+      if (lag_column == width_last_copy) begin
         lag_column <= '0;
         lag_column_kept <= 1'b0;
-        if (lag_row == rows_last) begin
+        if (lag_row == rows_last_copy) begin
           lag_row <= '0;
         end else begin
           lag_row <= lag_row + 1'b1;
@@ -378,7 +399,7 @@ module input_feeder
       end else begin
         lag_column <= lag_column + 1'b1;
         lag_column_kept <= (lag_column == COLUMN_BITS'(DEPTH - 1))
-                           || (lag_column_kept && lag_column != kept_last);
+                           || (lag_column_kept && lag_column != kept_last_copy);
       end
     end
   end

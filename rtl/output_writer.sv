@@ -33,6 +33,17 @@ module output_writer
   localparam int ENTRY_BITS = ROWBUF_MACROS * ROWBUF_DATA_BITS;
   localparam int COUNT_BITS = $clog2(WRITER_ENTRIES + 1);
 
+  // Run figures
+  logic [COLUMN_BITS-1:0]      kept_last_copy;
+
+  // Copy the last kept column beside the writer's logic. It is derived while
+  // the run is copied and holds still until the engine is idle again; without
+  // the copy placement draws the keep logic toward the run control, far from
+  // the last tile's east pins.
+  always_ff @(posedge clock) begin
+    kept_last_copy <= kept_last;
+  end
+
   logic [COLUMN_BITS-1:0]      column;
   logic [COLUMN_BITS-1:0]      site_column;
   logic                        keep;
@@ -53,7 +64,7 @@ module output_writer
   // Count columns from the first-column mark and keep N to W-N-1
   assign site_column = site_mark[MARK_FIRST_COLUMN] ? '0 : column + 1'b1;
   assign keep = site_valid && !site_mark[MARK_FLUSH]
-                && (site_column >= COLUMN_BITS'(DEPTH)) && (site_column <= kept_last);
+                && (site_column >= COLUMN_BITS'(DEPTH)) && (site_column <= kept_last_copy);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -75,7 +86,7 @@ module output_writer
   );
 
   always_ff @(posedge entry_clock) begin
-    write_entry <= {site_column == kept_last, site_data};
+    write_entry <= {site_column == kept_last_copy, site_data};
   end
 
   // Keep the entries in a FIFO across three macros
