@@ -228,3 +228,4 @@ help:
 	@echo "make ci-flow                                    collide_tile through detailed placement, checked"
 	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
 	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"
+-include flow/signoff.mk

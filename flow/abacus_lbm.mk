@@ -185,7 +185,7 @@ define abacus_lbm_flat_sessions
 		$(abacus_lbm_FLAT_ENV) FLAT_CORNER=$$corner FLAT_REPORT=$(abacus_lbm_FLAT_DIR)/$(1)_$$corner.txt $(2) \
 			timeout $(abacus_lbm_FLAT_TIMEOUT) $(LAYOUT) scripts/$(1).tcl > $$log 2>&1; \
 		code=$$?; \
-		grep -E "^(flat: read|flat timing:|clock skew:|check )" $$log; \
+		grep -E "^(flat: (read|parasitics)|flat timing:|clock skew:|check )" $$log; \
 		if [ $$code -ne 0 ]; then \
 			status=1; \
 			grep -q "^check " $$log || { tail -3 $$log; echo "check $(1)_$$corner miss session ended with $$code, see $$log"; }; \

@@ -3,35 +3,65 @@
 set limit $::env(SKEW_LIMIT)
 source flow/abacus_lbm/flat_design.tcl
 
-# Late arrival of the rising edge at every register and macro clock pin of
-# core_clk, the tiles' registers included
-set groups {top {} tiles {} macros {}}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "fakeregfile_128x64"} {
-        set group macros
-    } elseif {[string match g_tile*.u_tile/* $name]} {
-        set group tiles
-    } else {
-        set group top
+# Read the late arrival of the active edge at every core_clk register and macro
+# The macro's view marks rclk and wclk as clocks, but all_registers lists rclk alone.
+set groups {}
+set counted 0
+foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock core_clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set tile [tile_of $pin]
+        set pins [list $pin]
+        if {[get_property $cell ref_name] eq "fakeregfile_128x64"} {
+            set group macros
+            set pins [get_pins -of_objects $cell -filter "lib_pin_name == rclk || lib_pin_name == wclk"]
+            if {[llength $pins] != 2} {
+                error "[get_full_name $cell] has [llength $pins] clock pins, not 2"
+            }
+        } elseif {$tile ne ""} {
+            set group [tile_label $tile]
+        } else {
+            set group top
+        }
+        foreach clock_pin $pins {
+            set arrival [get_property $clock_pin arrival_max_$edge]
+            if {$arrival eq "" || abs($arrival) > 1e6} {
+                error "no clock arrival at [get_full_name $clock_pin]"
+            }
+            dict lappend groups $group [list $arrival [get_full_name $clock_pin]]
+        }
+        incr counted
     }
-    dict lappend groups $group [get_property $pin arrival_max_rise]
+}
+set total [llength [all_registers -clock core_clk -edge_triggered -clock_pins]]
+if {$counted != $total} {
+    error "sorted $counted of $total clock pins by edge"
 }
 
-set all {}
-dict for {group times} $groups {
-    if {![llength $times]} {
-        error "no $group clock pins on core_clk"
+# Report each group's range
+set expected [concat top macros [lmap tile $tiles { tile_label $tile }]]
+foreach group $expected {
+    if {![dict exists $groups $group]} {
+        puts "check clock_skew_$corner miss no core_clk clock pins in $group"
+        exit 1
     }
-    puts [format "clock skew: %-6s %6d pins, %6.1f to %6.1f ps" $group [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    lappend all {*}$times
 }
-set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-puts [format "clock skew: %.1f ps over %d pins at %s, limit %.1f ps" $skew [llength $all] $corner $limit]
-if {$skew > $limit} {
-    puts "clock skew: FAIL"
-    exit 1
+set all {}
+foreach group $expected {
+    set entries [lsort -real -index 0 [dict get $groups $group]]
+    puts [format "clock skew: %-7s %6d pins, %6.1f to %6.1f ps" $group [llength $entries] \
+        [lindex $entries 0 0] [lindex $entries end 0]]
+    lappend all {*}$entries
 }
-puts "clock skew: PASS"
+
+# Judge the spread over all of them
+set all [lsort -real -index 0 $all]
+lassign [lindex $all 0] earliest earliest_pin
+lassign [lindex $all end] latest latest_pin
+set skew [expr {$latest - $earliest}]
+puts [format "clock skew: earliest %.1f ps at %s" $earliest $earliest_pin]
+puts [format "clock skew: latest %.1f ps at %s" $latest $latest_pin]
+set verdict [expr {$skew <= $limit ? "pass" : "miss"}]
+puts [format "check clock_skew_%s %s %.1f ps over %d core_clk clock pins at %s, at most %.1f ps" \
+    $corner $verdict $skew [llength $all] $corner $limit]
+exit [expr {$verdict ne "pass"}]
