@@ -6,6 +6,11 @@ synth = "build/abacus_lbm/1_synth.v"
 def = "build/abacus_lbm/6_final.def"
 gds = "build/abacus_lbm/6_final.gds"
 
+# Power from the four measured strips of the workload run, ahead of its
+# short corner runs
+[power]
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/abacus_lbm_func.sdc"]

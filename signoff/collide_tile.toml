@@ -6,6 +6,11 @@ synth = "build/collide_tile/1_synth.v"
 def = "build/collide_tile/6_final.def"
 gds = "build/collide_tile/6_final.gds"
 
+# Power from the four measured strips of the top's workload run, ahead of its
+# short corner runs
+[power]
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/collide_tile_func.sdc"]

@@ -1201,6 +1201,46 @@ module abacus_lbm_tb;
       fail("the workload wrote fewer than four strips, so no figure");
     end
     $display("FIGURE cycles %0d", core_cycle - start_cycle);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    workload_corners();
+  endtask
+
+  // Short runs after the measured strips, which reach the tile's arithmetic
+  // corners. The sign-off runs the tile's mutants on this run alone.
+  task automatic workload_corners();
+    strip_style_t style;
+    int width;
+
+    note("workload corners: gaps, halo sites, odd inlet velocities, omega digits");
+
+    // relax with each radix-4 digit of -omega at -1 and +1, and at +2 and -2 in turn
+    // A beat carries 1.75 sites, so only input gaps or sink stalls above 43% leave
+    // gaps between the sites that enter the tiles.
+    width = 40;
+    style = channel_style(width, 6, depth);
+    style.halo_percent = 4;
+    run_strips("omega 1365, gaps", make_config(1365, 700, 1300, -901), width, 6, 1, style, 60, 0);
+    run_strips("omega 2730, scattered, stalls", make_config(2730, -900, -1500, 1701), width, 6, 1,
+               scattered_style(3000), 10, 60);
+    run_strips("omega 1638", make_config(1638, 900, 2500, -1703), width, 6, 1, style, 0, 0);
+
+    // put each moving equilibrium product on a tie or a whole number with an odd floor
+    // At rest and density -16384 the axis products are -1820.5 and the diagonal ones -455.
+    width = 2 * depth + 5;
+    style = channel_style(width, 3, depth);
+    style.inlet_column = -1;
+    style.inlet_percent = 100;
+    run_strips("inlet ties", make_config(2048, -16384, 0, 0), width, 3, 1, style, 0, 0);
+
+    // bring each moving bracket just below its saturation limit
+    run_strips("inlet E limit", make_config(2048, -28, 32767, 0), width, 3, 1, style, 0, 0);
+    run_strips("inlet N limit", make_config(2048, -28, 0, 32767), width, 3, 1, style, 0, 0);
+    run_strips("inlet W limit", make_config(2048, -43, -32768, 0), width, 3, 1, style, 0, 0);
+    run_strips("inlet S limit", make_config(2048, -43, 0, -32768), width, 3, 1, style, 0, 0);
+    run_strips("inlet NE limit", make_config(2048, 288, 32767, 32767), width, 3, 1, style, 0, 0);
+    run_strips("inlet NW limit", make_config(2048, 255, -32768, 32767), width, 3, 1, style, 0, 0);
+    run_strips("inlet SW limit", make_config(2048, 222, -32768, -32768), width, 3, 1, style, 0, 0);
+    run_strips("inlet SE limit", make_config(2048, 255, 32767, -32768), width, 3, 1, style, 0, 0);
   endtask
 
   task automatic test_stalls();
