@@ -111,7 +111,7 @@ doc/images/abacus_lbm_placed.png: $(abacus_lbm_DIR)/3_place.def flow/abacus_lbm/
 # folder, $(4) other files that the stage reads. They time both corners.
 abacus_lbm_TILE_FAST := $(abacus_lbm_TILE_VIEWS)/collide_tile_ff.lib
 # The routed database that the final stage reads; an ECO stage may stand in between
-abacus_lbm_ROUTED := 5_2_route.odb
+abacus_lbm_ROUTED := 5_3_eco.odb
 define abacus_lbm_stage
 
 $(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_FILES = $(abacus_lbm_DIR)/$(3) $(abacus_lbm_SETUP) flow/abacus_lbm/$(2).tcl \
@@ -128,6 +128,7 @@ endef
 $(eval $(call abacus_lbm_stage,4_cts,clock,3_place.odb))
 $(eval $(call abacus_lbm_stage,5_1_grt,global_route,4_cts.odb))
 $(eval $(call abacus_lbm_stage,5_2_route,detail_route,5_1_grt.odb))
+$(eval $(call abacus_lbm_stage,5_3_eco,eco,5_2_route.odb))
 $(eval $(call abacus_lbm_stage,6_final,finish,$(abacus_lbm_ROUTED)))
 $(abacus_lbm_DIR)/6_final.def $(abacus_lbm_DIR)/6_final.v: $(abacus_lbm_DIR)/6_final.odb
 	@test -f $@

@@ -12,6 +12,26 @@ set dbu [$db_block getDbUnitsPerMicron]
 # by case analysis, which buffer_ports skips.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_port -net_name scan_enable_port_output
+
+# Keep the port buffers through later repairs, which otherwise take some of
+# them out again on the AHB-Lite data inputs. Those carry the response path
+# from HWDATA to HRESP within the cycle, so they get a stronger buffer.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[string match ahb_* [$bterm getName]]} {
+                $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+            }
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "clock: $port_buffers port buffers kept"
 detailed_placement
 estimate_parasitics -placement
 

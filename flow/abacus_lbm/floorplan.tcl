@@ -357,7 +357,7 @@ if {$free_area > 1.02 * $free_target} {
 # Size the M8 and M9 mesh from the power estimate, on this outline
 set estimate [exec python3 flow/abacus_lbm/mesh_estimate.py \
     --tile $reports/power_collide_tile.txt --top $reports/power_abacus_lbm.txt \
-    --width $die_width --height $die_height --budget-pct $mesh_budget_pct \
+    --width $die_width --height $die_height --budget-pct $mesh_budget_pct --feed-pitch $feed_pitch \
     --tcl $build/mesh.tcl --sources $reports/power_sources.toml]
 puts $estimate
 set out [open $reports/mesh_estimate.txt w]

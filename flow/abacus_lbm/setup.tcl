@@ -26,6 +26,10 @@ set power_pin_layer M9
 # Grid
 set strap_pitch_m5 2.16
 set mesh_budget_pct 1.0
+# Bumps of each rail 40 um apart, within the 50 um at most, give the die a third
+# row; at 50 um the two rows left the macro rows along the north edge 18.8 mV
+# (VDD) and 37.5 mV (VSS) down
+set feed_pitch 40.0
 set stack_cut_pitch 0.114
 
 # Layers

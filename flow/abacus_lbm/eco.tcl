@@ -1,0 +1,40 @@
+# Abacus-LBM top hold ECO
+
+source flow/common/setup.tcl
+source flow/abacus_lbm/corners.tcl
+load_stage
+
+# Time both modes at both corners on the routed wires, with port budgets from
+# the tree
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco_routed.spef
+set ::clock_tree_built 1
+load_modes
+set_propagated_clock [all_clocks]
+read_spef $build/5_3_eco_routed.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Pad hold back to 10 ps in hand; the routed wires leave a few scan paths
+# between the top's own flops a few ps short at FF
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+# Fill and route the touched nets again
+set fillers {}
+foreach vt $::env(FLOW_VTS) {
+    set suffix _ASAP7_75t_[string map {VT ""} $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers $cell$suffix
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+
+save_stage 5_3_eco
