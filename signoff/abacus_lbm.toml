@@ -31,9 +31,14 @@ lib = { slow = "build/collide_tile/abstract/collide_tile_ss.lib", typical = "bui
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
 stage = "layout"
-reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement; the RTL passes scan_in through the tiles to scan_out"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement, so tile 0's scan inputs take the top's last flops; the RTL passes scan_in through the tiles to scan_out"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "every register is 16 bits wide or less, so HWDATA[31:16] carries nothing, and a sequential transfer is decoded as a non-sequential one, so HTRANS[0] is not read"
 
 [[allow]]
 what = "latch"
