@@ -127,8 +127,8 @@ endef
 
 $(eval $(call abacus_lbm_stage,4_cts,clock,3_place.odb))
 $(eval $(call abacus_lbm_stage,5_1_grt,global_route,4_cts.odb))
-$(eval $(call abacus_lbm_stage,5_2_route,detail_route,5_1_grt.odb))
-$(eval $(call abacus_lbm_stage,5_3_eco,eco,5_2_route.odb))
+$(eval $(call abacus_lbm_stage,5_2_route,detail_route,5_1_grt.odb,flow/abacus_lbm/pin_stubs.tcl))
+$(eval $(call abacus_lbm_stage,5_3_eco,eco,5_2_route.odb,flow/abacus_lbm/pin_stubs.tcl))
 $(eval $(call abacus_lbm_stage,6_final,finish,$(abacus_lbm_ROUTED)))
 $(abacus_lbm_DIR)/6_final.def $(abacus_lbm_DIR)/6_final.v: $(abacus_lbm_DIR)/6_final.odb
 	@test -f $@
@@ -156,7 +156,7 @@ $(abacus_lbm_DIR)/6_final.gds: $(abacus_lbm_DIR)/stamps/gds.hash
 # Picture of the routed top
 doc/images/abacus_lbm_routed.png: $(abacus_lbm_DIR)/6_final.def flow/abacus_lbm/routed_image.tcl
 	@mkdir -p $(@D)
-	$(abacus_lbm_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=2400 \
+	$(abacus_lbm_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1600 \
 	$(VIEWER_WINDOW) flow/abacus_lbm/routed_image.tcl > $(abacus_lbm_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(abacus_lbm_DIR)/logs/routed_image.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 

@@ -30,10 +30,10 @@ gds = "build/collide_tile/6_final.gds"
 lib = { slow = "build/collide_tile/abstract/collide_tile_ss.lib", typical = "build/collide_tile/abstract/collide_tile_tt.lib", fast = "build/collide_tile/abstract/collide_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
+hold = { scan_en = 0, "g_tile[0].u_tile/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement, so tile 0's scan inputs take the top's last flops; the RTL passes scan_in through the tiles to scan_out"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement, so tile 0's scan inputs take the top's last flops and are held at 0 for the comparison, since with scan_en low the tile ignores them; the RTL passes scan_in through the tiles to scan_out"
 
 [[allow]]
 what = "unread_input"

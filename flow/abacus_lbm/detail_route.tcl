@@ -20,40 +20,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Reach each row-buffer pin from below by a short M4 stub ending in a via to
-# M5. After the quarter turn the pins face south, and a via inside a pin puts
-# its M4 enclosure within a corner spacing of the macro's own supply straps,
-# which begin 24 nm past the pin edge; the router, left alone, finds no clean
-# way in and leaves shorts. The stub is the macro's intended M4 access turned
-# with it. The M4 rules mark it as a wrong-way shape, so it is drawn as fixed
-# wire, which the router works around and does not try to mend.
-set block [ord::get_db_block]
-set m4 [[ord::get_db_tech] findLayer M4]
-set stub_via [[ord::get_db_tech] findVia VIA45]
-set stub_length 48
-set stubs 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
-        set encoder [odb::dbWireEncoder]
-        $encoder begin $wire
-        $encoder newPath $m4 FIXED
-        $encoder addPoint $x $y
-        $encoder addPoint $x [expr {$y - $stub_length}]
-        $encoder addTechVia $stub_via
-        $encoder end
-        incr stubs
-    }
-}
-puts "route: $stubs row-buffer pins reached by stubs"
+source flow/abacus_lbm/pin_stubs.tcl
+add_pin_stubs
 
 # Route signals on M1 to M7 only; M8 and M9 carry the mesh
 detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \

@@ -9,12 +9,11 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_VIEWS)/collide_tile.lef
 read_def $::env(FLOW_DEF)
 
-# Show the signal wires on M4 to M7 and the blocks' outlines; the supply mesh,
-# the cells and the lower layers would hide the wiring
+# Show the signal wires on M4 to M7; the supply mesh, the cells and the lower
+# layers would hide the wiring
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible false
-gui::set_display_controls "Instances/Blocks" visible true
 foreach layer {M1 M2 M3 V1 V2 V3} {
     gui::set_display_controls "Layers/$layer" visible false
 }
