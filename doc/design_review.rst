@@ -148,6 +148,61 @@ Second reading
      - The tile's bus ports carry 60% external delay, the site stream 55%.
      - Tile constraints, flat timing across the hierarchy
 
+Layout findings
+---------------
+
+The first full pass through layout found these faults in the plan or the RTL.
+Each was worked from the report that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The row-buffer macro's M4 pins are 24 nm squares on its edge, 24 nm from
+       the macro's own M4 straps, drawn to be entered along M4. Placed R90 they
+       face south, and M4's rules (rectangles only, preferred direction on the
+       grid) leave no legal way into them. The first route of the top left
+       10,786 violations and 254 shorts, and extraction refused the layout.
+     - Serious
+     - Each pin is reached by a fixed M4 stub from below, ending in a via to
+       M5. The route then has no short and extracts, and one marker class
+       stays at every stub. It stays open until the macros face their pins
+       along M4 (R0 or MY), which changes the plan's macro rows.
+     - Top sign-off, ``routing`` (``runs/abacus_lbm.rst``)
+   * - L2
+     - Placement drew the feeder's and the writer's entry logic toward the run
+       control in the middle of the die, 300 um from tile 7's east pins, for
+       the seven figures of the run that it reads. The wire alone took 360 ps
+       and the top missed setup by 48 ps after the tree.
+     - Serious
+     - The feeder and the writer copy the run's figures into registers of
+       their own. The figures hold still from the copy until the engine is
+       idle, so the copies settle cycles before ``run_start``.
+     - Top clock tree and global route; every bench run
+   * - L3
+     - TKEEP and TLAST of the write stream had no reset. The RTL simulation
+       hid it, and the final netlist showed both unknown until the first beat.
+     - Minor
+     - Both are cleared in reset.
+     - Four-state check on the final netlists
+   * - L4
+     - Two rows of bumps at 50 um left the macro rows along the north edge
+       18.8 mV (VDD) and 37.5 mV (VSS) down, against 11.2 mV. The core grid's
+       M8 straps stop at every tile and macro, so M8 carries current east and
+       west only in the strip and between the macro rows, and the four rows
+       between the macro rows have no M5 straps at all.
+     - Serious
+     - Still open. Bumps at 40 um, which gave a third row, left 38.5 mV on
+       VDD in those rows. The tiles' grid must carry the M8 straps across the
+       tiles, and the rows between the macro rows need straps of their own.
+     - Top sign-off, ``ir``
+
 RTL review
 ----------
 

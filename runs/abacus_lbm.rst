@@ -183,6 +183,95 @@ the exceptions and the taps. It finds no Liberty for the tile under the name
 that ``signoff/abacus_lbm.toml`` gives, so paths through the tiles were not
 judged there.
 
+Clock tree, routing and the first sign-off
+------------------------------------------
+
+These runs took the top from its placement to GDS on the routed tile's views
+(``make abacus_lbm-gds abacus_lbm-report``). Timing after the tree is
+propagated, at SS for setup and FF for hold, both modes.
+
+=====================================================  ===========  ==========  ==============================  ===========
+Run                                                    After tree   Global      Detailed route                  Extraction
+                                                                    route
+=====================================================  ===========  ==========  ==============================  ===========
+First route, router's own way into the macro pins      -106.4 ps    -45.0 ps    10,786 markers, 254 shorts      refused
+M4 stubs into the macro pins, routed wire              -52.9 ps     +2.6 ps     10,126 markers, 5 shorts        refused
+Stubs as fixed wire, run figures copied locally        +6.0 ps      +3.7 ps     5,598 stub markers x 2          done
+Stub via turned, port buffers kept, bumps at 40 um     -5.4 ps      -5.4 ps     604 more at the pins, ECO       refused
+                                                                                shorts
+Kit via again, AHB-Lite port buffers BUFx4f            +3.1 ps      +4.3 ps     5,598 stub markers x 2, ECO     done
+                                                                                adds 12
+ECO gives rebuilt nets their stubs again               +3.1 ps      +4.3 ps     5,625 stub markers x 2          done
+=====================================================  ===========  ==========  ==============================  ===========
+
+*Macro pins.* The row-buffer macro's pins are 24 nm squares on its long edge,
+drawn to be entered along M4, with the macro's own M4 straps 24 nm past the
+pin edge. Turned R90 they face south. A via inside a pin puts the kit VIA45's
+M4 enclosure within the corner spacing of those straps, and the router's
+markers all stood at the two macro rows' pin edges (y = 77.2 and 88.8 um)::
+
+    Corner Spacing  net:VDD net:net57  (16.739, 77.208) - (16.776, 77.232) on M4
+    Metal Spacing   net:net57 net:net58  (16.644, 77.184) - (16.655, 77.208) on M4
+    10786 violations are left after 7 rounds
+
+A stub from each pin 48 nm down to a VIA45 is the access that the pin was
+drawn for, turned with the macro. As routed wire the router moved it and
+still left five shorts. As fixed wire the router closes everything else, and
+what stays is one pair of markers at every stub, Rect Only and
+RightWayOnGridOnly on M4, since M4 allows horizontal rectangles on its tracks
+only. A via with its M4 enclosure along the stub only moved the markers to
+the router's own wires beside it. The hold ECO rebuilds some macro nets, so it
+draws their stubs again before its route. The class is open in
+``signoff/pending``; it closes only with the macros facing their pins along
+M4, which changes the plan's macro rows.
+
+*Placement of the feeder and the writer.* After the tree the worst path ran
+from tile 7's ``site_out_valid`` to the writer's entry clock gate, 48 ps short.
+Fourteen repeaters carried it 300 um west to the keep logic, which placement
+had put beside the run control in the middle of the die for the seven bits of
+the last kept column, and back::
+
+    g_tile[7].u_tile/site_out_valid (collide_tile)        555.3
+    rebuffer14035/Y (BUFx4f_ASAP7_75t_SL)   at x 314.6     912.3
+    _16852_/Y (AO32x2_ASAP7_75t_SL)         at x 294.6    1002.1
+    u_writer.u_entry_gate.u_icg/ENA         at x 531.4    1124.7  -48.1 (VIOLATED)
+
+The feeder showed the same from ``s_axis_tvalid`` (-16.7 ps). Fences for the
+two units failed legalization (22,100 sites short), because this placer keeps
+all other cells out of a fence. The feeder and the writer now copy the run's
+figures into registers of their own, which cleared both paths.
+
+*Port buffers.* Setup repair took the input buffers off four AHB-Lite data
+ports, which sign-off's ``electrical`` check refuses. The port buffers are now
+kept through repair, and those of the AHB-Lite ports are BUFx4f, because the
+path from HWDATA to HRESP has 220 ps within the cycle.
+
+*Hold.* The first extracted top met hold at FF by 3.8 ps in the flow's report
+and missed by 2.3 ps in sign-off, on three scan paths between the top's own
+flops. A hold ECO on the routed database (``flow/abacus_lbm/eco.tcl``) now
+pads hold to 10 ps and routes the touched nets again.
+
+*Static IR.* With two bump rows at 50 um, sign-off's static drop was 2.69% on
+VDD at the writer's macros along the north edge and 5.35% on VSS in a pocket
+between the second-row macros, against 1.6%. With the bumps 40 um apart in
+each rail, which gives a third row along the north edge, the mesh estimate
+chose lighter straps (1.2 um every 6.4 um) and the drop came out at 5.49% on
+VDD and 4.24% on VSS. The map shows the cause. The core grid's M8 straps stop
+at every tile and macro, so M8 runs east and west only in the strip, the
+columns and between the macro rows, and the M9 straps alone feed the rest.
+The four rows between the two macro rows have no M5 straps (pdngen reports
+them as remaining channels), and a 50 um stretch of them at the writer's
+macros reached 38.5 mV::
+
+    VDD  clock_macro_u_writer_g_buffer_1__u_buffer_u_macro  (481.572, 87.750)  0.661537 V
+    VSS  max_length8311                                      (0.351, 0.540)     0.029700 V
+    [WARNING PDN-0178] Remaining channel (29.5200, 86.3720) - (66.3600, 87.9720) on M5 for nets: VDD
+
+M8 straps in the tiles' own grid, counted from the tile's edge, lined up with
+the core's but stopped 2.2 um inside each tile, so the pieces still did not
+join; that trial was not carried further. The drop stays open in
+``signoff/pending``.
+
 What is open
 ------------
 

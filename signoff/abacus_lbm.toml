@@ -1,5 +1,7 @@
 include = ["signoff/abacus_lbm.limits.toml", "signoff/abacus_lbm_power.toml"]
 design = "design.json"
+# The top merges eight tiles into its GDS, which lengthens the decks
+patience = 3
 
 [files]
 synth = "build/abacus_lbm/1_synth.v"
