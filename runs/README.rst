@@ -86,3 +86,64 @@ Table
      - 267 edges (trial global route)
      - n/a
      - die 604.4 x 97.2 um, top cells 27.8% of free area
+   * - whole sign-off after the bench's corner runs
+     - collide_tile
+     - GDS, sign-off PASS
+     - +32.3 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 18,094 synthesized cells, mutants 27 of 30, IR within 0.4%
+   * - first route
+     - abacus_lbm
+     - detailed route
+     - -45.0 (global route)
+     - -65.7
+     - not judged
+     - none
+     - 10,786 markers, 254 shorts
+     - extraction refused the layout
+   * - fixed M4 stubs, run figures copied, hold ECO
+     - abacus_lbm
+     - GDS, whole sign-off
+     - +3.9 (SS)
+     - 0
+     - +5.9 (FF)
+     - none
+     - stub markers only (``abacus_lbm.rst``)
+     - 21,884 top cells, 34.4% of the free area, IR 5.5%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8bf2cc7``, the last change that a layout run
+called for (the feeder's and the writer's copies of the run figures, from the
+top's timing after the clock tree). A later RTL change needs a reason from a
+report, a review or a failing test, and its own row here.
+
+Own checks
+----------
+
+``make signoff`` also runs the project's own checks on the final layouts
+(``physical_checks.rst``, ``simulation_checks.rst``). On the layouts of the
+whole sign-off runs above they gave:
+
+=======================  ==========================================================  ======
+Check                    Figure                                                      Result
+=======================  ==========================================================  ======
+SLVT share               3.4% of 189,596 logic cells, top and 8 tiles                pass
+Tile outline             69.660 x 69.660 um, 63.6% final (58% at the floorplan)      pass
+Top utilization          34.4% of the free area on the final layout                  miss
+Channels                 7 channels of 2.052 um                                      pass
+Bus latency              8 registers on all 265 bits                                 pass
+Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ  pass
+Clock-path slew          no SDC sets a limit, so nothing is judged; worst 88.3 ps    n/a
+Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF          pass
+Flat timing, design      setup -13.2 ps at SS, into the scan input of                miss
+                         ``u_config.config_rho_in[2]``; hold 5.9 ps at FF
+Clock skew               89.9 ps at SS, 66.0 ps at FF, over 26,972 core clock pins   pass
+Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top       pass
+                         (3,377 to 3,386 flops)
+Four-state after reset   RTL and final netlists, no control output unknown           pass
+=======================  ==========================================================  ======

@@ -9,60 +9,86 @@ second 256-bit stream. The tile `collide_tile` is hardened once and placed 8
 times in a row; the top `abacus_lbm` adds the 27 row-buffer macros, the input
 feeder, the output writer and the AHB-Lite configuration registers.
 
-![Top, placed](doc/images/abacus_lbm_placed.png)
+![Top, routed: signal wires on M4 to M7](doc/images/abacus_lbm_routed.png)
 
-**Status: not signed off.** The figures below come from commit `FIGURES_COMMIT`
-and the runs named in the table.
+**Status: not signed off.** The tile's whole sign-off run ends `SIGNOFF PASS`.
+The top's whole run ends `SIGNOFF FAIL` on DRC, with the routing and static IR
+drop open; every miss stands in `signoff/pending`. The figures below come from
+commit `bc58ac2` (the layout and sign-off inputs are unchanged since) and the runs named in the table.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, hold at FF | tile: setup +32.3 ps SS, hold +10.2 ps FF | tile sign-off (`runs/collide_tile.rst`) |
+| Core clock, tile | 943 ps at SS, hold at FF | setup +32.3 ps (SS), hold +10.2 ps (FF) | tile sign-off |
+| Core clock, top | 943 ps at SS, hold at FF | setup +3.9 ps (SS), hold +5.9 ps (FF) | top sign-off |
+| Flat timing, tile to tile | setup and hold at SS and FF | every pair met; worst setup +489.9 ps (SS), worst hold +24.4 ps (FF) | `make abacus_lbm-flat` |
+| Skew through the hierarchy | at most 100 ps | 89.9 ps (SS), 66.0 ps (FF) | `make abacus_lbm-skew` |
 | Cascade depth N | 6 to 8 | 8 | workload run, `FIGURE cascade_depth 8` |
-| Throughput | N(128-2N)/128 = 7.0 site-updates per cycle, at least 98% | 6.997 (99.96%) | workload run |
-| Cells | about 233,000 (tile 27,000, top 17,000) | tile 20,964 placed, top's own logic 9,424 synthesized | `runs/README.rst` |
-| Tile utilization | 58%, square | 58.0% at floorplan, 64.0% routed, 69.66 um square | tile sign-off |
-| Top utilization | 52% of the free area | 27.8% | `runs/abacus_lbm.rst` |
-| Channels between tiles | at most 10 um | 2.05 um | top floorplan |
-| Static IR drop | tile 0.4%, top 1.6% | tile 0.12% | tile sign-off |
-| SLVT share | at most 28% of cells | tile 2.9% | tile sign-off |
-| Bus latency | at most 11 cycles | 8 (one register a tile) | by construction, `rtl/collide_tile.sv` |
+| Throughput | N(128-2N)/128 = 7.0 site-updates per cycle | 6.997 | workload run |
+| Cells | about 233,000 | 189,596 logic cells (tile 20,964 placed, top 21,884) | `make check-targets` |
+| Tile outline | square, 58% | 69.66 um square, 58% at the floorplan, 63.6% routed | tile sign-off |
+| Top utilization | 52% of the free area | 34.4% (27.9% at placement): **missed** | `make check-targets` |
+| Channels between tiles | at most 10 um | 2.052 um | `make check-targets` |
+| Pin offsets, east against west | zero mismatch | 0 of 417 pairs, 0 of 2,919 across 7 boundaries | `make pin-offsets` |
+| Bus latency | at most 11 cycles | 8 | `make check-targets` |
+| SLVT share | at most 28% of cells | 3.4% | `make check-targets` |
+| Static IR drop | tile 0.4%, top 1.6% | tile within 0.4%; top 5.5% VDD, 4.3% VSS: **missed** | both sign-off runs |
+| Power | estimate 221 mW | 306 mW on the workload, 27 macros at 1.5 mW | top sign-off |
+| Routing and DRC | clean | tile clean; top: markers at the 5,625 row-buffer pin stubs and two grid via rules: **open** | top sign-off |
+
+The RTL is frozen at commit `8bf2cc7` (`runs/README.rst`).
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface, reference model and design review (`doc/`).
-* The whole RTL at full size, with a self-checking testbench of ten runs that
-  passes in both simulators, line and branch coverage above 90%.
-* The tile routed to GDS with its views. Its whole sign-off run ends OPEN with
-  the misses listed in `signoff/pending`.
-* The top floorplanned and placed at 943 ps with positive slack.
-* CI: function checks, the tile's flow through detailed placement with its
-  own checks, equivalence of that netlist with the RTL, and early sign-off runs
-  of both levels.
+* Specification, interface, reference model and design review, with the
+  layout findings L1 to L4 (`doc/`).
+* The whole RTL at full size, frozen, with a self-checking testbench of ten
+  runs that catches 27 of 30 mutants of the tile, and 90% or more of lines and
+  branches covered.
+* The tile routed to GDS with its LEF and a Liberty view for each corner,
+  written one corner a session. Its whole sign-off run passes and is recorded
+  in `runs/signoff.csv`.
+* The top routed to GDS with its 8 tiles and 27 macros, meeting setup and hold
+  in both modes at every corner, with its scan chains, clock trunk, macro
+  clock branches and hold ECO.
+* The project's own checks in `make signoff`: flat timing and skew through the
+  hierarchy, the scan shift of every chain, the four-state check after reset,
+  pin offsets, threshold mix, utilization, channels and bus latency, each seen
+  to fail on a bad input (`runs/physical_checks.rst`,
+  `runs/simulation_checks.rst`).
+* CI: function checks and mutants, coverage, the tile's flow through detailed
+  placement with its checks, equivalence of that netlist with the RTL, and
+  early sign-off runs of both levels.
 
 Open (each with its figure in `signoff/pending`):
 
-* The top's clock tree, routing, GDS and whole sign-off run.
-* The top's utilization, 27.8% against 52% of the free area.
-* Flat timing across the hierarchy, skew through the hierarchy, the scan shift
-  simulation and the four-state check after reset.
+* The row-buffer macros stand R90, and their M4 pins, drawn to be entered
+  along M4, can then only be reached by a wrong-way M4 stub. The stubs leave
+  markers in routing and in DRC (design review L1).
+* The top's static drop, 5.5% against 1.6% (design review L4).
+* Two via rules of the top's grid in DRC (M6.W.2, V6.S.1-2-3).
+* The top's utilization, 34.4% against 52% of the free area.
+* The whole flat design misses setup by 13.2 ps at SS on one scan input of
+  the configuration block, which the top's own timing meets.
+* Clock-path slew is measured but not judged: no SDC sets a limit.
 
 ## Using the repository
 
 You need the machine's EDA tools and the `signoff` command on the path; the
 tools and their versions are listed in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step. Build output goes to `build/`.
+which also says which tool runs each step. `signoff` is the project's sign-off
+and is required. Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
-| `make collide_tile-gds` | the tile from RTL to GDS |
-| `make collide_tile-abstract` | the tile's LEF and Liberty for each corner |
-| `make abacus_lbm-place` | the top through placement on the tile's views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make collide_tile-gds collide_tile-abstract` | the tile from RTL to GDS, and its views |
+| `make abacus_lbm-gds abacus_lbm-report` | the top from RTL to GDS on the tile's views, with its parasitics |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
+| `make physical-check-faults simulation-check-faults` | the own checks on bad inputs, each of which must fail |
 
 `make ci` prints `N passed, N failed` as its last line and fails on any failed
 step.
@@ -79,5 +105,6 @@ step.
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, floorplan, design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | the model's self-test, the four-state bench and simulation models |
+| `doc/` | specification, interface, floorplan, design review, pin offsets |
+| `runs/` | table of runs, the record of each run that decided something, and the RTL freeze |
