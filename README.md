@@ -12,8 +12,8 @@ feeder, the output writer and the AHB-Lite configuration registers.
 ![Top, routed: signal wires on M4 to M7](doc/images/abacus_lbm_routed.png)
 
 **Status: not signed off.** The tile's whole sign-off run ends `SIGNOFF PASS`.
-The top's whole run ends `SIGNOFF FAIL` on DRC, with the routing and static IR
-drop open; every miss stands in `signoff/pending`. The figures below come from
+The top's whole run ends `SIGNOFF OPEN`, with routing, static IR drop and DRC
+open; every miss stands in `signoff/pending`. The figures below come from
 commit `bc58ac2` (the layout and sign-off inputs are unchanged since) and the runs named in the table.
 
 ## Targets and results
