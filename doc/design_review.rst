@@ -194,13 +194,14 @@ Each was worked from the report that showed it.
    * - L4
      - Two rows of bumps at 50 um left the macro rows along the north edge
        18.8 mV (VDD) and 37.5 mV (VSS) down, against 11.2 mV. The core grid's
-       M8 straps stop at every tile and macro, so M8 carries current east and
-       west only in the strip and between the macro rows, and the four rows
-       between the macro rows have no M5 straps at all.
+       M8 straps stopped at every tile, the four rows between the macro rows
+       had no M5 straps, and the bottom row's ground rail lay on the die's
+       edge, out of reach of any via.
      - Serious
-     - Still open. Bumps at 40 um, which gave a third row, left 38.5 mV on
-       VDD in those rows. The tiles' grid must carry the M8 straps across the
-       tiles, and the rows between the macro rows need straps of their own.
+     - Bumps at 40 um in three rows. M8 straps 2.0 um wide midway between the
+       tiles' M6 strap pairs, drawn across the whole die. The rows between the
+       macro rows and the bottom row taken out, and the macros' stacks four
+       cuts tall. VSS stays a little over its share (``runs/abacus_lbm.rst``).
      - Top sign-off, ``ir``
 
 RTL review

@@ -162,25 +162,43 @@ the top of the review's 2 to 3 W/mm2.
 
 The mesh is sized from it before the grid is drawn. ``mesh_estimate.py``
 solves each rail's mesh as a grid of straps with the current spread evenly over
-the die, fed from bumps 16 um square at 50 um in each rail, the two rails on
-the same rows and alternating every 25 um. It takes the lightest strap set
+the die, fed from bumps 16 um square in each rail, the two rails on the same rows
+and alternating at half the bump pitch. It takes the lightest strap set
 that keeps the drop within 1.0% of the supply, which leaves 0.6% of the top's
-1.6% for the vias and the lower layers. The chosen mesh is 1.6 um straps every
-5.4 um for each rail on both M8 and M9, 59% of each layer, with 6.3 mV of drop
-on the mesh. Each bump becomes nine feed points on the M9 straps under
-it, 216 for each rail; the floorplan writes them in sign-off's form to
-``build/abacus_lbm/reports/power_sources.toml``.
+1.6% for the vias and the lower layers. The bumps stand 40 um apart in each
+rail, in three rows, inside the 50 um at most, because two rows at 50 um left
+the macro rows along the north edge too far from the feed. The chosen mesh is
+then 1.2 um straps every 6.4 um for each rail, with 6.1 mV of drop on the
+mesh. Each bump becomes up to nine feed points on the M9 straps under it, 360
+for VDD and 405 for VSS; the floorplan writes them in sign-off's form to
+``build/abacus_lbm/reports/power_sources.toml``, and
+``make signoff/abacus_lbm_power.toml`` copies them for sign-off.
+
+The estimate's straps stand on M9. M8 is laid out from the tiles instead. Its straps lie
+midway between the tiles' M6 strap pairs, 2.0 um wide, one rail every
+8.64 um, so that they cross the tiles clear of the tiles' M6 to M9 via stacks.
+pdngen stops the core grid's straps at every block that has a grid of its own,
+so the floorplan draws each M8 strap on across the whole die and joins it to
+every M9 strap of its rail. Without that, M8 carried current east and west
+only in the strip and the macro rows, and the static drop reached 5.5%.
 
 Below the mesh:
 
 * The tiles' M6 straps join the M9 straps that cross them by via stacks two
-  cuts wide, which keep most M7 tracks over the tiles free.
-* The macros' M4 pins join the M8 straps by stacks two cuts tall, so that M6
-  stays free over the macros.
+  cuts wide, which keep most M7 tracks over the tiles free. The V6 cuts on the
+  tiles' wide straps are 288 nm long and stand 340 nm apart along the strap.
+* The macros' M4 pins join the M8 straps by stacks four cuts tall, which leave
+  most of M6 free over the macros.
 * The top's rows have M1 and M2 rails and M5 straps every 2.16 um, joined to
-  M8. They have no M6 straps, which would run into the tiles' M6 pins.
-* Every via stack above M5 spaces its cuts 0.114 um apart, wider than
-  pdngen's default arrays, whose V6 and V8 cuts stand too close for the deck.
+  M8 by stacks at most five cuts tall, whose M6 pads may be no taller than
+  640 nm. They have no M6 straps, which would run into the tiles' M6 pins.
+* Every via stack above M5 spaces its cuts at least 0.114 um apart in both
+  directions, wider than pdngen's default arrays, whose V6 and V8 cuts stand
+  too close for the deck.
+* The rows between the two macro rows are taken out. The macros' grids leave
+  them too short for M5 straps to reach M8, and their rails, fed only from
+  the ends, dropped 38 mV. The bottom row is taken out too, because its
+  ground rail lies on the die's edge, where no via reaches it.
 
 Checks
 ------

@@ -251,26 +251,55 @@ and missed by 2.3 ps in sign-off, on three scan paths between the top's own
 flops. A hold ECO on the routed database (``flow/abacus_lbm/eco.tcl``) now
 pads hold to 10 ps and routes the touched nets again.
 
-*Static IR.* With two bump rows at 50 um, sign-off's static drop was 2.69% on
-VDD at the writer's macros along the north edge and 5.35% on VSS in a pocket
-between the second-row macros, against 1.6%. With the bumps 40 um apart in
-each rail, which gives a third row along the north edge, the mesh estimate
-chose lighter straps (1.2 um every 6.4 um) and the drop came out at 5.49% on
-VDD and 4.24% on VSS. The map shows the cause. The core grid's M8 straps stop
-at every tile and macro, so M8 runs east and west only in the strip, the
-columns and between the macro rows, and the M9 straps alone feed the rest.
-The four rows between the two macro rows have no M5 straps (pdngen reports
-them as remaining channels), and a 50 um stretch of them at the writer's
-macros reached 38.5 mV::
+*Static IR.* Each row below is a layout of its own, judged by sign-off's
+``ir`` check (``--only power,ir``) on that layout's own feed points.
+
+=====================================================  =======  =======  ==============
+Grid                                                   VDD      VSS      Worst place
+=====================================================  =======  =======  ==============
+Two bump rows at 50 um                                 2.69%    5.35%    pocket between
+                                                                         macro rows
+Bumps at 40 um, three rows                             5.52%    4.26%    rows between
+                                                                         macro rows
+M8 across the tiles, rows between macro rows out       1.94%    4.81%    die's SW corner
+Bottom row out, M5 to M8 stacks five cuts tall         1.94%    2.33%    second-row
+                                                                         macros
+M8 straps 2.0 um                                       1.72%    2.10%    second-row
+                                                                         macros
+Macro stacks four cuts tall, V6 pitch 0.34 um          1.46%    1.83%    writer's macros
+=====================================================  =======  =======  ==============
+
+Three faults of the grid were behind the first figures. pdngen stops the core
+grid's M8 straps at every block with a grid of its own, so M8 ran east and
+west only in the strip and the macro rows, and the M9 straps alone fed the
+rest. The four rows between the two macro rows had no M5 straps (pdngen
+reports them as remaining channels), and 50 um of them at the writer's macros
+dropped 38.5 mV. The bottom row's ground rail lies on the die's edge, where no
+via reaches it, and the feeder's cells at the south-west corner dropped
+34 mV::
 
     VDD  clock_macro_u_writer_g_buffer_1__u_buffer_u_macro  (481.572, 87.750)  0.661537 V
-    VSS  max_length8311                                      (0.351, 0.540)     0.029700 V
+    VSS  hold11880                                           (0.297, 0.000)     0.034 V
     [WARNING PDN-0178] Remaining channel (29.5200, 86.3720) - (66.3600, 87.9720) on M5 for nets: VDD
 
-M8 straps in the tiles' own grid, counted from the tile's edge, lined up with
-the core's but stopped 2.2 um inside each tile, so the pieces still did not
-join; that trial was not carried further. The drop stays open in
-``signoff/pending``.
+The M8 straps now lie midway between the tiles' M6 strap pairs, where they
+cross the tiles clear of the tiles' via stacks, and the floorplan draws them
+across the whole die and joins them to every M9 strap of their rail. The rows
+between the macro rows and the bottom row are taken out. M8 straps in the
+tiles' own grid were tried first; they lined up with the core's but stopped
+2.2 um inside each tile and did not join. A pair of M8 straps in the strip
+cut the strip's M6 and M7 tracks with its stacks and took global routing to
+-76.5 ps, so it was dropped.
+
+*DRC of the grid.* The top's first whole run found two rules of the grid
+broken. M6.W.2 (547 M6 pads over 640 nm tall) came from M5 to M8 stacks as
+tall as the 1.2 um M8 straps; they now stop at five cuts. V6.S.1-2-3 (850 cuts
+under 45 nm apart) came from the tiles' wide M6 straps, whose V6 cuts are
+288 nm long and stood 322 nm apart; they now stand 340 nm apart.
+
+*Setup into the scan chains.* With the last grid the top missed setup by
+10.0 ps at SS from ``scan_in[7]`` into the first flop of its chain, so the
+ECO stage now repairs setup on the routed wires before it pads hold.
 
 What is open
 ------------

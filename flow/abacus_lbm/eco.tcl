@@ -1,4 +1,4 @@
-# Abacus-LBM top hold ECO
+# Abacus-LBM top timing ECO
 
 source flow/common/setup.tcl
 source flow/abacus_lbm/corners.tcl
@@ -15,10 +15,12 @@ read_spef $build/5_3_eco_routed.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Pad hold back to 10 ps in hand; the routed wires leave a few scan paths
-# between the top's own flops a few ps short at FF
+# Mend setup on the routed wires first, then pad hold back to 10 ps in hand;
+# the routed wires leave a few scan paths of the top's own flops a few ps
+# short, at SS into the first flops from scan_in and at FF between flops
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

@@ -394,6 +394,26 @@ set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [concat $tiles $macros] {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
+# Take out the rows between the two macro rows. The macros' grids leave them
+# too short for M5 straps to reach M8, so their rails were fed only from the
+# ends, and 50 um of them at the writer's macros dropped 38 mV.
+set gap_bottom [expr {round(($first_row_y + $macro_height) * $dbu)}]
+set gap_top [expr {round($second_row_y * $dbu)}]
+set gap_rows 0
+foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $gap_bottom && [$box yMax] <= $gap_top} {
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+puts "Rows between the macro rows taken out: $gap_rows"
+
+# Take out the bottom row too: its ground rail lies on the die's edge, where
+# no via reaches it, and its cells at the die's corners dropped 34 mV
+foreach row [$db_block getRows] {
+    if {[[$row getBBox] yMin] == 0} { odb::dbRow_destroy $row }
+}
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $halo -halo_width_y $halo
 set row_area 0.0
@@ -490,37 +510,108 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
+# Lay the M8 straps midway between the tiles' M6 strap pairs, so that they can
+# run on across the tiles clear of the tiles' M6 to M9 via stacks, a rail at
+# every second gap
+set m6_centres {}
+foreach mpin [[$tile_master findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} { lappend m6_centres [expr {([$box yMin] + [$box yMax]) / 2}] }
+    }
+}
+set m6_centres [lsort -integer $m6_centres]
+set m6_pitch [microns [expr {[lindex $m6_centres 1] - [lindex $m6_centres 0]}]]
+set m8_pitch [expr {2 * $m6_pitch}]
+set m8_first [expr {$tile_y + [microns [lindex $m6_centres 0]] + $m6_pitch / 2}]
+set m8_offset [expr {fmod($m8_first, $m8_pitch)}]
+puts [format "M8 straps every %.2f um a rail from %.3f um, between the tiles' M6 pairs" $m8_pitch $m8_offset]
+
+# Make the M8 straps as wide as the gaps allow, at most 2 um, since each rail
+# now has one every 8.64 um, and the row buffers draw their current through them
+set m8_width [expr {min(2.0, $m6_pitch - 2 * $mesh_clearance)}]
+
 # Grid for the top's own rows: rails, M5 straps, and the M8 and M9 mesh over
 # the whole die. The rows take no M6 straps, which would run into the tiles' M6
 # pins; their M5 straps join M8 directly. Every connection above M5 spaces its
-# cuts wider than pdngen's default arrays, whose V6 and V8 cuts stand too close
-# for the deck.
+# cuts wider than pdngen's default arrays in both directions, whose V6 and V8
+# cuts stand too close for the deck, and the M5 to M8 stacks stay five cuts
+# tall, since their M6 pads may be no taller than 640 nm.
 define_pdn_grid -name core -voltage_domains Core -pins $power_pin_layer -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 5 -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 # Tiles: their M6 straps join the M9 straps that cross them. The via stacks
 # stay two cuts wide, where a stack as wide as the strap would block the M7
-# tracks under it, the top's only layer across a tile. The macro grids'
+# tracks under it, the top's only layer across a tile. Their V6 cuts, 288 nm
+# long on the tiles' wide straps, stand 340 nm apart along the strap, since
+# the deck wants 45 nm between them. The macro grids'
 # halos stop a row short of the placement halo, so that the straps reach the
 # rails of the first row beside a block.
 set grid_halo [expr {$halo - $row_height}]
 define_pdn_grid -macro -cells collide_tile -name tile -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_connect -grid tile -layers {M6 M9} -max_columns 2 -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid tile -layers {M6 M9} -max_columns 2 -cut_pitch [list $wide_cut_pitch $stack_cut_pitch]
 
-# Row buffers: their M4 pins join the M8 straps that cross them, by stacks two
-# cuts tall, so that M6 stays free over the macros for the wires along the
-# macro rows
+# Row buffers: their M4 pins join the M8 straps that cross them, by stacks four
+# cuts tall, which leave most of M6 free over the macros for the wires along
+# the macro rows
 define_pdn_grid -macro -cells fakeregfile_128x64 -name rowbuf -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_connect -grid rowbuf -layers {M4 M8} -max_rows 2 -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid rowbuf -layers {M4 M8} -max_rows 4 -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 pdngen
+
+# Draw the M8 straps on across the tiles, where the core grid stops at the
+# tiles' grids, and join them to the M9 straps of their rail. Without them M8
+# carried current east and west only in the strip and the macro rows, and
+# sign-off's static drop reached 5.5%.
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set die_box [$db_block getDieArea]
+set mesh_dbu [expr {round($mesh_width * $dbu)}]
+set m8_dbu [expr {round($m8_width * $dbu)}]
+set crossing_via NULL
+foreach via [$db_block getVias] {
+    if {[string match "via8_9_${mesh_dbu}_${m8_dbu}_*" [$via getName]]} { set crossing_via $via }
+}
+if {$crossing_via eq "NULL"} { error "pdngen made no M8 to M9 via for a whole crossing" }
+foreach name {VDD VSS} {
+    set net [$db_block findNet $name]
+    set swire [lindex [$net getSWires] 0]
+    set rows {}
+    set columns {}
+    set vias {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box isVia]} {
+                lappend vias "$x $y"
+            } elseif {[$box getTechLayer] eq $m8 && [$box yMax] - [$box yMin] == $m8_dbu} {
+                lappend rows $y
+            } elseif {[$box getTechLayer] eq $m9 && [$box xMax] - [$box xMin] == $mesh_dbu} {
+                lappend columns $x
+            }
+        }
+    }
+    set rows [lsort -integer -unique $rows]
+    set columns [lsort -integer -unique $columns]
+    set vias [lsort -unique $vias]
+    set added 0
+    foreach y $rows {
+        odb::dbSBox_create $swire $m8 [$die_box xMin] [expr {$y - $m8_dbu / 2}] [$die_box xMax] [expr {$y + $m8_dbu / 2}] STRIPE
+        foreach x $columns {
+            if {[lsearch -sorted -exact $vias "$x $y"] >= 0} continue
+            odb::dbSBox_create $swire $crossing_via $x $y STRIPE
+            incr added
+        }
+    }
+    puts "Mesh: [llength $rows] M8 straps of $name across the die, $added new vias to M9"
+}
 
 # Make the supply pins again, one on each M9 strap: the grid's pins also take
 # the rails and M8 straps where they reach the die's edge

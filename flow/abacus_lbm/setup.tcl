@@ -30,7 +30,11 @@ set mesh_budget_pct 1.0
 # row; at 50 um the two rows left the macro rows along the north edge 18.8 mV
 # (VDD) and 37.5 mV (VSS) down
 set feed_pitch 40.0
+# Least distance from an M8 strap's edge to the centre of the tiles' M6 strap
+# pair beside it
+set mesh_clearance 0.8
 set stack_cut_pitch 0.114
+set wide_cut_pitch 0.34
 
 # Layers
 set min_routing_layer M2
