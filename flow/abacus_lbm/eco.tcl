@@ -15,11 +15,13 @@ read_spef $build/5_3_eco_routed.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Mend setup on the routed wires first, then pad hold back to 10 ps in hand;
-# the routed wires leave a few scan paths of the top's own flops a few ps
-# short, at SS into the first flops from scan_in and at FF between flops
+# Mend slew and setup on the routed wires, then pad hold back to 10 ps in
+# hand. The routed wires left the scan enable's slew over its limit at two
+# tiles, and a few scan paths of the top's own flops a few ps short, at SS
+# into the first flops from scan_in and at FF between flops.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
