@@ -106,13 +106,22 @@ Table
      - extraction refused the layout
    * - fixed M4 stubs, run figures copied, hold ECO
      - abacus_lbm
-     - GDS, whole sign-off
+     - GDS, whole sign-off OPEN
      - +3.9 (SS)
      - 0
      - +5.9 (FF)
      - none
-     - stub markers only (``abacus_lbm.rst``)
+     - stub markers, two grid via rules in DRC
      - 21,884 top cells, 34.4% of the free area, IR 5.5%
+   * - M8 across the tiles, grid rows and vias mended, timing ECO
+     - abacus_lbm
+     - GDS, whole sign-off
+     - -10.2 (SS, one scan input)
+     - -10.2
+     - met (FF)
+     - none
+     - stub markers only
+     - 22,685 top cells, 35.3% of the free area, IR 1.83% (VSS)
 
 RTL freeze
 ----------
@@ -127,22 +136,22 @@ Own checks
 
 ``make signoff`` also runs the project's own checks on the final layouts
 (``physical_checks.rst``, ``simulation_checks.rst``). On the layouts of the
-whole sign-off runs above they gave:
+last whole sign-off runs above they gave:
 
 =======================  ==========================================================  ======
 Check                    Figure                                                      Result
 =======================  ==========================================================  ======
-SLVT share               3.4% of 189,596 logic cells, top and 8 tiles                pass
+SLVT share               3.0% of 190,397 logic cells, top and 8 tiles                pass
 Tile outline             69.660 x 69.660 um, 63.6% final (58% at the floorplan)      pass
-Top utilization          34.4% of the free area on the final layout                  miss
+Top utilization          35.3% of the free area on the final layout                  miss
 Channels                 7 channels of 2.052 um                                      pass
 Bus latency              8 registers on all 265 bits                                 pass
 Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ  pass
-Clock-path slew          no SDC sets a limit, so nothing is judged; worst 88.3 ps    n/a
+Clock-path slew          no SDC sets a limit, so nothing is judged; worst 106.1 ps   n/a
 Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF          pass
-Flat timing, design      setup -13.2 ps at SS, into the scan input of                miss
-                         ``u_config.config_rho_in[2]``; hold 5.9 ps at FF
-Clock skew               89.9 ps at SS, 66.0 ps at FF, over 26,972 core clock pins   pass
+Flat timing, design      setup -5.9 ps at SS, into the scan input of                 miss
+                         ``u_config.u_status_sync.stage1[1]``; hold 5.6 ps at FF
+Clock skew               82.8 ps at SS, 66.6 ps at FF, over 26,972 core clock pins   pass
 Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top       pass
                          (3,377 to 3,386 flops)
 Four-state after reset   RTL and final netlists, no control output unknown           pass

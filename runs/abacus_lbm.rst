@@ -301,6 +301,26 @@ under 45 nm apart) came from the tiles' wide M6 straps, whose V6 cuts are
 10.0 ps at SS from ``scan_in[7]`` into the first flop of its chain, so the
 ECO stage now repairs setup on the routed wires before it pads hold.
 
+*Whole sign-off.* The last whole run (``signoff run signoff/abacus_lbm.toml
+--record``, on the layout of commit ``98ccb0c``) ends OPEN, and its figures are
+in ``runs/signoff.csv``::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.010192 ns, scan_in[7] to u_config.u_status_sync.stage1[1]$_SDFF_PP0_/SI
+    OPEN  routing      5 of 7 items passed
+          fail rules/Lef58Enclosure/M4: 22
+          fail rules/Rect_Only/M4: 16875
+    OPEN  ir           1 of 2 items passed
+          fail drop/VSS: 1.8271 % (at most 1.6), 12.8 mV at u_writer.g_buffer[1].u_buffer.u_macro
+    OPEN  drc          3 of 6 items passed
+          fail rule/M4.AUX.3: 4513, rule/M4.W.3: 4513, rule/M4.W.5: 4513 (the stubs)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN abacus_lbm (not signed off): 25 passed; open: routing, ir, drc, slack
+
+The run before the grid's fixes (commit ``bc58ac2``) had the same routing
+markers, 5.5% of static drop, and DRC's M6.W.2 (547) and V6.S.1-2-3 (850),
+which the grid's fixes cleared, with setup met by 3.9 ps.
+
 What is open
 ------------
 

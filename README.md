@@ -12,30 +12,30 @@ feeder, the output writer and the AHB-Lite configuration registers.
 ![Top, routed: signal wires on M4 to M7](doc/images/abacus_lbm_routed.png)
 
 **Status: not signed off.** The tile's whole sign-off run ends `SIGNOFF PASS`.
-The top's whole run ends `SIGNOFF OPEN`, with routing, static IR drop and DRC
-open; every miss stands in `signoff/pending`. The figures below come from
-commit `bc58ac2` (the layout and sign-off inputs are unchanged since) and the runs named in the table.
+The top's whole run ends `SIGNOFF OPEN`, with routing, DRC, static IR drop and
+one setup path open; every miss stands in `signoff/pending`. The figures below come from
+commit `98ccb0c` (the layout and sign-off inputs are unchanged since) and the runs named in the table.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, hold at FF | setup +32.3 ps (SS), hold +10.2 ps (FF) | tile sign-off |
-| Core clock, top | 943 ps at SS, hold at FF | setup +3.9 ps (SS), hold +5.9 ps (FF) | top sign-off |
-| Flat timing, tile to tile | setup and hold at SS and FF | every pair met; worst setup +489.9 ps (SS), worst hold +24.4 ps (FF) | `make abacus_lbm-flat` |
-| Skew through the hierarchy | at most 100 ps | 89.9 ps (SS), 66.0 ps (FF) | `make abacus_lbm-skew` |
+| Core clock, top | 943 ps at SS, hold at FF | setup -10.2 ps (SS) on one scan-input path, +2 ps or more elsewhere; hold met at FF: **open** | top sign-off |
+| Flat timing, tile to tile | setup and hold at SS and FF | every pair met; worst setup +484.0 ps (SS), worst hold +35.2 ps (FF) | `make abacus_lbm-flat` |
+| Skew through the hierarchy | at most 100 ps | 82.8 ps (SS), 66.6 ps (FF) | `make abacus_lbm-skew` |
 | Cascade depth N | 6 to 8 | 8 | workload run, `FIGURE cascade_depth 8` |
 | Throughput | N(128-2N)/128 = 7.0 site-updates per cycle | 6.997 | workload run |
-| Cells | about 233,000 | 189,596 logic cells (tile 20,964 placed, top 21,884) | `make check-targets` |
+| Cells | about 233,000 | 190,397 logic cells (tile 20,964, top 22,685) | `make check-targets` |
 | Tile outline | square, 58% | 69.66 um square, 58% at the floorplan, 63.6% routed | tile sign-off |
-| Top utilization | 52% of the free area | 34.4% (27.9% at placement): **missed** | `make check-targets` |
+| Top utilization | 52% of the free area | 35.3% on the final layout: **missed** | `make check-targets` |
 | Channels between tiles | at most 10 um | 2.052 um | `make check-targets` |
 | Pin offsets, east against west | zero mismatch | 0 of 417 pairs, 0 of 2,919 across 7 boundaries | `make pin-offsets` |
 | Bus latency | at most 11 cycles | 8 | `make check-targets` |
-| SLVT share | at most 28% of cells | 3.4% | `make check-targets` |
-| Static IR drop | tile 0.4%, top 1.6% | tile within 0.4%; top 5.5% VDD, 4.3% VSS: **missed** | both sign-off runs |
+| SLVT share | at most 28% of cells | 3.0% | `make check-targets` |
+| Static IR drop | tile 0.4%, top 1.6% | tile 0.12%; top within 1.6% on VDD, 1.83% on VSS: **missed** | both sign-off runs |
 | Power | estimate 221 mW | 306 mW on the workload, 27 macros at 1.5 mW | top sign-off |
-| Routing and DRC | clean | tile clean; top: markers at the 5,625 row-buffer pin stubs and two grid via rules: **open** | top sign-off |
+| Routing and DRC | clean | tile clean; top: markers at the 5,625 row-buffer pin stubs: **open** | top sign-off |
 
 The RTL is frozen at commit `8bf2cc7` (`runs/README.rst`).
 
@@ -51,9 +51,10 @@ Closed:
 * The tile routed to GDS with its LEF and a Liberty view for each corner,
   written one corner a session. Its whole sign-off run passes and is recorded
   in `runs/signoff.csv`.
-* The top routed to GDS with its 8 tiles and 27 macros, meeting setup and hold
-  in both modes at every corner, with its scan chains, clock trunk, macro
-  clock branches and hold ECO.
+* The top routed to GDS with its 8 tiles and 27 macros, with its scan chains,
+  clock trunk, macro clock branches, supply mesh and timing ECO. It meets
+  hold in both modes at every corner, and setup everywhere but one scan-input
+  path.
 * The project's own checks in `make signoff`: flat timing and skew through the
   hierarchy, the scan shift of every chain, the four-state check after reset,
   pin offsets, threshold mix, utilization, channels and bus latency, each seen
@@ -68,11 +69,11 @@ Open (each with its figure in `signoff/pending`):
 * The row-buffer macros stand R90, and their M4 pins, drawn to be entered
   along M4, can then only be reached by a wrong-way M4 stub. The stubs leave
   markers in routing and in DRC (design review L1).
-* The top's static drop, 5.5% against 1.6% (design review L4).
-* Two via rules of the top's grid in DRC (M6.W.2, V6.S.1-2-3).
-* The top's utilization, 34.4% against 52% of the free area.
-* The whole flat design misses setup by 13.2 ps at SS on one scan input of
-  the configuration block, which the top's own timing meets.
+* The top's static drop on VSS, 1.83% against 1.6%, at the writer's macros
+  (design review L4). The first run had 5.5%.
+* Setup from `scan_in[7]` into the first flop of its chain, 10.2 ps short at
+  SS under the crossing's maximum delay, and 5.9 ps short in the flat design.
+* The top's utilization, 35.3% against 52% of the free area.
 * Clock-path slew is measured but not judged: no SDC sets a limit.
 
 ## Using the repository
