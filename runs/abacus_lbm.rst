@@ -324,13 +324,15 @@ which the grid's fixes cleared, with setup met by 3.9 ps.
 What is open
 ------------
 
-* No clock tree yet: skew, the macros' early clock and hold at FF are for the
-  next round, and so is the scan-shift mode's hold (3 ps short at ideal
-  clocks).
-* No detailed route and no DRC. The via stacks above M5 now space their cuts
-  0.114 um apart, which should clear the V6 and V8 spacing rules; no deck has
-  judged them.
-* The drop is a model of the mesh; static IR waits for routing.
+* The stubs into the row-buffer pins leave their markers in routing and DRC
+  until the macros face their pins along M4 (R0 or MY), which changes the
+  plan's macro rows.
+* VSS drops 1.83% at the writer's second-row macros, against 1.6%. Those
+  macros draw their current through M8 straps one rail every 8.64 um.
+* Setup from ``scan_in[7]`` into a fabric-clock synchronizer at the head of
+  chain 7 misses by 10.2 ps under the crossing's 943 ps maximum delay, because
+  a hold buffer at FF takes the time. A chain order that starts chain 7 on a
+  core-clock flop would remove the path.
 * The 430 wires between the writer and its three macros above the last tiles
   are the floorplan's densest crossing. Macros beside the writer's column would
   remove it.
