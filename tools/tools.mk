@@ -32,3 +32,8 @@ LAYOUT_HOOKS := tools/hooks/clock_tree.tcl
 # A netlist runs without its cells' timing.
 SIMULATE = $(SIMULATOR_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
 SIMULATE_NETLIST = $(SIMULATOR_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
+
+# The design tools that every flow needs, for the check that CI makes first
+.PHONY: print-design-tools
+print-design-tools:
+	@echo $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(VIEWER_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL)
