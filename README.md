@@ -21,7 +21,7 @@ commit `98ccb0c` (the layout and sign-off inputs are unchanged since) and the ru
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, hold at FF | setup +32.3 ps (SS), hold +10.2 ps (FF) | tile sign-off |
-| Core clock, top | 943 ps at SS, hold at FF | setup -10.2 ps (SS) on one scan-input path, +2 ps or more elsewhere; hold met at FF: **open** | top sign-off |
+| Core clock, top | 943 ps at SS, hold at FF | setup -10.2 ps (SS) on one scan-input path, core_clk +44.1 ps, fabric_clk +50.8 ps; hold +5.4 ps or more at FF: **open** | top sign-off |
 | Flat timing, tile to tile | setup and hold at SS and FF | every pair met; worst setup +484.0 ps (SS), worst hold +35.2 ps (FF) | `make abacus_lbm-flat` |
 | Skew through the hierarchy | at most 100 ps | 82.8 ps (SS), 66.6 ps (FF) | `make abacus_lbm-skew` |
 | Cascade depth N | 6 to 8 | 8 | workload run, `FIGURE cascade_depth 8` |
