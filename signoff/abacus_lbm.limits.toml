@@ -84,3 +84,10 @@ min = 5.33                     # 98% of N(128-2N)/128 at the smallest accepted d
 figure = "site_updates_of_peak"
 value = "bench_site_updates_per_cycle * 128 / (bench_cascade_depth * (128 - 2 * bench_cascade_depth))"
 min = 0.98
+
+# Outline at 52% of the free area: 8 tiles of 4,852.5 um2, 27 macros with
+# 1.026 um halos at 10.412 x 35.652 um, and the top's 2,808 um2 of placed cells
+# over 0.52, 54,242 um2 in all
+[[goal]]
+figure = "die_area_um2"
+max = 54300
