@@ -5,6 +5,10 @@ create_clock -name core_clk -period 943 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Clock-path transition
+# 10% of the core period, in every mode, at every pin of the trees.
+set_max_transition -clock_path 94 [all_clocks]
+
 # Scan shift is off in functional mode; the shift mode times the chains and the clock gates' test enable.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -63,9 +63,12 @@ puts "clock: [llength $tiles] tiles and [llength $macros] macros taken off core_
 # Register trees of both clocks, in LVT buffers
 set register_skew 30
 set clock_slew 50
+foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew $register_skew -max_slew $clock_slew
+    {*}[clock_tree_bounds $register_skew $clock_slew]
 set core_port [[$db_block findBTerm core_clk] getNet]
 set register_root [lindex [lmap iterm [$core_port getITerms] { $iterm getInst }] 0]
 puts "clock: register tree of core_clk from [$register_root getName]"
@@ -124,26 +127,34 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
     }
 }
 
-# Macro branches: each tile's branch climbs over the tile to the rows below its
-# macros. Each macro's two clock pins take 50 fF, so every macro gets a buffer
-# of its own below them, and all macros see the same load.
+# Macro branches: each tile's branch climbs over the tile to the band below its
+# macros. Each macro's two clock pins, at the top of its pin edge, take 50 fF,
+# so every macro gets a buffer of its own in the channel beside them, and all
+# macros see the same load.
 set macro_drivers {}
 set macro_gap 1.08
 set channel_dbu [expr {round(2.0 * $dbu)}]
-set first_row [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
+set halo_dbu [expr {round(1.1 * $dbu)}]
+set band_bottom [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
 for {set index 0} {$index < [llength $tiles]} {incr index} {
     set tile_box [[lindex $tiles $index] getBBox]
     set x [lindex $pin_x $index]
-    set climb [clock_buffer clock_macros_$index BUFx12f_ASAP7_75t_L $x \
-        [expr {[microns $first_row] - $macro_gap}] [dict get $branch_of $index]]
+    set climb [clock_buffer clock_macros_$index BUFx16f_ASAP7_75t_L $x \
+        [expr {[microns $band_bottom] - $macro_gap}] [dict get $branch_of $index]]
     set count 0
     foreach macro $macros {
         set box [$macro getBBox]
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$centre < [$tile_box xMin] - $channel_dbu || $centre >= [$tile_box xMax] + $channel_dbu} continue
-        set pins_x [lmap pin {rclk wclk} { set pin_box [[$macro findITerm $pin] getBBox]; expr {([$pin_box xMin] + [$pin_box xMax]) / 2} }]
-        set macro_net [clock_buffer clock_macro_[string map {\\ {} [ _ ] _ . _} [$macro getName]] BUFx8_ASAP7_75t_L \
-            [microns [expr {[tcl::mathop::+ {*}$pins_x] / 2}]] [expr {[microns [$box yMin]] - $macro_gap}] $climb]
+        set pin_box [[$macro findITerm wclk] getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+            set buffer_x [expr {[$box xMin] - $halo_dbu - round(0.5 * $dbu)}]
+        } else {
+            set buffer_x [expr {[$box xMax] + $halo_dbu}]
+        }
+        set macro_net [clock_buffer clock_macro_[string map {\\ {} [ _ ] _ . _} [$macro getName]] BUFx12f_ASAP7_75t_L \
+            [microns $buffer_x] [microns $pin_y] $climb]
         foreach pin {rclk wclk} { [$macro findITerm $pin] connect $macro_net }
         incr count
     }

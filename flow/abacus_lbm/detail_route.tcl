@@ -20,9 +20,6 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-source flow/abacus_lbm/pin_stubs.tcl
-add_pin_stubs
-
 # Route signals on M1 to M7 only; M8 and M9 carry the mesh
 detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
     -output_drc $reports/5_2_route_drc.rpt -verbose 1

@@ -27,10 +27,6 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 
-# Give the row-buffer pins of the nets that the repair took apart their stubs
-source flow/abacus_lbm/pin_stubs.tcl
-add_pin_stubs
-
 # Fill and route the touched nets again
 set fillers {}
 foreach vt $::env(FLOW_VTS) {

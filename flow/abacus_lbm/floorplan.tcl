@@ -123,8 +123,8 @@ set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set macro_master [[lindex $macros 0] getMaster]
-set macro_width [microns [$macro_master getHeight]]
-set macro_height [microns [$macro_master getWidth]]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
 set row_height 0.27
 set site_width 0.054
 
@@ -159,28 +159,20 @@ set halo [expr {$channel / 2}]
 set strip [snap_up $strip_height $y_grid]
 puts [format "Channel %.3f um, halo %.3f um, south strip %.2f um" $channel $halo $strip]
 
-# Heights: south strip, tiles, first macro row, second macro row at the north
-# edge. Below each macro row a few rows between the halos take the ties and
-# buffers of the macros' pins.
-proc above_gap {top} {
-    global halo row_height pin_rows
-    expr {[snap_up [expr {$top + $halo}] $row_height] + $pin_rows * $row_height + $halo}
-}
+# Heights: south strip, tiles, then the macro row along the north edge. A
+# few rows between the halos take the ties and buffers of the macros' pins.
 set tile_y $strip
+set tile_top [expr {$tile_y + $tile_height}]
+set band_bottom [expr {[snap_up [expr {$tile_top + $halo}] $row_height] + $pin_rows * $row_height + $halo}]
 
-# Raise each macro row until the macros' M4 pins, which face south after the
-# quarter turn, lie on M4 tracks; the router finds no way into a pin between them
-set pin_shape [lindex [[lindex [[$macro_master findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
-set pin_height_offset [microns [expr {([$pin_shape xMin] + [$pin_shape xMax]) / 2}]]
-set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-proc on_m4_track {bottom} {
-    global pin_height_offset m4_pitch
-    set y [expr {$bottom + $pin_height_offset - $m4_pitch / 4}]
-    expr {ceil($y / $m4_pitch - 1e-9) * $m4_pitch + $m4_pitch / 4 - $pin_height_offset}
-}
-set first_row_y [on_m4_track [above_gap [expr {$tile_y + $tile_height}]]]
-set second_row_y [on_m4_track [above_gap [expr {$first_row_y + $macro_height}]]]
-set die_height [snap_up [expr {$second_row_y + $macro_height}] $row_height]
+# Stand the macros upright on the M4 grid: their pins, on the long west edge,
+# are entered along M4, so each pin's centre must lie on an M4 track
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_pitch [microns [$m4 getPitch]]
+set pin_shape [lindex [[lindex [[$macro_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_y [microns [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]]
+set macro_y [expr {ceil(($band_bottom + $pin_y - $m4_track_offset) / $m4_pitch - 1e-9) * $m4_pitch + $m4_track_offset - $pin_y}]
+set die_height [snap_up [expr {$macro_y + $macro_height}] $row_height]
 
 # Centre of each macro's pins on the tile's north edge, from the tile's west edge
 proc pin_centre {master macro} {
@@ -203,70 +195,76 @@ proc pin_centre {master macro} {
 set centres {}
 foreach k {0 1 2} { lappend centres [list $k [pin_centre $tile_master $k]] }
 set centres [lsort -real -index 1 $centres]
-set first_row [list [lindex $centres 0 0] [lindex $centres 2 0]]
-set second_row [lindex $centres 1 0]
-set second_centre [lindex $centres 1 1]
-puts [format "Macro pins on the tile's north edge centred at %s um; macros %s in the first row" \
-    [join [lmap entry [lsort -index 0 $centres] { format %.1f [lindex $entry 1] }] ", "] [join $first_row " and "]]
+puts [format "Macro pins on the tile's north edge centred at %s um" \
+    [join [lmap entry [lsort -index 0 $centres] { format %.1f [lindex $entry 1] }] ", "]]
 
-# M5 tracks under the macros' pins after the quarter turn: a pin at height y in
-# the macro lies at x = left + macro width - y
-set reference [lindex [[lindex [[$macro_master findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
-set pin_offset [expr {$macro_width - [microns [expr {([$reference yMin] + [$reference yMax]) / 2}]]}]
-set m5 [[ord::get_db_tech] findLayer M5]
-set track_pitch [microns [$m5 getPitch]]
-proc on_track {left} {
-    global pin_offset track_pitch
-    set x [expr {$left + $pin_offset - $track_pitch / 4}]
-    expr {round($x / $track_pitch) * $track_pitch + $track_pitch / 4 - $pin_offset}
-}
-
-# Macro places above the tile at x: the outer two by their pins in the first row,
-# side by side and centred; the middle one above its pins in the second row, or,
-# where the writer's macro shares the row, west of it, which leaves the writer's
-# macros nearer the writer
-set pair_offset [expr {($tile_width - 2 * $macro_width - 2 * $halo) / 2}]
-if {$pair_offset < -$halo} { error "two macros do not fit above a tile" }
-set writer_first [expr {[llength $cascade] - [llength $writer_macros]}]
+# Macro places above a tile at x, as {macro x orientation}. Over an ordinary
+# tile each macro stands with its pin edge (west, R0) above the centre of its
+# pins on the tile, so that half of its wires rise beside it and half over its
+# body. Over the last tile the tile's own three stand packed in the west half,
+# in the order of their pins, and the writer's three in the east half, mirrored
+# so that their pin edges face the writer east of them. Each pin edge keeps a
+# channel beyond the halos for the wires' last turns onto M4.
+set macro_pitch [expr {$macro_width + 2 * $halo + $pin_channel}]
+set writer_first [expr {[llength $cascade] - 1}]
 proc macro_places {index x} {
-    global pair_offset macro_width halo tile_width first_row second_row second_centre
-    global first_row_y second_row_y writer_first
-    set left [expr {$x + $pair_offset}]
-    set right [expr {$left + $macro_width + 2 * $halo}]
-    set places [list [lindex $first_row 0] [on_track $left] $first_row_y \
-        [lindex $first_row 1] [on_track $right] $first_row_y]
-    if {$index >= $writer_first} {
-        lappend places $second_row [on_track $left] $second_row_y writer [on_track $right] $second_row_y
-    } else {
-        set centred [expr {$x + $second_centre - $macro_width / 2}]
-        lappend places $second_row [on_track [expr {min(max($centred, $left), $right)}]] $second_row_y
+    global centres macro_pitch macro_width halo pin_channel tile_width writer_first
+    set places {}
+    if {$index < $writer_first} {
+        foreach entry $centres {
+            lassign $entry k centre
+            lappend places $k [expr {$x + $centre}] R0
+        }
+        return $places
+    }
+    set left [expr {$x + $halo + $pin_channel}]
+    foreach entry $centres {
+        lappend places [lindex $entry 0] $left R0
+        set left [expr {$left + $macro_pitch}]
+    }
+    set right [expr {$x + $tile_width - $halo - $pin_channel - $macro_width}]
+    foreach k {2 1 0} {
+        lappend places writer$k [expr {$right - (2 - $k) * $macro_pitch}] MY
     }
     return $places
 }
 
-# Blocked boxes for a given west column, to derive the free area
+# Put a macro's pins on M5 tracks, so that a wire can drop onto each pin's
+# M4 stub from straight above it: x is the pin edge for R0 and the far edge
+# for MY, and the result the macro's west edge
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_pitch [microns [$m5 getPitch]]
+set pin_x [microns [expr {([$pin_shape xMin] + [$pin_shape xMax]) / 2}]]
+proc macro_x {x orientation} {
+    global m5_pitch m5_track_offset pin_x macro_width
+    set pin [expr {$orientation eq "MY" ? $macro_width - $pin_x : $pin_x}]
+    expr {round(($x + $pin - $m5_track_offset) / $m5_pitch) * $m5_pitch + $m5_track_offset - $pin}
+}
+
+# Blocked boxes for a given west margin, to derive the free area
 proc blocked_boxes {west} {
-    global tile_width tile_height tile_pitch tile_y halo macro_width macro_height die_height cascade
+    global tile_width tile_height tile_pitch tile_y halo macro_width macro_height macro_y die_height cascade
     set boxes {}
     for {set i 0} {$i < [llength $cascade]} {incr i} {
         set x [expr {$west + $i * $tile_pitch}]
         lappend boxes [list [expr {$x - $halo}] [expr {$tile_y - $halo}] \
             [expr {$x + $tile_width + $halo}] [expr {$tile_y + $tile_height + $halo}]]
-        foreach {macro mx my} [macro_places $i $x] {
-            lappend boxes [list [expr {$mx - $halo}] [expr {$my - $halo}] \
-                [expr {$mx + $macro_width + $halo}] [expr {min($my + $macro_height + $halo, $die_height)}]]
+        foreach {macro mx orientation} [macro_places $i $x] {
+            set mx [macro_x $mx $orientation]
+            lappend boxes [list [expr {$mx - $halo}] [expr {$macro_y - $halo}] \
+                [expr {$mx + $macro_width + $halo}] $die_height]
         }
     }
     return $boxes
 }
 
-# Outline from the utilization target. The top's logic needs free area at the
-# target; the feeder's share must lie beside the first tiles and the writer's
-# beside the last. The west column grows until the west end, with the pockets
-# above the first tiles, holds the feeder's share. The writer's macros fill the
-# second row above the last tiles and the strip is kept for wires, so the east
-# column takes the writer's whole share. The configuration takes the middle
-# pockets and the strip at its pins.
+# Outline. The margins carry the streams between the south pins and the
+# feeder and writer on M5 and M7, with a share of their tracks: the west margin
+# the feeder's site stream down to the first tile, the east margin the last
+# tile's site stream and the write stream up into the writer. The feeder's
+# logic fits the pockets above the first tiles, so the west margin stays at
+# its least. The writer's macros fill the band above the last tile, so the
+# east margin also takes the writer's logic at the target density.
 set own_area 0.0
 foreach inst [$db_block getInsts] {
     set master [$inst getMaster]
@@ -300,30 +298,32 @@ proc unit_area {pattern} {
 set west_area [unit_area $west_logic]
 set east_area [unit_area $east_logic]
 set free_target [expr {$own_area / $utilization}]
-set west_target [expr {$west_area / $utilization}]
 set east_target [expr {$east_area / $utilization}]
-# Each column also carries a site stream between the tiles and the top's logic,
-# on M5 and M7 with half of their tracks for it: the feeder's down to the first
-# tile's stream pins, and the last tile's into the writer beside the write
-# stream's pins
-set stream_pins 0
-foreach mterm [$tile_master getMTerms] {
-    if {[string match site_in_* [$mterm getName]]} { incr stream_pins }
-}
+
 set tracks_per_um 0.0
 foreach name {M5 M7} {
     set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [[[ord::get_db_tech] findLayer $name] getPitch]]}]
 }
-set stream_column [expr {$stream_pins / ($tracks_per_um * $route_share)}]
-set least_column [expr {$halo + max($column_least, $stream_column)}]
-puts [format "Columns at least %.2f um: %d stream wires on %.1f tracks a micron" $least_column $stream_pins $tracks_per_um]
-# The west column also carries the bus from its west pins, with the repeaters
-# that its hold needs, beside the feeder's wires into the first tile; at the
-# stream's width it overflowed across its length
-set west_least [expr {max($least_column, $halo + $west_column_least)}]
+proc port_count {pattern} {
+    llength [get_ports $pattern]
+}
+set stream_pins 0
+foreach mterm [$tile_master getMTerms] {
+    if {[string match site_in_* [$mterm getName]]} { incr stream_pins }
+}
+set write_pins [expr {[port_count m_axis_*]}]
+set west_least [expr {$halo + max($stream_pins / ($tracks_per_um * $route_share), $west_column_least)}]
+set east_wires [expr {$stream_pins + $write_pins}]
+set east_least [expr {$halo + $east_wires / ($tracks_per_um * $route_share)}]
+puts [format "Margins at least %.2f um west and %.2f um east: %d and %d stream wires on %.1f tracks a micron" \
+    $west_least $east_least $stream_pins $east_wires $tracks_per_um]
 set tiles_width [expr {[llength $cascade] * $tile_pitch - $channel}]
+set west [snap_up $west_least $x_grid]
+set east [expr {max($east_least, $halo + $east_target / $die_height)}]
+set die_width [snap_up [expr {$west + $tiles_width + $east}] $x_grid]
+set east [expr {$die_width - $west - $tiles_width}]
 
-# Free area of the die between x0 and x1, for a given west column
+# Free area of the die between x0 and x1
 proc free_between {west x0 x1} {
     global die_height
     set boxes {}
@@ -335,28 +335,24 @@ proc free_between {west x0 x1} {
     }
     expr {($x1 - $x0) * $die_height - [covered_area $boxes]}
 }
-
-set west_free [free_between $west_least 0 [expr {$west_least + $west_tiles * $tile_pitch - $channel / 2}]]
-set west [snap_up [expr {$west_least + max(0.0, ($west_target - $west_free) / $die_height)}] $x_grid]
-set west_end [expr {$west + $west_tiles * $tile_pitch - $channel / 2}]
-set east_start [expr {$west + ([llength $cascade] - [llength $writer_macros]) * $tile_pitch - $channel / 2}]
-set east [expr {$least_column + $east_target / $die_height}]
-set die_width [snap_up [expr {$west + $tiles_width + $east}] $x_grid]
-set east [expr {$die_width - $west - $tiles_width}]
 set free_area [free_between $west 0 $die_width]
-puts [format "Own cells %.0f um2 with scan flops, %.0f of them the feeder's and %.0f the writer's" $own_area $west_area $east_area]
-puts [format "At %.0f%% they need %.0f um2 free, %.0f of it at the west end and %.0f at the east end" \
-    [expr {100 * $utilization}] $free_target $west_target $east_target]
-puts [format "Die %.3f x %.3f um, west column %.3f um, east column %.3f um" $die_width $die_height $west $east]
-puts [format "Free area %.0f um2, utilization %.1f%%" $free_area [expr {100 * $own_area / $free_area}]]
-if {$free_area > 1.02 * $free_target} {
-    puts [format "Note: %.0f%% is out of reach: the pockets and the strip between the ends leave %.0f um2 that the configuration needs only part of" \
-        [expr {100 * $utilization}] [free_between $west $west_end $east_start]]
+set band_boxes {}
+foreach box [blocked_boxes $west] {
+    lassign $box bx0 by0 bx1 by1
+    if {$by0 > $tile_top} { lappend band_boxes [list [expr {max($bx0, $west)}] $by0 [expr {min($bx1, $west + $tiles_width)}] $by1] }
 }
+set band_free [expr {$tiles_width * ($die_height - $tile_top - $halo) - [covered_area $band_boxes]}]
+puts [format "Own cells %.0f um2 with scan flops, %.0f of them the feeder's and %.0f the writer's" $own_area $west_area $east_area]
+puts [format "At %.0f%% they need %.0f um2 free" [expr {100 * $utilization}] $free_target]
+puts [format "Die %.3f x %.3f um, west margin %.3f um, east margin %.3f um, band from %.3f um" \
+    $die_width $die_height $west $east $macro_y]
+puts [format "Free area %.0f um2, %.0f of it in the band beside the macros, utilization %.1f%%" \
+    $free_area $band_free [expr {100 * $own_area / $free_area}]]
 
-# Size the M8 and M9 mesh from the power estimate, on this outline
+# Size the M8 and M9 mesh from the measured power, on this outline
 set estimate [exec python3 flow/abacus_lbm/mesh_estimate.py \
-    --tile $reports/power_collide_tile.txt --top $reports/power_abacus_lbm.txt \
+    --tile $reports/power_collide_tile.txt --top $reports/power_abacus_lbm.txt --measured-mw $measured_power_mw \
+    --least-metal-pct $least_metal_pct \
     --width $die_width --height $die_height --budget-pct $mesh_budget_pct --feed-pitch $feed_pitch \
     --tcl $build/mesh.tcl --sources $reports/power_sources.toml]
 puts $estimate
@@ -368,6 +364,8 @@ source $build/mesh.tcl
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site
 source $platform/openRoad/make_tracks.tcl
+set m4_grid [lindex [[$db_block findTrackGrid $m4] getGridY] 0]
+if {$m4_grid != round($m4_track_offset * $dbu)} { error "M4 tracks start at [microns $m4_grid] um, not $m4_track_offset" }
 
 # Place the tiles west to east
 for {set i 0} {$i < [llength $cascade]} {incr i} {
@@ -376,16 +374,17 @@ for {set i 0} {$i < [llength $cascade]} {incr i} {
         -orientation R0 -status FIRM
 }
 
-# Place each tile's macros above it, pin edge south, and the writer's in the
-# second row above the last tiles
+# Place each tile's macros above it and the writer's above the last tile
 for {set i 0} {$i < [llength $cascade]} {incr i} {
-    foreach {k mx my} [macro_places $i [expr {$west + $i * $tile_pitch}]] {
-        if {$k eq "writer"} {
-            set macro [lindex $writer_macros [expr {$i - $writer_first}]]
+    foreach {k mx orientation} [macro_places $i [expr {$west + $i * $tile_pitch}]] {
+        if {[string match writer* $k]} {
+            set macro [lindex $writer_macros [string range $k 6 end]]
         } else {
             set macro [dict get $rowbuf $i $k]
         }
-        place_inst -name [$macro getName] -location [list $mx $my] -orientation R90 -status FIRM
+        set mx [macro_x $mx $orientation]
+        place_inst -name [$macro getName] -location [list $mx $macro_y] -orientation $orientation -status FIRM
+        puts [format "  macro %-40s %s at %.3f %.3f" [$macro getName] $orientation $mx $macro_y]
     }
 }
 
@@ -394,23 +393,9 @@ set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [concat $tiles $macros] {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
-# Take out the rows between the two macro rows. The macros' grids leave them
-# too short for M5 straps to reach M8, so their rails were fed only from the
-# ends, and 50 um of them at the writer's macros dropped 38 mV.
-set gap_bottom [expr {round(($first_row_y + $macro_height) * $dbu)}]
-set gap_top [expr {round($second_row_y * $dbu)}]
-set gap_rows 0
-foreach row [$db_block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $gap_bottom && [$box yMax] <= $gap_top} {
-        odb::dbRow_destroy $row
-        incr gap_rows
-    }
-}
-puts "Rows between the macro rows taken out: $gap_rows"
 
-# Take out the bottom row too: its ground rail lies on the die's edge, where
-# no via reaches it, and its cells at the die's corners dropped 34 mV
+# Take out the bottom row: its ground rail lies on the die's edge, where no
+# via reaches it, and its cells at the die's corners dropped 34 mV
 foreach row [$db_block getRows] {
     if {[[$row getBBox] yMin] == 0} { odb::dbRow_destroy $row }
 }
@@ -492,17 +477,10 @@ foreach port [ports {result_bus_out*}] {
 }
 
 # Keep the strip for the wires to the tiles' south edges, the clock trunk and
-# the buffers of the pins: soft blockages between the columns keep global
-# placement's logic, which would crowd its horizontal tracks, out of it, and
-# leave it to buffers. The stretch at the AHB-Lite pins takes the bus logic,
-# since HREADYOUT and HRESP follow the bus inputs through logic in the same
-# cycle, but only at a low density: the 60 configuration wires to every tile
-# cross it as well, and at full density the cells' own wires overflowed it.
-set open_west [expr {$ahb_west - $ahb_margin}]
-set open_east [expr {$centre + $ahb_margin}]
-create_blockage -region [list $west 0 $open_west [expr {$tile_y - $halo}]] -soft
-create_blockage -region [list $open_west 0 $open_east [expr {$tile_y - $halo}]] -max_density $ahb_density
-create_blockage -region [list $open_east 0 [expr {$west + $tiles_width}] [expr {$tile_y - $halo}]] -soft
+# the buffers of the pins: a soft blockage between the margins keeps global
+# placement's logic, which would crowd its horizontal tracks, out of it. Every
+# port is registered in the band or the margins, so nothing needs the strip.
+create_blockage -region [list $west 0 [expr {$west + $tiles_width}] [expr {$tile_y - $halo}]] -soft
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -558,11 +536,13 @@ set grid_halo [expr {$halo - $row_height}]
 define_pdn_grid -macro -cells collide_tile -name tile -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid tile -layers {M6 M9} -max_columns 2 -cut_pitch [list $wide_cut_pitch $stack_cut_pitch]
 
-# Row buffers: their M4 pins join the M8 straps that cross them, by stacks four
-# cuts tall, which leave most of M6 free over the macros for the wires along
-# the macro rows
+# Row buffers: their M4 rails run along M4, so M5 straps over each macro
+# cross them and join the M8 straps above by stacks five cuts tall, which
+# leave most of M6 free over the macros for the wires to their pins
 define_pdn_grid -macro -cells fakeregfile_128x64 -name rowbuf -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_connect -grid rowbuf -layers {M4 M8} -max_rows 4 -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_stripe -grid rowbuf -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.0
+add_pdn_connect -grid rowbuf -layers {M4 M5}
+add_pdn_connect -grid rowbuf -layers {M5 M8} -max_rows 5 -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 pdngen
 
 # Draw the M8 straps on across the tiles, where the core grid stops at the

@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--pitches", default="10.8 6.4 5.4")
     parser.add_argument("--spacing", type=float, default=1.0,
                         help="least gap between a VDD and a VSS strap; M8 and M9 want 1 um beside straps 1 um wide")
+    parser.add_argument("--measured-mw", type=float, help="measured workload power, which replaces the estimate")
+    parser.add_argument("--least-metal-pct", type=float, default=0.0, help="least share of each layer for the mesh")
     parser.add_argument("--tcl", required=True, help="mesh settings for the floorplan")
     parser.add_argument("--sources", required=True, help="feed points for sign-off")
     args = parser.parse_args()
@@ -123,6 +125,9 @@ def main():
     logic_mw = args.tiles * tile_scaled + top_scaled
     macro_mw = args.macros * args.macro_mw
     total_mw = args.margin * logic_mw + macro_mw
+    estimate_mw = total_mw
+    if args.measured_mw:
+        total_mw = args.measured_mw
     cells = args.tiles * tile_cells + top_cells
     area_mm2 = args.width * args.height * 1e-6
     current_density = total_mw * 1e-3 / args.supply / (args.width * args.height)
@@ -130,7 +135,9 @@ def main():
     print(f"tile netlist {int(tile['cells'])} cells, {tile_mw:.2f} mW; at {tile_cells} cells {tile_scaled:.2f} mW")
     print(f"top netlist {int(top['cells'])} cells, {top_mw:.2f} mW; at {top_cells} cells {top_scaled:.2f} mW")
     print(f"logic {cells} cells, {logic_mw:.1f} mW, {1e3 * logic_mw / cells:.3f} uW a cell")
-    print(f"estimate {args.margin:.2f} x {logic_mw:.1f} mW + {args.macros} x {args.macro_mw} mW = {total_mw:.1f} mW")
+    print(f"estimate {args.margin:.2f} x {logic_mw:.1f} mW + {args.macros} x {args.macro_mw} mW = {estimate_mw:.1f} mW")
+    if args.measured_mw:
+        print(f"measured {args.measured_mw:.1f} mW, which sizes the mesh")
     print(f"die {args.width:.1f} x {args.height:.1f} um, {area_mm2:.4f} mm2, {total_mw / 1e3 / area_mm2:.2f} W/mm2, "
           f"{total_mw / args.supply:.0f} mA")
     print(f"mesh budget {args.budget_pct}% of {args.supply} V = {1e3 * budget:.1f} mV")
@@ -147,6 +154,8 @@ def main():
             vss, vss_points = mesh_drop(args, current_density, width, pitch, offset + pitch / 2, 1)
             metal = 200 * width / pitch
             print(f"{width:8.2f} {pitch:8.2f} {metal:9.1f} {1e3 * vdd:6.2f} {1e3 * vss:6.2f}")
+            if metal < args.least_metal_pct:
+                continue
             if max(vdd, vss) <= budget and (choice is None or metal < choice[0]):
                 choice = (metal, width, pitch, offset, vdd, vss, vdd_points, vss_points)
     if choice is None:

@@ -14,8 +14,11 @@ set pin_rows 4
 set west_logic u_feeder.*
 set east_logic u_writer.*
 set west_tiles 2
-set ahb_margin 80
-set ahb_density 30
+# Channel beside each pin edge of the packed macros over the last tile, for
+# the wires' turns onto M4; the kit's make_tracks starts M4 at this offset
+set pin_channel 1.0
+set m4_track_offset 0.012
+set m5_track_offset 0.012
 
 # Pins
 set stream_pin_layer M5
@@ -26,6 +29,10 @@ set power_pin_layer M9
 # Grid
 set strap_pitch_m5 2.16
 set mesh_budget_pct 1.0
+# Measured workload power of the first full pass (runs/abacus_lbm.rst), and
+# at least 1.14 times that pass's metal on M9
+set measured_power_mw 306
+set least_metal_pct 42.75
 # Bumps of each rail 40 um apart, within the 50 um at most, give the die a third
 # row; at 50 um the two rows left the macro rows along the north edge 18.8 mV
 # (VDD) and 37.5 mV (VSS) down
