@@ -6,6 +6,10 @@ create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path transition
+# 10% of the core period, in every mode, at every pin of the trees.
+set_max_transition -clock_path 94 [all_clocks]
+
 # Scan shift off
 # scan_en is 0 in functional operation; the shift mode times the chains.
 set_case_analysis 0 [get_ports scan_en]
@@ -55,24 +59,24 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # AHB-Lite
-set ahb_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
+# fabric_rst_n is the bus's HRESETn. The bus releases it on fabric_clk and the
+# front end takes it without a synchronizer, so it has the budget of the other
+# bus inputs.
+set ahb_inputs [get_ports {fabric_rst_n ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
 set ahb_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata[*]}]
 set_input_delay {*}$fabric_outside -max 1125 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1125 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Resets
-# Both resets are asynchronous and enter two-flop synchronizers, so they carry no
-# clock budget: each port takes a delay of 0 on its own clock, and the bound
-# keeps the wire to the first stage within half a period of that clock. Hold
-# does not apply to an asynchronous edge.
+# Core reset
+# core_rst_n is asynchronous and enters a two-flop synchronizer, so it carries no
+# clock budget: the port takes a delay of 0 on core_clk, and the bound keeps the
+# wire to the first stage within half a period. Hold does not apply to an
+# asynchronous edge.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 472 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports fabric_rst_n]
-set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every functional path between them

@@ -14,7 +14,7 @@ Port                   Dir    Bits   Meaning
 core_clk               in     1      core clock, 943 ps
 core_rst_n             in     1      core reset, asynchronous, active low
 fabric_clk             in     1      AHB-Lite clock, 2.5 ns, asynchronous to core_clk
-fabric_rst_n           in     1      fabric reset, asynchronous, active low
+fabric_rst_n           in     1      fabric reset and HRESETn, active low, released on fabric_clk
 s_axis_tdata           in     256    read stream data (core_clk)
 s_axis_tvalid          in     1      read stream valid
 s_axis_tready          out    1      read stream ready
@@ -84,13 +84,49 @@ Status fields
 
 Both error bits are sticky. They clear when a run starts and at a core reset.
 
-Responses
+Transfers
 ~~~~~~~~~
 
-Accepted transfers complete with no wait state and an OKAY response. A refused
-transfer gets the two-cycle ERROR response (``ahb_readyout`` low and
-``ahb_resp`` high, then both high) and changes nothing. A transfer is refused
-in these cases.
+``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata`` each come from a register
+clocked by ``fabric_clk``, so no path runs from a bus input to a bus output
+within a cycle. The slave samples an address phase at a rising edge of
+``fabric_clk`` where ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are all
+high. IDLE and BUSY transfers (``ahb_trans[1]`` low) are not sampled, and
+``ahb_trans[0]`` is not read, so a SEQ transfer is handled as a NONSEQ one.
+
+Every sampled transfer, read or write, accepted or refused, takes one wait
+state. In the cycles below, edge A samples the address phase and edge B ends
+the wait state. Edge B is the decision edge. At that edge a write's
+``ahb_wdata`` is sampled, checked and, if accepted, written into its register,
+and a read's register is sampled into ``ahb_rdata``. Every check uses the
+register and status values held just before edge B.
+Where a transfer waits for the fabric reset (see below), the wait state
+repeats and B is the edge that ends the last one.
+
+===========  ===================  =================  ============  ======================
+Cycle        Transfer             ``ahb_readyout``   ``ahb_resp``  ``ahb_rdata``
+===========  ===================  =================  ============  ======================
+A to B       any (wait state)     0                  0             0
+B to C       accepted write       1                  0             0
+B to C       accepted read        1                  0             the register's value
+B to C       refused, ERROR 1     0                  1             0
+C to D       refused, ERROR 2     1                  1             0
+===========  ===================  =================  ============  ======================
+
+An accepted transfer therefore ends at edge C and a refused one at edge D.
+``ahb_rdata`` is zero in every cycle but the last cycle of an accepted read.
+With no transfer in its data phase the slave drives ``ahb_readyout`` high,
+``ahb_resp`` low and ``ahb_rdata`` zero, so an IDLE or BUSY transfer, or a
+cycle with ``ahb_sel`` low, gets a zero-wait OKAY response.
+
+The next address phase is sampled at the edge that ends a transfer (C or D),
+because ``ahb_ready`` is low until then. Back-to-back accepted transfers
+therefore take two cycles each. During the first ERROR cycle the master may
+change the next transfer to IDLE, as AHB-Lite allows. While its own transfer
+is in the data phase with ``ahb_readyout`` low, the slave ignores ``ahb_sel``
+and ``ahb_trans``, because the bus then holds ``ahb_ready`` low.
+
+A transfer is refused in the cases below and then changes nothing.
 
 =============================================  =============================================
 Transfer                                       Why it is refused
@@ -105,6 +141,35 @@ write to STATUS or DEPTH                       read-only
 any transfer to an unmapped offset             no register
 any transfer with ``ahb_size`` other than 2    only word transfers
 =============================================  =============================================
+
+Reset of the fabric side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric side has two resets. The AHB-Lite front end (the registers that
+drive ``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata`` and hold the sampled
+address phase) takes ``fabric_rst_n`` directly as the bus's HRESETn. The
+configuration registers, the start flag and the status synchronizers behind
+it take ``fabric_rst_n`` through a two-flop synchronizer.
+
+``fabric_rst_n`` must be released synchronously to ``fabric_clk`` and within
+the AHB-Lite input budget, as HRESETn is. Its assertion can be asynchronous.
+Take R as the first rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is
+sampled high after a reset.
+
+* From the first edge at which ``fabric_rst_n`` is sampled low until edge R,
+  ``ahb_readyout`` is 1, ``ahb_resp`` 0 and ``ahb_rdata`` zero. A transfer in
+  its data phase at that first edge is abandoned and changes nothing, and no
+  address phase is sampled at any edge where ``fabric_rst_n`` is low. The bus
+  drives IDLE during reset.
+* The front end samples address phases from edge R on.
+* The registers behind the front end are held in reset up to and including
+  edge R+1 and can be written from edge R+2 on. A transfer is decided only at
+  an edge where they are out of reset, so a transfer sampled at edge R gets a
+  second wait state and is decided at edge R+2. A transfer sampled at R+1 or
+  later takes the usual single wait state.
+* STATUS reads 0x1 (BUSY alone) in a read decided at edge R+2 or R+3. From
+  edge R+4 on, its bits follow the core's state through the two-flop
+  synchronizers.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -129,6 +194,29 @@ Fabric reset during a run                                ENABLE clears, the run 
                                                          boundary and flushes.
 Both resets                                              Both domains start from reset. The core starts
                                                          only after ENABLE has been seen low.
+Write, then a read of the same register right behind it  The read returns the written value, because the
+                                                         write is decided at its own edge B and the read two
+                                                         edges later at the earliest.
+Write that sets ENABLE, then a read of STATUS right      BUSY reads 1.
+behind it
+Start acknowledge, or READY falling with a core reset,   The transfer is judged and read on the values held
+at a transfer's decision edge                            before that edge, so a start still counts as
+                                                         pending and READY as it was.
+Start acknowledge at the decision edge of a write that   The new start is pending, because the write takes
+sets ENABLE                                              precedence over the acknowledge.
+Core status changing at a read's decision edge           The read returns the status held before that edge.
+Core reset during a transfer                             The transfer completes as usual. The core's state
+                                                         reaches STATUS only through the synchronizers.
+Next address phase during this slave's wait state or     Not sampled, because ``ahb_ready`` is low. It is
+first ERROR cycle                                        sampled at the edge that ends the transfer, unless
+                                                         the master has changed it to IDLE.
+Fabric reset during a transfer's wait state or ERROR     The transfer is abandoned and changes nothing.
+response                                                 From the first edge with ``fabric_rst_n`` low,
+                                                         ``ahb_readyout`` is 1 and ``ahb_resp`` 0.
+Transfer sampled at edge R, the first edge after a       Two wait states. It is decided at edge R+2, the
+fabric reset                                             first edge at which the configuration registers are
+                                                         out of reset. A write to OMEGA through STRIPS is
+                                                         refused there, because BUSY still reads 1.
 =======================================================  ===================================================
 
 Collide tile ports

@@ -271,6 +271,14 @@ count not zero) and sets the sticky error bit instead of starting where the copy
 is out of range. Every start decision (started, cancelled or refused) is
 acknowledged to the fabric side.
 
+The AHB-Lite front end drives ``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata``
+from registers, so no path runs from a bus input to a bus output in one cycle.
+Such a path would have to fit in the 10% of the cycle that the two 45% port
+budgets leave, beside the pins. Every transfer therefore takes one wait state,
+at whose end a write's data is checked and written and a read's register is
+sampled. A refused transfer then gives the two-cycle ERROR response.
+:doc:`interface` gives the cycles and every case where requests meet.
+
 A run ends after its strips, or at the next strip boundary once ENABLE has been
 seen low during the run (even if it is high again by then), or once the feeder
 has found a misplaced TLAST. The decision to stop is taken before the
@@ -284,10 +292,20 @@ been accepted.
 Resets
 ------
 
-Resets are asynchronous inputs ``core_rst_n`` and ``fabric_rst_n``, each taken
-through a two-flop synchronizer and then used synchronously, because ASAP7's
-scan flops have no asynchronous reset. The tile's ``core_rst_n`` is that
-synchronized reset, registered again inside the tile.
+``core_rst_n`` is an asynchronous input, taken through a two-flop synchronizer
+and then used synchronously, because ASAP7's scan flops have no asynchronous
+reset. The tile's ``core_rst_n`` is that synchronized reset, registered again
+inside the tile.
+
+``fabric_rst_n`` is the AHB-Lite bus's HRESETn, which the bus releases
+synchronously to ``fabric_clk``. The AHB-Lite front end uses it directly as a
+synchronous reset, so it is out of reset at the first ``fabric_clk`` edge after
+release, and the port is timed as a ``fabric_clk`` input with the AHB-Lite
+budget. The configuration registers, the start flag and the status
+synchronizers behind the front end take it through a two-flop synchronizer and
+leave reset two edges later. A transfer that arrives before then is held with
+wait states until they are out of reset, so no transfer is accepted and lost
+while that logic is in reset.
 
 =================  ===================  ================================================
 Reset              Minimum length       Effect of this reset alone
@@ -296,16 +314,25 @@ Reset              Minimum length       Effect of this reset alone
                    cycles               every tile's row marks to flush, returns all
                                         credits and clears READY and the sticky error.
                                         The stream partners must be reset with it.
-``fabric_rst_n``   16 ``fabric_clk``    Clears the registers and ENABLE, so the core
-                   cycles               finishes its strip, flushes and stops. BUSY
-                                        reads 1 until the core's state has been sampled.
+``fabric_rst_n``   16 ``fabric_clk``    Ends any AHB-Lite transfer, clears the registers
+                   cycles               and ENABLE, so the core finishes its strip,
+                                        flushes and stops. BUSY reads 1 until the core's
+                                        state has been sampled.
 =================  ===================  ================================================
 
 The minimum lengths cover the two synchronizer stages, the tile's own reset
 register and the three-cycle start check with margin. No port accepts a
-transfer while the logic behind it is in reset: ``s_axis_tready``,
-``m_axis_tvalid`` and ``ahb_readyout`` responses are held inactive during reset
-(``ahb_readyout`` reads 1 with no transfer accepted).
+transfer while the logic behind it is in reset. ``s_axis_tready`` and
+``m_axis_tvalid`` are held low during ``core_rst_n``. ``ahb_readyout`` reads 1
+from the first ``fabric_clk`` edge with ``fabric_rst_n`` low until release, and
+a transfer sampled at the first edge after release gets a second wait state.
+
+Note that the bus may assert ``fabric_rst_n`` asynchronously. The front end's
+registers sample it like any bus input, so an assertion within their setup
+window can leave them metastable for that one cycle, and they take their reset
+state at the next edge at the latest. The bus is itself in reset then.
+The registers behind the front end see the assertion through their
+synchronizer.
 
 Clocks and test
 ---------------
@@ -397,8 +424,9 @@ Layers                     tile M1 to M6, top M1 to M7, supply M8 and M9
 =========================  ==========================================================
 
 Port budgets at the top count from the mean clock arrival at the registers: 377
-ps for the streams, 472 ps for the bus and 1.125 ns for AHB-Lite, with a BUFx4
-driver and a 10 fF load. At the tile level the site stream ports carry an input
-and output delay of 55% of the cycle, and the bus ports 60%, because the bus
-also crosses the feeder's and the writer's margins at the ends of the row. Both
-have a minimum input delay that allows for the skew between neighbours.
+ps for the streams, 472 ps for the bus and 1.125 ns for AHB-Lite and
+``fabric_rst_n``, with a BUFx4 driver and a 10 fF load. At the tile level the
+site stream ports carry an input and output delay of 55% of the cycle, and the
+bus ports 60%, because the bus also crosses the feeder's and the writer's
+margins at the ends of the row. Both have a minimum input delay that allows for
+the skew between neighbours.

@@ -116,8 +116,13 @@ module abacus_lbm
     .sync_reset_n(fabric_reset_n)
   );
 
+  // Reset the AHB-Lite front end from fabric_rst_n itself, which the bus
+  // releases on fabric_clk as HRESETn, so that the front end is out of reset
+  // at the first edge after release. The registers behind it take the
+  // synchronized copy.
   config_registers #(.DEPTH(N)) u_config (
     .clock(fabric_clk),
+    .bus_reset_n(fabric_rst_n),
     .reset_n(fabric_reset_n),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),

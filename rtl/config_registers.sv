@@ -6,6 +6,7 @@ module config_registers
   parameter int DEPTH = 8
 ) (
   input  logic                  clock,
+  input  logic                  bus_reset_n,
   input  logic                  reset_n,
 
   // AHB-Lite slave
@@ -58,6 +59,8 @@ module config_registers
   logic                  address_refused;
 
   // Data phase
+  logic                  waiting;
+  logic                  decide;
   logic                  phase_write;
   logic                  phase_refused;
   logic [3:0]            phase_index;
@@ -66,7 +69,6 @@ module config_registers
   logic                  write_width;
   logic                  write_count;
   logic                  refused;
-  logic                  error_second;
   logic                  commit;
 
   // Status from the core
@@ -130,20 +132,26 @@ module config_registers
                            || (ahb_write && (address_index == INDEX_STATUS
                                              || address_index == INDEX_DEPTH));
 
+  // Hold the address phase of a sampled transfer
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!bus_reset_n) begin
       phase_write <= 1'b0;
       phase_refused <= 1'b0;
       phase_index <= '0;
-    end else begin
-      phase_write <= address_phase && ahb_write;
-      phase_refused <= address_phase && address_refused;
+    end else if (ahb_readyout && address_phase) begin
+      phase_write <= ahb_write;
+      phase_refused <= address_refused;
       phase_index <= address_index;
     end
   end
 
-  // Refuse in the data phase; the checks on write data cannot be registered
-  // ahead, because HWDATA arrives in the same cycle as the response
+  // Decide at the end of the wait state. The registers behind the front end
+  // leave their synchronized reset two edges after the bus reset, and a
+  // transfer that arrives first keeps waiting, so none is taken and lost.
+  assign waiting = !ahb_readyout && !ahb_resp;
+  assign decide = bus_reset_n && reset_n && waiting;
+
+  // Check the write data as it is registered
   assign write_control = phase_write && !phase_refused && (phase_index == INDEX_CONTROL);
   assign write_config = phase_write && !phase_refused
                         && (phase_index >= INDEX_OMEGA) && (phase_index <= INDEX_STRIPS);
@@ -157,18 +165,23 @@ module config_registers
                    || (write_count && ahb_wdata[15:0] == '0)
                    || (write_control && ahb_wdata[0] && !control_enable && !ready_sync)
                    || (write_control && !ahb_wdata[0] && start_pending);
-  assign commit = phase_write && !refused;
+  assign commit = decide && phase_write && !refused;
 
+  // Step the response: idle, wait, ERROR first cycle, ERROR second cycle
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      error_second <= 1'b0;
-    end else begin
-      error_second <= refused;
+    if (!bus_reset_n) begin
+      ahb_readyout <= 1'b1;
+      ahb_resp <= 1'b0;
+    end else if (decide) begin
+      ahb_readyout <= !refused;
+      ahb_resp <= refused;
+    end else if (ahb_readyout) begin
+      ahb_readyout <= !address_phase;
+      ahb_resp <= 1'b0;
+    end else if (ahb_resp) begin
+      ahb_readyout <= 1'b1;
     end
   end
-
-  assign ahb_readyout = !refused;
-  assign ahb_resp = refused || error_second;
 
   // Write the registers
   always_comb begin
@@ -239,21 +252,19 @@ module config_registers
     end
   end
 
-  // Read the register after this cycle's write, so a read right behind a
-  // write returns the new value
+  // Read at the decision edge
   always_comb begin
     read_value = '0;
-    case (address_index)
-      INDEX_CONTROL: read_value[0] = enable_next;
-      INDEX_STATUS: read_value[3:0] = {frame_error_sync, ready_sync, config_error_sync,
-                                       busy_sync || pending_next};
-      INDEX_OMEGA: read_value[OMEGA_BITS-1:0] = omega_next;
-      INDEX_RHO_IN: read_value[POP_BITS-1:0] = rho_in_next;
-      INDEX_UX_IN: read_value[POP_BITS-1:0] = ux_in_next;
-      INDEX_UY_IN: read_value[POP_BITS-1:0] = uy_in_next;
-      INDEX_WIDTH: read_value[7:0] = width_next;
-      INDEX_ROWS: read_value[15:0] = rows_next;
-      INDEX_STRIPS: read_value[15:0] = strips_next;
+    case (phase_index)
+      INDEX_CONTROL: read_value[0] = control_enable;
+      INDEX_STATUS: read_value[3:0] = {frame_error_sync, ready_sync, config_error_sync, busy_read};
+      INDEX_OMEGA: read_value[OMEGA_BITS-1:0] = config_omega;
+      INDEX_RHO_IN: read_value[POP_BITS-1:0] = config_rho_in;
+      INDEX_UX_IN: read_value[POP_BITS-1:0] = config_ux_in;
+      INDEX_UY_IN: read_value[POP_BITS-1:0] = config_uy_in;
+      INDEX_WIDTH: read_value[7:0] = config_width;
+      INDEX_ROWS: read_value[15:0] = config_rows;
+      INDEX_STRIPS: read_value[15:0] = config_strips;
       INDEX_DEPTH: read_value[3:0] = 4'(DEPTH);
       default: begin
       end
@@ -261,9 +272,9 @@ module config_registers
   end
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!bus_reset_n) begin
       ahb_rdata <= '0;
-    end else if (address_phase && !ahb_write && !address_refused) begin
+    end else if (decide && !phase_write && !refused) begin
       ahb_rdata <= read_value;
     end else begin
       ahb_rdata <= '0;

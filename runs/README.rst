@@ -131,6 +131,86 @@ called for (the feeder's and the writer's copies of the run figures, from the
 top's timing after the clock tree). A later RTL change needs a reason from a
 report, a review or a failing test, and its own row here.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Files
+     - Reason
+     - State
+   * - AHB-Lite outputs from registers, one wait state on every transfer,
+       front end reset by ``fabric_rst_n`` as HRESETn
+     - ``rtl/config_registers.sv``, ``rtl/abacus_lbm.sv``, both top SDC files,
+       the reset crossing in ``signoff/abacus_lbm.toml``
+     - The combinational response met timing by a few picoseconds and held
+       the south strip's placement blockage open at the pins. Review finding
+       D2 on the fabric reset.
+     - RTL and design checks pass, layout not rerun
+
+*AHB-Lite response.* ``ahb_readyout`` and ``ahb_resp`` followed the bus inputs
+through the write checks in the same cycle, which left that logic 10% of the
+fabric cycle beside the pins. On the final layouts of the last whole sign-off
+the flat design's worst setup was 5.7 ps at SS, to ``ahb_resp``, and the
+floorplan keeps the strip open 40 um each side of the pins only for this logic
+(``abacus_lbm.rst``)::
+
+    ahb_readyout (output)                 1345.0 1277.1   67.9 (MET)
+
+All three outputs now come from registers. A write takes one wait state, at
+whose end its data is checked and written, and a refused write then gives the
+two-cycle ERROR response. Reads take the same wait state. The bus inputs end
+in registers with the whole 1.375 ns that their budget leaves.
+
+*Fabric reset.* Finding D2 of the design review showed that a registered front
+end held in the synchronized reset would accept a transfer in the first cycle
+after release and lose it. The front end now takes ``fabric_rst_n`` directly,
+which the bus releases on ``fabric_clk``, and the port is timed as a bus input
+with the AHB-Lite budget. The registers behind it keep the synchronizer, and a
+transfer that arrives before they leave reset waits for them. The reset
+crossing of ``fabric_rst_n`` is gone from the sign-off configuration for that
+reason.
+
+The figures below come from a synthesis of ``config_registers`` alone at SS
+(LVT, ideal clock, the AHB-Lite budgets, no layout), before and after:
+
+==============================================  ===============  ===============
+Figure                                          Before           After
+==============================================  ===============  ===============
+Cells, registers                                675, 137         590, 138
+Bus input to ``ahb_resp`` in one cycle          29.5 ps slack    no path
+Worst path to a bus output                      29.5 ps          1,126 ps
+Worst path from a bus input to a register       519 ps           774 ps
+==============================================  ===============  ===============
+
+``signoff run --only design`` passes, and the four-state run of the RTL passes
+without a change to its bench. A simulation of the front end alone, kept
+outside the repository because the project's testbench is written from the
+interface document by another engineer, drove transfers sampled at the first
+three edges after a fabric reset (after resets of 1, 4 and 16 cycles), a reset
+in the wait state and in each ERROR cycle, back-to-back transfers, IDLE and
+BUSY transfers, another slave's wait state, and every refusal. It passed in the simulator and in Verilator,
+and on a copy that decided without waiting for the synchronized reset it failed
+with a stale ROWS read at edge R. ``signoff run --only bench`` failed all 10
+runs on the bench as it stood at this change, which still expected no wait
+state::
+
+    BENCH FAIL:  read of DEPTH (size 2, HTRANS 2, HSEL 1): expected OKAY with
+    no wait state, seen 2 cycles
+
+A flat synthesis of the whole top, outside the flow and timed with both top
+SDC files at SS with ideal clocks, finds no path from a bus input or
+``fabric_rst_n`` to a bus output in either mode, and no unconstrained endpoint
+in the functional mode. ``fabric_rst_n`` has 803.8 ps of setup slack. Its hold
+into the synchronizer's first stage is -13.3 ps before any hold repair, because
+nothing lies between the port and that flop, where the old constraints cut hold
+from the port::
+
+    u_fabric_reset.u_sync.stage1$_DFF_P_/D   15.22    1.93  -13.29 (VIOLATED)
+
+The top has not been placed or signed off with the change, so the layout
+figures above still describe the old front end, and the strip's opening at the
+AHB-Lite pins was still in the floorplan at this change.
+
 Own checks
 ----------
 
