@@ -21,7 +21,8 @@ abacus_lbm_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 abacus_lbm_ENV := FLOW_BLOCK=abacus_lbm FLOW_BUILD=$(abacus_lbm_DIR) FLOW_LIB=$(KIT_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_VTS="$(abacus_lbm_VTS)" FLOW_DONT_USE="$(abacus_lbm_DONT_USE)" FLOW_SDC=$(abacus_lbm_SDC) \
-	FLOW_CORNERS=SS TILE_VIEWS=$(abacus_lbm_TILE_VIEWS) FLOW_SHIFT_SDC=$(abacus_lbm_SHIFT_SDC)
+	FLOW_CORNERS=SS TILE_VIEWS=$(abacus_lbm_TILE_VIEWS) FLOW_SHIFT_SDC=$(abacus_lbm_SHIFT_SDC) \
+	FLOW_HOOKS="$(LAYOUT_HOOKS)"
 abacus_lbm_WORDS := $(TOOL_VERSIONS) threads $(THREADS) vts $(abacus_lbm_VTS) dont_use $(abacus_lbm_DONT_USE) \
 	tile_views $(abacus_lbm_TILE_VIEWS)
 abacus_lbm_SETUP := flow/common/setup.tcl flow/abacus_lbm/setup.tcl
@@ -100,6 +101,18 @@ $(abacus_lbm_DIR)/reports/check_top_floorplan.log: $(abacus_lbm_DIR)/3_place.def
 	$(VIEWER) scripts/check_top_floorplan.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 
+# Cell classes of the placed and the final top against the synthesized netlist
+$(abacus_lbm_DIR)/reports/cell_classes.txt: $(abacus_lbm_DIR)/1_synth.v $(abacus_lbm_DIR)/3_place.def \
+	$(abacus_lbm_DIR)/6_final.def scripts/cell_classes.tcl
+	for layout in 3_place 6_final; do \
+		$(abacus_lbm_ENV) CELLS_LAYOUT=$(abacus_lbm_DIR)/$$layout.def CELLS_NETLIST=$(abacus_lbm_DIR)/1_synth.v \
+		$(VIEWER) scripts/cell_classes.tcl || exit 1; \
+	done 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+.PHONY: abacus_lbm-cells
+abacus_lbm-cells: $(abacus_lbm_DIR)/reports/cell_classes.txt
+
 # Picture of the placed top
 doc/images/abacus_lbm_placed.png: $(abacus_lbm_DIR)/3_place.def flow/abacus_lbm/image.tcl
 	@mkdir -p $(@D)
@@ -125,10 +138,10 @@ $(abacus_lbm_DIR)/$(1).odb: $(abacus_lbm_DIR)/stamps/$(1).hash | $(foreach corne
 
 endef
 
-$(eval $(call abacus_lbm_stage,4_cts,clock,3_place.odb))
+$(eval $(call abacus_lbm_stage,4_cts,clock,3_place.odb,$(LAYOUT_HOOKS)))
 $(eval $(call abacus_lbm_stage,5_1_grt,global_route,4_cts.odb))
-$(eval $(call abacus_lbm_stage,5_2_route,detail_route,5_1_grt.odb,flow/abacus_lbm/pin_stubs.tcl))
-$(eval $(call abacus_lbm_stage,5_3_eco,eco,5_2_route.odb,flow/abacus_lbm/pin_stubs.tcl))
+$(eval $(call abacus_lbm_stage,5_2_route,detail_route,5_1_grt.odb))
+$(eval $(call abacus_lbm_stage,5_3_eco,eco,5_2_route.odb))
 $(eval $(call abacus_lbm_stage,6_final,finish,$(abacus_lbm_ROUTED)))
 $(abacus_lbm_DIR)/6_final.def $(abacus_lbm_DIR)/6_final.v: $(abacus_lbm_DIR)/6_final.odb
 	@test -f $@

@@ -111,64 +111,98 @@ set gaps [lmap previous [lrange $cascade 0 end-1] tile [lrange $cascade 1 end] {
 set widest [tcl::mathfunc::max {*}$gaps]
 set narrowest [tcl::mathfunc::min {*}$gaps]
 expect {$narrowest > 0 && $widest <= 10} [format "channels %.3f to %.3f um" $narrowest $widest]
-set span_margin [expr {round($narrowest * $dbu / 2)}]
+set first_tile [lindex $cascade 0]
+set last_tile [lindex $cascade end]
 
+# Row-buffer macros upright in one row along the north edge
 puts "Macros"
 expect {[llength $macros] == 27} "[llength $macros] row-buffer macros"
+set turned 0
+foreach macro $macros {
+    if {[$macro getOrient] ni {R0 MY}} {
+        incr turned
+        if {$turned <= 5} { miss "[$macro getName] turned [$macro getOrient], not upright" }
+    }
+}
 set orients [lsort -unique [lmap macro $macros { $macro getOrient }]]
-expect {$orients eq "R90"} "macros turned R90, pin edge south"
-set rows [lsort -integer -unique [lmap macro $macros { [$macro getBBox] yMin }]]
+expect {$turned == 0} "macros upright (R0 or MY): [join $orients {, }]"
+set bottoms [lsort -integer -unique [lmap macro $macros { [$macro getBBox] yMin }]]
 set tops [lsort -integer -unique [lmap macro $macros { [$macro getBBox] yMax }]]
-set tiles_top [[lindex $tiles 0] getBBox]
-expect {[llength $rows] == 2} "macros in [llength $rows] rows"
-if {[llength $rows] == 2} {
-    lassign $rows first second
-    expect {[$die yMax] >= [lindex $tops end] && [$die yMax] - [lindex $tops end] < $row_height} \
-        [format "second row %.3f um from the north edge" [um [expr {[$die yMax] - [lindex $tops end]}]]]
-    expect {[lindex $tops 0] < $second && $first > [$tiles_top yMax]} "first row between the tiles and the second row"
+expect {[llength $bottoms] == 1} "macros in [llength $bottoms] row[expr {[llength $bottoms] == 1 ? "" : "s"}], at y = [join [lmap y $bottoms { format %.3f [um $y] }] {, }] um"
+set lowest_top [expr {[$die yMax] - [lindex $tops 0]}]
+set highest_top [expr {[$die yMax] - [lindex $tops end]}]
+expect {$highest_top >= 0 && $lowest_top <= $row_height} \
+    [format "macro tops %.3f to %.3f um below the north edge, a row is %.3f um" [um $highest_top] [um $lowest_top] [um $row_height]]
 
-    # Each tile's macros by the write data they take from it; the others are the writer's
-    set writer {}
-    foreach macro $macros {
-        set net [[$macro findITerm {wdata_in[0]}] getNet]
-        set source [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$source ne "NULL" && [[[$source getInst] getMaster] getName] eq "collide_tile"
-                && [string match rowbuf_write_data* [[$source getMTerm] getName]]} {
-            dict lappend served [[$source getInst] getName] $macro
-        } else {
-            lappend writer $macro
+# Source of a pin's net, looking through the buffers that placement may have
+# put on it
+proc source_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $driver }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
         }
     }
-    set above 0
-    foreach tile $cascade {
-        set box [$tile getBBox]
-        set own [expr {[dict exists $served [$tile getName]] ? [dict get $served [$tile getName]] : {}}]
-        set lower [llength [lmap macro $own { expr {[[$macro getBBox] yMin] == $first ? 1 : [continue]} }]]
-        set upper [llength [lmap macro $own { expr {[[$macro getBBox] yMin] == $second ? 1 : [continue]} }]]
-        set inside 1
-        foreach macro $own {
-            set mbox [$macro getBBox]
-            if {[$mbox xMin] < [$box xMin] - $span_margin || [$mbox xMax] > [$box xMax] + $span_margin} { set inside 0 }
-        }
-        if {[llength $own] == 3 && $lower == 2 && $upper == 1 && $inside} {
-            incr above
-        } else {
-            miss "[$tile getName]: [llength $own] macros, $lower in the first row and $upper in the second, inside its span $inside"
-        }
+    return ""
+}
+
+# Give each macro to the tile whose row-buffer write data it takes, or to the writer
+set served [dict create]
+set writer {}
+foreach macro $macros {
+    set source [source_of [$macro findITerm {wdata_in[0]}]]
+    if {$source eq ""} {
+        miss "[$macro getName] takes its write data from no cell"
+        continue
     }
-    expect {$above == 8} "each tile's three macros above it, two in the first row and one in the second"
-    set last_tiles [lrange $cascade end-2 end]
-    set placed_writer 0
-    foreach macro $writer {
-        set mbox [$macro getBBox]
-        foreach tile $last_tiles {
-            set box [$tile getBBox]
-            if {[$mbox yMin] == $second && [$mbox xMin] >= [$box xMin] - $span_margin && [$mbox xMax] <= [$box xMax] + $span_margin} {
-                incr placed_writer
-            }
-        }
+    set inst [$source getInst]
+    if {[[$inst getMaster] getName] eq "collide_tile" && [string match rowbuf_write_data* [[$source getMTerm] getName]]} {
+        dict lappend served [$inst getName] $macro
+    } elseif {[string match u_writer.* [string map {\\ {}} [$inst getName]]]} {
+        lappend writer $macro
+    } else {
+        miss "[$macro getName] takes its write data from [$inst getName]"
     }
-    expect {[llength $writer] == 3 && $placed_writer == 3} "the writer's [llength $writer] macros in the second row above the last three tiles"
+}
+
+proc inside {macro x0 x1} {
+    set box [$macro getBBox]
+    expr {[$box xMin] >= $x0 && [$box xMax] <= $x1}
+}
+
+# Each tile's three macros stand over it, inside its span
+set over 0
+foreach tile $cascade {
+    set box [$tile getBBox]
+    set own [expr {[dict exists $served [$tile getName]] ? [dict get $served [$tile getName]] : {}}]
+    set within [llength [lmap macro $own { expr {[inside $macro [$box xMin] [$box xMax]] && [[$macro getBBox] yMin] >= [$box yMax] ? 1 : [continue]} }]]
+    if {[llength $own] == 3 && $within == 3} {
+        incr over
+    } else {
+        miss [format "%s: %d macros, %d of them over it within x %.3f to %.3f um" [$tile getName] [llength $own] $within \
+            [um [$box xMin]] [um [$box xMax]]]
+    }
+}
+expect {$over == [llength $cascade]} "each tile's three macros over it, inside its span ($over of [llength $cascade] tiles)"
+
+# The last tile shares its span with the writer: its own macros in the west
+# half, the writer's in the east half
+set box [$last_tile getBBox]
+set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+set own [expr {[dict exists $served [$last_tile getName]] ? [dict get $served [$last_tile getName]] : {}}]
+set west_half [llength [lmap macro $own { expr {[inside $macro [$box xMin] $middle] ? 1 : [continue]} }]]
+set east_half [llength [lmap macro $writer { expr {[inside $macro $middle [$box xMax]] && [[$macro getBBox] yMin] >= [$box yMax] ? 1 : [continue]} }]]
+expect {[llength $own] == 3 && $west_half == 3} "[$last_tile getName]'s own macros in the west half of its span ($west_half of [llength $own])"
+expect {[llength $writer] == 3 && $east_half == 3} \
+    [format "the writer's macros in the east half of %s's span, x %.3f to %.3f um (%d of %d)" [$last_tile getName] \
+    [um $middle] [um [$box xMax]] $east_half [llength $writer]]
+if {[llength $writer]} {
+    note "the writer's macros stand [join [lsort -unique [lmap macro $writer { $macro getOrient }]] {, }], the last tile's own [join [lsort -unique [lmap macro $own { $macro getOrient }]] {, }]"
 }
 
 # Halos: every block has one, and no cell of the top stands in it
@@ -251,8 +285,6 @@ foreach term [$block getBTerms] {
 expect {$misses == $before && $checked > 0} "$checked pins: streams south, read west and write east, AHB, clocks, resets and scan south"
 
 # Bus pins at the heights of the first and last tiles' bus pins
-set first_tile [lindex $cascade 0]
-set last_tile [lindex $cascade end]
 set level 0
 for {set bit 0} {$bit < 265} {incr bit} {
     foreach {port tile} [list result_bus_in $first_tile result_bus_out $last_tile] {

@@ -229,16 +229,17 @@ proc macro_places {index x} {
     return $places
 }
 
-# Put a macro's pins on M5 tracks, so that a wire can drop onto each pin's
-# M4 stub from straight above it: x is the pin edge for R0 and the far edge
-# for MY, and the result the macro's west edge
+# Put each macro's pins midway between M5 tracks, so that no M5 wire can
+# drop a via onto them: x is the pin edge for R0 and the far edge for MY, and
+# the result the macro's west edge
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_pitch [microns [$m5 getPitch]]
 set pin_x [microns [expr {([$pin_shape xMin] + [$pin_shape xMax]) / 2}]]
 proc macro_x {x orientation} {
     global m5_pitch m5_track_offset pin_x macro_width
     set pin [expr {$orientation eq "MY" ? $macro_width - $pin_x : $pin_x}]
-    expr {round(($x + $pin - $m5_track_offset) / $m5_pitch) * $m5_pitch + $m5_track_offset - $pin}
+    set between [expr {$m5_track_offset + $m5_pitch / 2}]
+    expr {round(($x + $pin - $between) / $m5_pitch) * $m5_pitch + $between - $pin}
 }
 
 # Blocked boxes for a given west margin, to derive the free area
@@ -394,6 +395,23 @@ foreach inst [concat $tiles $macros] {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
+# Keep M5 off each macro's pin edge. The pins end 24 nm short of the macros'
+# own M4 rails, so a via dropped onto a pin from M5 overhangs into them; with
+# M5 barred there, every pin is entered along M4 from outside the macro.
+set pin_keepout [expr {round(0.15 * $dbu)}]
+set pin_inside [expr {round(0.1 * $dbu)}]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] - $pin_inside}]
+        set x1 [expr {[$box xMax] + $pin_keepout}]
+    } else {
+        set x0 [expr {[$box xMin] - $pin_keepout}]
+        set x1 [expr {[$box xMin] + $pin_inside}]
+    }
+    odb::dbObstruction_create $db_block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
+
 # Take out the bottom row: its ground rail lies on the die's edge, where no
 # via reaches it, and its cells at the die's corners dropped 34 mV
 foreach row [$db_block getRows] {
@@ -545,15 +563,62 @@ add_pdn_connect -grid rowbuf -layers {M4 M5}
 add_pdn_connect -grid rowbuf -layers {M5 M8} -max_rows 5 -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 pdngen
 
-# Draw the M8 straps on across the tiles, where the core grid stops at the
-# tiles' grids, and join them to the M9 straps of their rail. Without them M8
-# carried current east and west only in the strip and the macro rows, and
-# sign-off's static drop reached 5.5%.
+# Move apart the two straps that pdngen adds in the strip, where the core
+# grid's M8 straps stop at the tiles: it lays them 60 nm apart, under the
+# spacing of wide M8. Each moves 0.4 um away from the other with its vias,
+# which stay on the M5 and M9 straps that they join.
 set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 set die_box [$db_block getDieArea]
-set mesh_dbu [expr {round($mesh_width * $dbu)}]
 set m8_dbu [expr {round($m8_width * $dbu)}]
+set strip_top [expr {round(($tile_y - $halo) * $dbu)}]
+set channel_shift [expr {round(0.4 * $dbu)}]
+foreach name {VDD VSS} sign {-1 1} {
+    set net [$db_block findNet $name]
+    set moved 0
+    foreach swire [$net getSWires] {
+        set strip_wires {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box yMax] > $strip_top} continue
+            if {[$box yMax] - [$box yMin] == $m8_dbu} continue
+            lappend strip_wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach box [$swire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {[[$via getBottomLayer] getName] ni {M5 M6 M7 M8}} continue
+            } elseif {[$box getTechLayer] ne $m8} {
+                continue
+            }
+            foreach wire $strip_wires {
+                lassign $wire x0 y0 x1 y1
+                if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+                set dy [expr {$sign * $channel_shift}]
+                if {[$box isVia]} {
+                    odb::dbSBox_create $swire $via $x [expr {$y + $dy}] [$box getWireShapeType]
+                } else {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $dy}] \
+                        [$box xMax] [expr {[$box yMax] + $dy}] [$box getWireShapeType]
+                }
+                odb::dbSBox_destroy $box
+                incr moved
+                break
+            }
+        }
+    }
+    puts "Strip straps of $name moved apart with their vias: $moved shapes"
+}
+
+# Draw the M8 straps on across the tiles, where the core grid stops at the
+# tiles' grids, and join them to the M9 straps of their rail. Without them M8
+# carried current east and west only in the strip and the macro rows, and
+# sign-off's static drop reached 5.5%. Where pdngen left a partial via at a
+# crossing, at the edge of a block's grid, a whole one replaces it, since two
+# overlapping arrays make cuts that touch.
+set mesh_dbu [expr {round($mesh_width * $dbu)}]
 set crossing_via NULL
 foreach via [$db_block getVias] {
     if {[string match "via8_9_${mesh_dbu}_${m8_dbu}_*" [$via getName]]} { set crossing_via $via }
@@ -570,7 +635,8 @@ foreach name {VDD VSS} {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             if {[$box isVia]} {
-                lappend vias "$x $y"
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [string match via8_9_* [$via getName]]} { lappend vias $box }
             } elseif {[$box getTechLayer] eq $m8 && [$box yMax] - [$box yMin] == $m8_dbu} {
                 lappend rows $y
             } elseif {[$box getTechLayer] eq $m9 && [$box xMax] - [$box xMin] == $mesh_dbu} {
@@ -580,17 +646,33 @@ foreach name {VDD VSS} {
     }
     set rows [lsort -integer -unique $rows]
     set columns [lsort -integer -unique $columns]
-    set vias [lsort -unique $vias]
     set added 0
+    set replaced 0
     foreach y $rows {
         odb::dbSBox_create $swire $m8 [$die_box xMin] [expr {$y - $m8_dbu / 2}] [$die_box xMax] [expr {$y + $m8_dbu / 2}] STRIPE
         foreach x $columns {
-            if {[lsearch -sorted -exact $vias "$x $y"] >= 0} continue
+            set whole 0
+            set partial {}
+            foreach via $vias {
+                if {[$via xMax] <= $x - $mesh_dbu / 2 || [$via xMin] >= $x + $mesh_dbu / 2} continue
+                if {[$via yMax] <= $y - $m8_dbu / 2 || [$via yMin] >= $y + $m8_dbu / 2} continue
+                if {[$via getBlockVia] eq $crossing_via} {
+                    set whole 1
+                } else {
+                    lappend partial $via
+                }
+            }
+            if {$whole} continue
+            foreach via $partial {
+                set vias [lsearch -all -inline -not -exact $vias $via]
+                odb::dbSBox_destroy $via
+                incr replaced
+            }
             odb::dbSBox_create $swire $crossing_via $x $y STRIPE
             incr added
         }
     }
-    puts "Mesh: [llength $rows] M8 straps of $name across the die, $added new vias to M9"
+    puts "Mesh: [llength $rows] M8 straps of $name across the die, $added new vias to M9, $replaced partial ones replaced"
 }
 
 # Make the supply pins again, one on each M9 strap: the grid's pins also take

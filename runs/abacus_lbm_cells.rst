@@ -1,0 +1,395 @@
+Cells of the top by class
+=========================
+
+The top (``abacus_lbm``) holds the feeder, the writer, the configuration block
+and run control around eight tiles and 27 row-buffer macros. Synthesis gives
+its own logic 9,664 cells. The final layout of commit ``98ccb0c``, the last
+full build (``runs/abacus_lbm.rst``), has 22,685 placed cells without fillers
+and taps. This record shows where the other 13,021 cells come from, which of
+them the function needs, and what in the floorplan or the flow would remove
+the rest. All figures here come from that build, with the tile of the same
+build, unless a row says otherwise.
+
+Counting the cells
+------------------
+
+``scripts/cell_classes.tcl`` reads a layout and the synthesized netlist and
+puts every placed cell into one class. You run it on the top with
+``make abacus_lbm-cells``, which counts the placed and the final DEF and
+writes ``build/abacus_lbm/reports/cell_classes.txt``. The viewer runs it on a
+DEF with the kit's LEFs, and the layout tool also runs it on a stage's
+database. Set ``CELLS_LAYOUT`` to the DEF or database and ``CELLS_NETLIST`` to
+the synthesized netlist, with ``PLATFORM_DIR``, ``FLOW_VTS`` and, for the top,
+``TILE_VIEWS``. The script ends with a non-zero exit if a file is missing, if
+a cell of the netlist has no view, or if any placed cell falls in no class.
+
+=====================================  ===============================================
+Class                                  How a cell is recognized
+=====================================  ===============================================
+Logic from synthesis                   its name is in the synthesized netlist
+Scan flops                             a flop of the netlist, now its scan twin
+Clock gates                            an ``ICG`` cell
+Logic rebuilt by setup repair          name ``remap<n>`` (also ``clone<n>``)
+Lockup latches                         name ``scan_lockup_*``
+Scan enable tree                       names ``scan_enable_*``, ``scan_en_tree_*``
+Port buffers                           names ``input<n>``, ``output<n>``, ``output_buffer<n>``
+Repair buffers, placement and setup    name ``rebuffer<n>``
+Repair buffers, wire length            name ``max_length<n>``
+Repair buffers, slew and load          name ``load_slew<n>`` (also ``split``, ``wire``)
+Hold buffers                           name ``hold<n>``
+Clock tree buffers                     names ``clkbuf_*`` and the trunk's ``clock_*``
+Tie, tap and end cells, fillers        by their cell
+=====================================  ===============================================
+
+The last column of the script's table counts the cells that the layout marks
+as inserted by the tool's own steps (``SOURCE TIMING`` in the DEF). Every
+repair, hold, port and tie cell carries that mark, and no cell of synthesis
+does, which confirms the classes by origin as well as by name.
+
+The script also traces each tree of inserted buffers (repair, hold and port
+buffers) back to the net it splits, and groups the trees by source and ends.
+For each group it gives the buffers, the half perimeter of source and ends
+(span), that of the block pins and ports alone, and on a routed layout the
+wire drawn. A span far above the pins' span means that logic stands far from
+the pins it serves.
+
+Classes of the top
+------------------
+
+Placed is ``3_place.def`` and final is ``6_final.def``. Areas are in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Synthesized
+     - Placed
+     - Final
+     - Synthesized area
+     - Final area
+   * - Logic from synthesis
+     - 6,890
+     - 6,846
+     - 6,835
+     - 663.2
+     - 662.4
+   * - Scan flops
+     - 2,761
+     - 2,761
+     - 2,761
+     - 805.2
+     - 1,013.0
+   * - Clock gates
+     - 11
+     - 11
+     - 11
+     - 3.0
+     - 3.0
+   * - Logic rebuilt by setup repair
+     - 0
+     - 59
+     - 80
+     - 0
+     - 8.6
+   * - Lockup latches
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0.2
+   * - Scan enable tree
+     - 0
+     - 151
+     - 152
+     - 0
+     - 15.9
+   * - Port buffers
+     - 0
+     - 0
+     - 1,020
+     - 0
+     - 77.1
+   * - Repair buffers, placement and setup
+     - 0
+     - 4,489
+     - 4,544
+     - 0
+     - 475.1
+   * - Repair buffers, wire length
+     - 0
+     - 136
+     - 618
+     - 0
+     - 59.8
+   * - Repair buffers, slew and load
+     - 0
+     - 242
+     - 307
+     - 0
+     - 31.2
+   * - Hold buffers
+     - 0
+     - 3
+     - 3,922
+     - 0
+     - 320.0
+   * - Clock tree buffers
+     - 0
+     - 0
+     - 290
+     - 0
+     - 47.4
+   * - Tie cells
+     - 2
+     - 2,144
+     - 2,144
+     - 0.1
+     - 93.8
+   * - **Cells without fillers and taps**
+     - **9,664**
+     - **16,843**
+     - **22,685**
+     - **1,471.6**
+     - **2,807.6**
+   * - Tap and end cells
+     - 0
+     - 2,613
+     - 2,613
+     - 0
+     - 76.2
+   * - Fillers and decaps
+     - 0
+     - 0
+     - 26,212
+     - 0
+     - 4,282.3
+
+The swap to scan flops adds 208 um2 without adding a cell. Repair took 57
+cells of synthesis out and rebuilt their logic in 80 cells, and resized 500 of
+those that stayed.
+
+The same script on each stage's database shows where the classes grew:
+
+==================================  =========  ==========  =======  =======  ======
+Class                               Placement  Repair      Tree     Global   ECO
+                                               and legal            route
+==================================  =========  ==========  =======  =======  ======
+Repair buffers, placement, setup    4,956      4,489       4,544    4,544    4,544
+Repair buffers, wire length         0          136         136      136      618
+Repair buffers, slew and load       0          242         242      242      307
+Hold buffers                        0          3           2,268    2,981    3,922
+Port buffers                        0          0           1,020    1,020    1,020
+Tie cells                           2,144      2,144       2,144    2,144    2,144
+Cells without fillers and taps      16,762     16,843      20,486   21,197   22,685
+==================================  =========  ==========  =======  =======  ======
+
+Placement (``3_1_global``) adds 4,956 buffers, and 2,144 ties in place of
+synthesis' two, before any setup repair runs. The buffers come from the design
+repair that timing-driven global placement runs at each of its timing passes
+and keeps. The placement log reports 446 um2 of area added by it, 25% of the
+cells' area. Setup repair then took 1,148 buffers out and put 469 in. The clock tree stage adds
+the port buffers and the first 2,265 hold buffers, global routing another
+713, and the routed ECO 941 hold buffers and 547 length and slew buffers.
+
+Where the buffers sit
+---------------------
+
+The 10,411 repair, hold and port buffers of the final layout sit on 3,572
+trees. The largest groups, from ``cell_classes.txt`` on the final DEF::
+
+    source -> main ends (+ other kinds)                               nets  rebuf length   load  hold  port  span um  pins um  wire um
+    port s_axis_tdata -> u_feeder register D                           256    139     50      0  1115   125     50.7      0.0     58.4
+    u_feeder register -> top logic, u_feeder register SI               783    126      4      0  1144     0      7.0      0.0      9.9
+    port result_bus_in -> tile result_bus_in                           265      0      0      0   509   265     13.5     13.5     18.0
+    tile result_bus_out -> port result_bus_out                         265    407      0      5     0   265     23.3     23.3     23.0
+    u_writer register -> macro wdata_in                                147    612     26      6    18     0    132.8      0.0    169.7
+    macro rdata_out -> top logic                                       130    344    158     28     0     0    146.1      0.0    192.8
+    u_writer register -> top logic, u_writer register SI               379     69      0      4   449     0      7.3      0.0      8.7
+    tile site_out_data -> u_writer register D                          146    175      3      0   289     0     36.2      0.0     39.0
+    top logic -> top logic                                             210    450      1      2     0     0     71.8      0.0     82.4
+    u_writer register -> port m_axis_tdata                             256    186      0      0     0   256      7.9      0.0      7.5
+
+Summed by cause, the groups give the table below. Its first row comes from
+the count of scan steps further down.
+
+=============================================  =====  ======  =====  =====  =====
+Cause                                          Nets   Repair  Hold   Port   Total
+=============================================  =====  ======  =====  =====  =====
+Scan shift between clock-gate branches                        1,505         1,505
+Inputs from the ports and from tile 7          673    398     1,913  391    2,702
+The writer's macros 130 to 195 um away         294    1,288   32            1,320
+Configuration to all eight tiles               60     1,080                 1,080
+Outputs buffered twice (bus, write stream)     556    632     3      556    1,191
+Scan and reset wires across the die            35     395     11     10     416
+=============================================  =====  ======  =====  =====  =====
+
+The other 2,200 or so buffers lie on the feeder's, the writer's and the
+configuration's own nets.
+
+Hold on the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are cut by location, so a chain often steps from a flop behind one
+clock gate to a flop behind another, or to an ungated flop. A separate count
+over the final DEF (each scan input traced back through hold and repair
+buffers to the flop that drives it, and each flop's clock traced up to its
+gate) gives:
+
+=================================  ==========  ============  ============
+Scan step                          Steps       With hold     Hold buffers
+=================================  ==========  ============  ============
+Between different gate branches    1,066       1,001         1,505
+Within one gate branch             1,686       134           174
+=================================  ==========  ============  ============
+
+Nearly every step across gate branches needs hold padding in shift mode and
+almost no step within a branch does. The skew between the branches at FF is
+the likely cause. The tile shows the same split (570 of 868 steps across
+branches padded with 659 buffers, against 25 of 2,151 within a branch).
+
+Inputs
+~~~~~~
+
+The read stream's 256 data bits take 1,115 hold buffers on their way into the
+feeder's registers, the bus's 265 input bits 509 on their way into tile 0, and
+the last tile's site stream 289 into the writer. The port budgets give every
+input a minimum delay of 0 from the mean clock arrival, and the registers that
+take these inputs are clocked later than that mean. The wires are short (13 to
+51 um of span), so the floorplan plays no part here.
+
+The writer's macros
+~~~~~~~~~~~~~~~~~~~
+
+The writer's three macros stand in the second macro row above tiles 5 to 7,
+while the writer's logic fills the east column. Their 294 nets span 133 to 195
+um and carry 1,320 buffers. The macro pins are a single fixed end of each net,
+so the whole span is the distance from the writer's registers to the macros.
+
+A trial of the upright floorplan (the working tree after commit ``faeb52e``,
+not committed, run as far as global routing) puts the writer's macros above
+the east half of tile 7 beside the writer. There the same nets span 13 to 70
+um, and at global routing they carry about 430 buffers against 1,170 in the
+build above at the same stage. Their write data take 351 hold buffers there,
+which the far macros did not need.
+
+Configuration
+~~~~~~~~~~~~~
+
+The run copy's 60 configuration bits each drive the same pins of all eight
+tiles, 502 um from the first to the last. Each net carries 18 buffers. Of the
+1,080, 612 come from placement and setup repair (placement had put in 720),
+325 are for wire length, nearly all from the routed ECO, and 143 for slew and
+load. The nets' span is within 15 um of the pins' own span, so the
+run control's place is not the cause. The pins are.
+
+Outputs and ports
+~~~~~~~~~~~~~~~~~
+
+Placement buffered the bus outputs (407 buffers on 265 nets of 23 um) and put
+186 buffers on the write stream's 256 data outputs, against the 10 fF port
+load and the output budgets. The clock tree stage then put a port buffer on
+every port but the clocks and ``scan_en``, so these outputs carry two buffers
+in series.
+
+Scan and reset wires
+~~~~~~~~~~~~~~~~~~~~
+
+The scan ports stand at the middle of the south edge. Chains that start at
+the ports run 313 to 323 um to their first flop, chains that end in the east
+run 568 um back to tile 0's scan inputs, and the scan outputs run 265 um from
+tile 7. With ``scan_en`` and the two reset trees these wires take 416 buffers.
+
+Ties
+~~~~
+
+The 2,144 tie cells hold the 27 macros' write masks high (1,728 cells), 397
+unused write-data bits low, and the inputs of 19 constant registers. Placement
+gives each tied pin a tie of its own (``repair_tie_fanout``), where synthesis
+had two.
+
+The tile
+--------
+
+===================================  ===========  ==========  ==========
+Class                                Synthesized  Placed      Final
+===================================  ===========  ==========  ==========
+Logic from synthesis                 15,041       14,913      14,913
+Scan flops                           3,039        3,039       3,039
+Clock gates and tie                  14           14          14
+Lockup latches                       0            8           8
+Scan enable tree                     0            135         135
+Port buffers                         0            0           640
+Repair buffers, placement and setup  0            377         377
+Hold buffers                         0            0           1,685
+Clock tree buffers                   0            0           153
+**Cells without fillers and taps**   **18,094**   **18,486**  **20,964**
+Tap and end cells                    0            764         764
+===================================  ===========  ==========  ==========
+
+The tile grows by 16% where the top more than doubles. Of its 1,685 hold
+buffers, 684 sit on scan steps, 659 of them across clock-gate branches, and
+most of the rest on its input and output ports (211 on the bus inputs, 154 on
+the site inputs, 301 before the site outputs).
+
+What the function does not need
+-------------------------------
+
+Synthesis' logic, the scan flops, the clock gates, the rebuilt logic, the
+lockup latch, the scan enable tree and the clock tree serve the design (10,130
+cells). The tie cells serve it too, but their count is the flow's. The 10,411
+repair, hold and port buffers serve timing and the electrical limits. The
+table gives for each cause what would remove its cells. The savings are
+estimates from the counts above and were not run.
+
+=============================  ======  ==============================================================  ================
+Cause                          Cells   What would remove them                                          Estimate
+=============================  ======  ==============================================================  ================
+Scan steps across gates        1,505   Stitch each chain gate by gate, its flops sorted by clock gate  about 1,400 top,
+                                       and then by location, in both stitch scripts                    650 each tile
+Writer's macros far away       1,320   The upright floorplan, with the writer's macros over the east   about 740 at
+                                       half of tile 7 beside the writer                                global route
+Ties one per pin               2,144   One tie per macro for the mask and one for the unused data,     about 2,070
+                                       held under dont_touch, so that tie repair keeps them whole
+Outputs buffered twice         556     Buffer the ports before global placement, so that placement's   up to 590
+                                       repair counts the port buffer
+Scan and reset wires           416     Scan outputs under tile 7 and chains that end next to tile 0    up to 170
+Configuration to eight tiles   1,080   A copy of the run registers for each half of the row, or a      about half
+                                       register stage in each tile that passes the bits on
+Input hold                     1,913   Minimum input delays from the neighbour's clock to output, or   not estimated
+                                       the input registers clocked at the mean arrival
+=============================  ======  ==============================================================  ================
+
+Note that the upright floorplan also changes the tap and end cells, which the
+22,685 do not count. The trial above has 8,611 against 2,613, because the
+single macro row along the north edge cuts every row of the band at each of
+the 27 macros.
+
+What was run
+------------
+
+The script ran with the viewer on ``1_synth.v``, ``3_place.def`` and
+``6_final.def`` of the top and the tile of the last full build, through
+``make abacus_lbm-cells`` on copies of the top's files, and with the layout
+tool on every stage's database of both levels and on the trial's databases up
+to global routing. Each run passed. It failed as it must on a copy of the
+placed DEF with one buffer renamed ``spare_cell_7`` ("FAIL: 1 cells fall in
+no class"), on the top's DEF read with the tile's netlist (5,888 cells
+without a class) and on a missing DEF. The scan-step count, the hold ends and
+the tie loads came from scratch scripts that are not part of the project.
+Nothing here was routed or timed again. The savings in the last table are not
+measured.
+
+Weaknesses
+----------
+
+* The classes rest on the names that the layout tool's steps give their
+  cells. A tool that names them otherwise makes the script fail rather than
+  count them wrongly, but the class "placement and setup" cannot tell the
+  placer's buffers from setup repair's in one layout, only stage by stage.
+* The causes come from connectivity and placement, not from timing reports.
+  The skew between gate branches is inferred from where the hold buffers sit
+  and was not measured.
+* The drawn wire length sums the path segments of each net and leaves vias
+  and patches out.
+* The trial of the upright floorplan is a run in progress from an uncommitted
+  tree, so its figures only show the direction.
