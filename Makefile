@@ -228,4 +228,6 @@ help:
 	@echo "make ci-flow                                    collide_tile through detailed placement, checked"
 	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
 	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"
+	@echo "make handoff | handoff-check | handoff-faults   hand-off views of both levels, their readback, its fault runs"
 -include flow/signoff.mk
+-include flow/handoff.mk

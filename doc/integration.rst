@@ -1,0 +1,259 @@
+Abacus-LBM integration
+======================
+
+``abacus_lbm`` is one hard macro: eight ``collide_tile`` blocks in a row, 27
+row-buffer macros along its north edge, and the feeder, writer and AHB-Lite
+configuration between them. The chip places it 16 times per die, one copy for
+each HBM channel pair. This page tells you how to place, clock, reset, feed and
+test a copy. What the ports and registers do is in :doc:`interface`, and the
+design itself in :doc:`specification`.
+
+The top's floorplan is being redone (macros upright in one row along the north
+edge, an outline of about 605 x 111 um), and the AHB-Lite front end is changing
+to registered outputs with a write wait state. The figures below therefore come
+in two columns. "Last full build" is the run recorded in ``runs/handoff.rst``,
+made before both changes. "Final" names the manifest key or report that gives
+the figure of the final layouts. Take every figure that you design against from
+the final column.
+
+Views
+-----
+
+``make handoff`` builds every view from the final databases of both levels into
+``build/handoff/<level>/``, and ``make handoff-check`` reads each of them back as
+you will. Nothing in ``build/`` is committed, so the views of a release are
+those of the run that ``build/handoff/manifest.toml`` names. The manifest lists
+every file with its level, corner or mode, size and SHA-256, the commit of the
+checkout (marked when the tree was dirty), the final databases with their
+checksums and write times, and the figures of each level. The keys that this
+page names belong to its ``[figures.abacus_lbm]`` table.
+
+=================================================  ====================================================
+File                                               Contents
+=================================================  ====================================================
+``abacus_lbm.gds``                                 the top merged with its eight tiles
+``collide_tile.gds``                               the tile alone, the same cell as inside the top
+``abacus_lbm.lef``                                 abstract: outline, signal pins, VDD and VSS as
+                                                   placed on M9, obstructions on M1 to M9
+``abacus_lbm_ss.lib``, ``abacus_lbm_tt.lib``,      timing model of the functional mode at each
+``abacus_lbm_ff.lib``                              corner, one session a corner
+``abacus_lbm.v``, ``abacus_lbm_pg.v``              final netlist, and the same with supply
+                                                   connections for LVS
+``abacus_lbm.spef``                                parasitics of the kit's one extraction corner
+``abacus_lbm_func.sdc``, ``abacus_lbm_shift.sdc``  constraints of the two modes, as sign-off reads them
+``abacus_lbm_feed_points.toml``                    feed points of the supply mesh on M9
+=================================================  ====================================================
+
+The tile has the same set but for the feed points, since the top feeds it over
+its M6 pins. Note that the 27 row-buffer macros (``fakeregfile_128x64``) stand
+in the GDS as empty cells, because the kit has no layout for them, and that
+their timing is a typical view derated by 10%. Every figure that rests on them
+is an estimate, and the chip must merge the memory's own layout.
+
+Outline and pins
+----------------
+
+The views describe the block at R0. Every signal pin is on an edge, and the
+north edge has none.
+
+============================  =====  =====  ============================  ==========================================
+Ports                         Edge   Layer  Last full build               Final
+============================  =====  =====  ============================  ==========================================
+Outline                                     608.256 x 97.200 um           ``width_um``, ``height_um``
+``s_axis_*`` (259)            south  M5     x = 1.068 to 25.836 um        LEF
+``ahb_*`` (82)                south  M5     x = 233.340 to 295.548 um     LEF
+clocks, resets and scan (20)  south  M5     x = 296.316 to 311.916 um     LEF
+``m_axis_*`` (291)            south  M5     x = 579.372 to 607.212 um     LEF
+``result_bus_in`` (265)       west   M4     y = 40.236 to 72.924 um       ``pins_west_from_um``, ``pins_west_to_um``
+``result_bus_out`` (265)      east   M4     the heights of the west pins  ``pins_east_from_um``, ``pins_east_to_um``
+VDD, VSS                      top    M9     95 straps each, 1.2 um wide,  ``vdd_shapes``, ``vss_shapes``
+                                            each rail every 6.4 um
+============================  =====  =====  ============================  ==========================================
+
+South pins stand 0.096 um apart in the stream groups and 0.768 um apart in the
+AHB-Lite group. ``core_clk`` enters at the middle of the south edge.
+
+Placing 16 copies
+-----------------
+
+The abstract obstructs M1 to M9 over the whole outline, because the block routes
+signals up to M7 and carries its supply mesh on M8 and M9 up to its edges. Route
+nothing of the chip over a copy, and keep the chip's own mesh out of its
+outline. Your wires reach the pins from outside the outline on the pin's layer,
+so leave a channel along the south edge for the 653 south pins and one beside
+the west and east edges for the bus.
+
+Place every copy R0. MX keeps the bus on the west and east edges but moves the
+stream and AHB-Lite pins to the north edge and mirrors the feed points. MY and
+R180 put the bus input on the east.
+
+``result_bus_out`` leaves on the east at exactly the heights at which
+``result_bus_in`` enters on the west (``make handoff-check`` holds every pair to
+it), so copies that stand in one row at the same height can pass the bus
+straight across the channel between them. The bus budget gives each side of a
+copy half the cycle, however, so a wire from one copy's ``result_bus_out`` to
+the next copy's ``result_bus_in`` has no time of its own. Register the bus
+between copies, or pay for the wire from the bus ports' slack, which
+``make handoff-check`` writes for every port to
+``build/handoff_work/readback/abacus_lbm_ss_ports.txt`` and ``_ff_ports.txt``.
+
+In the last full build the supply mesh reached past the outline, the M9 straps
+by 9 nm at the south and north edges and M5 straps by 23 nm at the north edge,
+and ``make handoff-check`` reports this as a miss. Until a run shows no such
+shape, keep copies apart by at least the overhang that it reports.
+
+Clocks and resets
+-----------------
+
+==============  ==============  ================================  ==========
+Clock           Port            Functional                        Scan shift
+==============  ==============  ================================  ==========
+``core_clk``    ``core_clk``    943 ps                            10 ns
+``fabric_clk``  ``fabric_clk``  2.5 ns, asynchronous to core_clk  10 ns
+==============  ==============  ================================  ==========
+
+In shift mode both clock ports carry the tester's one shift clock. The port
+budgets count from the mean clock arrival at the block's registers, so your
+tree must bring each clock to the block's pin earlier than to your own
+registers by that arrival. The timing models declare the spread of the block's
+own tree as the clock tree delay at each clock pin, and the manifest gives both
+figures for every corner (``mean_clock_arrival_<clock>_<corner>_ps``,
+``clock_tree_min_<clock>_<corner>_ps`` and ``clock_tree_max_<clock>_<corner>_ps``).
+In the last full build the mean core arrival was 348.0 ps at SS and 214.9 ps at
+FF, inside a tree of 285.7 to 376.0 ps and 172.7 to 241.9 ps.
+
+Both resets are active low. :doc:`specification` (Resets) gives the lengths and
+effects, and :doc:`interface` (Reset of the fabric side) the AHB-Lite cycles
+around a fabric reset.
+
+================  ====================  ============================  ========================================
+Reset             Least length          Release                       Effect of this reset alone
+================  ====================  ============================  ========================================
+``core_rst_n``    16 core_clk cycles    asynchronous, through a       stops the engine, empties the pipelines,
+                                        two-flop synchronizer         returns all credits and clears READY
+                                                                      and the sticky errors
+``fabric_rst_n``  16 fabric_clk cycles  synchronous to fabric_clk,    ends any AHB-Lite transfer and clears
+                                        within the AHB-Lite input     the registers and ENABLE, so the core
+                                        budget, as the bus's HRESETn  finishes its strip, flushes and stops
+================  ====================  ============================  ========================================
+
+The resets need no order. Either may come alone, and after both the core starts
+only once ENABLE has been seen low. Reset the stream partners with
+``core_rst_n``, because the block holds ``s_axis_tready`` and ``m_axis_tvalid``
+low during it and drops whatever it held. A transfer sampled at the first
+``fabric_clk`` edge after the fabric reset's release gets a second wait state.
+
+Port budgets
+------------
+
+The budgets are in the constraints, not in the timing models. Every budget
+counts from the mean clock arrival at the block's registers, with a BUFx4 driver
+and a 10 fF load, and every minimum delay is 0.
+
+================  ===========================  ==========  =========================  =====
+Interface         Ports                        Clock       Functional                 Shift
+================  ===========================  ==========  =========================  =====
+Streams           ``s_axis_*``, ``m_axis_*``   core_clk    377 ps                     4 ns
+Pass-through bus  ``result_bus_*``             core_clk    472 ps                     4 ns
+AHB-Lite          ``ahb_*``, ``fabric_rst_n``  fabric_clk  1.125 ns                   4 ns
+Scan              ``scan_in``, ``scan_out``    core_clk    377 ps in, ``scan_out``    4 ns
+                                                           not timed
+Core reset        ``core_rst_n``               core_clk    472 ps to the first stage  4 ns
+================  ===========================  ==========  =========================  =====
+
+The SDCs take the mean arrival from the sign-off command's SDC procedures
+(``at_mean_arrival``), which they source. Without those, give each budget
+on its clock alone and let your tree place the block's registers as above.
+``fabric_rst_n`` joins the AHB-Lite budget with the new front end. In the last
+full build it was an asynchronous input bounded by 1.25 ns.
+
+The models carry the block's variation, so do not derate them again. Timed in a
+wrapper with ideal clocks against these budgets, the last full build's SS model
+read 7.7 to 105.9 ps better than the block's own layout at its ports, and the
+FF model 6.2 to 70.8 ps better. Two paths that missed on the layout by up to
+3.0 ps met through the model: the AHB-Lite response path and ``scan_in[7]``.
+The models leave out the block's path exceptions with ``-to`` or ``-through``,
+among them the false path to ``scan_out`` and the bound of the crossings, so
+the crossings between ``core_clk`` and ``fabric_clk`` stay inside the block's
+sign-off. Hold the budgets, not the models' slack, as the contract, and take the
+final steps from ``make handoff-check``.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, and the chip feeds them from bumps.
+``abacus_lbm_feed_points.toml`` lists the feed points in sign-off's form, and
+sign-off's static drop assumes an ideal supply at exactly those points, so your
+bumps must land on them. Each bump becomes up to nine points on the M9 straps
+under it.
+
+=================  =======================================  ========================================
+Item               Last full build                          Final
+=================  =======================================  ========================================
+Supply layers      M8 and M9, block pins on M9              LEF
+Bumps              16 um square, 40 um apart in each rail,  ``flow/abacus_lbm/setup.tcl``
+                   rails alternating, three rows
+Feed points        360 on VDD, 405 on VSS                   ``feed_points_vdd``, ``feed_points_vss``
+Power              306 mW on the workload, 27 macros        top sign-off report
+                   at 1.5 mW (estimate)
+Static drop, top   1.46% VDD, 1.83% VSS                     top sign-off report
+Static drop, tile  0.12%                                    tile sign-off report
+=================  =======================================  ========================================
+
+The static drop limit is 2% of the supply on each rail, shared between the
+levels because their drops add: 1.6% in the top's mesh and 0.4% in the tile.
+The block uses the whole 2% below its feed points, so the drop from the supply
+to the bumps is the chip's to budget on top of it. Sixteen copies at the
+workload power draw about 4.9 W, an estimate like the macros' share of it.
+
+Scan
+----
+
+The block has 8 chains, with ports ``scan_in[7:0]``, ``scan_out[7:0]`` and
+``scan_en``, shifted at 100 MHz. Chain k runs through a segment of the top's
+own flops and then through chain k of tiles 0 to 7 in order. Each tile's
+chain ends in a lockup latch, and the fabric-domain flops form one segment with
+a lockup latch at each change of clock. Hold ``scan_en`` high for the whole of
+a shift, and give both clock ports the one shift clock.
+
+=========================  ======================================  ====================
+Item                       Last full build                         Final
+=========================  ======================================  ====================
+Flops in a chain           3,377 to 3,386 (344 to 346 of the top,  top scan shift check
+                           379 or 380 in each tile)
+Lockup latches in a chain  8, and 9 in chain 7                     top scan shift check
+Chains that invert         0, 2, 3, 4 and 6                        top scan shift check
+Chain heads and tails      chain 7 starts on a fabric flop         top scan shift check
+=========================  ======================================  ====================
+
+Interface
+---------
+
+The streams follow AXI4-Stream, the configuration port AHB-Lite with one wait
+state on every transfer, and the registers, responses and every case where
+requests meet are specified in :doc:`interface`. Verify against that page
+rather than this one.
+
+Known misses
+------------
+
+The block is not signed off. ``signoff/pending`` lists the sign-off misses with
+their figures, and ``make handoff-check`` adds its own. The list below is that
+of the last full build, and the final run replaces it.
+
+======================================  =======================================  ==============================================
+Miss                                    Figure                                   Reason
+======================================  =======================================  ==============================================
+Top utilization                         35.3% of the free area against 52%       the free area is held by channels and the
+                                                                                 macro band, not sized by cells
+Routing and DRC at the row-buffer pins  16,875 routing markers, 4,513 on each    R90 macros entered by wrong-way M4 stubs,
+                                        of three M4 rules                        which the upright macros remove
+Static drop of the top on VSS           1.83% against 1.6%                       worst at the writer's second-row macros
+Setup from ``scan_in[7]``               10.2 ps short at SS, 5.9 ps in the       the chain starts on a fabric synchronizer,
+                                        flat design                              which the new chain order removes
+Supply shapes past the outline          9 nm (M9) and 23 nm (M5)                 the mesh's straps end beyond the die
+Port slack of the models                6.2 to 105.9 ps better than the layout,  ideal clocks on both sides of the boundary,
+                                        7 misses of the layout hidden at SS      and exceptions left out of the models
+Row-buffer macros                       empty cells, typical timing derated      the kit has no layout or corner views for them
+                                        by 10%
+======================================  =======================================  ==============================================
