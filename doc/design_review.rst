@@ -204,6 +204,76 @@ Each was worked from the report that showed it.
        cuts tall. VSS stays a little over its share (``runs/abacus_lbm.rst``).
      - Top sign-off, ``ir``
 
+The second floorplan, below, closes L1 and L4 at their cause. L1's macros now
+stand upright and the route enters every pin along M4, with no stub and no
+marker. L4's grid is sized from the measured power, with bumps 40 um apart over
+the whole die and the band. L2 and L3 stay as fixed. The figures are in
+``runs/abacus_lbm.rst``.
+
+Review of the floorplan and interface change
+--------------------------------------------
+
+The first full pass showed that the R90 macros could not be entered legally,
+that the top's VSS drop was 1.83% against 1.6% at 306 mW of measured power,
+that one scan-input path into a fabric flop missed setup, and that the
+AHB-Lite response met timing by a few picoseconds through logic. The plan was
+changed: macros upright in one row on the north edge, the top's logic in the
+band, the outline and the 52% bound derived, the mesh sized from measured
+power, chains that start and end on core flops, a clock-path transition limit
+of 94 ps, and registered AHB-Lite outputs with a write wait state. The change
+was worked through again against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Six upright macros take 62.4 um of the last tile's 71.7 um pitch, so
+       writer logic above the tile before it needs its 152 site wires and
+       291 write-stream wires to run west over the band, where only M6 runs
+       horizontally (525 tracks over a macro). The westmost of the six would
+       be crossed by at least 731 wires.
+     - Serious
+     - The writer's macros stand in the east half of the last tile's span,
+       mirrored to face the writer, whose logic stands east of them over a
+       widened east margin. The floorplan document gives the routed cut
+       count across each macro.
+     - Global route of arrangements A to C (no overflow);
+       ``scripts/band_cuts.py`` on the final layout
+   * - D2
+     - A registered front end held in the synchronized reset accepts a write
+       sampled at the first edge after release with OKAY and loses it, and a
+       read of STATUS then returns BUSY = 0 while the core may still be
+       finishing a strip. Reset asserted during a wait state leaves
+       HREADYOUT low for two more edges.
+     - Serious
+     - The front end takes ``fabric_rst_n`` as HRESETn, released on
+       ``fabric_clk`` and timed as a bus input. HREADYOUT is high in reset. A
+       transfer that arrives before the logic behind the front end leaves its
+       synchronized reset is held with wait states.
+     - ``ahb_reset_release`` (write and read at each of the first three
+       edges), ``ahb_reset_wait``, ``ahb_reset_error``
+   * - D3
+     - Drop grows with the square of the feed spacing. The first pass's mesh
+       scaled to 306 mW gives about 2.07% at 50 um bumps, against the top's
+       1.6%.
+     - Moderate
+     - Bumps 40 um apart. M8 and M9 sized for 306 mW, with 1.14 times the
+       first pass's M9 metal at least, and the band and the writer's corner
+       fed as well as the tiles.
+     - Top sign-off, ``ir``, worst point by region in ``runs/abacus_lbm.rst``
+   * - D4
+     - The plan gave the tile as about 79 um a side; the hardened tile is
+       69.66 um, and 79 um tiles would need a 646 um row.
+     - Minor
+     - The plan states the hardened size.
+     - None needed
+
 RTL review
 ----------
 

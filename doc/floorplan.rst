@@ -1,10 +1,11 @@
 Abacus-LBM top floorplan
 ========================
 
-The top ``abacus_lbm`` is one row of eight collide tiles with their 27
-row-buffer macros in two rows above them, a column of the top's own logic at
-each end and a strip of wires along the south edge. The picture shows the
-placed top, with north at the top.
+The top ``abacus_lbm`` is one row of eight collide tiles under a band of 27
+upright row-buffer macros along the north edge. A margin at each end carries
+the streams between the south pins and the feeder and writer, and a strip of
+wires runs along the south edge. The picture shows the placed top, with north
+at the top.
 
 .. image:: images/abacus_lbm_placed.png
    :width: 100%
@@ -15,68 +16,81 @@ scripts are ``flow/abacus_lbm/floorplan.tcl`` and ``place.tcl``, with their
 settings in ``flow/abacus_lbm/setup.tcl``. They find the tiles, the macros and
 the top's units by query and derive every size below from the tile's abstract
 and the synthesized netlist, so the figures move when those do. The figures
-here are those of the first placement on the tile's abstract of 69.66 um.
+here come from the run named in ``runs/abacus_lbm.rst``.
 
 Outline
 -------
 
-The height follows from the stack of the south strip, the tiles, the two
-macro rows and the rows below each macro row. The width is the row of tiles
-plus the two columns, and the columns are where the derivation from the
-utilization target acts.
+The height is the stack of the south strip, the tiles, two rows under the
+band and the macros. The width is the row of tiles plus the two margins.
 
-=======================  ===========  ==============================================
-Part                     Size         Why
-=======================  ===========  ==============================================
-South strip              4.32 um      Tiles' south pins, the configuration bus and
-                                      scan wires; 2.16 um overflowed at placement
-Tiles                    69.66 um     The abstract, on a 0.432 x 2.16 um grid so
-                                      that its pins fall on the top's tracks
-Rows below a macro row   4 rows       Ties of the macros' write masks, and room
-                                      for the wires along the macro rows
-Macro rows               2 x 8.36 um  Macros turned R90, 33.6 um wide
-Channels                 2.052 um     The tile pitch of 71.712 um on the grid
-Halos                    1.026 um     Half a channel, round tiles and macros
-West column              9.504 um     The feeder's 152 site wires down to the
-                                      first tile, on half of M5's and M7's tracks
-East column              23.220 um    The same wires out of the last tile, plus
-                                      the writer's logic at 52%
-Die                      604.368 x    0.0587 mm2
-                         97.200 um
-=======================  ===========  ==============================================
+=======================  ============  ============================================
+Part                     Size          Why
+=======================  ============  ============================================
+South strip              4.32 um       Tiles' south pins, the configuration and
+                                       scan wires and the clock trunk; 2.16 um
+                                       overflowed at placement
+Tiles                    69.66 um      The abstract, on a 0.432 x 2.16 um grid so
+                                       that its pins fall on the top's tracks
+Rows under the band      2 rows        Ties of the macros' write masks and the
+                                       last turns of the wires into the macros
+Macro band               33.6 um       Macros upright, their tops at the north
+                                       edge
+Channels                 2.052 um      The tile pitch of 71.712 um on the grid
+Halos                    1.026 um      Half a channel, round tiles and macros
+West margin              13.392 um     The feeder's 152 site wires down to the
+                                       first tile beside the bus's hold repeaters
+                                       (12 um at least)
+East margin              18.468 um     The last tile's 152 site wires and the 291
+                                       write-stream wires up into the writer, on
+                                       70% of M5's and M7's tracks
+Die                      603.504 x     0.0666 mm2
+                         110.430 um
+=======================  ============  ============================================
 
-The outline comes from 52% as follows. The synthesized cells with their scan
-flops take 1,644 um2, so at 52% they need 3,162 um2 of free area. Their
-registers and the logic in front of them give each unit its share: the feeder
-780 um2 (1,500 um2 free) and the writer 697 um2 (1,340 um2 free). The west
-column grows until the west end, with the pockets above the first two tiles,
-holds the feeder's share, but it never drops below the width that the site
-stream needs. The writer's macros fill the second row above the last three
-tiles, so the east column takes the writer's whole share on top of that
-width. The configuration sits at its pins in the strip and in the middle
-pockets.
+Three arrangements were placed and routed globally on the same netlist
+before this one was kept (``runs/abacus_lbm.rst``):
 
-The free area that results is 7,958 um2 by the outline and 7,824 um2 in rows,
-2.5 times the 3,162 um2 that 52% asks for. At the first placement the top's
-cells, repair buffers and ties included, take 2,177 um2, 27.8% of the rows.
-The target is out of reach because most of the free area is there for wires
-or is fixed by the macros, not sized by cells:
+====  ======================================  ==================  ===========  ==================
+Run   Arrangement                             Die                 Placement    Global route
+====  ======================================  ==================  ===========  ==================
+A     Margins on half of M5 and M7, four      610.416 x 110.970   26 gcell     no overflow
+      rows under the band                     um, 67,737 um2      edges over
+B     Margins on 70% of the tracks, two       603.504 x 110.430   9 to 44      no overflow; routed
+      rows under the band                     um, 66,645 um2      edges over   with no violation
+C     As B with a strip of 2.16 um            603.504 x 108.270   2,056 edges  not judged
+                                              um, 65,342 um2      over
+====  ======================================  ==================  ===========  ==================
 
-===============  =========  ==========  ===========
-Region           Rows       Cells       Utilization
-===============  =========  ==========  ===========
-West column      842 um2    531 um2     63%
-East column      2,166 um2  798 um2     37%
-South strip      1,852 um2  405 um2     22%
-Pin rows         1,435 um2  329 um2     23%
-Pockets          1,529 um2  113 um2     7%
-===============  =========  ==========  ===========
+B is the smallest outline that routes. The strip cannot shrink further, and
+the margins and the band are set by their wires and the macros, not by cells.
 
-Tiles block M1 to M6 and M7 runs north and south, so every horizontal wire of
-the top must use the strip, the macro rows or the columns. The strip and the
-rows below the macro rows were widened until global routing at placement
-stopped overflowing, and the pockets above the first five tiles stay, since the
-macro rows fix them and the configuration needs only part of them.
+Utilization and the area goal
+-----------------------------
+
+The specification asks for 52% of the free area and gives the outline that 52%
+would need, 54,300 um2. Neither can be reached with the tiles in one row and
+the macros upright along the north edge. The band alone leaves 10,467 um2
+free beside the macros (571.6 um of tile row, 34.8 um tall, less 27 macros
+with their halos). The top's own cells take far less than that:
+
+==============================  ============
+Figure                          Value
+==============================  ============
+Free area (die less tiles,      15,721 um2
+macros and halos)
+Of it in the band               10,467 um2
+Top's cells, final layout       see ``runs/abacus_lbm.rst``
+Utilization at most             cells / 10,467 um2
+==============================  ============
+
+The utilization can never exceed the top's cell area over the band's free
+area, however small the margins and the strip, so 52% would need 5,440 um2 of
+cells in the top, about twice what it has. The die cannot shrink below the row
+of tiles with its channels (571.6 um) times the stack of strip, tiles and band
+(110.4 um), 63,100 um2 before either margin, against the goal of 54,300 um2.
+Both stay listed as misses in ``signoff/pending``. The pockets of the band are
+used for logic and wires and are not filled to reach a figure.
 
 Tiles and macros
 ----------------
@@ -85,23 +99,45 @@ The tiles stand west to east in cascade order at y = 4.32 um, each the right
 way up, so that every tile's clock pin is at the same offset. The flow orders
 them by the site stream, not by name.
 
-Each tile's macros stand directly above it, found by the write data that they
-take from the tile. The two whose pins sit at the tile's outer thirds (macros
-0 and 1) share the first row, centred on the tile; macro 2, whose pins sit in
-the middle third, stands above them in the second row, centred on its pins.
-Above the last three tiles the second row also holds the writer's three
-macros, each east of the tile's macro 2 so that it stands nearer the writer.
-Every macro's left edge is set so that its pins fall on M5 tracks.
+Each tile's three macros stand directly above it, found by the write data
+that they take from the tile. Over an ordinary tile each macro stands R0, with
+its pin edge (west) above the centre of its 144 pins on the tile's north edge,
+so that half of its wires rise beside it and half rise over its body on M5 and
+M7 and turn back on M6. Over the last tile the tile's own three stand in the
+west half, packed in the order of their pins, and the writer's three stand in
+the east half, mirrored (MY) so that their pin edges face the writer east of
+them. Each pin edge there keeps a channel of 1 um beyond the halos.
+
+Every macro's pins lie on M4 tracks and midway between M5 tracks, and M5 is
+barred from 0.15 um outside each pin edge to 0.1 um inside it. The pins end
+24 nm short of the macro's own M4 rails, so a via dropped onto a pin from M5
+overhangs into the rails. With M5 barred there, every pin is entered along M4
+from outside the macro. The first route without the bar left 9,145
+violations, 8,816 of them at the pins; with it the route is clean.
+
+Horizontal wires across the band
+--------------------------------
+
+Over a macro only M6 carries horizontal signals (the macro blocks M1 to M4
+and M8 is the mesh), 525 tracks over its 33.6 um. The writer's wires enter
+the band from the east margin, so the macros above the last tile carry the
+most. ``scripts/band_cuts.py`` counts the nets whose routed horizontal wires
+cross the centre line of each macro in the final layout; the worst count is
+in ``runs/abacus_lbm.rst``. With the writer's macros west of the writer's
+logic, as the first plan had them, the westmost of six macros would have
+carried at least 731.
 
 Logic regions
 -------------
 
-The feeder fills the west column and the pockets above the first tiles, and
-the writer the east column. The strip between the columns carries a soft
-blockage, so that global placement puts no logic there and leaves it to
-buffers, except for 40 um each side of the AHB-Lite pins: HREADYOUT and HRESP
-follow the bus inputs through logic in the same cycle, so that logic must sit
-at the pins.
+The feeder fills the west margin and the pockets above the first tiles, the
+writer the east margin, and the configuration and the run control the middle
+pockets. The strip between the margins carries a soft blockage, so that
+global placement puts no logic there and leaves it to buffers. Every AHB-Lite
+output is registered, so no logic needs to sit at its pins.
+
+Each macro's write mask is tied high by one tie cell beside its pins, since
+the mask pins carry no timing and the tie cell no load limit.
 
 Pins
 ----
@@ -125,87 +161,71 @@ Ports                               Edge   Place
 ``VDD``, ``VSS``                    top    One pin on each M9 strap
 ==================================  =====  ======================================
 
-The streams' pins stand close together below the columns, because each pin
-further in would cost a horizontal track along the strip.
-
 Clock
 -----
 
-``core_clk`` enters at the middle of the south edge, so that a balanced trunk
+``core_clk`` enters at the middle of the south edge, and a balanced trunk
 along the strip reaches every tile's clock pin at the same distance each way.
-The trunk and the macros' early clock come with the clock tree.
+Each tile's branch climbs over the tile to a buffer under the band, which
+feeds one buffer beside each macro's clock pins, at the top of its pin edge.
+The macros are clocked about 50 ps ahead of the tiles' registers, for their
+hold, and the top's own registers have a tree of their own, balanced against
+the tiles'.
 
 Power
 -----
 
-The power estimate comes first. Each netlist is timed at TT (0.7 V) with data
-nets switching in a fifth of the cycles, a micron of wire on each net and a
-clock tree at twice the flops' clock pins. Its power a cell is then taken at
-the larger of its cells and its budget, so that the mesh holds the 233,000
-cells of the budgets at 1.06 GHz:
-
-==========================  ==========  ==========  ==========
-Part                        Netlist     Sized for   Power
-==========================  ==========  ==========  ==========
-Tile, one of eight          18,094      27,000      16.3 mW
-Top's own logic             9,540       17,000      14.6 mW
-Logic in all                            233,000     144.6 mW
-Logic, times 1.25 for                               180.8 mW
-glitches
-Row-buffer macros           27          27          40.5 mW
-Total                                               221.3 mW
-==========================  ==========  ==========  ==========
-
-That is 3.8 W/mm2 on 0.0587 mm2, or 316 mA at 0.7 V. On the review's 0.07 mm2
-the same power is 3.2 W/mm2, and 2.6 W/mm2 without the factor for glitches, at
-the top of the review's 2 to 3 W/mm2.
-
-The mesh is sized from it before the grid is drawn. ``mesh_estimate.py``
-solves each rail's mesh as a grid of straps with the current spread evenly over
-the die, fed from bumps 16 um square in each rail, the two rails on the same rows
-and alternating at half the bump pitch. It takes the lightest strap set
-that keeps the drop within 1.0% of the supply, which leaves 0.6% of the top's
-1.6% for the vias and the lower layers. The bumps stand 40 um apart in each
-rail, in three rows, inside the 50 um at most, because two rows at 50 um left
-the macro rows along the north edge too far from the feed. The chosen mesh is
-then 1.2 um straps every 6.4 um for each rail, with 6.1 mV of drop on the
-mesh. Each bump becomes up to nine feed points on the M9 straps under it, 360
-for VDD and 405 for VSS; the floorplan writes them in sign-off's form to
+The mesh is sized from the measured workload power of the first full pass,
+306 mW, not from the earlier estimate of 221.6 mW. ``mesh_estimate.py``
+solves each rail's mesh as a grid of straps with that power spread evenly over
+the die, fed from bumps 16 um square, 40 um apart in each rail, the two rails
+on the same rows and alternating at half the bump pitch. It takes the
+lightest strap set that keeps the drop within 1.0% of the supply, which leaves
+0.6% of the top's 1.6% for the vias and the lower layers, and no set lighter
+than 1.14 times the first pass's metal on M9. The chosen mesh is 1.2 um straps
+every 5.4 um for each rail (44% of the layer, against 37.5% at the first pass),
+with 5.0 mV of drop on the mesh. Each bump becomes up to nine feed points on
+the M9 straps under it, 405 for each rail, over the whole die, the band and the
+writer's corner included. The floorplan writes them in sign-off's form to
 ``build/abacus_lbm/reports/power_sources.toml``, and
 ``make signoff/abacus_lbm_power.toml`` copies them for sign-off.
 
-The estimate's straps stand on M9. M8 is laid out from the tiles instead. Its straps lie
-midway between the tiles' M6 strap pairs, 2.0 um wide, one rail every
-8.64 um, so that they cross the tiles clear of the tiles' M6 to M9 via stacks.
-pdngen stops the core grid's straps at every block that has a grid of its own,
-so the floorplan draws each M8 strap on across the whole die and joins it to
-every M9 strap of its rail. Without that, M8 carried current east and west
-only in the strip and the macro rows, and the static drop reached 5.5%.
+M8 is laid out from the tiles. Its straps lie midway between the tiles' M6
+strap pairs, 2.0 um wide, one rail every 8.64 um, so that they cross the tiles
+clear of the tiles' M6 to M9 via stacks. pdngen stops the core grid's straps
+at every block that has a grid of its own, so the floorplan draws each M8
+strap on across the whole die, over the tiles and the band, and joins it to
+every M9 strap of its rail. Where pdngen left a partial via at a grid's edge,
+a whole one replaces it.
 
 Below the mesh:
 
 * The tiles' M6 straps join the M9 straps that cross them by via stacks two
   cuts wide, which keep most M7 tracks over the tiles free. The V6 cuts on the
   tiles' wide straps are 288 nm long and stand 340 nm apart along the strap.
-* The macros' M4 pins join the M8 straps by stacks four cuts tall, which leave
-  most of M6 free over the macros.
+* The macros' M4 rails run along M4, so M5 straps over each macro, a pair
+  every 2.16 um, cross them and join the M8 straps by stacks five cuts tall,
+  which leave most of M6 over the macros free for the wires to their pins.
 * The top's rows have M1 and M2 rails and M5 straps every 2.16 um, joined to
   M8 by stacks at most five cuts tall, whose M6 pads may be no taller than
   640 nm. They have no M6 straps, which would run into the tiles' M6 pins.
 * Every via stack above M5 spaces its cuts at least 0.114 um apart in both
   directions, wider than pdngen's default arrays, whose V6 and V8 cuts stand
   too close for the deck.
-* The rows between the two macro rows are taken out. The macros' grids leave
-  them too short for M5 straps to reach M8, and their rails, fed only from
-  the ends, dropped 38 mV. The bottom row is taken out too, because its
-  ground rail lies on the die's edge, where no via reaches it.
+* In the strip, where the core grid's M8 straps stop at the tiles, pdngen
+  adds one strap for each rail 60 nm apart, under the spacing of wide M8. The
+  floorplan moves them 0.4 um apart each way with their vias and fill.
+* The bottom row is taken out, because its ground rail lies on the die's
+  edge, where no via reaches it.
 
 Checks
 ------
 
 ``make abacus_lbm-check`` runs ``scripts/check_top_floorplan.tcl`` on the
-placed top. It reports the utilization against 52%, and fails if the macros
-are not turned R90 or not in two rows along the north edge, if a tile lacks
-its three macros above it, if a channel is wider than 10 um, if a block has no
-halo or a cell stands in one, if a pin is off its edge, or if the settings or
-the supply leave M1 to M7 for signals and M8 and M9 for the mesh.
+placed top. It reports the utilization against 52%, and fails if a macro is
+not upright (R0 or MY), if the macros do not stand in one row along the north
+edge, if a tile's three macros do not stand above it, if the writer's three
+are not in the east half of the last tile's span, if a channel is wider than
+10 um, if a block has no halo or a cell stands in one, if a pin is off its
+edge, or if the settings or the supply leave M1 to M7 for signals and M8 and
+M9 for the mesh.

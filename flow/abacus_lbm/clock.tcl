@@ -9,13 +9,10 @@ set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
 
 # Buffer the ports, so that each switching port sees one cell. scan_en is held
-# by case analysis, which buffer_ports skips.
+# by case analysis, which buffer_ports skips. Keep the port buffers through
+# later repairs, which otherwise take some of them out again.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_port -net_name scan_enable_port_output
-
-# Keep the port buffers through later repairs, which otherwise take some of
-# them out again on the AHB-Lite data inputs. Those carry the response path
-# from HWDATA to HRESP within the cycle, so they get a stronger buffer.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -23,9 +20,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
-            if {[string match ahb_* [$bterm getName]]} {
-                $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-            }
             $inst setDoNotTouch 1
             incr port_buffers
         }

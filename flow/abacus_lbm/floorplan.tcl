@@ -412,10 +412,12 @@ foreach macro $macros {
     odb::dbObstruction_create $db_block $m5 $x0 [$box yMin] $x1 [$box yMax]
 }
 
-# Take out the bottom row: its ground rail lies on the die's edge, where no
-# via reaches it, and its cells at the die's corners dropped 34 mV
+# Take out the bottom and top rows: their outer rails lie on the die's edges.
+# No via reached the bottom row's ground rail, and its cells at the die's
+# corners dropped 34 mV; the top row's vias would stand past the die.
+set die_top [[$db_block getDieArea] yMax]
 foreach row [$db_block getRows] {
-    if {[[$row getBBox] yMin] == 0} { odb::dbRow_destroy $row }
+    if {[[$row getBBox] yMin] == 0 || [[$row getBBox] yMax] == $die_top} { odb::dbRow_destroy $row }
 }
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $halo -halo_width_y $halo
@@ -565,8 +567,8 @@ pdngen
 
 # Move apart the two straps that pdngen adds in the strip, where the core
 # grid's M8 straps stop at the tiles: it lays them 60 nm apart, under the
-# spacing of wide M8. Each moves 0.4 um away from the other with its vias,
-# which stay on the M5 and M9 straps that they join.
+# spacing of wide M8. Each moves 0.4 um away from the other with its vias and
+# their fill, which stay on the M5 and M9 straps that they join.
 set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 set die_box [$db_block getDieArea]
@@ -590,7 +592,7 @@ foreach name {VDD VSS} sign {-1 1} {
                 set via [$box getBlockVia]
                 if {$via eq "NULL"} { set via [$box getTechVia] }
                 if {[[$via getBottomLayer] getName] ni {M5 M6 M7 M8}} continue
-            } elseif {[$box getTechLayer] ne $m8} {
+            } elseif {[[$box getTechLayer] getName] ni {M6 M7 M8}} {
                 continue
             }
             foreach wire $strip_wires {
@@ -674,6 +676,31 @@ foreach name {VDD VSS} {
     }
     puts "Mesh: [llength $rows] M8 straps of $name across the die, $added new vias to M9, $replaced partial ones replaced"
 }
+
+# Clip the supply wires to the die: straps run a few nanometres past its
+# edges, which would put metal outside the block's abstract
+set clipped 0
+set outside_vias 0
+foreach name {VDD VSS} {
+    foreach swire [[$db_block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            set x0 [expr {max([$box xMin], [$die_box xMin])}]
+            set y0 [expr {max([$box yMin], [$die_box yMin])}]
+            set x1 [expr {min([$box xMax], [$die_box xMax])}]
+            set y1 [expr {min([$box yMax], [$die_box yMax])}]
+            if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+            if {[$box isVia]} {
+                incr outside_vias
+                continue
+            }
+            odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr clipped
+        }
+    }
+}
+puts "Supply wires clipped to the die: $clipped"
+if {$outside_vias} { error "$outside_vias supply vias reach past the die" }
 
 # Make the supply pins again, one on each M9 strap: the grid's pins also take
 # the rails and M8 straps where they reach the die's edge

@@ -4,8 +4,46 @@ source flow/common/setup.tcl
 read_level_liberty $corner
 load_stage
 
-# Give each tied pin a tie cell of its own beside it: one tie holds the write
-# masks of all the macros in the netlist
+# Give each macro's write mask one tie cell beside its pins. The mask pins
+# carry no timing and the tie cell no load limit, and a tie cell for each pin
+# had cost 1,728 cells.
+set db_block [ord::get_db_block]
+set dbu [$db_block getDbUnitsPerMicron]
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+set halo_dbu [expr {round(1.1 * $dbu)}]
+set mask_ties 0
+foreach macro [$db_block getInsts] {
+    if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} continue
+    set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_mask
+    set net [odb::dbNet_create $db_block ${name}_tie]
+    set tie [odb::dbInst_create $db_block $tie_master ${name}_tie]
+    [$tie findITerm H] connect $net
+    [$tie findITerm VDD] connect [$db_block findNet VDD]
+    [$tie findITerm VSS] connect [$db_block findNet VSS]
+    set low 1e12
+    set high 0
+    foreach iterm [$macro getITerms] {
+        if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+        $iterm disconnect
+        $iterm connect $net
+        set box [$iterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+    }
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MY"} {
+        set x [expr {[$box xMax] + $halo_dbu}]
+    } else {
+        set x [expr {[$box xMin] - $halo_dbu - round(0.3 * $dbu)}]
+    }
+    $tie setLocation $x [expr {($low + $high) / 2}]
+    $tie setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr mask_ties
+}
+puts "Write masks tied by one cell a macro: $mask_ties"
+
+# Give every other tied pin a tie cell of its own beside it
 repair_tie_fanout -separation 0.5
 
 # Keep repairs off the wires from block to block: they cross a channel or a

@@ -6,14 +6,15 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set channel_least 2.0
+# The strip at 2.16 um overflowed at placement; the margins' stream wires may
+# take 70% of the vertical tracks, and two rows under the band take the ties
+# and buffers of the macros' pins (runs/abacus_lbm.rst, arrangements A to C)
 set strip_height 4.32
-set column_least 1.08
 set west_column_least 12.0
-set route_share 0.5
-set pin_rows 4
+set route_share 0.7
+set pin_rows 2
 set west_logic u_feeder.*
 set east_logic u_writer.*
-set west_tiles 2
 # Channel beside each pin edge of the packed macros over the last tile, for
 # the wires' turns onto M4; the kit's make_tracks starts M4 at this offset
 set pin_channel 1.0
