@@ -32,27 +32,24 @@
     "sync": true
   },
   "bench": {
-    "top": "abacus_lbm_tb",
+    "top": "collide_tile_tb",
     "files": [
       "rtl/row_buffer_ram.sv",
-      "rtl/stream_unpacker.sv",
-      "rtl/credit_counter.sv",
-      "rtl/input_feeder.sv",
-      "rtl/stream_packer.sv",
-      "rtl/output_writer.sv",
-      "rtl/run_control.sv",
-      "rtl/config_registers.sv",
-      "rtl/abacus_lbm.sv",
       "model/lbm_reference_pkg.sv",
       "tb/lbm_bench_pkg.sv",
-      "tb/abacus_lbm_tb.sv"
+      "tb/collide_tile_bench_pkg.sv",
+      "tb/collide_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=corners",
+      "+test=resets",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,8 +6,8 @@ synth = "build/collide_tile/1_synth.v"
 def = "build/collide_tile/6_final.def"
 gds = "build/collide_tile/6_final.gds"
 
-# Power from the four measured strips of the top's workload run, ahead of its
-# short corner runs
+# Power over the tile bench's four back-to-back strips, up to the reset that
+# ends the workload run
 [power]
 to_ns = "workload_end_ns"
 
@@ -19,7 +19,7 @@ sdc = ["constraints/collide_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/collide_tile_shift.sdc"]
 
-# The top's bench, which gives the tile its workload, holds the row-buffer macros
+# The tile bench holds the three row-buffer macros, wired as the top wires them
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
