@@ -147,8 +147,8 @@ All signal pins are on M5 (south) and M4 (west and east), and all are fixed.
 ==================================  =====  ======================================
 Ports                               Edge   Place
 ==================================  =====  ======================================
-``s_axis_*``                        south  West end, 0.096 um apart, from x = 1 um
-``m_axis_*``                        south  East end, 0.096 um apart, to 1 um short
+``s_axis_*``                        south  West end, 0.048 um apart, from x = 1 um
+``m_axis_*``                        south  East end, 0.048 um apart, to 1 um short
                                            of the east edge
 ``ahb_*``                           south  West of the centre, 0.768 um apart
 ``core_clk``                        south  Centre of the south edge

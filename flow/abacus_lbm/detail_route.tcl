@@ -23,6 +23,22 @@ check_placement -verbose
 # Route signals on M1 to M7 only; M8 and M9 carry the mesh
 detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
     -output_drc $reports/5_2_route_drc.rpt -verbose 1
+
+# Route again while violations remain, twice at most: a new call starts from
+# the wires in place and reroutes only around the violations. A route that
+# stopped with one short left in the band closed this way.
+proc route_violations {file} {
+    set stream [open $file]
+    set count [regexp -all {violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+for {set pass 2} {$pass <= 3 && [route_violations $reports/5_2_route_drc.rpt] > 0} {incr pass} {
+    puts "route: pass $pass after [route_violations $reports/5_2_route_drc.rpt] violations"
+    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+        -output_drc $reports/5_2_route_drc.rpt -verbose 1
+}
+puts "route: [route_violations $reports/5_2_route_drc.rpt] violations left"
 check_antennas -report_file $reports/5_2_antenna.rpt
 
 save_stage 5_2_route

@@ -10,7 +10,9 @@ set channel_least 2.0
 # take 70% of the vertical tracks, and two rows under the band take the ties
 # and buffers of the macros' pins (runs/abacus_lbm.rst, arrangements A to C)
 set strip_height 4.32
-set west_column_least 12.0
+# The west margin also meets the strip under the first tile's configuration
+# pins, beside the read stream's pins; at 12 um that corner did not route
+set west_column_least 14.0
 set route_share 0.7
 set pin_rows 2
 set west_logic u_feeder.*
@@ -23,7 +25,9 @@ set m5_track_offset 0.012
 
 # Pins
 set stream_pin_layer M5
-set stream_pin_pitch 0.096
+# Stream pins on every M5 track, so that each stream's pins fit under its
+# margin and its wires rise straight into it
+set stream_pin_pitch 0.048
 set control_pin_pitch 0.768
 set power_pin_layer M9
 
