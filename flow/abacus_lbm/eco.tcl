@@ -41,4 +41,18 @@ check_placement -verbose
 detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
     -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 
+# Route again while violations remain, twice at most
+proc route_violations {file} {
+    set stream [open $file]
+    set count [regexp -all {violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+for {set pass 2} {$pass <= 3 && [route_violations $reports/5_3_eco_drc.rpt] > 0} {incr pass} {
+    puts "route: pass $pass after [route_violations $reports/5_3_eco_drc.rpt] violations"
+    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+        -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+}
+puts "route: [route_violations $reports/5_3_eco_drc.rpt] violations left"
+
 save_stage 5_3_eco
