@@ -72,7 +72,9 @@
       "+test=illegal_config",
       "+test=limits",
       "+test=enable",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=ahb_reset_release",
+      "+test=ahb_reset_wait,ahb_reset_error"
     ],
     "timescale": "1ns/1ps"
   },

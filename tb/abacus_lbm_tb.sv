@@ -102,10 +102,7 @@ module abacus_lbm_tb;
   // fabric reset tracking
   int fabric_reset_edges;
   int fabric_release_edges;
-  int fabric_reset_length;
   bit fabric_armed;
-  bit fabric_quiet;
-  bit fabric_reset_window;
 
   // core-side samples, taken just before the rising edge
   logic sample_s_tready;
@@ -179,6 +176,10 @@ module abacus_lbm_tb;
     logic [31:0] rdata;
     int cycles;
     logic [15:0] trace;
+    int waits;
+    int release_edge;
+    bit abandoned;
+    bit cancel_next;
   } ahb_op_t;
 
   // Procedures that many places call run in server processes of their own, so
@@ -215,13 +216,19 @@ module abacus_lbm_tb;
   logic [31:0] shadow[REGISTERS];
 
   // fabric monitor
+  typedef enum int {CYCLE_IDLE, CYCLE_WAIT, CYCLE_DECIDED, CYCLE_ERROR_SECOND} ahb_cycle_t;
+
   logic monitor_readyout;
   logic monitor_resp;
+  logic [31:0] monitor_rdata;
   logic monitor_hready;
-  bit monitor_data_phase;
   logic monitor_sel;
   logic [1:0] monitor_trans;
+  logic monitor_write;
   logic monitor_rst_n;
+  ahb_cycle_t monitor_cycle;
+  bit monitor_second_wait;
+  bit monitor_read;
 
   // Reporting
 
@@ -283,10 +290,25 @@ module abacus_lbm_tb;
     return name;
   endfunction
 
-  // Each run takes its own fabric phase against the core clock.
+  // Split a list of test names at its commas.
+  function automatic void split_names(string list, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Each run takes its own fabric phase against the core clock, from its first test.
   function automatic int default_fabric_phase();
+    string names[$];
     string name;
-    name = plusarg_test();
+    split_names(plusarg_test(), names);
+    name = names.size() > 0 ? names[0] : "";
     if (name == "workload") return 0;
     if (name == "stalls") return 377;
     if (name == "tlast") return 811;
@@ -297,6 +319,9 @@ module abacus_lbm_tb;
     if (name == "limits") return 529;
     if (name == "enable") return 907;
     if (name == "boundaries") return 1411;
+    if (name == "ahb_reset_release") return 1777;
+    if (name == "ahb_reset_wait") return 613;
+    if (name == "ahb_reset_error") return 2111;
     return 0;
   endfunction
 
@@ -579,16 +604,18 @@ module abacus_lbm_tb;
     else if (bus_check_from == NEVER) bus_check_from = core_cycle + depth + 8;
   endtask
 
-  // Fabric side: response checks outside this slave's data phases
+  // Fabric side: every response cycle of the AHB-Lite slave
 
   initial begin : fabric_side
     forever begin
       @(fabric_sample);
       monitor_readyout = ahb_readyout;
       monitor_resp = ahb_resp;
+      monitor_rdata = ahb_rdata;
       monitor_hready = ahb_ready;
       monitor_sel = ahb_sel;
       monitor_trans = ahb_trans;
+      monitor_write = ahb_write;
       monitor_rst_n = fabric_rst_n;
       fabric_cycle++;
       fabric_judge();
@@ -596,34 +623,90 @@ module abacus_lbm_tb;
     end
   end
 
+  // Judge the cycle that ends at the coming edge, then set what the next one
+  // must be. The front end takes fabric_rst_n as HRESETn, so it is out of reset
+  // at the first edge that samples it high (R), and its outputs are defined
+  // from the first edge that samples it low.
   task automatic fabric_judge();
-    if (monitor_rst_n !== 1'b1) begin
+    bit low;
+    bit after_low;
+    bit release_edge;
+    bit read_data_cycle;
+
+    low = monitor_rst_n !== 1'b1;
+    after_low = fabric_reset_edges > 0;
+    release_edge = !low && after_low;
+    if (low) begin
       fabric_reset_edges++;
       fabric_release_edges = 0;
     end else begin
-      if (fabric_reset_edges > 0) fabric_reset_length = fabric_reset_edges;
       fabric_reset_edges = 0;
       fabric_release_edges++;
     end
-    if (fabric_reset_edges >= 6) fabric_armed = 1;
-    fabric_quiet = fabric_reset_edges > 0 && fabric_reset_edges < 6;
-    fabric_reset_window = fabric_reset_edges >= 6 ||
-                          (fabric_release_edges <= 2 && fabric_reset_length >= 6);
 
-    if (fabric_quiet || !fabric_armed) begin
-      monitor_data_phase = 0;
+    if (!fabric_armed) begin
+      if (low) fabric_armed = 1;
+      monitor_cycle = CYCLE_IDLE;
       return;
     end
 
-    if ($isunknown(monitor_readyout) || $isunknown(monitor_resp))
+    // the cycle that ends here
+    if ($isunknown(monitor_readyout) || $isunknown(monitor_resp)) begin
       fail("ahb_readyout or ahb_resp is unknown");
-    else if (fabric_reset_window && (monitor_readyout !== 1'b1 || monitor_resp !== 1'b0))
-      fail("AHB response other than OKAY-ready during the fabric reset");
-    else if (!monitor_data_phase && (monitor_readyout !== 1'b1 || monitor_resp !== 1'b0))
-      fail("AHB response other than OKAY-ready with no transfer in its data phase");
+    end else begin
+      case (monitor_cycle)
+        CYCLE_IDLE:
+          if ({monitor_readyout, monitor_resp} !== 2'b10 && after_low)
+            fail($sformatf("AHB response %b%b during the fabric reset, expected OKAY and ready",
+                           monitor_readyout, monitor_resp));
+          else if ({monitor_readyout, monitor_resp} !== 2'b10)
+            fail($sformatf("AHB response %b%b with no transfer in its data phase, expected OKAY and ready",
+                           monitor_readyout, monitor_resp));
+        CYCLE_WAIT:
+          if ({monitor_readyout, monitor_resp} !== 2'b00)
+            fail($sformatf("AHB response %b%b where the transfer must wait", monitor_readyout,
+                           monitor_resp));
+        CYCLE_DECIDED:
+          if ({monitor_readyout, monitor_resp} !== 2'b10 && {monitor_readyout, monitor_resp} !== 2'b01)
+            fail($sformatf("AHB response %b%b after the wait state, expected OKAY or the first ERROR cycle",
+                           monitor_readyout, monitor_resp));
+        CYCLE_ERROR_SECOND:
+          if ({monitor_readyout, monitor_resp} !== 2'b11)
+            fail($sformatf("AHB response %b%b in the second ERROR cycle", monitor_readyout,
+                           monitor_resp));
+        default: begin
+        end
+      endcase
+    end
+    read_data_cycle = monitor_cycle == CYCLE_DECIDED && monitor_read &&
+                      monitor_readyout === 1'b1 && monitor_resp === 1'b0;
+    if (!read_data_cycle && monitor_rdata !== '0)
+      fail($sformatf("ahb_rdata reads %h outside the last cycle of an accepted read", monitor_rdata));
 
-    if (monitor_data_phase && monitor_readyout === 1'b1) monitor_data_phase = 0;
-    if (monitor_hready === 1'b1 && monitor_sel === 1'b1 && monitor_trans[1] === 1'b1) monitor_data_phase = 1;
+    // the cycle that starts here
+    if (low) begin
+      monitor_cycle = CYCLE_IDLE;
+      return;
+    end
+    if (monitor_cycle == CYCLE_WAIT) begin
+      monitor_cycle = monitor_second_wait ? CYCLE_WAIT : CYCLE_DECIDED;
+      monitor_second_wait = 0;
+      return;
+    end
+    if (monitor_cycle == CYCLE_DECIDED && monitor_readyout === 1'b0 && monitor_resp === 1'b1) begin
+      monitor_cycle = CYCLE_ERROR_SECOND;
+      return;
+    end
+
+    // A transfer sampled at R waits once more, until the registers behind the
+    // front end have left their synchronized reset.
+    if (monitor_hready === 1'b1 && monitor_sel === 1'b1 && monitor_trans[1] === 1'b1) begin
+      monitor_cycle = CYCLE_WAIT;
+      monitor_second_wait = release_edge;
+      monitor_read = monitor_write !== 1'b1;
+    end else begin
+      monitor_cycle = CYCLE_IDLE;
+    end
   endtask
 
   // AHB-Lite master
@@ -643,6 +726,10 @@ module abacus_lbm_tb;
     op.rdata = 'x;
     op.cycles = 0;
     op.trace = '0;
+    op.waits = 0;
+    op.release_edge = 0;
+    op.abandoned = 0;
+    op.cancel_next = 0;
     ahb_ops.push_back(op);
   endfunction
 
@@ -691,17 +778,35 @@ module abacus_lbm_tb;
     end
   end
 
+  // Give up every transfer from index first on, as a master in reset does.
+  task automatic ahb_abandon(int first);
+    for (int i = first; i < ahb_ops.size(); i++) begin
+      ahb_ops[i].abandoned = 1;
+      ahb_judge(i);
+    end
+    other_slave_wait = 1'b0;
+    ahb_drive_idle();
+  endtask
+
+  // The data phase of a transfer lasts until HREADY is seen high, with any
+  // number of wait states. HWDATA is held through it.
   task automatic ahb_serve(bit now);
     ahb_op_t op;
+    ahb_op_t idle_op;
     int address_index;
     int data_index;
     int waits_left;
     logic ready_sample;
     logic resp_sample;
     logic hready_sample;
+    logic reset_sample;
     logic [31:0] rdata_sample;
 
     if (!now) @(negedge fabric_clk);
+    if (fabric_rst_n !== 1'b1) begin
+      ahb_abandon(0);
+      return;
+    end
     ahb_drive_address(0);
     address_index = 0;
     data_index = -1;
@@ -712,7 +817,10 @@ module abacus_lbm_tb;
       resp_sample = ahb_resp;
       rdata_sample = ahb_rdata;
       hready_sample = ahb_ready;
+      reset_sample = fabric_rst_n;
       @(negedge fabric_clk);
+
+      // record the response of the transfer in its data phase
       if (data_index >= 0) begin
         op = ahb_ops[data_index];
         if (op.cycles < 8) op.trace[2 * op.cycles +: 2] = {ready_sample, resp_sample};
@@ -724,11 +832,25 @@ module abacus_lbm_tb;
         waits_left--;
         if (waits_left == 0) other_slave_wait = 1'b0;
       end
+
+      // A transfer ends at an edge where HREADY is high, also the one that
+      // samples the reset. One still waiting there is given up, and the
+      // address phase on the bus is not sampled.
+      if (reset_sample !== 1'b1) begin
+        if (data_index >= 0) begin
+          if (hready_sample !== 1'b1) ahb_ops[data_index].abandoned = 1;
+          ahb_judge(data_index);
+        end
+        ahb_abandon(address_index);
+        break;
+      end
+
       if (hready_sample === 1'b1) begin
         if (data_index >= 0) ahb_judge(data_index);
         if (address_index < ahb_ops.size()) begin
           data_index = address_index;
           address_index++;
+          ahb_ops[data_index].release_edge = fabric_release_edges;
           ahb_wdata = ahb_ops[data_index].wdata;
           if (!ahb_ops[data_index].select && ahb_ops[data_index].trans[1] &&
               ahb_ops[data_index].other_wait > 0) begin
@@ -747,18 +869,50 @@ module abacus_lbm_tb;
         other_slave_wait = 1'b0;
         ahb_drive_idle();
         break;
+      end else if (data_index >= 0 && ahb_ops[data_index].cancel_next && ready_sample === 1'b0 &&
+                   resp_sample === 1'b1 && address_index < ahb_ops.size()) begin
+        // Turn the waiting address phase into IDLE after the first ERROR
+        // cycle, and issue it once the response has ended.
+        idle_op = ahb_ops[address_index];
+        idle_op.trans = TRANS_IDLE;
+        idle_op.expect_response = EXPECT_OKAY;
+        idle_op.cancel_next = 0;
+        ahb_ops.insert(address_index, idle_op);
+        ahb_drive_address(address_index);
       end
     end
   endtask
+
+  function automatic string transfer_kind(bit write);
+    string kind;
+    if (write) kind = "write to";
+    else kind = "read of";
+    return kind;
+  endfunction
+
+  // HREADYOUT and HRESP of each data-phase cycle, in order
+  function automatic string trace_text(ahb_op_t op);
+    string text;
+    text = "";
+    for (int c = 0; c < op.cycles && c < 8; c++) begin
+      if (c > 0) text = {text, " "};
+      text = {text, $sformatf("%b", op.trace[2 * c +: 2])};
+    end
+    return text;
+  endfunction
 
   task automatic ahb_judge(int index);
     ahb_op_t op;
     bit okay;
     bit error;
+    int waits;
     string what;
     op = ahb_ops[index];
-    what = $sformatf("%s %s (size %0d, HTRANS %0d, HSEL %0d)", op.write ? "write to" : "read of",
+    what = $sformatf("%s %s (size %0d, HTRANS %0d, HSEL %0d)", transfer_kind(op.write),
                      register_name(op.address), op.size, op.trans, op.select);
+    waits = 0;
+    while (waits < op.cycles && waits < 8 && op.trace[2 * waits +: 2] === 2'b00) waits++;
+    ahb_ops[index].waits = waits;
 
     // another slave's transfer, or no transfer: this slave stays ready with OKAY
     if (!op.select || !op.trans[1]) begin
@@ -769,18 +923,28 @@ module abacus_lbm_tb;
     end
 
     if (op.expect_response == EXPECT_NOTHING) return;
-    okay = op.cycles == 1 && op.trace[1:0] === 2'b10;
-    error = op.cycles == 2 && op.trace[1:0] === 2'b01 && op.trace[3:2] === 2'b11;
+    if (op.abandoned) begin
+      if (op.expect_response != EXPECT_ANY && op.expect_response != EXPECT_ABANDONED)
+        fail($sformatf("%s: cut by the fabric reset after %0d cycles (%s)", what, op.cycles,
+                       trace_text(op)));
+      return;
+    end
+    okay = op.cycles == waits + 1 && op.trace[2 * waits +: 2] === 2'b10;
+    error = op.cycles == waits + 2 && op.trace[2 * waits +: 2] === 2'b01 &&
+            op.trace[2 * waits + 2 +: 2] === 2'b11;
     case (op.expect_response)
-      EXPECT_OKAY, EXPECT_OKAY_UNREAD:
-        if (!okay) fail($sformatf("%s: expected OKAY with no wait state, seen %0d cycles %b", what,
-                                  op.cycles, op.trace[3:0]));
+      EXPECT_OKAY:
+        if (!okay) fail($sformatf("%s: expected OKAY, seen %0d cycles (%s)", what, op.cycles,
+                                  trace_text(op)));
       EXPECT_ERROR:
-        if (!error) fail($sformatf("%s: expected the two-cycle ERROR, seen %0d cycles %b", what,
-                                   op.cycles, op.trace[3:0]));
+        if (!error) fail($sformatf("%s: expected the two-cycle ERROR, seen %0d cycles (%s)", what,
+                                   op.cycles, trace_text(op)));
+      EXPECT_ABANDONED:
+        fail($sformatf("%s: completed in %0d cycles (%s), although the fabric reset came first",
+                       what, op.cycles, trace_text(op)));
       default:
-        if (!okay && !error) fail($sformatf("%s: neither OKAY nor the two-cycle ERROR, seen %0d cycles %b",
-                                            what, op.cycles, op.trace[3:0]));
+        if (!okay && !error) fail($sformatf("%s: neither OKAY nor the two-cycle ERROR, seen %0d cycles (%s)",
+                                            what, op.cycles, trace_text(op)));
     endcase
     if (!op.write && okay && op.expect_response == EXPECT_OKAY && $isunknown(op.rdata))
       fail($sformatf("%s: read data is unknown", what));
@@ -1025,10 +1189,10 @@ module abacus_lbm_tb;
   endtask
 
   // Set ENABLE and read STATUS in the very next transfer: BUSY must already read 1.
-  task automatic start_run();
+  task automatic start_run(bit offer_input = 1);
     logic [31:0] status;
     run_open = 1;
-    source_enable = 1;
+    source_enable = offer_input;
     ahb_ops.delete();
     ahb_add_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
     ahb_add_read(REG_STATUS, EXPECT_OKAY);
@@ -1241,6 +1405,16 @@ module abacus_lbm_tb;
     run_strips("inlet NW limit", make_config(2048, 255, -32768, 32767), width, 3, 1, style, 0, 0);
     run_strips("inlet SW limit", make_config(2048, 222, -32768, -32768), width, 3, 1, style, 0, 0);
     run_strips("inlet SE limit", make_config(2048, 255, 32767, -32768), width, 3, 1, style, 0, 0);
+
+    // put each axis, then each diagonal equilibrium product 0x9000 above an even whole number
+    // Losing bit 12 of the product makes that a tie, which rounds down to even. The inlet
+    // column sits among fluid sites, so the next tile carries the difference on.
+    width = 2 * depth + 7;
+    style = channel_style(width, 6, depth);
+    style.inlet_column = width / 2;
+    style.obstacle_column = -1;
+    run_strips("inlet rounding, axis", make_config(3277, -30720, 0, 0), width, 6, 1, style, 0, 0);
+    run_strips("inlet rounding, diagonal", make_config(3277, 15360, 0, 0), width, 6, 1, style, 0, 0);
   endtask
 
   task automatic test_stalls();
@@ -1455,7 +1629,7 @@ module abacus_lbm_tb;
     run_open = 1;
     source_enable = 1;
 
-    // the write puts its address on the bus one fabric cycle after the fork and completes two later
+    // the write puts its address on the bus one fabric cycle after the fork and completes three later
     @(negedge fabric_clk);
     fork
       begin
@@ -1506,18 +1680,17 @@ module abacus_lbm_tb;
     stop_deadline = core_cycle + 60;
     fabric_reset_pulse(16);
 
-    // registers read from the first cycle after the reset
+    // registers read from the first edge after the reset, which waits twice
     ahb_ops.delete();
-    // The two-flop reset synchronizer lets the third read be the first that is taken.
-    ahb_add_read(REG_STATUS, EXPECT_OKAY_UNREAD);
-    ahb_add_read(REG_CONTROL, EXPECT_OKAY_UNREAD);
+    ahb_add_read(REG_STATUS, EXPECT_OKAY);
+    ahb_add_read(REG_CONTROL, EXPECT_OKAY);
     ahb_add_read(REG_STATUS, EXPECT_OKAY);
     for (int i = 0; i < REGISTERS; i++) ahb_add_read(8'(4 * i), EXPECT_OKAY);
     ahb_execute(1);
-    if (ahb_ops[2].rdata !== 32'h1)
-      fail($sformatf("the first STATUS read taken after the fabric reset gives %h, not its reset value 1",
-                     ahb_ops[2].rdata));
-    for (int i = 2; i < ahb_ops.size(); i++) begin
+    if (ahb_ops[0].rdata !== 32'h1)
+      fail($sformatf("the STATUS read at the first edge after the fabric reset gives %h, not its reset value 1",
+                     ahb_ops[0].rdata));
+    for (int i = 1; i < ahb_ops.size(); i++) begin
       if (ahb_ops[i].address == REG_STATUS) begin
         if (ahb_ops[i].rdata[STATUS_BUSY] !== 1'b1)
           fail($sformatf("BUSY reads 0 after the fabric reset while the strip finishes (STATUS %h)",
@@ -1583,9 +1756,17 @@ module abacus_lbm_tb;
     wait_ready();
     run_open = 1;
     source_enable = 1;
-    reg_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
-    repeat (offset) @(negedge core_clk);
-    core_reset_pulse(16);
+
+    // count the offset from the write's decision edge, the second after its address is driven
+    fork
+      reg_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
+      begin
+        @(negedge fabric_clk);
+        repeat (2) @(posedge fabric_clk);
+        repeat (offset) @(negedge core_clk);
+        core_reset_pulse(16);
+      end
+    join
 
     // the start must not stay pending, and ENABLE must be seen low before a new start
     repeat (4) @(negedge fabric_clk);
@@ -1703,6 +1884,21 @@ module abacus_lbm_tb;
     end
     check_registers("after refused offsets and sizes");
 
+    // the master turns the waiting read into IDLE after the first ERROR cycle and issues it later
+    ahb_ops.delete();
+    ahb_add_write(8'h30, 32'h1, EXPECT_ERROR);
+    ahb_ops[0].cancel_next = 1;
+    ahb_add_read(REG_WIDTH, EXPECT_OKAY);
+    ahb_add_write(REG_OMEGA, 32'h3C5, EXPECT_OKAY);
+    ahb_execute();
+    shadow_update(REG_OMEGA, 32'h3C5);
+    if (ahb_ops.size() != 4 || ahb_ops[1].trans != TRANS_IDLE)
+      fail("bench error: the read behind the refused write was not turned into IDLE");
+    else if (ahb_ops[2].rdata !== shadow[REG_WIDTH / 4])
+      fail($sformatf("WIDTH reads %h after an IDLE in the ERROR response, expected %h", ahb_ops[2].rdata,
+                     shadow[REG_WIDTH / 4]));
+    check_registers("after an IDLE in the ERROR response");
+
     // no transfer: HTRANS idle or busy, HSEL low, HREADY low from another slave
     ahb_ops.delete();
     ahb_add(1, REG_OMEGA, TRANS_IDLE, 1, SIZE_WORD, 32'h777, EXPECT_OKAY);
@@ -1748,16 +1944,18 @@ module abacus_lbm_tb;
     wait_ready();
     run_open = 1;
     source_enable = 1;
+    // The clear must follow the ENABLE write at once, because the core
+    // acknowledges the start about six fabric cycles after it.
     ahb_ops.delete();
     ahb_add_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
-    ahb_add_read(REG_STATUS, EXPECT_OKAY);
     ahb_add_write(REG_CONTROL, 32'h0, EXPECT_ERROR);
+    ahb_add_read(REG_STATUS, EXPECT_OKAY);
     ahb_add_write(REG_OMEGA, 32'h100, EXPECT_ERROR);
     ahb_add_write(REG_STRIPS, 32'h2, EXPECT_ERROR);
     ahb_execute();
     shadow[0] = 32'h1;
-    if (ahb_ops[1].rdata[STATUS_BUSY] !== 1'b1)
-      fail($sformatf("BUSY reads 0 right after the ENABLE write (STATUS %h)", ahb_ops[1].rdata));
+    if (ahb_ops[2].rdata[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("BUSY reads 0 right after the ENABLE write (STATUS %h)", ahb_ops[2].rdata));
     check_registers("after writes refused during the start");
     wait (source_strip == 1 && source_beat >= beats);
     reg_write(REG_WIDTH, 32'h40, EXPECT_ERROR);
@@ -1889,8 +2087,7 @@ module abacus_lbm_tb;
     strip_limit = 2;
     program_run(cfg, width, 6, 2);
     wait_ready();
-    start_run();
-    source_enable = 0;
+    start_run(0);
     repeat (40) @(negedge fabric_clk);
     clear_enable();
     stop_deadline = core_cycle + 12;
@@ -2005,6 +2202,171 @@ module abacus_lbm_tb;
     run_strips("wide populations", make_config(2900, 3000, -2500, 1700), width, 10, 2, style, 0, 0);
   endtask
 
+  // AHB-Lite around the fabric reset
+
+  // Read at R, the first edge after a fabric reset, and once the status
+  // synchronizers follow the core again. The engine is idle with READY high,
+  // so STATUS must read its reset value 0x1 first and then READY alone.
+  task automatic check_after_release(string when);
+    ahb_ops.delete();
+    ahb_add_read(REG_STATUS, EXPECT_OKAY);
+    ahb_add_read(REG_CONTROL, EXPECT_OKAY);
+    ahb_add_read(REG_STATUS, EXPECT_OKAY);
+    ahb_execute(1);
+    if (ahb_ops[0].waits != 2)
+      fail($sformatf("%s: the read at the first edge took %0d wait states, expected 2", when,
+                     ahb_ops[0].waits));
+    if (ahb_ops[0].rdata !== 32'h1)
+      fail($sformatf("%s: STATUS reads %h at the first edge, expected 1", when, ahb_ops[0].rdata));
+    if (ahb_ops[1].rdata !== 32'h0)
+      fail($sformatf("%s: CONTROL reads %h, expected 0", when, ahb_ops[1].rdata));
+    if (ahb_ops[2].rdata !== 32'h4)
+      fail($sformatf("%s: STATUS reads %h once it follows the core, expected READY alone", when,
+                     ahb_ops[2].rdata));
+    check_registers(when);
+  endtask
+
+  // One transfer whose address phase is sampled at edge R + offset, then
+  // reads of the registers it could have changed, back to back.
+  task automatic release_trial(int offset, int kind);
+    string what;
+    int waits;
+    logic [31:0] expected;
+    logic [31:0] status;
+
+    // OMEGA holds a value that only a transfer decided before the reset could see
+    reg_write(REG_OMEGA, 32'h123 + 32'(offset), EXPECT_OKAY);
+    fabric_reset_pulse(16);
+    repeat (offset) @(negedge fabric_clk);
+
+    ahb_ops.delete();
+    case (kind)
+      0: ahb_add_write(REG_CONTROL, 32'h1, EXPECT_ERROR);
+      1: ahb_add_write(REG_OMEGA, 32'h5A5, EXPECT_ERROR);
+      2: ahb_add_read(REG_STATUS, EXPECT_OKAY);
+      default: ahb_add_read(REG_OMEGA, EXPECT_OKAY);
+    endcase
+    ahb_add_read(REG_CONTROL, EXPECT_OKAY);
+    ahb_add_read(REG_OMEGA, EXPECT_OKAY);
+    ahb_add_read(REG_STATUS, EXPECT_OKAY);
+    what = $sformatf("%s %s sampled at edge R+%0d", transfer_kind(ahb_ops[0].write),
+                     register_name(ahb_ops[0].address), offset);
+    note(what);
+    ahb_execute(1);
+
+    waits = offset == 0 ? 2 : 1;
+    if (ahb_ops[0].release_edge != offset + 1)
+      fail($sformatf("bench error: %s was sampled at edge R+%0d", what, ahb_ops[0].release_edge - 1));
+    if (ahb_ops[0].waits != waits)
+      fail($sformatf("%s: %0d wait states, expected %0d", what, ahb_ops[0].waits, waits));
+    if (!ahb_ops[0].write) begin
+      expected = register_reset(ahb_ops[0].address, depth);
+      if (ahb_ops[0].rdata !== expected)
+        fail($sformatf("%s: reads %h, expected %h", what, ahb_ops[0].rdata, expected));
+    end
+    if (ahb_ops[1].rdata !== 32'h0)
+      fail($sformatf("after the %s: CONTROL reads %h, expected 0", what, ahb_ops[1].rdata));
+    if (ahb_ops[2].rdata !== 32'h800)
+      fail($sformatf("after the %s: OMEGA reads %h, expected its reset value 800", what,
+                     ahb_ops[2].rdata));
+    if (ahb_ops[3].rdata !== 32'h4)
+      fail($sformatf("after the %s: STATUS reads %h, expected READY alone", what, ahb_ops[3].rdata));
+
+    // a start taken by mistake would show BUSY by now
+    repeat (40) @(negedge fabric_clk);
+    check_registers($sformatf("40 cycles after the %s", what));
+    read_status(status);
+    if (status !== 32'h4)
+      fail($sformatf("40 cycles after the %s: STATUS reads %h, expected READY alone", what, status));
+  endtask
+
+  // A write and a read sampled at each of the first three edges after the
+  // fabric reset. Every one must be decided once the registers behind the
+  // front end are out of reset, where BUSY and READY read their reset values,
+  // so the writes are refused and the reads see reset values.
+  task automatic test_ahb_reset_release();
+    wait_ready();
+    for (int offset = 0; offset < 3; offset++)
+      for (int kind = 0; kind < 4; kind++) release_trial(offset, kind);
+    run_strips("after the release trials", make_config(2300, 100, 200, 300), 2 * depth + 5, 4, 1,
+               channel_style(2 * depth + 5, 4, depth), 0, 0);
+  endtask
+
+  // Assert the fabric reset delay_ps after rising edge edge_index of a write,
+  // counted from its address edge, and hold it for the minimum length. A read
+  // waits behind the write and must never be sampled.
+  task automatic cut_trial(string name, bit at_release, logic [7:0] address, logic [31:0] data,
+                           int edge_index, int delay_ps, int expect_response, string expect_trace);
+    ahb_op_t cut;
+
+    note($sformatf("fabric reset %s", name));
+    if (at_release) fabric_reset_pulse(16);
+    else @(negedge fabric_clk);
+    ahb_ops.delete();
+    ahb_add_write(address, data, expect_response);
+    ahb_add_read(REG_OMEGA, EXPECT_ABANDONED);
+    fork
+      ahb_execute(1);
+      begin
+        @(posedge fabric_clk);
+        repeat (edge_index) @(posedge fabric_clk);
+        #(delay_ps * 1ps);
+        fabric_rst_n = 1'b0;
+        repeat (16) @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+        shadow_reset();
+      end
+    join
+    cut = ahb_ops[0];
+    if (trace_text(cut) != expect_trace)
+      fail($sformatf("fabric reset %s: the write saw (%s), expected (%s)", name, trace_text(cut),
+                     expect_trace));
+    check_after_release($sformatf("after the fabric reset %s", name));
+  endtask
+
+  // A write that would be taken is cut in its wait state. Were it taken,
+  // ENABLE would be high for two fabric cycles before the registers behind
+  // the front end reset, long enough for the core to start a run.
+  task automatic test_ahb_reset_wait();
+    wait_ready();
+    cut_trial("in the wait state of an ENABLE write", 0, REG_CONTROL, 32'h1, 0, 1250, EXPECT_ABANDONED,
+              "00");
+    cut_trial("just after the address edge of an ENABLE write", 0, REG_CONTROL, 32'h1, 0, 50,
+              EXPECT_ABANDONED, "00");
+    cut_trial("just before the decision edge of an ENABLE write", 0, REG_CONTROL, 32'h1, 0, 2450,
+              EXPECT_ABANDONED, "00");
+    cut_trial("in the wait state of an OMEGA write", 0, REG_OMEGA, 32'h321, 0, 900, EXPECT_ABANDONED,
+              "00");
+    cut_trial("in the first wait state of an ENABLE write at R", 1, REG_CONTROL, 32'h1, 0, 1250,
+              EXPECT_ABANDONED, "00");
+    cut_trial("in the second wait state of an OMEGA write at R", 1, REG_OMEGA, 32'h321, 1, 1250,
+              EXPECT_ABANDONED, "00 00");
+    run_strips("after the resets in wait states", make_config(2500, -100, 300, 0), 2 * depth + 5, 4, 1,
+               channel_style(2 * depth + 5, 4, depth), 0, 0);
+  endtask
+
+  // A refused write is cut in either cycle of its ERROR response. In the
+  // first the response must turn to OKAY and ready at once; in the second the
+  // ERROR completes, and the read behind it is not sampled at that edge.
+  task automatic test_ahb_reset_error();
+    logic [31:0] narrow;
+    narrow = 32'(2 * depth - 1);
+    wait_ready();
+    cut_trial("in the first ERROR cycle", 0, REG_WIDTH, narrow, 1, 1250, EXPECT_ABANDONED, "00 01");
+    cut_trial("just after the first ERROR cycle begins", 0, REG_WIDTH, 32'h0, 1, 50, EXPECT_ABANDONED,
+              "00 01");
+    cut_trial("in the second ERROR cycle", 0, REG_WIDTH, narrow, 2, 1250, EXPECT_ERROR, "00 01 11");
+    cut_trial("just before the second ERROR cycle ends", 0, REG_ROWS, 32'h0, 2, 2450, EXPECT_ERROR,
+              "00 01 11");
+    cut_trial("in the first ERROR cycle of a write at R", 1, REG_OMEGA, 32'h321, 2, 1250,
+              EXPECT_ABANDONED, "00 00 01");
+    cut_trial("in the second ERROR cycle of a write at R", 1, REG_CONTROL, 32'h1, 3, 1250, EXPECT_ERROR,
+              "00 00 01 11");
+    run_strips("after the resets in ERROR responses", make_config(1800, 400, -200, 100), 2 * depth + 5, 4,
+               1, channel_style(2 * depth + 5, 4, depth), 0, 0);
+  endtask
+
   // Main
 
   task automatic init_bench();
@@ -2028,10 +2390,7 @@ module abacus_lbm_tb;
     partners_reset = 1;
     fabric_reset_edges = 0;
     fabric_release_edges = 0;
-    fabric_reset_length = 0;
     fabric_armed = 0;
-    fabric_quiet = 0;
-    fabric_reset_window = 0;
     sample_s_tready = 1'b0;
     sample_m_tvalid = 1'b0;
     sample_m_tdata = '0;
@@ -2076,11 +2435,15 @@ module abacus_lbm_tb;
     run_completions = 0;
     monitor_readyout = 1'b1;
     monitor_resp = 1'b0;
+    monitor_rdata = '0;
     monitor_hready = 1'b1;
-    monitor_data_phase = 0;
     monitor_sel = 1'b0;
     monitor_trans = TRANS_IDLE;
+    monitor_write = 1'b0;
     monitor_rst_n = 1'b0;
+    monitor_cycle = CYCLE_IDLE;
+    monitor_second_wait = 0;
+    monitor_read = 0;
     for (int i = 0; i < REGISTERS; i++) shadow[i] = 32'h0;
 
     // inputs
@@ -2129,24 +2492,37 @@ module abacus_lbm_tb;
     $finish(0);
   end
 
+  task automatic run_test(string name);
+    if (name == "workload") test_workload();
+    else if (name == "stalls") test_stalls();
+    else if (name == "tlast") test_tlast();
+    else if (name == "core_reset") test_core_reset();
+    else if (name == "fabric_reset") test_fabric_reset();
+    else if (name == "resets") test_resets();
+    else if (name == "illegal_config") test_illegal_config();
+    else if (name == "limits") test_limits();
+    else if (name == "enable") test_enable();
+    else if (name == "boundaries") test_boundaries();
+    else if (name == "ahb_reset_release") test_ahb_reset_release();
+    else if (name == "ahb_reset_wait") test_ahb_reset_wait();
+    else if (name == "ahb_reset_error") test_ahb_reset_error();
+    else fail($sformatf("no test named %s", name));
+  endtask
+
   initial begin : main
+    string names[$];
     init_bench();
     note($sformatf("test %s, seed %0d, fabric phase %0d ps", test_name, seed, default_fabric_phase()));
     if (test_name == "resets") initial_resets(16, 16);
     else initial_resets(24, 20);
     read_depth();
 
-    if (test_name == "workload") test_workload();
-    else if (test_name == "stalls") test_stalls();
-    else if (test_name == "tlast") test_tlast();
-    else if (test_name == "core_reset") test_core_reset();
-    else if (test_name == "fabric_reset") test_fabric_reset();
-    else if (test_name == "resets") test_resets();
-    else if (test_name == "illegal_config") test_illegal_config();
-    else if (test_name == "limits") test_limits();
-    else if (test_name == "enable") test_enable();
-    else if (test_name == "boundaries") test_boundaries();
-    else fail($sformatf("no test named %s", test_name));
+    split_names(test_name, names);
+    if (names.size() == 0) fail("no test named");
+    foreach (names[i]) begin
+      note($sformatf("test %s", names[i]));
+      run_test(names[i]);
+    end
 
     repeat (10) @(negedge fabric_clk);
     note($sformatf("%0d core cycles, %0d fabric cycles", core_cycle, fabric_cycle));

@@ -33,8 +33,8 @@ package lbm_bench_pkg;
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_ERROR = 1;
   localparam int EXPECT_ANY = 2;
-  localparam int EXPECT_OKAY_UNREAD = 3;
-  localparam int EXPECT_NOTHING = 4;
+  localparam int EXPECT_NOTHING = 3;
+  localparam int EXPECT_ABANDONED = 4;
 
   // site tags
   localparam logic [1:0] TAG_FLUID = 2'd0;
