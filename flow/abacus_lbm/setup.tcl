@@ -38,10 +38,10 @@ set mesh_budget_pct 1.0
 # at least 1.14 times that pass's metal on M9
 set measured_power_mw 306
 set least_metal_pct 42.75
-# Bumps of each rail 40 um apart, within the 50 um at most, give the die a third
-# row; at 50 um the two rows left the macro rows along the north edge 18.8 mV
-# (VDD) and 37.5 mV (VSS) down
-set feed_pitch 40.0
+# Bumps of each rail 30 um apart, in four rows: at 40 um the three rows left the
+# band's top edge and the writer's corner 14.3 mV (VDD) and 13.2 mV (VSS) down,
+# half of it in the mesh (runs/abacus_lbm.rst)
+set feed_pitch 30.0
 # Least distance from an M8 strap's edge to the centre of the tiles' M6 strap
 # pair beside it
 set mesh_clearance 0.8
