@@ -80,11 +80,13 @@ SIMULATION_FAULT_scan_enable = scan-shift-tile TILE_FINAL_NETLIST=$(SIMULATION_F
 	SCAN_SHIFT_WORK=$(SIMULATION_FAULTS)/scan_enable
 SIMULATION_FAULT_scan_top_swap = scan-shift-top TOP_FINAL_NETLIST=$(SIMULATION_FAULTS)/scan_top_swap/abacus_lbm_6_final.v \
 	TILE_FINAL_NETLIST=$(TILE_FINAL_NETLIST) SCAN_SHIFT_WORK=$(SIMULATION_FAULTS)/scan_top_swap
+SIMULATION_FAULT_scan_top_head = scan-shift-top TOP_FINAL_NETLIST=$(SIMULATION_FAULTS)/scan_top_head/abacus_lbm_6_final.v \
+	TILE_FINAL_NETLIST=$(TILE_FINAL_NETLIST) SCAN_SHIFT_WORK=$(SIMULATION_FAULTS)/scan_top_head
 SIMULATION_FAULT_four_state_rtl = four-state FOUR_STATE_RTL_DIR=$(SIMULATION_FAULTS)/four_state_rtl/rtl \
 	FOUR_STATE_WORK=$(SIMULATION_FAULTS)/four_state_rtl
 SIMULATION_FAULT_four_state_gates = four-state-gates TOP_FINAL_NETLIST=$(SIMULATION_FAULTS)/four_state_gates/abacus_lbm_6_final.v \
 	TILE_FINAL_NETLIST=$(TILE_FINAL_NETLIST) FOUR_STATE_WORK=$(SIMULATION_FAULTS)/four_state_gates
-SIMULATION_FAULT_NAMES := scan_cut scan_swap scan_enable scan_top_swap four_state_rtl four_state_gates
+SIMULATION_FAULT_NAMES := scan_cut scan_swap scan_enable scan_top_swap scan_top_head four_state_rtl four_state_gates
 
 # See each check fail once on a faulted copy of a good input
 simulation-check-faults: | $(OWN_LIBERTY)
@@ -104,6 +106,10 @@ simulation-check-faults: | $(OWN_LIBERTY)
 	$(SIMULATION_SCAN_FAULT) $(SIMULATION_FAULT_TOP) --work $(SIMULATION_FAULTS)/scan_top_swap --inject swap \
 		--inject-output $(SIMULATION_FAULTS)/scan_top_swap/abacus_lbm_6_final.v | tail -1
 	$(call simulation_fault_run,scan_top_swap,$(SIMULATION_FAULT_scan_top_swap),MISS  chain 2 ends at scan_out\[5\])
+# Start a top chain on its fabric segment, which keeps every chain whole
+	$(SIMULATION_SCAN_FAULT) $(SIMULATION_FAULT_TOP) --work $(SIMULATION_FAULTS)/scan_top_head --inject head \
+		--inject-output $(SIMULATION_FAULTS)/scan_top_head/abacus_lbm_6_final.v | tail -1
+	$(call simulation_fault_run,scan_top_head,$(SIMULATION_FAULT_scan_top_head),MISS  chain [0-9]+ starts on .* clocked by fabric_clk)
 # Leave the read stream's ready undriven in a copy of the RTL
 	cp -r rtl $(SIMULATION_FAULTS)/four_state_rtl/rtl
 	sed -i '/^ *assign s_axis_tready = ready;$$/d' $(SIMULATION_FAULTS)/four_state_rtl/rtl/input_feeder.sv

@@ -20,6 +20,7 @@ LOCKUP = re.compile(r"^DLL")
 LOCKUP_NAME = re.compile(r"^\\?scan_lockup_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+CLOCK_GATE = re.compile(r"^ICG")
 MARGIN = 96
 
 
@@ -118,6 +119,27 @@ class Tracer:
             if net is None:
                 raise ChainError(f"{instance.name} drives no next element")
 
+    # Find the clock port behind a flop or latch, through buffers, inverters
+    # and clock gates; None where the tree holds anything else
+    def clock_of(self, instance):
+        net = self.connectivity.pin_net.get((instance.name, "CLK"))
+        for _ in range(256):
+            if net is None:
+                return None
+            if net in self.connectivity.input_ports:
+                return self.connectivity.input_ports[net]
+            drivers = self.connectivity.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None
+            driver = drivers[0][0]
+            if BUFFER.match(driver.cell) or INVERTER.match(driver.cell):
+                net = self.connectivity.pin_net.get((driver.name, "A"))
+            elif CLOCK_GATE.match(driver.cell):
+                net = self.connectivity.pin_net.get((driver.name, "CLK"))
+            else:
+                return None
+        return None
+
     def unused_flops(self):
         return [instance.name for instance in self.module.instances
                 if SCAN_FLOP.match(instance.cell) and instance.name not in self.used]
@@ -147,6 +169,7 @@ def trace_level(path, top, directions, blocks, chains):
         port = f"scan_in[{chain}]"
         try:
             result[port] = tracer.trace(port)
+            result[port]["clocks"] = [tracer.clock_of(member) for member in result[port]["members"]]
         except ChainError as error:
             failures.append(f"{top} chain {chain}: {error}")
     return modules[top], result, tracer.unused_flops(), failures, cascade_order(tracer, blocks)
@@ -168,6 +191,42 @@ def cascade_order(tracer, blocks):
             break
         order.append(following[0])
     return order
+
+
+# Check that a chain's own flops start and end on the clock of the scan ports,
+# and that a lockup latch on the launching clock sits at each change of clock
+def check_clocks(chain, entry, port_clock):
+    members, clocks = entry["members"], entry["clocks"]
+    flops = [position for position, member in enumerate(members) if SCAN_FLOP.match(member.cell)]
+    if not flops:
+        return [], "no flops of its own"
+    misses = []
+    for verb, position in (("starts", flops[0]), ("ends", flops[-1])):
+        if clocks[position] != port_clock:
+            misses.append(f"chain {chain} {verb} on {members[position].name}, clocked by "
+                          f"{clocks[position] or 'no port'}, not {port_clock}")
+    runs = []
+    previous = None
+    latch = None
+    for position, member in enumerate(members):
+        if not SCAN_FLOP.match(member.cell):
+            latch = position
+            runs.append([member.name, None])
+            continue
+        clock = clocks[position] or "no port"
+        if previous is not None and clocks[position] != clocks[previous]:
+            if latch is None or clocks[latch] != clocks[previous]:
+                launch = clocks[previous] or "no port"
+                misses.append(f"chain {chain} changes from {launch} to {clock} at {member.name} "
+                              f"without a lockup latch on {launch}")
+        if runs and runs[-1][1] is not None and runs[-1][0] == clock:
+            runs[-1][1] += 1
+        else:
+            runs.append([clock, 1])
+        previous = position
+        latch = None
+    summary = ", ".join(label if count is None else f"{count} on {label}" for label, count in runs)
+    return misses, f"{summary}; starts on {members[flops[0]].name}, ends on {members[flops[-1]].name}"
 
 
 # Write a copy of the netlist with one scan fault
@@ -194,6 +253,30 @@ def inject(path, output, chains, kind):
         flop = middle(6)
         text, old = netlist.replace_pin(text, flop, "SE", "1'b0")
         note = f"scan enable of {flop} on chain 6 tied low instead of {old}"
+    elif kind == "head":
+        # Move the segment after the first change of clock to the head of its
+        # chain, which keeps the chain whole and its length
+        for chain in range(len(chains)):
+            entry = chains[f"scan_in[{chain}]"]
+            members, clocks = entry["members"], entry["clocks"]
+            changes = [position for position in range(1, len(members))
+                       if SCAN_FLOP.match(members[position].cell) and clocks[position] != clocks[0]]
+            if not changes:
+                continue
+            inner = changes[0]
+            returns = [position for position in range(inner + 1, len(members))
+                       if SCAN_FLOP.match(members[position].cell) and clocks[position] == clocks[0]]
+            if not returns:
+                continue
+            head, inner, after = members[0].name, members[inner].name, members[returns[0]].name
+            text, old_head = netlist.replace_pin(text, head, "SI", "scan_fault_head")
+            text, old_inner = netlist.replace_pin(text, inner, "SI", old_head)
+            text, old_after = netlist.replace_pin(text, after, "SI", old_inner)
+            text, _ = netlist.replace_pin(text, head, "SI", old_after)
+            note = f"chain {chain} starts on {inner} ({clocks[changes[0]]}), its segment moved ahead of {head}"
+            break
+        else:
+            raise ChainError("no chain changes clock and back")
     else:
         raise ChainError(f"no fault named {kind}")
     os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
@@ -328,7 +411,9 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--inject", choices=("cut", "swap", "enable"), help="write a faulted copy instead of simulating")
+    parser.add_argument("--port-clock", default="core_clk", help="clock that every chain starts and ends on")
+    parser.add_argument("--inject", choices=("cut", "swap", "enable", "head"),
+                        help="write a faulted copy instead of simulating")
     parser.add_argument("--inject-output", help="path of the faulted copy")
     arguments = parser.parse_args()
     if arguments.inject and not arguments.inject_output:
@@ -403,6 +488,9 @@ def main():
             own = entry["flops"] - sum(element[3] for element in entry["elements"])
             print(f"  chain {chain}: {entry['flops']} flops ({own} of {arguments.top}), {entry['latches']} latches, "
                   f"{'inverted' if entry['parity'] else 'true'}{', through ' + through if through else ''}", flush=True)
+            clock_misses, summary = check_clocks(chain, entry, arguments.port_clock)
+            print(f"  chain {chain} clocks: {summary}", flush=True)
+            misses.extend(clock_misses)
             lengths[chain] = entry["flops"]
             parities[chain] = entry["parity"]
         if not lengths:

@@ -35,7 +35,7 @@ lib = { slow = "build/collide_tile/abstract/collide_tile_ss.lib", typical = "bui
 hold = { scan_en = 0, "g_tile[0].u_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement, so tile 0's scan inputs take the top's last flops and are held at 0 for the comparison, since with scan_en low the tile ignores them; the RTL passes scan_in through the tiles to scan_out"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's segment of each chain into the tiles' chains after global placement, so tile 0's scan inputs take the last core-clock flop of each top segment and are held at 0 for the comparison, since with scan_en low the tile ignores them; the RTL passes scan_in through the tiles to scan_out"
 
 [[allow]]
 what = "unread_input"
@@ -44,16 +44,16 @@ reason = "every register is 16 bits wide or less, so HWDATA[31:16] carries nothi
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "the fabric-domain segment of the last chain ends in a lockup latch, open while fabric_clk is low, so that the core-domain flop after it can't take the new bit in the same edge"
+names = ["scan_lockup_core_*", "scan_lockup_fabric_*"]
+reason = "the fabric-domain flops sit inside one top chain between core-clock flops, with a lockup latch at each change of clock: scan_lockup_core_* on core_clk ahead of them and scan_lockup_fabric_* on fabric_clk after them, each open while its launching clock is low, so that the flop on the other clock tree can't take the new bit in the same edge"
 
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_core_reset.u_sync.stage1", "u_fabric_reset.u_sync.stage1"]
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "both resets are asynchronous inputs, each taken through a two-flop synchronizer on its own clock and then used synchronously, as the specification's Resets section requires"
+reason = "the core reset is an asynchronous input, taken through a two-flop synchronizer on core_clk and then used synchronously, as the specification's Resets section requires; fabric_rst_n is the AHB-Lite bus's HRESETn, released on fabric_clk and timed as a bus input, so it is no crossing; the registers behind the front end take it through a two-flop synchronizer, which also covers an asynchronous assertion"
 
 [[crossing]]
 scheme = "synchroniser"
