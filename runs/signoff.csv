@@ -17,19 +17,18 @@ abacus_lbm,site_updates_of_peak,0.999571
 abacus_lbm,synth_cells,9664
 abacus_lbm,timed_endpoints,25888
 abacus_lbm,wire_length_um,325871
-collide_tile,bench_cascade_depth,8
-collide_tile,bench_cycles,5442
-collide_tile,bench_site_updates_per_cycle,6.997
-collide_tile,bench_workload_end_ns,5200
-collide_tile,cell_area_um2,2989.72
+collide_tile,bench_cycles,4367
+collide_tile,bench_site_updates_per_cycle,1
+collide_tile,bench_workload_end_ns,4136
+collide_tile,cell_area_um2,3006.78
 collide_tile,core_area_um2,4703.22
 collide_tile,die_area_um2,4852.52
 collide_tile,excepted_endpoints,0
 collide_tile,exceptions,2
-collide_tile,hold_slack_ns,0.010186
+collide_tile,hold_slack_ns,0.009661
 collide_tile,period_ns,0.943
-collide_tile,power_mw,12.2538
-collide_tile,setup_slack_ns,0.032339
+collide_tile,power_mw,13.9749
+collide_tile,setup_slack_ns,0.026358
 collide_tile,synth_cells,18094
 collide_tile,timed_endpoints,13440
-collide_tile,wire_length_um,108305
+collide_tile,wire_length_um,109306

@@ -37,7 +37,7 @@ signoff_partial() {
 
 # Steps of CI
 step top_function signoff_partial top_function signoff/abacus_lbm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
-step tile_function signoff_partial tile_function signoff/collide_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+step tile_function signoff_partial tile_function signoff/collide_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
 step tile_flow make --no-print-directory ci-flow
 step tile_equivalence make --no-print-directory ci-equivalence
 step tile_early signoff_partial tile_early signoff/collide_tile.toml --early build/collide_tile/3_place.def --out build/signoff/ci_tile_early
