@@ -347,14 +347,51 @@ Clock           Port          Functional                              Scan shift
 The modes are ``func`` and ``shift``. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps in both.
 
+Each level's constraints limit the transition on clock paths to 94 ps (10% of
+the core period) in both modes, and the trees are built to meet it at SS.
+``make signoff`` reads the slew at every pin of every clock tree at each corner
+and mode and fails where one is over.
+
 Clock gating uses the kit's ICG cells behind the ``clock_gate`` wrapper, with
-the test enable on ``scan_en``. Every flop is a scan flop. Each tile has 8
-chains with ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and a lockup latch at
-each scan output. The top has 8 chains. Top chain k runs through a segment of
-the top's own flops and then through chain k of tiles 0 to N-1 in order. The
-fabric-domain flops make up one segment, which ends in a lockup latch, and in
-shift mode both clock ports carry the same shift clock. No chain ends on a
-synchronizer's first stage. ``scan_en`` gets a buffer tree.
+the test enable on ``scan_en``, so every gated branch runs during shift. Every
+flop is a scan flop, and every chain shifts on the rising edge while
+``scan_en`` is high. In shift mode both clock ports carry the same 10 ns shift
+clock. ``scan_en`` gets a buffer tree.
+
+Each tile has 8 chains, from ``scan_in[k]`` to ``scan_out[k]``, each ending in
+a lockup latch on the tile's ``core_clk``. The top has 8 chains. Top chain k
+enters at ``scan_in[k]``, runs through a segment of the top's own flops, then
+through chain k of tiles 0 to N-1 in cascade order, and leaves at
+``scan_out[k]`` from the lockup latch of the last tile.
+
+``scan_in`` and ``scan_out`` are budgeted on ``core_clk``, so every top segment
+starts and ends on a ``core_clk`` flop. A fabric flop at the head of a chain
+would turn the scan input into a crossing under the one-period bound. The
+segment starts on the core flop nearest its ``scan_in`` port and ends on the
+core flop nearest tile 0's ``scan_in[k]`` pin, so both budgeted paths stay
+short and the long wires run from flop to flop. Neither end is a synchronizer
+stage, and a synchronizer's second stage always follows its first.
+
+The ``fabric_clk`` flops form one run inside one segment, between two runs of
+core flops, with a lockup latch at each change of clock:
+
+==========================  ==============  ======================================
+Latch                       Clock           Placed between
+==========================  ==============  ======================================
+``scan_lockup_core_<k>``    ``core_clk``    the last core flop of the first run
+                                            and the first fabric flop
+``scan_lockup_fabric_<k>``  ``fabric_clk``  the last fabric flop and the first
+                                            core flop of the second run
+==========================  ==============  ======================================
+
+Each latch is transparent while the clock of the flop that launches into it is
+low. It passes the bit half a cycle after the launching edge, so the flop on
+the other clock tree cannot take it in the same edge, and it adds no shift
+cycle. The layout flow gives the fabric run to the chain whose strip of core
+flops lies nearest the fabric flops, so k can change with the floorplan.
+``make scan-shift-top`` fails if a top chain starts or ends on a flop that is
+not on ``core_clk``, or changes clock without a lockup latch on the launching
+clock. The chain lengths of the final layout are in ``runs/``.
 
 Floorplan
 ---------
@@ -367,25 +404,26 @@ part. The 265 bus flops sit in a band across the middle of the tile, the
 row-buffer interface flops along the north edge, and the site stream flops
 along the west and east edges.
 
-The tile is square at 58% utilization. At about 27,000 cells of about
-0.13 um2 each (3,500 um2) the outline is about 6,050 um2, 78 um a side. Its size
-is fixed by the first synthesis, and ``runs/`` records the figure.
+The tile is square at 58% utilization. Its size is fixed by its synthesis:
+69.66 um a side at N = 8 (``runs/``).
 
-The row-buffer macros (8.36 x 33.6 um) are placed R90, so their pin edge faces
-south, in two rows along the top's north edge. Each tile's three macros stand
-directly above it, two in the first row (67.2 um on a 78 um tile) and one in the
-second. The writer's three macros take the second-row pockets above tiles 5 to
-7, with the writer's logic beside them and beside tile 7's east edge. The feeder
-sits at the west end, beside tile 0's west edge, and the configuration block
-and the macros' clock buffers take the middle pockets. A strip along the south
-edge only a few rows tall carries the pins, the clock trunk and the wires to the
+The row-buffer macros (8.36 x 33.6 um) stand upright (R0 or MY) in one row
+along the top's north edge, so that their pin edge is vertical and every pin
+is entered along M4. Each tile's three macros stand directly above it, with
+their pin edges above their pins on the tile's north edge. The writer's three
+stand in the east half of tile 7's span, mirrored so that their pin edges face
+the writer, with tile 7's own three in the west half, and the writer's logic
+stands east of them over a widened east margin. The feeder takes the west
+margin and the band above tiles 0 and 1, and the configuration block and the
+macros' clock buffers take the middle pockets. A strip along the south edge
+only a few rows tall carries the pins, the clock trunk and the wires to the
 tiles' south edges. Channels between tiles are about 2 um and lie within the
 tiles' halos, so the tile-to-tile wires are straight and a few microns long.
 
-The top's outline follows from its utilization target. The area that tiles,
-macros and their halos leave free must be about 1.9 times the top's own cell
-area (17,000 cells, about 2,200 um2), so about 4,300 um2. The floorplan script
-reports the free area and the top utilization that result.
+The band that the macros make leaves more free area beside them than the top's
+cells need at 52%, so the top's utilization and the outline that 52% would
+give (54,300 um2) are out of reach with this floorplan. ``doc/floorplan.rst``
+derives the outline and the bound.
 
 Clock
 ~~~~~
@@ -403,9 +441,9 @@ Power
 The tile uses M1 to M6, with its own rails, M5 and M6 straps and power pins on
 M6. The top routes signals up to M7 and carries its supply mesh on M8 and M9,
 joined to the tiles' M6 straps and to macro grids over the macros. The top is
-fed at bump sites on M9 at a pitch of at most 50 um for each rail. The static
-IR limit of 2% is split into 0.4% for the tile and 1.6% for the top, because
-their drops add.
+fed at bump sites on M9 at a pitch of at most 40 um for each rail, and the
+mesh is sized from the measured workload power. The static IR limit of 2% is
+split into 0.4% for the tile and 1.6% for the top, because their drops add.
 
 Budgets
 -------

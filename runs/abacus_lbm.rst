@@ -321,6 +321,103 @@ The run before the grid's fixes (commit ``bc58ac2``) had the same routing
 markers, 5.5% of static drop, and DRC's M6.W.2 (547) and V6.S.1-2-3 (850),
 which the grid's fixes cleared, with setup met by 3.9 ps.
 
+Second floorplan: upright macros in one row
+--------------------------------------------
+
+The plan was changed after the first full pass (``doc/design_review.rst``,
+D1 to D4): the 27 macros stand upright (R0 or MY) in one row along the north
+edge, each tile's three above its pins and the writer's three mirrored in the
+east half of the last tile's span, with the writer's logic over a widened east
+margin. The runs below took it from floorplan to a routed layout. They ran on
+the top's netlist of the first full pass until the registered AHB-Lite front
+end landed, and on the new RTL from the run marked so.
+
+=====================================================  ==================  ===========  ==============  =============================
+Run                                                    Die (um)            Placement    Global route    Detailed route
+=====================================================  ==================  ===========  ==============  =============================
+A: margins on half of M5 and M7, 4 rows under band     610.416 x 110.970   26 edges     no overflow     9,145 violations, 8,816 at
+                                                                                                        the macros' pins
+A, macros moved 24 nm so that no M5 track crosses a    same                same         same            502 after 20 rounds: 136 V8
+pin                                                                                                     cut shorts, 350 at the pins
+B: margins on 70% of the tracks, 2 rows under band     603.504 x 110.430   44 edges     no overflow     not run
+C: as B with a strip of 2.16 um                        603.504 x 108.270   2,056 edges  not run         not run
+B with M5 barred at the pin edges, whole M8-M9 vias,   603.504 x 110.430   9 edges      no overflow     no violation
+the strip's straps moved apart
+B, new RTL, stream pins 0.096 um apart                 603.504 x 110.430   391 edges    failed          not run
+                                                                                        (GRT-0116)
+B, new RTL, stream pins 0.048 um apart                 603.504 x 110.430   8 edges      no overflow     18 at the west corner of the
+                                                                                                        strip
+B, new RTL, west margin 14 um                          605.232 x 110.430   9 edges      no overflow     one short, closed by a second
+                                                                                                        pass; ECO clean
+=====================================================  ==================  ===========  ==============  =============================
+
+*Macro pins.* Upright, every pin faces west (R0) or east (MY) and is entered
+along M4, its preferred direction. The first route still left 8,816 markers
+at the pins, because the router dropped a via from M5 onto each pin and the
+via's M4 enclosure reached into the macro's own rails 24 nm past the pin::
+
+    Short  net:_09185_ net:VSS  (25.320, 81.840) - (25.356, 81.864) on M4
+    + ROUTED M4 ( 25308 81852 ) RECT ( 11 -12 48 12 )  ...  NEW M4 ( 25308 81852 ) VIA45
+
+Moving the macros so that no M5 track crosses a pin cut them to about 350.
+An M5 obstruction from 0.15 um outside each pin edge to 0.1 um inside it
+leaves only entry along M4 from outside the macro, and the route then had no
+marker at any pin. No stub or fixed wire is drawn.
+
+*Supply shapes.* The other markers were the grid's own. Where the core grid's
+M9 straps end at a tile grid's edge, pdngen left a partial M8-M9 via beside
+the whole one that the floorplan adds at each crossing (136 V8 cut shorts);
+the floorplan now replaces the partial one. In the strip pdngen adds one M8
+strap for each rail 60 nm apart (5 M8 spacing markers); the floorplan moves
+each 0.4 um away from the other with its vias and fill. The straps also ran
+9 to 23 nm past the die, which the hand-off's LEF would show, so they are
+clipped to the die, and the top row, whose rail lies on the die's edge, is
+taken out as the bottom row was.
+
+*Outline.* A, B and C are the three arrangements of the floorplan document. B
+is the smallest that routes; C's strip overflowed at placement. With the new
+RTL the stream pins at 0.096 um stood wider than B's margins, and the wires
+of the pins beyond them ran along the strip into it, where global routing
+failed. On every M5 track the pins fit under the margins. The last 18
+violations then stood where the west margin meets the strip, under the first
+tile's configuration pins beside the feeder's input buffers, and a west
+margin of 14 um cleared them. A second routing pass closes a route that stops
+with a few violations left.
+
+*Cells.* One tie cell now holds each macro's 64 write-mask pins, where a tie
+for each pin had cost 1,728 cells (``abacus_lbm_cells.rst``).
+
+*Static drop.* The last routed trial (commit ``3abcfcf`` flow, before the
+grid change below) met setup by 15.2 ps at SS and hold by 7.4 ps at FF, and
+sign-off's routing, slack, electrical and clocks checks passed. Static drop
+failed at the band::
+
+    fail drop/VDD: 2.0481 % (at most 1.6), 14.3 mV at u_writer.g_buffer[0].u_buffer.u_macro (557.756, 93.6)
+    fail drop/VSS: 1.8833 % (at most 1.6), 13.2 mV at g_tile[7].g_buffer[2].u_buffer.u_macro (534.7, 93.216)
+
+Sign-off's own solver script, run again on that layout with every M9 shape
+as a source, left 7.2 mV at every macro and 4.4 mV at the worst cell, so
+about half the drop was in the mesh and half below it. Each macro's current
+is taken at its centre, a micron of M4 rail from the nearest M5 strap pair.
+With bumps 30 um apart the same layout gave 1.38% (VDD) and 1.50% (VSS), the
+worst at macros again. The grid now has bumps 30 um apart in four rows and a
+strap pair on each macro's centre line.
+
+===========================  ===========  ===========
+Worst static drop, by        VDD          VSS
+region, 40 um bumps
+===========================  ===========  ===========
+Band, west to east           10.7-11.3    10.1-10.8
+                             mV           mV
+Band at the last tile        14.3 mV      13.2 mV
+Tiles                        4.4-7.6 mV   5.3-6.8 mV
+Strip                        1.2-3.3 mV   1.2-6.4 mV
+===========================  ===========  ===========
+
+*Clock-path transition.* On the same layout the worst clock-path slew was
+85.2 ps at SS, at the input of the buffer that climbs over the last tile to
+its macros, within 94 ps.
+
 What is open
 ------------
 
