@@ -15,15 +15,15 @@ read_spef $build/5_3_eco_routed.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Mend slew and setup on the routed wires, then pad hold back to 10 ps in
-# hand. The routed wires left the scan enable's slew over its limit at two
-# tiles, and a few scan paths of the top's own flops a few ps short, at SS
-# into the first flops from scan_in and at FF between flops.
+# Mend slew and setup on the routed wires, then pad hold, each with 20 ps in
+# hand. Sign-off's extraction read the routed top 9 ps worse than this one,
+# for setup into the writer's entry gate and for hold from the feeder into
+# the first tile, so margins of 5 and 10 ps left both a few ps short.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental
 

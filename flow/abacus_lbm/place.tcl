@@ -75,6 +75,46 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# Put each register whose data input is tied beside the output port that it
+# drives, with its tie cell. Such a register (the upper half of HRDATA) has no
+# other pull, so global placement left some at the die's far ends, and the
+# fabric clock tree reached them with wires of 300 um.
+proc port_behind {net depth} {
+    foreach bterm [$net getBTerms] { return $bterm }
+    if {$depth == 0} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set bterm [port_behind [$output getNet] [expr {$depth - 1}]]
+            if {$bterm ne ""} { return $bterm }
+        }
+    }
+    return ""
+}
+set tied_registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set tie [[$data getNet] getFirstOutput]
+    if {$tie eq "NULL" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} continue
+    set bterm ""
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set bterm [port_behind [$output getNet] 2] }
+        if {$bterm ne ""} break
+    }
+    if {$bterm eq ""} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {max([$box yMin], 1000)}]
+    $inst setLocation $x $y
+    [$tie getInst] setLocation $x $y
+    incr tied_registers
+}
+puts "Registers with a tied input moved to their ports: $tied_registers"
+
 # Put each clock gate beside the cell that drives its enable. The gate's clock
 # pin sits high in the tree, a good part of the tree's latency ahead of the
 # registers, so its enable has far less time than a register's input; the
