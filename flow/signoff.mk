@@ -49,10 +49,13 @@ signoff:
 	@$(SIGNOFF_STEP) clock_skew $(MAKE) --no-print-directory abacus_lbm-skew
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
 
-# Run a level's whole sign-off; only a pass, or misses on the pending list, pass
+# Run a level's whole sign-off; only a pass, or misses on the pending list, pass.
+# A release run gives SIGNOFF_FLAGS=--record, which writes its figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-collide_tile signoff-abacus_lbm: signoff-%:
 	@mkdir -p $(OWN_CHECKS)
-	signoff run signoff/$*.toml -j $(THREADS) 2>&1 | tee $(OWN_CHECKS)/signoff_$*.log
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_CHECKS)/signoff_$*.log
 	@tail -n 1 $(OWN_CHECKS)/signoff_$*.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
 
 include flow/simulation_checks.mk

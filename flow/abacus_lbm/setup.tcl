@@ -11,8 +11,9 @@ set channel_least 2.0
 # and buffers of the macros' pins (runs/abacus_lbm.rst, arrangements A to C)
 set strip_height 4.32
 # The west margin also meets the strip under the first tile's configuration
-# pins, beside the read stream's pins; at 12 um that corner did not route
-set west_column_least 14.0
+# pins, beside the read stream's pins; at 12 and 14 um that corner left a few
+# violations in the route
+set west_column_least 16.0
 set route_share 0.7
 set pin_rows 2
 set west_logic u_feeder.*
