@@ -38,13 +38,14 @@ Macro band               33.6 um       Macros upright, their tops at the north
                                        edge
 Channels                 2.052 um      The tile pitch of 71.712 um on the grid
 Halos                    1.026 um      Half a channel, round tiles and macros
-West margin              13.392 um     The feeder's 152 site wires down to the
-                                       first tile beside the bus's hold repeaters
-                                       (12 um at least)
+West margin              17.280 um     The feeder's 152 site wires down to the
+                                       first tile beside the bus's hold repeaters,
+                                       and room where it meets the strip (16 um
+                                       at least)
 East margin              18.468 um     The last tile's 152 site wires and the 291
                                        write-stream wires up into the writer, on
                                        70% of M5's and M7's tracks
-Die                      603.504 x     0.0666 mm2
+Die                      607.392 x     0.0671 mm2
                          110.430 um
 =======================  ============  ============================================
 
@@ -62,8 +63,11 @@ C     As B with a strip of 2.16 um            603.504 x 108.270   2,056 edges  n
                                               um, 65,342 um2      over
 ====  ======================================  ==================  ===========  ==================
 
-B is the smallest outline that routes. The strip cannot shrink further, and
-the margins and the band are set by their wires and the macros, not by cells.
+B is the smallest outline that routes globally. The strip cannot shrink
+further, and the margins and the band are set by their wires and the macros,
+not by cells. On the final RTL the corner where the west margin meets the strip
+left a few routing violations at 12 and 14 um, so the west margin is 16 um at
+least (``runs/abacus_lbm.rst``).
 
 Utilization and the area goal
 -----------------------------
@@ -77,7 +81,7 @@ with their halos). The top's own cells take far less than that:
 ==============================  ============
 Figure                          Value
 ==============================  ============
-Free area (die less tiles,      15,721 um2
+Free area (die less tiles,      16,150 um2
 macros and halos)
 Of it in the band               10,467 um2
 Top's cells, final layout       see ``runs/abacus_lbm.rst``
@@ -178,15 +182,17 @@ Power
 The mesh is sized from the measured workload power of the first full pass,
 306 mW, not from the earlier estimate of 221.6 mW. ``mesh_estimate.py``
 solves each rail's mesh as a grid of straps with that power spread evenly over
-the die, fed from bumps 16 um square, 40 um apart in each rail, the two rails
+the die, fed from bumps 16 um square, the two rails
 on the same rows and alternating at half the bump pitch. It takes the
 lightest strap set that keeps the drop within 1.0% of the supply, which leaves
 0.6% of the top's 1.6% for the vias and the lower layers, and no set lighter
-than 1.14 times the first pass's metal on M9. The chosen mesh is 1.2 um straps
-every 5.4 um for each rail (44% of the layer, against 37.5% at the first pass),
-with 5.0 mV of drop on the mesh. Each bump becomes up to nine feed points on
-the M9 straps under it, 405 for each rail, over the whole die, the band and the
-writer's corner included. The floorplan writes them in sign-off's form to
+than 1.14 times the first pass's metal on M9. The bumps stand 30 um apart in
+each rail, in four rows, because at 40 um the band's top edge and the writer's
+corner dropped 14.3 mV. The chosen mesh is 1.2 um straps every 5.4 um for each
+rail (44% of the layer, against 37.5% at the first pass), with 4.0 mV of drop
+on the mesh. Each bump becomes up to nine feed points on the M9 straps under
+it, 720 for each rail, over the whole die, the band and the writer's corner
+included. The floorplan writes them in sign-off's form to
 ``build/abacus_lbm/reports/power_sources.toml``, and
 ``make signoff/abacus_lbm_power.toml`` copies them for sign-off.
 
@@ -204,8 +210,10 @@ Below the mesh:
   cuts wide, which keep most M7 tracks over the tiles free. The V6 cuts on the
   tiles' wide straps are 288 nm long and stand 340 nm apart along the strap.
 * The macros' M4 rails run along M4, so M5 straps over each macro, a pair
-  every 2.16 um, cross them and join the M8 straps by stacks five cuts tall,
-  which leave most of M6 over the macros free for the wires to their pins.
+  every 1.08 um with one pair on the macro's centre line, cross them and join
+  the M8 straps by stacks five cuts tall, which leave M6 over the macros free
+  for the wires to their pins. At 2.16 um the stacks alone left 8.2 mV of VSS
+  drop at the macros with the mesh taken as ideal.
 * The top's rows have M1 and M2 rails and M5 straps every 2.16 um, joined to
   M8 by stacks at most five cuts tall, whose M6 pads may be no taller than
   640 nm. They have no M6 straps, which would run into the tiles' M6 pins.

@@ -122,6 +122,60 @@ Table
      - none
      - stub markers only
      - 22,685 top cells, 35.3% of the free area, IR 1.83% (VSS)
+   * - tile again, clock-path limit of 94 ps, tile bench
+     - collide_tile
+     - GDS, whole sign-off PASS
+     - +26.4 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 18,094 synthesized cells, 3,007 um2 placed; clock-path slew 76.8 ps at SS; tile bench mutants 29 of 30
+   * - upright macros, arrangement A
+     - abacus_lbm
+     - detailed route
+     - met after the tree but for the old AHB-Lite path
+     - n/a
+     - n/a
+     - none
+     - 9,145 violations, 8,816 at the macro pins
+     - die 610.4 x 111.0 um
+   * - arrangements B and C
+     - abacus_lbm
+     - global route
+     - as A
+     - n/a
+     - n/a
+     - B none; C 2,056 edges at placement
+     - n/a
+     - die 603.5 x 110.4 um (B), 603.5 x 108.3 um (C)
+   * - B, M5 barred at the pin edges, whole M8-M9 vias, strip straps apart
+     - abacus_lbm
+     - detailed route
+     - as A
+     - n/a
+     - n/a
+     - none
+     - 0
+     - die 603.5 x 110.4 um
+   * - B, new RTL, stream pins on every M5 track, west margin 14 um
+     - abacus_lbm
+     - GDS, partial sign-off
+     - +12.4 (SS)
+     - 0
+     - +8.1 (FF)
+     - none
+     - routing clean
+     - IR 2.05% (VDD), 1.88% (VSS) at 40 um bumps; clock-path slew 85.2 ps
+   * - B, bumps 30 um apart, centre straps, new scan order
+     - abacus_lbm
+     - GDS, whole sign-off FAIL
+     - -8.2 (SS, tile 7 to the writer's entry gate)
+     - -8.2
+     - -1.8 (FF, feeder to tile 0)
+     - none
+     - routing and DRC clean
+     - IR 1.71% (VSS), VDD within 1.6%; fabric clock-path slew 218 ps at stray HRDATA registers
 
 RTL freeze
 ----------
