@@ -8,13 +8,9 @@ each HBM channel pair. This page tells you how to place, clock, reset, feed and
 test a copy. What the ports and registers do is in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
-The top's floorplan is being redone (macros upright in one row along the north
-edge, an outline of about 605 x 111 um), and the AHB-Lite front end is changing
-to registered outputs with a write wait state. The figures below therefore come
-in two columns. "Last full build" is the run recorded in ``runs/handoff.rst``,
-made before both changes. "Final" names the manifest key or report that gives
-the figure of the final layouts. Take every figure that you design against from
-the final column.
+The figures below come from the release run recorded in ``runs/release.rst``,
+and the manifest of ``make handoff`` gives them again for the views that you
+receive (its keys are named in the tables).
 
 Views
 -----
@@ -57,21 +53,23 @@ The views describe the block at R0. Every signal pin is on an edge, and the
 north edge has none.
 
 ============================  =====  =====  ============================  ==========================================
-Ports                         Edge   Layer  Last full build               Final
+Ports                         Edge   Layer  Place                         Manifest key
 ============================  =====  =====  ============================  ==========================================
-Outline                                     608.256 x 97.200 um           ``width_um``, ``height_um``
-``s_axis_*`` (259)            south  M5     x = 1.068 to 25.836 um        LEF
-``ahb_*`` (82)                south  M5     x = 233.340 to 295.548 um     LEF
-clocks, resets and scan (20)  south  M5     x = 296.316 to 311.916 um     LEF
-``m_axis_*`` (291)            south  M5     x = 579.372 to 607.212 um     LEF
+Outline                                     607.392 x 110.430 um          ``width_um``, ``height_um``
+``s_axis_*`` (259)            south  M5     x = 1.020 to 13.404 um
+``ahb_*`` (82)                south  M5     x = 232.908 to 295.116 um
+clocks, resets and scan (21)  south  M5     x = 295.884 to 311.484 um
+``m_axis_*`` (291)            south  M5     x = 592.428 to 606.348 um
 ``result_bus_in`` (265)       west   M4     y = 40.236 to 72.924 um       ``pins_west_from_um``, ``pins_west_to_um``
 ``result_bus_out`` (265)      east   M4     the heights of the west pins  ``pins_east_from_um``, ``pins_east_to_um``
-VDD, VSS                      top    M9     95 straps each, 1.2 um wide,  ``vdd_shapes``, ``vss_shapes``
-                                            each rail every 6.4 um
+VDD, VSS                      top    M9     one pin on each M9 strap,     ``vdd_shapes``, ``vss_shapes``
+                                            1.2 um wide, each rail every
+                                            5.4 um
 ============================  =====  =====  ============================  ==========================================
 
-South pins stand 0.096 um apart in the stream groups and 0.768 um apart in the
-AHB-Lite group. ``core_clk`` enters at the middle of the south edge.
+South pins stand 0.048 um apart in the stream groups, on every M5 track, and
+0.768 um apart in the AHB-Lite group. ``core_clk`` enters at the middle of the
+south edge.
 
 Placing 16 copies
 -----------------
@@ -97,10 +95,8 @@ between copies, or pay for the wire from the bus ports' slack, which
 ``make handoff-check`` writes for every port to
 ``build/handoff_work/readback/abacus_lbm_ss_ports.txt`` and ``_ff_ports.txt``.
 
-In the last full build the supply mesh reached past the outline, the M9 straps
-by 9 nm at the south and north edges and M5 straps by 23 nm at the north edge,
-and ``make handoff-check`` reports this as a miss. Until a run shows no such
-shape, keep copies apart by at least the overhang that it reports.
+The supply mesh is clipped to the outline, so copies may abut at the channel
+that your bus wiring needs.
 
 Clocks and resets
 -----------------
@@ -119,8 +115,6 @@ registers by that arrival. The timing models declare the spread of the block's
 own tree as the clock tree delay at each clock pin, and the manifest gives both
 figures for every corner (``mean_clock_arrival_<clock>_<corner>_ps``,
 ``clock_tree_min_<clock>_<corner>_ps`` and ``clock_tree_max_<clock>_<corner>_ps``).
-In the last full build the mean core arrival was 348.0 ps at SS and 214.9 ps at
-FF, inside a tree of 285.7 to 376.0 ps and 172.7 to 241.9 ps.
 
 Both resets are active low. :doc:`specification` (Resets) gives the lengths and
 effects, and :doc:`interface` (Reset of the fabric side) the AHB-Lite cycles
@@ -164,19 +158,16 @@ Core reset        ``core_rst_n``               core_clk    472 ps to the first s
 The SDCs take the mean arrival from the sign-off command's SDC procedures
 (``at_mean_arrival``), which they source. Without those, give each budget
 on its clock alone and let your tree place the block's registers as above.
-``fabric_rst_n`` joins the AHB-Lite budget with the new front end. In the last
-full build it was an asynchronous input bounded by 1.25 ns.
+``fabric_rst_n`` has the AHB-Lite budget, because the bus releases it on
+``fabric_clk`` as HRESETn.
 
-The models carry the block's variation, so do not derate them again. Timed in a
-wrapper with ideal clocks against these budgets, the last full build's SS model
-read 7.7 to 105.9 ps better than the block's own layout at its ports, and the
-FF model 6.2 to 70.8 ps better. Two paths that missed on the layout by up to
-3.0 ps met through the model: the AHB-Lite response path and ``scan_in[7]``.
-The models leave out the block's path exceptions with ``-to`` or ``-through``,
-among them the false path to ``scan_out`` and the bound of the crossings, so
-the crossings between ``core_clk`` and ``fabric_clk`` stay inside the block's
-sign-off. Hold the budgets, not the models' slack, as the contract, and take the
-final steps from ``make handoff-check``.
+The models carry the block's variation, so do not derate them again. They leave
+out the block's path exceptions with ``-to`` or ``-through``, among them the
+false path to ``scan_out`` and the bound of the crossings, so the crossings
+between ``core_clk`` and ``fabric_clk`` stay inside the block's sign-off. Timed
+in a wrapper with ideal clocks, a model reads a few to some tens of ps better
+than the block's own layout at its ports (``runs/handoff.rst``), so hold the
+budgets, not the models' slack, as the contract.
 
 Power
 -----
@@ -187,44 +178,46 @@ sign-off's static drop assumes an ideal supply at exactly those points, so your
 bumps must land on them. Each bump becomes up to nine points on the M9 straps
 under it.
 
-=================  =======================================  ========================================
-Item               Last full build                          Final
-=================  =======================================  ========================================
-Supply layers      M8 and M9, block pins on M9              LEF
-Bumps              16 um square, 40 um apart in each rail,  ``flow/abacus_lbm/setup.tcl``
-                   rails alternating, three rows
-Feed points        360 on VDD, 405 on VSS                   ``feed_points_vdd``, ``feed_points_vss``
-Power              306 mW on the workload, 27 macros        top sign-off report
-                   at 1.5 mW (estimate)
-Static drop, top   1.46% VDD, 1.83% VSS                     top sign-off report
-Static drop, tile  0.12%                                    tile sign-off report
-=================  =======================================  ========================================
+=================  =========================================================
+Item               Figure
+=================  =========================================================
+Supply layers      M8 and M9, block pins on M9
+Bumps              16 um square, 30 um apart in each rail, rails alternating,
+                   four rows (``flow/abacus_lbm/setup.tcl``)
+Feed points        720 on VDD, 720 on VSS (``feed_points_vdd``,
+                   ``feed_points_vss``)
+Power              319.3 mW on the workload, 27 macros at 1.5 mW
+                   (estimate)
+Static drop, top   0.96% VDD, 1.02% VSS
+Static drop, tile  0.12%
+=================  =========================================================
 
 The static drop limit is 2% of the supply on each rail, shared between the
 levels because their drops add: 1.6% in the top's mesh and 0.4% in the tile.
 The block uses the whole 2% below its feed points, so the drop from the supply
 to the bumps is the chip's to budget on top of it. Sixteen copies at the
-workload power draw about 4.9 W, an estimate like the macros' share of it.
+workload power draw about 5.1 W, an estimate like the macros' share of it.
 
 Scan
 ----
 
 The block has 8 chains, with ports ``scan_in[7:0]``, ``scan_out[7:0]`` and
-``scan_en``, shifted at 100 MHz. Chain k runs through a segment of the top's
-own flops and then through chain k of tiles 0 to 7 in order. Each tile's
-chain ends in a lockup latch, and the fabric-domain flops form one segment with
-a lockup latch at each change of clock. Hold ``scan_en`` high for the whole of
-a shift, and give both clock ports the one shift clock.
+``scan_en``, shifted at 100 MHz. Chain k starts on the top's core flop nearest
+``scan_in[k]``, runs through a segment of the top's own flops, ends on the core
+flop nearest tile 0's ``scan_in[k]``, and then runs through chain k of tiles 0
+to 7 in order. Each tile's chain ends in a lockup latch. The fabric-domain flops
+form one run inside one top segment, between two lockup latches, one at each
+change of clock. Hold ``scan_en`` high for the whole of a shift, and give both
+clock ports the one shift clock.
 
-=========================  ======================================  ====================
-Item                       Last full build                         Final
-=========================  ======================================  ====================
-Flops in a chain           3,377 to 3,386 (344 to 346 of the top,  top scan shift check
-                           379 or 380 in each tile)
-Lockup latches in a chain  8, and 9 in chain 7                     top scan shift check
-Chains that invert         0, 2, 3, 4 and 6                        top scan shift check
-Chain heads and tails      chain 7 starts on a fabric flop         top scan shift check
-=========================  ======================================  ====================
+=========================  ===========================================================
+Item                       Figure
+=========================  ===========================================================
+Flops in a chain           3,377 to 3,386 (345 or 346 of the top, 379 or
+                           380 in each tile)
+Lockup latches in a chain  8, and 10 in the chain that holds the fabric run
+Chain heads and tails      every chain starts and ends on a ``core_clk`` flop
+=========================  ===========================================================
 
 Interface
 ---------
@@ -238,22 +231,19 @@ Known misses
 ------------
 
 The block is not signed off. ``signoff/pending`` lists the sign-off misses with
-their figures, and ``make handoff-check`` adds its own. The list below is that
-of the last full build, and the final run replaces it.
+their figures, and ``make handoff-check`` adds its own.
 
 ======================================  =======================================  ==============================================
 Miss                                    Figure                                   Reason
 ======================================  =======================================  ==============================================
-Top utilization                         35.3% of the free area against 52%       the free area is held by channels and the
-                                                                                 macro band, not sized by cells
-Routing and DRC at the row-buffer pins  16,875 routing markers, 4,513 on each    R90 macros entered by wrong-way M4 stubs,
-                                        of three M4 rules                        which the upright macros remove
-Static drop of the top on VSS           1.83% against 1.6%                       worst at the writer's second-row macros
-Setup from ``scan_in[7]``               10.2 ps short at SS, 5.9 ps in the       the chain starts on a fabric synchronizer,
-                                        flat design                              which the new chain order removes
-Supply shapes past the outline          9 nm (M9) and 23 nm (M5)                 the mesh's straps end beyond the die
-Port slack of the models                6.2 to 105.9 ps better than the layout,  ideal clocks on both sides of the boundary,
-                                        7 misses of the layout hidden at SS      and exceptions left out of the models
+Slew on long nets                       23 pins over 320 ps at SS, worst         about twenty nets from the feeder's corner to
+                                        571.5 ps                                 the configuration block and the first tiles'
+                                                                                 south pins run 300 um behind one driver
+DRC                                     2 markers of V0.M1.AUX.3                 not yet diagnosed
+Clock-path transition                   102.0 ps at one pin against 94 ps        the climb over the last tile to its macros
+Top utilization                         16.9% of the free area against 52%       the macro band leaves more free area than
+                                                                                 52% allows (``doc/floorplan.rst``)
+Die area goal                           67,074 um2 against 54,300 um2            the same
 Row-buffer macros                       empty cells, typical timing derated      the kit has no layout or corner views for them
                                         by 10%
 ======================================  =======================================  ==============================================

@@ -167,6 +167,24 @@ Table
      - none
      - routing clean
      - IR 2.05% (VDD), 1.88% (VSS) at 40 um bumps; clock-path slew 85.2 ps
+   * - release run (``1cefc78``), ECO with ``repair_design``
+     - abacus_lbm
+     - GDS, whole sign-off FAIL
+     - -166.5 (SS, configuration into tile 1)
+     - n/a
+     - not reached
+     - none
+     - routing clean
+     - 19 slew pins over; run stopped for the ECO fix
+   * - release run updated to ``d371639``, ECO sizes drivers only
+     - abacus_lbm
+     - GDS, whole sign-off FAIL
+     - +94.6 (SS)
+     - 0
+     - +4.4 (FF)
+     - none
+     - routing clean, 2 DRC markers
+     - die 607.4 x 110.4 um, 19,708 top cells (16.9%), IR 0.96% / 1.02%, 23 slew pins over
    * - B, bumps 30 um apart, centre straps, new scan order
      - abacus_lbm
      - GDS, whole sign-off FAIL
@@ -270,23 +288,22 @@ Own checks
 
 ``make signoff`` also runs the project's own checks on the final layouts
 (``physical_checks.rst``, ``simulation_checks.rst``). On the layouts of the
-last whole sign-off runs above they gave:
+release run (``release.rst``, commit ``d371639``) they gave:
 
-=======================  ==========================================================  ======
-Check                    Figure                                                      Result
-=======================  ==========================================================  ======
-SLVT share               3.0% of 190,397 logic cells, top and 8 tiles                pass
-Tile outline             69.660 x 69.660 um, 63.6% final (58% at the floorplan)      pass
-Top utilization          35.3% of the free area on the final layout                  miss
-Channels                 7 channels of 2.052 um                                      pass
-Bus latency              8 registers on all 265 bits                                 pass
-Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ  pass
-Clock-path slew          no SDC sets a limit, so nothing is judged; worst 106.1 ps   n/a
-Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF          pass
-Flat timing, design      setup -5.9 ps at SS, into the scan input of                 miss
-                         ``u_config.u_status_sync.stage1[1]``; hold 5.6 ps at FF
-Clock skew               82.8 ps at SS, 66.6 ps at FF, over 26,972 core clock pins   pass
-Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top       pass
-                         (3,377 to 3,386 flops)
-Four-state after reset   RTL and final netlists, no control output unknown           pass
-=======================  ==========================================================  ======
+=======================  ============================================================  ======
+Check                    Figure                                                        Result
+=======================  ============================================================  ======
+SLVT share               2.4% of 189,004 logic cells, top and 8 tiles                  pass
+Tile outline             69.660 x 69.660 um, 63.9% final (58% at the floorplan)        pass
+Top utilization          16.9% of the free area on the final layout                    miss
+Channels                 7 channels of 2.052 um                                        pass
+Bus latency              8 registers on all 265 bits                                   pass
+Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ    pass
+Clock-path slew          tile 50.5 ps; top 102.0 ps at one pin, limit 94 ps            miss
+Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF             pass
+Flat timing, design      setup and hold met in the whole flat design at SS and FF      pass
+Clock skew               92.2 ps at SS, 55.2 ps at FF, over 26,972 core clock pins     pass
+Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top         pass
+                         (3,377 to 3,386 flops), each from and to a core flop
+Four-state after reset   RTL and final netlists, no control output unknown             pass
+=======================  ============================================================  ======

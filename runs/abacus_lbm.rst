@@ -418,18 +418,70 @@ Strip                        1.2-3.3 mV   1.2-6.4 mV
 85.2 ps at SS, at the input of the buffer that climbs over the last tile to
 its macros, within 94 ps.
 
+Final layout and the release run
+--------------------------------
+
+The whole sign-off of the layout built from commit ``bfa95c7`` onward (bumps
+30 um apart, strap pairs on the macros' centre lines, the new scan order) ended
+FAIL on four counts, which the last changes address:
+
+==============================================  ==============================  ==========================================
+Sign-off report line                            Cause                           Fix
+==============================================  ==============================  ==========================================
+``fail drop/VSS: 1.7146 %``                     stacks of the macro grid; with  M5 strap pairs every 1.08 um over the
+                                                the mesh ideal 8.2 mV remained  macros (4.9 mV in the same trial)
+``fail setup/func/SS: -0.008245 ns``            sign-off's extraction reads     ECO setup margin 12 ps
+                                                about 9 ps worse than the flow
+``fail hold/func/FF: -0.001833 ns``             the same, feeder to tile 0      hold margins of 14 and 20 ps overflowed
+                                                                                the strip; left at 10 ps
+own check: fabric clock-path slew 218.3 ps      16 registers of HRDATA[31:16],  each register with a tied input placed
+                                                tied low, placed at the die's   beside its port
+                                                far ends
+==============================================  ==============================  ==========================================
+
+The release run then built everything from a clean clone of commit
+``1cefc78``. Its ECO ran ``repair_design`` on the routed wires, which found
+992 "long wires", put 2,198 buffers on 1,034 nets and left the configuration
+paths into tile 1 230 ps past the clock at SS::
+
+    stage 5_3_eco: repair_design inserted 2198 buffers in 1034 nets
+    stage 6_final func_SS: setup -230.5 ps, hold 30.8 ps
+    fail setup/func/SS: -0.1665 ns, u_run_control.run_rho_in[14]$_DFF_P_/QN to g_tile[1].u_tile/cfg_rho_in[14]
+
+Trials of the ECO alone on that clone's routed database gave +66.6 ps without
+``repair_design`` and -212.5 ps with it after a first setup repair. The ECO
+now gives the drivers of the nets over the slew limit the strongest buffer of
+their kind instead, and the clone was updated to commit ``d371639`` and
+``make signoff`` run again; make rebuilt the top from its ECO stage on, as
+its stamps require, and ran every sign-off step again (``release.rst``).
+
+======================================  ============================  ============================
+Figure                                  Release run, first            Release run, after the ECO
+                                        (``1cefc78``)                 fix (``d371639``)
+======================================  ============================  ============================
+Setup, SS                               -166.5 ps (sign-off)          +94.6 ps (sign-off)
+Hold, FF                                not reached                   +4.4 ps (sign-off)
+Static drop                             not reached                   0.96% VDD, 1.02% VSS
+Slew over the limit, SS                 19 pins, worst 490.6 ps       23 pins, worst 571.5 ps
+Routing, LVS                            clean                         clean
+DRC                                     not reached                   2 markers, V0.M1.AUX.3
+Power                                   not reached                   319.3 mW
+Cells of the top (final)                not counted                   19,708 logic cells, 2,690 um2
+Clock-path transition                   not reached                   102.0 ps at one pin
+======================================  ============================  ============================
+
 What is open
 ------------
 
-* The stubs into the row-buffer pins leave their markers in routing and DRC
-  until the macros face their pins along M4 (R0 or MY), which changes the
-  plan's macro rows.
-* VSS drops 1.83% at the writer's second-row macros, against 1.6%. Those
-  macros draw their current through M8 straps one rail every 8.64 um.
-* Setup from ``scan_in[7]`` into a fabric-clock synchronizer at the head of
-  chain 7 misses by 10.2 ps under the crossing's 943 ps maximum delay, because
-  a hold buffer at FF takes the time. A chain order that starts chain 7 on a
-  core-clock flop would remove the path.
-* The 430 wires between the writer and its three macros above the last tiles
-  are the floorplan's densest crossing. Macros beside the writer's column would
-  remove it.
+* Slew on about twenty long nets between the feeder's corner, the
+  configuration block and the first tiles' south pins, 23 pins over 320 ps at
+  SS. Their routed wires run 300 um behind one driver. Buffering them on the
+  routed top broke setup, so they want repeaters planned at placement, in the
+  band rather than the strip.
+* Two DRC markers of V0.M1.AUX.3 in the top, first seen after the ECO's
+  driver sizing, not yet diagnosed.
+* The climb of the last tile's macro clock is 102.0 ps at its buffer's input
+  against 94 ps. A repeater halfway up is the fix.
+* The top's utilization (16.9%) and the die-area goal (67,074 um2 against
+  54,300 um2), which no arrangement with the macros upright along the north
+  edge can reach (``doc/floorplan.rst``).

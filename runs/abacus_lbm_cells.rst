@@ -393,3 +393,12 @@ Weaknesses
   and patches out.
 * The trial of the upright floorplan is a run in progress from an uncommitted
   tree, so its figures only show the direction.
+
+Final layout
+------------
+
+On the release run's layout (commit ``d371639``, ``release.rst``) the top has
+19,708 logic cells (2,690 um2), against 22,685 on the first full pass. One tie
+cell now holds each macro's write mask (27 in place of 1,728), and registers
+with a tied input stand at their ports. The class table above was not run
+again on this layout.

@@ -1,22 +1,22 @@
 name,figure,value
 abacus_lbm,bench_cascade_depth,8
-abacus_lbm,bench_cycles,5442
+abacus_lbm,bench_cycles,5475
 abacus_lbm,bench_site_updates_per_cycle,6.997
-abacus_lbm,bench_workload_end_ns,5200
-abacus_lbm,cell_area_um2,2807.58
-abacus_lbm,core_area_um2,58958.3
-abacus_lbm,die_area_um2,59122.5
-abacus_lbm,excepted_endpoints,232
-abacus_lbm,exceptions,13
-abacus_lbm,hold_slack_ns,0.005428
-abacus_lbm,max_delays_ns,6.665
+abacus_lbm,bench_workload_end_ns,5233
+abacus_lbm,cell_area_um2,2690.49
+abacus_lbm,core_area_um2,66746.3
+abacus_lbm,die_area_um2,67074.3
+abacus_lbm,excepted_endpoints,228
+abacus_lbm,exceptions,11
+abacus_lbm,hold_slack_ns,0.004413
+abacus_lbm,max_delays_ns,5.415
 abacus_lbm,period_ns,0.943
-abacus_lbm,power_mw,306.076
-abacus_lbm,setup_slack_ns,-0.010192
+abacus_lbm,power_mw,319.262
+abacus_lbm,setup_slack_ns,0.094631
 abacus_lbm,site_updates_of_peak,0.999571
-abacus_lbm,synth_cells,9664
-abacus_lbm,timed_endpoints,25888
-abacus_lbm,wire_length_um,325871
+abacus_lbm,synth_cells,9567
+abacus_lbm,timed_endpoints,25894
+abacus_lbm,wire_length_um,326525
 collide_tile,bench_cycles,4367
 collide_tile,bench_site_updates_per_cycle,1
 collide_tile,bench_workload_end_ns,4136
