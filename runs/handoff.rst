@@ -184,3 +184,19 @@ Not run or not checked
 * The run used a copy of the build with the final files marked old and the
   committed constraints named on the command line. A run from a clean
   checkout, with the new floorplan, did not happen.
+
+Release run
+-----------
+
+``make THREADS=3 handoff handoff-check`` was run again in the release run's
+clone (``release.rst``, commit ``d371639``), on its final layouts of both
+levels. Every view was built and read back, and all 38 checks of the readback
+passed, among them::
+
+    check handoff_abacus_lbm_lef_outline pass 0 pin or obstruction shapes reach past the outline
+    check handoff_abacus_lbm_lef_sides pass pins by edge: east 265 south 653 west 265, 0 off their edge
+    check handoff_abacus_lbm_ss_model pass 0 port checks timed on the layout but not in the model, 0 misses of the layout that the model meets, 0 over 10 ps below the layout
+    readback: every view read back without a miss
+
+The supply overhang and the hidden misses of the first readback above are gone
+on this layout.

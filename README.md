@@ -60,9 +60,10 @@ Signed off or met:
 * The project's own checks: flat timing and skew through the hierarchy, the
   scan shift of every chain, the four-state check
   after reset, pin offsets, threshold mix, channels and bus latency.
-* Integration notes (`doc/integration.rst`) and CI. The hand-off views
-  (`make handoff`) were built and read back on the first full pass's layouts
-  (`runs/handoff.rst`), not yet on the release run's.
+* The hand-off views (`make handoff`), built from the release run's layouts
+  and read back without a miss (`runs/handoff.rst`), the integration notes
+  (`doc/integration.rst`) and CI (8 passed, 0 failed on a clean clone of
+  commit `88d1923`).
 
 Open (each with its figure and reason in `signoff/pending`):
 
