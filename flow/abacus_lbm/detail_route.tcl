@@ -20,8 +20,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route signals on M1 to M7 only; M8 and M9 carry the mesh
-detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+# Route signals on M2 to M7 only, as the tile does; M8 and M9 carry the mesh.
+# With M1 open to the router, its M1 wires beside two cells' pins widened the
+# metal around a contact (V0.M1.AUX.3 at sign-off, runs/abacus_lbm.rst).
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $reports/5_2_route_drc.rpt -verbose 1
 
 # Route again while violations remain, twice at most: a new call starts from
@@ -35,7 +37,7 @@ proc route_violations {file} {
 }
 for {set pass 2} {$pass <= 3 && [route_violations $reports/5_2_route_drc.rpt] > 0} {incr pass} {
     puts "route: pass $pass after [route_violations $reports/5_2_route_drc.rpt] violations"
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $reports/5_2_route_drc.rpt -verbose 1
 }
 puts "route: [route_violations $reports/5_2_route_drc.rpt] violations left"

@@ -74,7 +74,7 @@ foreach vt $::env(FLOW_VTS) {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 
 # Route again while violations remain, twice at most
@@ -86,7 +86,7 @@ proc route_violations {file} {
 }
 for {set pass 2} {$pass <= 3 && [route_violations $reports/5_3_eco_drc.rpt] > 0} {incr pass} {
     puts "route: pass $pass after [route_violations $reports/5_3_eco_drc.rpt] violations"
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 }
 puts "route: [route_violations $reports/5_3_eco_drc.rpt] violations left"
