@@ -121,39 +121,75 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
     }
 }
 
-# Macro branches: each tile's branch climbs over the tile to the band below its
-# macros. Each macro's two clock pins, at the top of its pin edge, take 50 fF,
-# so every macro gets a buffer of its own in the channel beside them, and all
-# macros see the same load.
-set macro_drivers {}
+# Macro branches: beside each tile's leaf in the strip, a buffer of the
+# branch drives a climb over the tile to a buffer below the tile's macros.
+# Without the one in the strip, the branch buffer drove the climb itself, and
+# the last tile's climb, 74 um up and 34 um along the band, reached the upper
+# buffer at 102 ps against the 94 ps limit; with the upper one left out, the
+# climb went on to the last tile's six macro buffers and reached them at
+# 131 ps. Over the last tile the writer's three macros get a climb of their
+# own, beside their pin edges: on one climb with the tile's own three, all six
+# came 24 ps ahead of the tile's registers, where the others came 54 ps ahead,
+# and hold into them missed at FF. Each macro's two clock pins, at the top of
+# its pin edge, take 50 fF, so every macro gets a buffer of its own in the
+# channel beside them, and all macros see the same load.
+set macro_groups {}
 set macro_gap 1.08
+set band_bottom [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
 set channel_dbu [expr {round(2.0 * $dbu)}]
 set halo_dbu [expr {round(1.1 * $dbu)}]
-set band_bottom [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
+proc macro_buffer_x {macro} {
+    global halo_dbu dbu
+    set box [$macro getBBox]
+    set pin_box [[$macro findITerm wclk] getBBox]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        return [expr {[$box xMin] - $halo_dbu - round(0.5 * $dbu)}]
+    }
+    return [expr {[$box xMax] + $halo_dbu}]
+}
 for {set index 0} {$index < [llength $tiles]} {incr index} {
     set tile_box [[lindex $tiles $index] getBBox]
-    set x [lindex $pin_x $index]
-    set climb [clock_buffer clock_macros_$index BUFx16f_ASAP7_75t_L $x \
-        [expr {[microns $band_bottom] - $macro_gap}] [dict get $branch_of $index]]
-    set count 0
+    set own {}
+    set writer {}
     foreach macro $macros {
         set box [$macro getBBox]
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$centre < [$tile_box xMin] - $channel_dbu || $centre >= [$tile_box xMax] + $channel_dbu} continue
-        set pin_box [[$macro findITerm wclk] getBBox]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-            set buffer_x [expr {[$box xMin] - $halo_dbu - round(0.5 * $dbu)}]
-        } else {
-            set buffer_x [expr {[$box xMax] + $halo_dbu}]
-        }
-        set macro_net [clock_buffer clock_macro_[string map {\\ {} [ _ ] _ . _} [$macro getName]] BUFx12f_ASAP7_75t_L \
-            [microns $buffer_x] [microns $pin_y] $climb]
-        foreach pin {rclk wclk} { [$macro findITerm $pin] connect $macro_net }
-        incr count
+        if {[string match u_writer* [$macro getName]]} { lappend writer $macro } else { lappend own $macro }
     }
-    lappend macro_drivers [$db_block findInst clock_macros_$index]
-    puts "clock: tile $index clocks $count macros"
+    foreach name [list $index w] members [list $own $writer] {
+        if {![llength $members]} continue
+        if {$name eq "w"} {
+            set x [microns [expr {[tcl::mathop::+ {*}[lmap macro $members { macro_buffer_x $macro }]] / [llength $members]}]]
+        } else {
+            set x [lindex $pin_x $index]
+        }
+        if {$name eq $index && [llength $writer]} {
+            # The last tile's own macros stand packed, with under a micron of
+            # row between their halos, so an upper buffer at the tile's clock
+            # pin was placed 34 um east, past the writer's macros, and its
+            # macros came 27 ps ahead of the tile's registers against 54 ps
+            # for the other tiles; without an upper buffer the climb reached
+            # their buffers at 101 ps. Both stand in the gap west of them.
+            set west [tcl::mathfunc::min {*}[lmap macro $members { [$macro getBBox] xMin }]]
+            set neighbour [tcl::mathfunc::max {*}[lmap macro $macros {
+                expr {[[$macro getBBox] xMax] < $west ? [[$macro getBBox] xMax] : 0} }]]
+            set x [microns [expr {($west + $neighbour) / 2}]]
+        }
+        set climb_driver [clock_buffer clock_climb_$name BUFx16f_ASAP7_75t_L $x \
+            [expr {$trunk_y + 0.54}] [dict get $branch_of $index]]
+        set climb [clock_buffer clock_macros_$name BUFx16f_ASAP7_75t_L $x \
+            [expr {[microns $band_bottom] - $macro_gap}] $climb_driver]
+        foreach macro $members {
+            set pin_box [[$macro findITerm wclk] getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set macro_net [clock_buffer clock_macro_[string map {\\ {} [ _ ] _ . _} [$macro getName]] BUFx12f_ASAP7_75t_L \
+                [microns [macro_buffer_x $macro]] [microns $pin_y] $climb]
+            foreach pin {rclk wclk} { [$macro findITerm $pin] connect $macro_net }
+        }
+        lappend macro_groups [list $index $name [$db_block findInst clock_macros_$name]]
+        puts "clock: tile $index, branch $name clocks [llength $members] macros"
+    }
 }
 set unclocked [llength [lmap macro $macros { if {[[$macro findITerm wclk] getNet] ne "NULL"} continue; set macro }]]
 if {$unclocked} { error "$unclocked macros have no clock branch" }
@@ -281,8 +317,8 @@ while {1} {
 
 # Schedule each tile's macros ahead of its registers by the macros' hold
 set macro_advance 50
-for {set index 0} {$index < [llength $tiles]} {incr index} {
-    set driver [lindex $macro_drivers $index]
+foreach entry $macro_groups {
+    lassign $entry index name driver
     set group {}
     foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -297,11 +333,27 @@ for {set index 0} {$index < [llength $tiles]} {incr index} {
         if {$gap < $balance_tolerance || [incr step] > $balance_steps} break
         set location [lmap value [$driver getLocation] { microns $value }]
         insert_buffer -buffer_cell $delay_buffer -load_pins [list [$driver getName]/A] \
-            -location $location -buffer_name clock_macros_${index}_delay -net_name clock_macros_${index}_delay_output
-        lappend trunk_cells [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+            -location $location -buffer_name clock_macros_${name}_delay -net_name clock_macros_${name}_delay_output
+        set delay [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
         estimate_parasitics -placement
+        # A delay buffer takes about 20 ps, more than the tolerance either side:
+        # take it out again where it leaves the macros further from their lead
+        # than they were. One that stayed took the last tile's macros to 37 ps
+        # ahead, and hold into them 2.1 ps short at FF.
+        set after [expr {$target - [mean [macro_arrivals $group]]}]
+        if {-$after > $gap} {
+            set input [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $input
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            break
+        }
+        lappend trunk_cells $delay
     }
-    puts [format "clock: tile %d macros %.1f ps ahead of its registers" $index \
+    puts [format "clock: tile %d, branch %s macros %.1f ps ahead of its registers" $index $name \
         [expr {[mean [lindex [tile_arrivals] $index]] - [mean [macro_arrivals $group]]}]]
 }
 
