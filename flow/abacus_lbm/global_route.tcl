@@ -23,6 +23,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+# Buffer the nets that the global routes show too slow or too long before
+# setup repair, as after placement: the ECO on the routed wires only sizes
+# the drivers of the nets still over the limit
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

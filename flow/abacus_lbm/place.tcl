@@ -67,12 +67,14 @@ puts "Nets from block to block kept whole: $block_nets"
 # Spread the cells over the pockets, strip and columns, timing first
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
-# Drop the density cap at the AHB-Lite pins once the cells are spread: the
-# legalizer takes it as a hard blockage and refuses the taps under it
+# Drop the strip's soft blockage once the cells are spread. Left in place, it
+# kept repair's own placement steps from leaving a cell in the strip: setup
+# repair moved the AHB-Lite decoder, which global placement had put at its
+# pins, to the blockage's west end 218 um away, the tiles' clock leaves 35 um
+# past its ends, and the nets to them reached 570 ps against 320 ps
+# (runs/abacus_lbm.rst).
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
-        odb::dbBlockage_destroy $blockage
-    }
+    odb::dbBlockage_destroy $blockage
 }
 
 # Put each register whose data input is tied beside the output port that it
@@ -136,8 +138,20 @@ save_stage 3_2_scan
 
 # Buffer long and heavy nets and legalize, then repair setup on legal places,
 # so that legalization moves no repaired path far
+# The scan enable's root net runs from its port to the eight upper buffers of
+# its tree along the whole strip; the routed net read 913 ps at sign-off.
+# Repair estimates no wire on a net that a port drives, so give it a buffer at
+# the port. Both modes hold scan_en constant, which leaves its tree without a
+# transition: let it switch for repair_design alone, from before the buffer,
+# since a net that was constant when the buffer came keeps no transition.
+unset_case_analysis [get_ports scan_en]
+set box [[lindex [[[ord::get_db_block] findBTerm scan_en] getBPins] 0] getBBox]
+insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_enable_root \
+    -net_name scan_enable_root_output \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMax] + 270) / double($dbu)}]]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
