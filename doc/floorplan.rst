@@ -136,9 +136,14 @@ Logic regions
 
 The feeder fills the west margin and the pockets above the first tiles, the
 writer the east margin, and the configuration and the run control the middle
-pockets. The strip between the margins carries a soft blockage, so that
-global placement puts no logic there and leaves it to buffers. Every AHB-Lite
-output is registered, so no logic needs to sit at its pins.
+pockets. The strip between the margins carries a soft blockage during global
+placement only, so that global placement puts no logic there and leaves it to
+buffers. The placement stage removes it before any repair: left in place, it
+kept repair's own placement steps from leaving a cell in the strip, so that
+setup repair moved the AHB-Lite decoder, which global placement had put at its
+pins, 218 um west to the blockage's end, and the tiles' clock leaves 35 um past
+its ends (``runs/abacus_lbm.rst``). Every AHB-Lite output is registered, so no
+logic needs to sit at its pins.
 
 Each macro's write mask is tied high by one tie cell beside its pins, since
 the mask pins carry no timing and the tie cell no load limit.
@@ -170,11 +175,14 @@ Clock
 
 ``core_clk`` enters at the middle of the south edge, and a balanced trunk
 along the strip reaches every tile's clock pin at the same distance each way.
-Each tile's branch climbs over the tile to a buffer under the band, which
-feeds one buffer beside each macro's clock pins, at the top of its pin edge.
-The macros are clocked about 50 ps ahead of the tiles' registers, for their
-hold, and the top's own registers have a tree of their own, balanced against
-the tiles'.
+Beside each tile's leaf in the strip, a buffer of the tile's branch drives a
+climb over the tile to a buffer under the band, which feeds one buffer beside
+each macro's clock pins, at the top of its pin edge. Over the last tile the
+writer's three macros have a climb of their own beside their pin edges, and
+the tile's own climb ends in the gap west of its packed macros, since the
+rows between their halos are under a micron wide. The macros are clocked
+about 50 ps ahead of the tiles' registers, for their hold, and the top's own
+registers have a tree of their own, balanced against the tiles'.
 
 Power
 -----
