@@ -64,7 +64,7 @@ puts "  [dict size $synthesized] instances"
 # the flow's step gives the cells it makes
 set name_rules {
     {^scan_lockup_}                          lockup
-    {^(scan_enable_buffer_|scan_enable_port|scan_en_tree_)} scan_enable
+    {^(scan_enable_buffer_|scan_enable_port|scan_enable_root|scan_en_tree_)} scan_enable
     {^(input|output|output_buffer)\d+$}      port
     {^(clkbuf_|clkload|clock_)}              clock
     {^hold\d+$}                              hold
