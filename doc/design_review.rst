@@ -274,6 +274,14 @@ was worked through again against the requirements.
      - The plan states the hardened size.
      - None needed
 
+Outcome on the layout of release 1.1 (``runs/release.rst``, commit
+``32a94bf``), whose top sign-off passes every check and leaves only the
+die-area goal open: L1 and D1 by ``routing`` and ``drc`` on the upright
+macros; L4 and D3 by ``ir`` at 0.96% (VDD) and 1.02% (VSS), with the bumps
+30 um apart in each rail, since at 40 um the band's top edge and the writer's
+corner dropped 14.3 mV; D2 by the three bench cases above, which pass in
+``bench``; L2 and L3 by setup at SS and by the four-state check, both passing.
+
 RTL review
 ----------
 

@@ -186,7 +186,7 @@ Bumps              16 um square, 30 um apart in each rail, rails alternating,
                    four rows (``flow/abacus_lbm/setup.tcl``)
 Feed points        720 on VDD, 720 on VSS (``feed_points_vdd``,
                    ``feed_points_vss``)
-Power              319.3 mW on the workload, 27 macros at 1.5 mW
+Power              319.4 mW on the workload, 27 macros at 1.5 mW
                    (estimate)
 Static drop, top   0.96% VDD, 1.02% VSS
 Static drop, tile  0.12%
@@ -230,18 +230,14 @@ rather than this one.
 Known misses
 ------------
 
-The block is not signed off. ``signoff/pending`` lists the sign-off misses with
-their figures, and ``make handoff-check`` adds its own.
+The block is not signed off in full: its sign-off ends OPEN on the die-area
+goal alone. ``signoff/pending`` lists the misses with their figures, and
+``make handoff-check`` adds its own.
 
 ======================================  =======================================  ==============================================
 Miss                                    Figure                                   Reason
 ======================================  =======================================  ==============================================
-Slew on long nets                       23 pins over 320 ps at SS, worst         about twenty nets from the feeder's corner to
-                                        571.5 ps                                 the configuration block and the first tiles'
-                                                                                 south pins run 300 um behind one driver
-DRC                                     2 markers of V0.M1.AUX.3                 not yet diagnosed
-Clock-path transition                   102.0 ps at one pin against 94 ps        the climb over the last tile to its macros
-Top utilization                         16.9% of the free area against 52%       the macro band leaves more free area than
+Top utilization                         17.0% of the free area against 52%       the macro band leaves more free area than
                                                                                  52% allows (``doc/floorplan.rst``)
 Die area goal                           67,074 um2 against 54,300 um2            the same
 Row-buffer macros                       empty cells, typical timing derated      the kit has no layout or corner views for them

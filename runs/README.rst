@@ -185,6 +185,70 @@ Table
      - none
      - routing clean, 2 DRC markers
      - die 607.4 x 110.4 um, 19,708 top cells (16.9%), IR 0.96% / 1.02%, 23 slew pins over
+   * - setup repair without buffer removal, climb drivers behind the
+       branch buffers
+     - abacus_lbm
+     - GDS, partial sign-off FAIL
+     - +77.1 (SS)
+     - 0
+     - -1.6 (FF, tile 7 into its macro)
+     - none
+     - not run
+     - 50 slew pins over, worst 912.9 ps on the scan enable's root net
+   * - the same with the scan enable's root buffered
+     - abacus_lbm
+     - GDS (flow's report)
+     - +37.0 (SS)
+     - 0
+     - -7.4 (FF, read stream into the feeder)
+     - none
+     - not run
+     - setup 34 ps short at a scan input after the tree; hold repair taken back
+   * - buffer removal on again, the writer's macros on a climb of their own
+     - abacus_lbm
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - west corner at 142% (1,329 tracks over)
+     - n/a
+     - stopped: the strip's horizontal tracks
+   * - strip 5.40 um
+     - abacus_lbm
+     - GDS (flow's report)
+     - +46.3 (SS)
+     - 0
+     - +3.2 (FF)
+     - 2 tracks
+     - not run
+     - 11 nets over the slew limit: the AHB-Lite decoder at the blockage's west end
+   * - strip blockage removed after global placement, strip 5.40 um
+     - abacus_lbm
+     - GDS, partial sign-off PASS
+     - +26.7 (SS)
+     - 0
+     - +9.8 (FF)
+     - 2 tracks
+     - not run
+     - slack and electrical pass
+   * - strip blockage removed, strip 4.32 um, route on M2 to M7
+     - abacus_lbm
+     - GDS, partial sign-off PASS
+     - +50.4 (SS)
+     - 0
+     - +11.1 (FF)
+     - 2 tracks
+     - 0 (147 of 732 windows)
+     - slack, electrical, routing, LVS, clocks, IR and DRC pass; clock-path slew 66.3 ps
+   * - release 1.1 (``32a94bf``), whole sign-off from a clean checkout
+     - abacus_lbm
+     - GDS, whole sign-off OPEN (goals only)
+     - +50.4 (SS)
+     - 0
+     - +11.1 (FF)
+     - 2 tracks
+     - clean (3 of 3 items)
+     - die 607.4 x 110.4 um, 20,529 top cells (17.0%), IR 0.96% / 1.02%, no slew over the limit
    * - B, bumps 30 um apart, centre straps, new scan order
      - abacus_lbm
      - GDS, whole sign-off FAIL
@@ -217,7 +281,8 @@ report, a review or a failing test, and its own row here.
      - The combinational response met timing by a few picoseconds and held
        the south strip's placement blockage open at the pins. Review finding
        D2 on the fabric reset.
-     - RTL and design checks pass, layout not rerun
+     - in both releases; release 1.1 signs it off at the top but for the
+       die-area goal
 
 *AHB-Lite response.* ``ahb_readyout`` and ``ahb_resp`` followed the bus inputs
 through the write checks in the same cycle, which left that logic 10% of the
@@ -279,30 +344,31 @@ from the port::
 
     u_fabric_reset.u_sync.stage1$_DFF_P_/D   15.22    1.93  -13.29 (VIOLATED)
 
-The top has not been placed or signed off with the change, so the layout
-figures above still describe the old front end, and the strip's opening at the
-AHB-Lite pins was still in the floorplan at this change.
+At this change the top had not been placed or signed off with it, so the
+layout figures above describe the old front end, and the strip's opening at the
+AHB-Lite pins was still in the floorplan. Releases 1.0 and 1.1 (``release.rst``)
+were built with the change, and the strip has no opening at the pins since.
 
 Own checks
 ----------
 
 ``make signoff`` also runs the project's own checks on the final layouts
 (``physical_checks.rst``, ``simulation_checks.rst``). On the layouts of the
-release run (``release.rst``, commit ``d371639``) they gave:
+release run (``release.rst``, commit ``32a94bf``) they gave:
 
 =======================  ============================================================  ======
 Check                    Figure                                                        Result
 =======================  ============================================================  ======
-SLVT share               2.4% of 189,004 logic cells, top and 8 tiles                  pass
+SLVT share               2.5% of 189,825 logic cells, top and 8 tiles                  pass
 Tile outline             69.660 x 69.660 um, 63.9% final (58% at the floorplan)        pass
-Top utilization          16.9% of the free area on the final layout                    miss
+Top utilization          17.0% of the free area on the final layout                    miss
 Channels                 7 channels of 2.052 um                                        pass
 Bus latency              8 registers on all 265 bits                                   pass
 Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ    pass
-Clock-path slew          tile 50.5 ps; top 102.0 ps at one pin, limit 94 ps            miss
+Clock-path slew          tile 50.5 ps; top 66.3 ps, limit 94 ps                        pass
 Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF             pass
 Flat timing, design      setup and hold met in the whole flat design at SS and FF      pass
-Clock skew               92.2 ps at SS, 55.2 ps at FF, over 26,972 core clock pins     pass
+Clock skew               90.5 ps at SS, 52.8 ps at FF, over 26,972 core clock pins     pass
 Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top         pass
                          (3,377 to 3,386 flops), each from and to a core flop
 Four-state after reset   RTL and final netlists, no control output unknown             pass

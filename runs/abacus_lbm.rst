@@ -470,18 +470,119 @@ Cells of the top (final)                not counted                   19,708 log
 Clock-path transition                   not reached                   102.0 ps at one pin
 ======================================  ============================  ============================
 
+Slew, the last DRC markers and the clock climb
+----------------------------------------------
+
+Three misses of the release run remained after it. Each was traced on the
+release layout (``release.rst``) before any run, then fixed at its cause.
+
+*Slew.* The nets over the limit were long nets with their driver at the wrong
+end of the die. The worst, 571.5 ps at ``_19075_/B1``, was a buffer at (20.0,
+1.1) um in the strip's west corner driving 315 um of wire to the
+configuration block at (235.6, 77.8) um. It carried an address bit of the
+AHB-Lite decoder, whose cells stood beside that buffer, 225 um from their own
+pins at x = 233 to 296 um. The decoder's history through the saved stages::
+
+    stage          _22699_ at (um)
+    3_1_global     (235.9, 2.3)     beside its pins, as global placement left it
+    3_3_repair     (164.9, 1.1)     after setup repair
+    4_cts          (17.9, 0.3)      after setup repair behind the tree
+
+The legalizer moves no cell that far (40 um at most in that stage), so the
+moves came from setup repair's own placement steps. Runs of the placement
+stage alone on the release database showed that turning off cell moves, cone
+rebuilding or pin swaps left them, and that turning off buffering or buffer
+removal kept the decoder in place. A flow with buffer removal off kept the
+decoder at its pins but failed elsewhere: repair_design's chain of 16 buffers
+on the scan input of chain 0 stayed, setup missed by 34 ps behind the tree,
+hold repair was taken back with it, and the strip overflowed at the west
+corner (142% of what detailed routing can fill). The cause showed in the next
+run: the tiles' clock leaves, which the tree puts under each tile's clock pin,
+stood at x = 16.6 and 587.1 um for tiles 0 and 7 (pins at 52.1 and 554.1 um),
+just outside the two ends of the strip's soft blockage, and the decoder had
+gone to its west end. Repair's placement steps keep cells out of a soft
+blockage, and the strip's blockage, meant for global placement only, was still
+in place. The placement stage now removes it after global placement. With it
+gone the decoder stays at (233.5, 2.2) um and every clock leaf under its
+tile's pin, and the flow's own report after the ECO has no net over the limit.
+
+The scan enable's root net, from its port to the eight upper buffers of its
+tree, read 912.9 ps on a layout of that series: both modes hold ``scan_en``
+constant, so repair sees no transition on its tree, and a net that a port
+drives gets no wire estimate. The placement stage now puts a buffer at the
+port and lets ``scan_en`` switch for ``repair_design`` alone. The global-route
+stage runs ``repair_design`` before setup repair, as the placement stage does.
+
+*DRC.* Both V0.M1.AUX.3 markers sat inside a cell (``_17487_``, OAI22x1, and
+``_16750_``, OR2x2), where the router had drawn M1 wires on both sides of a
+contact within the pin. The merged M1 was wider than the contact, which the
+rule forbids. The tile routes from M2 up and has no such marker, and the top
+now does the same; its detailed route takes under a minute.
+
+*Clock climb.* The climb buffer of the last tile read 102.8 ps at its input
+(signoff's parasitics). Each climb hung on its branch buffer with the tile
+leaves, 273 um of wire on one BUFx12f, and the last tile's upper buffer had
+been placed 34 um east of its tile's clock pin, past the writer's macros,
+because the rows between the halos of the packed macros there are under a
+micron wide. Each climb now has a driver of its own beside the tile's leaf,
+the writer's three macros a climb of their own, and the last tile's upper
+buffer stands in the gap west of its macros. Trials on the way:
+
+=============================================  ==========================================
+Climb arrangement                              Result after the tree or at the ECO
+=============================================  ==========================================
+Driver fed ahead of the branch buffer          quarter nets loaded: 106.9 ps at one
+                                               climb driver, 100.8 ps at a branch buffer
+No upper buffer, climb to the macro buffers    131 ps at the last tile's macro buffers
+Driver behind the branch buffer, one climb     last tile's macros 24 to 37 ps ahead of
+for all six macros of the last tile            the tile's registers, hold -2.1 ps (FF)
+Final                                          every group 47 to 57 ps ahead, worst
+                                               clock-path slew 66.3 ps (SS)
+=============================================  ==========================================
+
+A delay buffer in the macros' balancing loop takes about 20 ps, more than the
+tolerance of 8 ps either side, so one that overshoots the lead is now taken out
+again.
+
+*Strip height.* With the blockage still in place, a strip of 5.40 um removed
+the corner's overflow (2 overflowing tracks). Once the blockage was removed,
+the strip of 4.32 um routed with the same figure (tightest area 119%, in the
+band at the writer), so the outline stays as it was.
+
+Partial sign-off of that layout (slack, electrical, routing, LVS, clocks, IR)
+before the release run::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    figures: period_ns=0.943 setup_slack_ns=0.050428 hold_slack_ns=0.011087
+
+The release run of commit ``32a94bf`` (``release.rst``) then built both
+levels from a clean checkout and ran every sign-off step and own check:
+
+======================================  ================================  ================================
+Figure                                  Release 1.0 (``d371639``)         Release 1.1 (``32a94bf``)
+======================================  ================================  ================================
+Top verdict                             SIGNOFF FAIL                      SIGNOFF OPEN (goals only)
+Setup, SS                               +94.6 ps                          +50.4 ps
+Hold, FF                                +4.4 ps                           +11.1 ps
+Slew over the limit, SS                 23 pins, worst 571.5 ps           none
+DRC                                     2 markers, V0.M1.AUX.3            none (3 of 3 items)
+Clock-path transition                   102.0 ps at one pin               66.3 ps at worst
+Skew, SS / FF                           92.2 / 55.2 ps                    90.5 / 52.8 ps
+Static drop, VDD / VSS                  0.96% / 1.02%                     0.96% / 1.02%
+Power                                   319.3 mW                          319.4 mW
+Cells of the top (final)                19,708 logic cells, 2,690 um2     20,529 logic cells, 2,700 um2
+Wire                                    326,525 um                        263,757 um
+Top utilization                         16.9%                             17.0%
+======================================  ================================  ================================
+
 What is open
 ------------
 
-* Slew on about twenty long nets between the feeder's corner, the
-  configuration block and the first tiles' south pins, 23 pins over 320 ps at
-  SS. Their routed wires run 300 um behind one driver. Buffering them on the
-  routed top broke setup, so they want repeaters planned at placement, in the
-  band rather than the strip.
-* Two DRC markers of V0.M1.AUX.3 in the top, first seen after the ECO's
-  driver sizing, not yet diagnosed.
-* The climb of the last tile's macro clock is 102.0 ps at its buffer's input
-  against 94 ps. A repeater halfway up is the fix.
-* The top's utilization (16.9%) and the die-area goal (67,074 um2 against
+* The top's utilization (17.0%) and the die-area goal (67,074 um2 against
   54,300 um2), which no arrangement with the macros upright along the north
   edge can reach (``doc/floorplan.rst``).

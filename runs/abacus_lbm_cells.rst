@@ -397,8 +397,37 @@ Weaknesses
 Final layout
 ------------
 
-On the release run's layout (commit ``d371639``, ``release.rst``) the top has
-19,708 logic cells (2,690 um2), against 22,685 on the first full pass. One tie
-cell now holds each macro's write mask (27 in place of 1,728), and registers
-with a tied input stand at their ports. The class table above was not run
-again on this layout.
+On the release 1.0 layout (commit ``d371639``) the top had 19,708 logic cells
+(2,690 um2), against 22,685 on the first full pass. One tie cell now holds
+each macro's write mask (27 in place of 1,728), and registers with a tied
+input stand at their ports.
+
+``make abacus_lbm-cells`` ran on the layout of release 1.1 (commit
+``32a94bf``, ``release.rst``), after the scan enable's new root buffer was
+given its class. The final layout has 20,529 cells without fillers and taps:
+
+==============================================  ======  ========
+Class                                           Cells   um2
+==============================================  ======  ========
+logic from synthesis                            6,748   659.9
+scan flops (synthesis' flops, swapped)          2,762   1,018.4
+clock gates                                     11      3.0
+logic rebuilt by setup repair                   64      6.4
+lockup latches                                  2       0.4
+scan enable tree                                98      12.8
+port buffers                                    1,036   75.5
+repair buffers, placement and setup             3,090   341.2
+repair buffers, wire length                     890     87.9
+repair buffers, slew and load                   697     68.1
+hold buffers                                    4,393   353.5
+clock tree buffers                              295     53.3
+tie cells                                       443     19.4
+==============================================  ======  ========
+
+The hold buffers are the largest class the function does not need. Most of
+them pad the read stream's inputs into the feeder: the port budgets count
+from the mean clock arrival at the block's registers, and at FF that mean
+lay about 50 ps ahead of the feeder's registers in the runs of this round
+(203.2 against 253.9 ps on one path), so every ``s_axis`` bit wants about
+50 ps of delay. This is left as it is; a tree that clocks the feeder's input
+registers earlier would remove most of them.

@@ -3,20 +3,20 @@ abacus_lbm,bench_cascade_depth,8
 abacus_lbm,bench_cycles,5475
 abacus_lbm,bench_site_updates_per_cycle,6.997
 abacus_lbm,bench_workload_end_ns,5233
-abacus_lbm,cell_area_um2,2690.49
+abacus_lbm,cell_area_um2,2699.91
 abacus_lbm,core_area_um2,66746.3
 abacus_lbm,die_area_um2,67074.3
 abacus_lbm,excepted_endpoints,228
 abacus_lbm,exceptions,11
-abacus_lbm,hold_slack_ns,0.004413
+abacus_lbm,hold_slack_ns,0.011087
 abacus_lbm,max_delays_ns,5.415
 abacus_lbm,period_ns,0.943
-abacus_lbm,power_mw,319.262
-abacus_lbm,setup_slack_ns,0.094631
+abacus_lbm,power_mw,319.434
+abacus_lbm,setup_slack_ns,0.050428
 abacus_lbm,site_updates_of_peak,0.999571
 abacus_lbm,synth_cells,9567
 abacus_lbm,timed_endpoints,25894
-abacus_lbm,wire_length_um,326525
+abacus_lbm,wire_length_um,263757
 collide_tile,bench_cycles,4367
 collide_tile,bench_site_updates_per_cycle,1
 collide_tile,bench_workload_end_ns,4136
