@@ -491,20 +491,21 @@ pins at x = 233 to 296 um. The decoder's history through the saved stages::
 The legalizer moves no cell that far (40 um at most in that stage), so the
 moves came from setup repair's own placement steps. Runs of the placement
 stage alone on the release database showed that turning off cell moves, cone
-rebuilding or pin swaps left them, and that turning off buffering or buffer
-removal kept the decoder in place. A flow with buffer removal off kept the
-decoder at its pins but failed elsewhere: repair_design's chain of 16 buffers
-on the scan input of chain 0 stayed, setup missed by 34 ps behind the tree,
-hold repair was taken back with it, and the strip overflowed at the west
-corner (142% of what detailed routing can fill). The cause showed in the next
-run: the tiles' clock leaves, which the tree puts under each tile's clock pin,
-stood at x = 16.6 and 587.1 um for tiles 0 and 7 (pins at 52.1 and 554.1 um),
-just outside the two ends of the strip's soft blockage, and the decoder had
-gone to its west end. Repair's placement steps keep cells out of a soft
-blockage, and the strip's blockage, meant for global placement only, was still
-in place. The placement stage now removes it after global placement. With it
-gone the decoder stays at (233.5, 2.2) um and every clock leaf under its
-tile's pin, and the flow's own report after the ECO has no net over the limit.
+rebuilding or pin swaps still moved the decoder, and that turning off
+buffering or buffer removal kept it in place. A flow with buffer removal off
+kept the decoder at its pins but failed elsewhere: repair_design's chain of 16
+buffers on the scan input of chain 0 stayed, setup missed by 34 ps behind the
+tree, and hold repair was taken back with it. With buffer removal on again the
+strip overflowed at its west corner (142% of what detailed routing can fill),
+and a strip of 5.40 um, which cured that, showed the cause: the tiles' clock
+leaves, which the tree puts under each tile's clock pin, stood at x = 16.6 and
+587.1 um for tiles 0 and 7 (pins at 52.1 and 554.1 um), just outside the two
+ends of the strip's soft blockage, and the decoder had gone to its west end.
+Repair's placement steps keep cells out of a soft blockage, and the strip's
+blockage, meant for global placement only, was still in place. The placement
+stage now removes it after global placement. On the release 1.1 layout the
+decoder stands at (235.9, 1.6) um and every clock leaf under its tile's pin,
+and the flow's own report after the ECO has no net over the limit.
 
 The scan enable's root net, from its port to the eight upper buffers of its
 tree, read 912.9 ps on a layout of that series: both modes hold ``scan_en``

@@ -65,8 +65,10 @@ Signed off or met:
   four-state check after reset, pin offsets, threshold mix, channels and bus
   latency.
 * The hand-off views (`make handoff`), built from the release run's layouts
-  and read back without a miss, 38 checks (`runs/handoff.rst`), and the
-  integration notes (`doc/integration.rst`).
+  and read back without a miss, 38 checks (`runs/handoff.rst`), the
+  integration notes (`doc/integration.rst`) and CI (8 passed, 0 failed on a
+  clean clone of commit `2e071b2` with an empty HOME; later commits change
+  documents only).
 
 Open (each with its figure and reason in `signoff/pending`):
 
