@@ -429,5 +429,7 @@ them pad the read stream's inputs into the feeder: the port budgets count
 from the mean clock arrival at the block's registers, and at FF that mean
 lay about 50 ps ahead of the feeder's registers in the runs of this round
 (203.2 against 253.9 ps on one path), so every ``s_axis`` bit wants about
-50 ps of delay. This is left as it is; a tree that clocks the feeder's input
-registers earlier would remove most of them.
+50 ps of delay. This is left as it is and not tried: a tree that clocks the
+feeder's input registers earlier would remove most of them, but it would have
+to keep the skew over every core clock pin within 100 ps, against 90.5 ps at
+SS now.
