@@ -231,3 +231,4 @@ help:
 	@echo "make handoff | handoff-check | handoff-faults   hand-off views of both levels, their readback, its fault runs"
 -include flow/signoff.mk
 -include flow/handoff.mk
+include flow/cells.mk

@@ -104,14 +104,26 @@ $(abacus_lbm_DIR)/reports/check_top_floorplan.log: $(abacus_lbm_DIR)/3_place.def
 # Cell classes of the placed and the final top against the synthesized netlist
 $(abacus_lbm_DIR)/reports/cell_classes.txt: $(abacus_lbm_DIR)/1_synth.v $(abacus_lbm_DIR)/3_place.def \
 	$(abacus_lbm_DIR)/6_final.def scripts/cell_classes.tcl
+	@mkdir -p $(@D)
 	for layout in 3_place 6_final; do \
 		$(abacus_lbm_ENV) CELLS_LAYOUT=$(abacus_lbm_DIR)/$$layout.def CELLS_NETLIST=$(abacus_lbm_DIR)/1_synth.v \
 		$(VIEWER) scripts/cell_classes.tcl || exit 1; \
 	done 2>&1 | tee $@.partial
 	mv $@.partial $@
 
+# Hold buffers of the placed and the final top by cause: scan steps across and
+# within clock-gate branches, port paths and the tiles' outputs
+$(abacus_lbm_DIR)/reports/hold_causes.txt: $(abacus_lbm_DIR)/3_place.def $(abacus_lbm_DIR)/6_final.def \
+	scripts/hold_causes.tcl
+	@mkdir -p $(@D)
+	for layout in 3_place 6_final; do \
+		$(abacus_lbm_ENV) CELLS_LAYOUT=$(abacus_lbm_DIR)/$$layout.def \
+		$(VIEWER) scripts/hold_causes.tcl || exit 1; \
+	done 2>&1 | tee $@.partial
+	mv $@.partial $@
+
 .PHONY: abacus_lbm-cells
-abacus_lbm-cells: $(abacus_lbm_DIR)/reports/cell_classes.txt
+abacus_lbm-cells: $(abacus_lbm_DIR)/reports/cell_classes.txt $(abacus_lbm_DIR)/reports/hold_causes.txt
 
 # Picture of the placed top
 doc/images/abacus_lbm_placed.png: $(abacus_lbm_DIR)/3_place.def flow/abacus_lbm/image.tcl

@@ -433,3 +433,147 @@ lay about 50 ps ahead of the feeder's registers in the runs of this round
 feeder's input registers earlier would remove most of them, but it would have
 to keep the skew over every core clock pin within 100 ps, against 90.5 ps at
 SS now.
+
+Scan steps and port hold
+------------------------
+
+``scripts/hold_causes.tcl`` counts where the hold buffers of one layout sit.
+It follows each scan flop's ``SI`` back through buffers and inverters to the
+flop, lockup latch, port or tile pin that drives it. It follows each clock
+pin up through the clock tree to its clock gate or clock port, which names
+the flop's branch. A step whose two flops sit on different branches, a gated
+and an ungated flop among them, counts as a step between branches. The
+chains' ends at the ``scan_out`` ports and at the tiles' ``scan_in`` pins
+count as steps into a port. For each input bus the script counts the buffers
+from the port to the first loads that are not buffers, and for each output
+bus those from the last driver to the port. At the top it does the same for
+the tiles' outputs. Its last line sums the layout's hold buffers by cause and
+counts each buffer once.
+
+``make abacus_lbm-cells`` now also writes
+``build/abacus_lbm/reports/hold_causes.txt``. ``make collide_tile-cells``,
+from ``flow/cells.mk``, writes the tile's ``cell_classes.txt`` and
+``hold_causes.txt`` into ``build/collide_tile/reports``. Both count the
+placed and the final DEF. To run the script by hand with the viewer, you set
+``CELLS_LAYOUT``, ``PLATFORM_DIR``, ``FLOW_VTS`` and, for the top,
+``TILE_VIEWS``. It ends with ``FAIL`` and a non-zero exit if a file is
+missing or the layout has no scan flop. It also fails if a scan input traces
+back to anything but a flop, lockup latch, port or tile pin, or if a clock
+pin reaches neither a clock gate nor a clock port.
+
+To count the layouts of another build folder, you name its layouts as old
+files with ``-o``, so that make leaves them and their stamps alone. Without
+``-o`` make compares each stage's input hash with the working tree and
+rebuilds the layouts when a flow file has changed since that build. Check
+with ``make -n`` first that the viewer is the only tool it would run::
+
+    B=/path/to/build
+    make -n BUILD=$B -o $B/abacus_lbm/1_synth.v -o $B/abacus_lbm/3_place.def \
+        -o $B/abacus_lbm/6_final.def abacus_lbm-cells
+    make BUILD=$B -o $B/abacus_lbm/1_synth.v -o $B/abacus_lbm/3_place.def \
+        -o $B/abacus_lbm/6_final.def abacus_lbm-cells
+    make BUILD=$B -o $B/collide_tile/1_synth.v -o $B/collide_tile/3_place.odb \
+        -o $B/collide_tile/6_final.def collide_tile-cells
+
+The reports go into the folder's own ``reports`` folders. If the folder must
+stay as it is, point ``BUILD`` at a folder of links to its layouts and to the
+tile's ``abstract`` folder.
+
+The tables below come from ``make abacus_lbm-cells collide_tile-cells`` with
+this script on the release 1.1 layouts (commit ``32a94bf``, ``release.rst``),
+read through a folder of links. They count the final DEFs. Buffers count
+every buffer and inverter on a path, the hold buffers among them.
+
+Scan steps of the top:
+
+=================================  =====  =========  ============  =======
+Scan step                          Steps  With hold  Hold buffers  Buffers
+=================================  =====  =========  ============  =======
+Between different gate branches    1,017  974        1,047         1,185
+Within one gate branch             1,735  207        215           248
+From a port or tile pin            8      8          27            41
+From a lockup latch                2      0          0             4
+Into a lockup latch                2      0          0             0
+Into a port or tile pin            72     2          3             78
+**All steps**                      2,836  1,191      1,292         1,556
+=================================  =====  =========  ============  =======
+
+Port paths of the top, for the buses with hold buffers and the last tile's
+outputs into the top. The other buses carry no hold buffer, and
+``hold_causes.txt`` lists them all.
+
+============================  =========  ====  =====  =======  ============================
+Bus                           Direction  Bits  Hold   Buffers  First loads or last driver
+============================  =========  ====  =====  =======  ============================
+``s_axis_tdata``              in         256   1,028  1,355    the feeder's registers
+``result_bus_in``             in         265   785    1,050    tile 0's ``result_bus_in``
+``ahb_wdata``                 in         32    33     81       top logic
+``scan_in``                   in         8     27     41       run control's scan inputs
+``m_axis_tready``             in         1     2      3        top logic
+``g_tile[7] site_out_data``   out        146   0      520      the writer's registers
+``g_tile[7] site_out_mark``   out        5     0      27       top logic
+``g_tile[7] site_out_valid``  out        1     0      12       top logic
+``g_tile[7] result_bus_out``  out        265   0      891      the ``result_bus_out`` ports
+============================  =========  ====  =====  =======  ============================
+
+Scan steps of the tile:
+
+=================================  =====  =========  ============  =======
+Scan step                          Steps  With hold  Hold buffers  Buffers
+=================================  =====  =========  ============  =======
+Between different gate branches    862    643        652           678
+Within one gate branch             2,169  17         17            79
+From a port or tile pin            8      8          8             16
+From a lockup latch                0      0          0             0
+Into a lockup latch                8      0          0             0
+Into a port or tile pin            8      0          0             8
+**All steps**                      3,055  668        677           781
+=================================  =====  =========  ============  =======
+
+Port paths of the tile, for the buses with hold buffers:
+
+==================  =========  ====  ====  =======  ===============================
+Bus                 Direction  Bits  Hold  Buffers  First loads or last driver
+==================  =========  ====  ====  =======  ===============================
+``result_bus_in``   in         265   265   530      the tile's own registers
+``site_in_data``    in         146   227   373      the input register
+``cfg_ux_in``       in         16    15    31       the tile's own registers
+``cfg_uy_in``       in         16    15    31       the tile's own registers
+``cfg_omega``       in         12    12    24       the tile's own registers
+``cfg_rho_in``      in         16    10    26       the tile's own registers
+``scan_in``         in         8     8     16       the chains' first flops
+``core_rst_n``      in         1     1     2        the tile's own registers
+``site_out_data``   out        146   284   430      the output register
+``result_bus_out``  out        265   9     274      the tile's own registers
+``site_out_valid``  out        1     1     2        the output register
+==================  =========  ====  ====  =======  ===============================
+
+Each hold buffer counts once in the sums below, for the first scan step or
+port path that reaches it. The other scan steps are those from and into
+ports, tile pins and lockup latches.
+
+=====  =====  ============  ============  ===========  ==========  =====
+Level  Hold   Scan, across  Scan, within  Scan, other  Port paths  Rest
+=====  =====  ============  ============  ===========  ==========  =====
+Top    4,393  1,047         215           30           1,848       1,253
+Tile   1,671  652           17            8            839         155
+=====  =====  ============  ============  ===========  ==========  =====
+
+Steps across gate branches carry most of the chains' hold buffers, 1,047 of
+1,292 at the top and 652 of 677 in the tile, and nearly every such step has
+one. At the top the read stream into the feeder and the bus into tile 0 take
+most of the port paths' share. The last tile's site outputs now reach the
+writer without a hold buffer, where the scratch count of the earlier build
+found 289. The script does not split the rest. A scratch trace of the same
+final DEF, not part of the project, puts 610 of the top's rest on the
+writer's write data into its macros, 272 on the feeder's outputs into tile 0
+and 194 on the configuration registers' outputs into run control. The placed
+DEFs of the same run have 2 hold buffers at the top, both on port paths, and
+none in the tile.
+
+Both targets ran and passed on those layouts. The script failed as it must
+on a copy of the tile's final DEF in which the hold buffer that drives one
+flop's ``SI`` was made an ``AND2x2`` cell ("FAIL: 1 of 3055 scan steps trace
+to no flop, lockup latch, port or tile pin", and make stopped), on a copy in
+which one clock tree buffer was made an ``AND2x2`` cell (23 of 3,060 clock
+pins without a branch) and on a missing DEF.
