@@ -35,23 +35,71 @@ proc output_net {iterm name} {
     return $net
 }
 
-# Cut the flops into chains of equal length by x; each chain climbs the west half of
-# its strip and comes back down the east half, so that it starts and ends in the south
+# Chains follow the clock-gate branches: a step between two branches meets their
+# skew at the fast corner and took hold padding on nearly every such step, where
+# a step within one branch almost never did. Sort the flops by branch, the
+# branches west to east, and snake each branch in bands 10 um wide; then cut the
+# sequence into chains of equal length, so a chain changes branch only where
+# its share runs into the next branch.
 set flops {}
+set members [dict create]
 foreach inst [$db_block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list {*}[centre $inst] $inst]
+        set entry [list {*}[centre $inst] $inst]
+        lappend flops $entry
+        dict lappend members [[[$inst findITerm CLK] getNet] getName] $entry
     }
 }
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
+set band [expr {round(10.0 * [$db_block getDbUnitsPerMicron])}]
+set branches {}
+dict for {clock entries} $members {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+    lappend branches [list $x $clock]
+}
+set sequence {}
+foreach branch [lsort -integer -index 0 $branches] {
+    set keyed {}
+    foreach entry [dict get $members [lindex $branch 1]] {
+        lassign $entry x y
+        set column [expr {$x / $band}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] {*}$entry]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend sequence [lrange $entry 2 end]
+    }
+}
+puts "scan stitch: [llength $flops] flops on [dict size $members] clock branches"
+
+# Distance between two points in database units
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc port_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set total [llength $sequence]
 set lockup_master [[ord::get_db] findMaster $lockup_latch]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-        [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-        [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+    set order [lrange $sequence [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
+
+    # Run the chain the way that leaves the shorter wires to its ports
+    set from [port_centre scan_in\[$chain\]]
+    set to [port_centre scan_out\[$chain\]]
+    set head [lrange [lindex $order 0] 0 1]
+    set tail [lrange [lindex $order end] 0 1]
+    if {[distance $from $tail] + [distance $head $to] < [distance $from $head] + [distance $tail $to]} {
+        set order [lreverse $order]
+    }
+    set changes 0
+    for {set k 1} {$k < [llength $order]} {incr k} {
+        if {[[[[lindex $order $k 2] findITerm CLK] getNet] getName] ne [[[[lindex $order [expr {$k - 1}] 2] findITerm CLK] getNet] getName]} {
+            incr changes
+        }
+    }
+    puts "scan stitch: chain $chain changes clock branch $changes times"
 
     set net [port_net scan_in\[$chain\]]
     set index 0
