@@ -175,10 +175,28 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 # Share the flops evenly among the chains. Each chain's strip of core flops
 # holds its share less the head and the tail, and less the fabric segment in
 # the chain that takes it.
-set core [lsort -integer -index 0 [lmap inst $flops_of(core_clk) {
+# Order the core flops by clock-gate branch, the branches west to east, each
+# snaked on its own. A step between two branches meets their skew at the fast
+# corner, and nearly every such step took hold padding where steps within one
+# branch almost never did, so each chain changes branch only where its share
+# runs into the next branch.
+set members [dict create]
+foreach inst $flops_of(core_clk) {
     if {[dict exists $taken [$inst getName]]} continue
-    list [lindex [centre $inst] 0] $inst
-}]]
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set branches {}
+dict for {clock insts} $members {
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [centre $inst] 0 }]] / [llength $insts]}]
+    lappend branches [list $x $clock]
+}
+set core {}
+foreach branch [lsort -integer -index 0 $branches] {
+    foreach inst [snake [dict get $members [lindex $branch 1]] [expr {round(10.0 * $dbu)}]] {
+        lappend core [list [lindex [centre $inst] 0] $inst]
+    }
+}
+puts "scan stitch: [llength $core] core flops on [dict size $members] clock branches"
 set total [expr {[llength $flops_of(core_clk)] + [llength $flops_of(fabric_clk)]}]
 proc core_counts {fabric_chain} {
     global total scan_chains flops_of
@@ -210,7 +228,8 @@ if {[llength $flops_of(fabric_clk)]} {
 set counts [core_counts $fabric_chain]
 if {[tcl::mathfunc::min {*}$counts] < 2} { error "a chain gets fewer than two core flops: $counts" }
 
-# Cut the core flops into strips, snake each from its head towards its tail
+# Cut the ordered core flops into the chains' shares, each run from its head
+# towards its tail
 set band [expr {round(10.0 * $dbu)}]
 set segments {}
 set start 0
@@ -219,7 +238,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set strip [lmap entry [lrange $core $start [expr {$end - 1}]] { lindex $entry 1 }]
     set head [lindex $heads $k]
     set tail [lindex $tails $k]
-    set order [orient [snake $strip $band] [centre $head] [centre $tail]]
+    set order [orient $strip [centre $head] [centre $tail]]
     lappend segments [concat [list $head] [keep_pairs $order] [list $tail]]
     set start $end
 }
@@ -325,7 +344,13 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
     drive $output $tile_pin
 
-    set line "scan stitch: chain $k, [llength $members] top flops, [$head getName] to [$tail getName] on $port_clock"
+    set changes 0
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        if {[[[[lindex $members $i] findITerm CLK] getNet] getName] ne [[[[lindex $members [expr {$i - 1}]] findITerm CLK] getNet] getName]} {
+            incr changes
+        }
+    }
+    set line "scan stitch: chain $k, [llength $members] top flops, [$head getName] to [$tail getName] on $port_clock, $changes changes of clock branch"
     set fabric_count [llength [lsearch -all [lmap flop $members { dict get $clock_of [$flop getName] }] fabric_clk]]
     if {$fabric_count} { append line ", $fabric_count on fabric_clk between [join $latches { and }]" }
     puts $line
