@@ -252,10 +252,120 @@ proc tile_mean {} {
     mean [lmap pair [tile_arrivals] { mean $pair }]
 }
 
-# Balance the register tree against the tiles' registers: delay whichever
-# side comes first by buffers ahead of it, one at a time
+# Clock the read stream's input registers ahead of the others. The port
+# budgets count from the mean arrival over the top's registers, and at FF the
+# slot registers took their clock 25 ps after the budgets' reference pin, with
+# the derates' 20 ps on top: 1,115 hold buffers padded the 256 data bits
+# (runs/abacus_lbm_cells.rst). Their gates now hang on an earlier node of the
+# register tree, with delay buffers where the lead overshoots input_advance at
+# SS. The registers that they feed had 37 ps of hold slack at FF, more than
+# the lead takes from them, and a port register may stand 47 ps off the mean.
+set input_advance 35
 set delay_buffer BUFx2_ASAP7_75t_L
 set balance_tolerance 8
+
+# Find the gates of the registers behind the read stream's data ports
+proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set loads [concat $loads [loads_through_buffers [[$inst findITerm Y] getNet]]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set early_gates {}
+foreach bterm [$db_block getBTerms] {
+    if {![string match {s_axis_tdata*} [$bterm getName]]} continue
+    foreach load [loads_through_buffers [$bterm getNet]] {
+        set clock [[$load getInst] findITerm CLK]
+        if {$clock eq "NULL"} continue
+        set driver [[$clock getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]] && $gate ni $early_gates} { lappend early_gates $gate }
+    }
+}
+if {![llength $early_gates]} { error "no clock gate found behind the read stream's data inputs" }
+
+proc gated_pins {gates} {
+    set pins {}
+    foreach pin [register_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            if {[$driver getInst] in $gates} { lappend pins $pin; break }
+            if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    return $pins
+}
+set early_pins [gated_pins $early_gates]
+proc early_lead {} {
+    global early_pins
+    expr {[mean [register_arrivals]] - [mean [lmap pin $early_pins { get_property $pin arrival_max_rise }]]}
+}
+
+# Tap the tree above the gates: a buffer midway between the gates and the
+# driver of one node of their path after another, upwards, takes the clock
+# until the registers lead the mean by the target. Beside the gates, the
+# buffer left the tap's wire long enough for a transition of 105 ps at its
+# input. Beside the node's driver, it reached the same lead only from the
+# root, and the tree's balance then cost 800 more hold buffers.
+set xs [lmap gate $early_gates { lindex [$gate getLocation] 0 }]
+set ys [lmap gate $early_gates { lindex [$gate getLocation] 1 }]
+set gates_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set gates_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+set path {}
+set net [[[lindex $early_gates 0] findITerm CLK] getNet]
+while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend path $net
+}
+if {![llength $path]} { error "the read stream's gates hang on no clock buffer" }
+set early_net [clock_buffer clock_early_inputs BUFx16f_ASAP7_75t_L 0 0 [lindex $path 0]]
+set early_driver [$db_block findInst clock_early_inputs]
+foreach gate $early_gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $early_net
+}
+foreach tap $path {
+    [$early_driver findITerm A] disconnect
+    [$early_driver findITerm A] connect $tap
+    lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+    $early_driver setLocation [expr {($tap_x + $gates_x) / 2}] [expr {($tap_y + $gates_y) / 2}]
+    estimate_parasitics -placement
+    puts [format "clock: %d input gates on %s, %d registers %.1f ps ahead of the mean" \
+        [llength $early_gates] [$tap getName] [llength $early_pins] [early_lead]]
+    if {[early_lead] >= $input_advance - $balance_tolerance} break
+}
+
+# Delay the tap until the lead is down to the target
+set step 0
+while {[early_lead] > $input_advance + $balance_tolerance && $step < 20} {
+    incr step
+    set location [lmap value [$early_driver getLocation] { microns $value }]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [$early_driver getName]/A] \
+        -location $location -buffer_name clock_early_delay -net_name clock_early_delay_output
+    lappend trunk_cells [[[[$early_driver findITerm A] getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
+}
+puts [format "clock: input registers %.1f ps ahead of the mean after %d delay buffers" [early_lead] $step]
+
+# Balance the register tree against the tiles' registers: delay whichever
+# side comes first by buffers ahead of it, one at a time
 set balance_steps 12
 set fabric_steps 30
 set step 0
