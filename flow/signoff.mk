@@ -26,7 +26,7 @@ own_comma := ,
 join_comma = $(subst $(own_space),$(own_comma),$(strip $(1)))
 
 .PHONY: signoff signoff-collide_tile signoff-abacus_lbm scan-shift-tile scan-shift-top four-state four-state-gates pin-offsets \
-	check-targets clock-slew physical-check-faults
+	check-targets clock-slew physical-check-faults power-split
 
 # Rebuild every level, run each whole sign-off in turn, then the project's own
 # checks. Each step leaves a verdict and exits 0, so that a failed step stops none
@@ -48,6 +48,10 @@ signoff:
 	@$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory abacus_lbm-flat
 	@$(SIGNOFF_STEP) clock_skew $(MAKE) --no-print-directory abacus_lbm-skew
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
+
+# Workload power of both sign-off runs, by level and by cell class
+power-split:
+	python3 scripts/power_split.py --tile $(BUILD)/signoff/collide_tile --top $(BUILD)/signoff/abacus_lbm
 
 # Run a level's whole sign-off; only a pass, or misses on the pending list, pass.
 # A release run gives SIGNOFF_FLAGS=--record, which writes its figures to
