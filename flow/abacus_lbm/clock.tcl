@@ -8,6 +8,30 @@ load_modes
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
 
+# Buffer the ports, so that each switching port sees one cell. scan_en is held
+# by case analysis, which buffer_ports skips. Keep the port buffers through
+# later repairs, which otherwise take some of them out again. On 556 outputs
+# the port buffer stands in series with one that placement put there; buffered
+# before global placement, the ports changed the placement, and the top came
+# out with 1,100 more cells (runs/abacus_lbm.rst).
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_port -net_name scan_enable_port_output
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "clock: $port_buffers port buffers kept"
+detailed_placement
+estimate_parasitics -placement
+
 # Estimate the tree on M5, whose wires have a third of the resistance that the
 # kit's clock estimate assumes, and route it on M4 to M7
 set_wire_rc -clock -layer M5

@@ -64,27 +64,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Nets from block to block kept whole: $block_nets"
 
-# Buffer the ports ahead of global placement, so that each switching port sees
-# one cell and the placer's own repair counts that cell. Put in after the tree,
-# the port buffers had stood in series with the buffers that placement had
-# already put on the bus outputs and the write stream (556 outputs). scan_en is
-# held by case analysis, which buffer_ports skips. Keep the port buffers
-# through later repairs, which otherwise take some of them out again.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-set port_buffers 0
-foreach bterm [$db_block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr port_buffers
-        }
-    }
-}
-puts "Port buffers kept: $port_buffers"
-
 # Spread the cells over the pockets, strip and columns, timing first
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
