@@ -282,6 +282,79 @@ macros; L4 and D3 by ``ir`` at 0.96% (VDD) and 1.02% (VSS), with the bumps
 corner dropped 14.3 mV; D2 by the three bench cases above, which pass in
 ``bench``; L2 and L3 by setup at SS and by the four-state check, both passing.
 
+Review of the buffer count
+--------------------------
+
+Release 1.1's cell-class record and its sign-off figures were read against
+the design's needs. The findings below are about area, power and margins,
+not function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Half of the top's 20,529 cells are buffers that the function does not
+       need (4,393 hold, 4,677 repair and 1,036 port buffers beside 6,748
+       cells of logic), and each tile carries 1,685 hold buffers among its
+       20,964 cells.
+     - Moderate
+     - P2 and P3 below, and the ports buffered ahead of global placement.
+       Groups whose cause lies in the floorplan or the macros stay, and the
+       cell-class record names what limits each.
+     - ``make abacus_lbm-cells collide_tile-cells`` on the layouts of both
+       releases (``runs/abacus_lbm_cells.rst``)
+   * - P2
+     - The scan stitch ignores clock-gate branches. 1,017 steps of the top's
+       chains and 862 of the tile's go from one branch to another, and at
+       FF they took 1,047 and 652 hold buffers.
+     - Moderate
+     - Both stitch scripts order the flops by branch, then by place, and
+       cut the chains from that order.
+     - Scan-step count of ``scripts/hold_causes.tcl``; ``make
+       scan-shift-tile scan-shift-top``
+   * - P3
+     - The registers that take the read stream are clocked after the port
+       budgets' reference pin, and the derates add to the gap at FF: 1,028
+       hold buffers on ``s_axis_tdata``.
+     - Moderate
+     - Their gates take an early tap of the register tree, 28 ps ahead of
+       the mean at SS, within the 47 ps that a port register may stand off
+       it.
+     - Port-path count of ``scripts/hold_causes.tcl``; the top sign-off's
+       ``clocks`` and ``slack``
+   * - P4
+     - The skew through the hierarchy, 90.5 ps at SS, leaves under 10% of the
+       100 ps limit, and most of it is the macros' deliberate lead over the
+       tiles' registers. The record gives the figure without saying what it
+       spans.
+     - Minor
+     - The record gives the span by group: the macros' clock pins first, the
+       top's registers, each tile's registers, and the pins at each end.
+     - ``make abacus_lbm-skew``, whose log lists each group's range
+   * - P5
+     - The README's power row reads "27 macros at 1.5 mW", while the macros
+       carry 198.3 mW of the 319.4 mW figure.
+     - Minor
+     - The README splits the figure by part: tiles, macros by their Liberty
+       and by the specification's 1.5 mW each, and the top's own cells.
+     - ``make power-split`` on both sign-off runs
+
+Outcome on the layouts of release 1.2 (``runs/release.rst``, commit
+``2be8081``): P2 by the scan-step count, 26 steps between branches at the top
+and 13 in the tile against 1,017 and 862, with the scan shift of every chain
+passing; P3 by the port-path count, 691 hold buffers on the read stream
+against 1,028, and the top sign-off's ``clocks`` check passing with the slot
+registers 28 ps ahead of the mean at SS; P1 by the cell classes, 181,107
+cells in the engine against 189,825, with the top's repair, hold and port
+buffers at 8,511 against the 6,500 aimed at, which stays open; P4 and P5 in
+the README, which gives the skew by group and the power by part.
+
 RTL review
 ----------
 

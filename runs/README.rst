@@ -249,6 +249,114 @@ Table
      - 2 tracks
      - clean (3 of 3 items)
      - die 607.4 x 110.4 um, 20,529 top cells (17.0%), IR 0.96% / 1.02%, no slew over the limit
+   * - chains by clock-gate branch (trial on release 1.1's netlist)
+     - collide_tile
+     - GDS and views
+     - +22.0 (SS, flow)
+     - 0
+     - +10 (FF, flow)
+     - none
+     - 0 router violations
+     - 20,273 cells (21,162), 932 hold buffers (1,671), 53 of them on scan steps (677)
+   * - chains by branch, ports buffered before global placement
+     - abacus_lbm
+     - GDS
+     - +52.7 (SS, flow)
+     - 0
+     - +11.7 (FF, flow)
+     - none
+     - 0 router violations
+     - 3,659 hold buffers (4,393), 324 on scan steps (1,292); repair buffers 5,325 (4,677)
+   * - the same, configuration repeated along the strip
+     - abacus_lbm
+     - placement
+     - +75.7 (SS)
+     - 0
+     - not repaired
+     - 0 edges over the whole layer
+     - n/a
+     - rejected: 480 repeaters and still 770 repair buffers on the 60 nets, against 896 without
+   * - early tap for the read stream, buffer beside the gates
+     - abacus_lbm
+     - GDS
+     - -6.4 (SS, flow)
+     - -16.1
+     - +12.9 (FF, flow)
+     - none
+     - 0 router violations
+     - rejected: 105 ps transition at the tap buffer's input (94 allowed); read-stream hold buffers 518 (1,223)
+   * - early tap, buffer beside the node's driver
+     - abacus_lbm
+     - clock tree
+     - +32.6 (SS)
+     - 0
+     - repaired
+     - n/a
+     - n/a
+     - rejected: the lead reached 33 ps only from the root, and the tree's balance then cost 800 more cells
+   * - early tap, buffer midway
+     - abacus_lbm
+     - GDS, timing sign-off
+     - +78.3 (SS, sign-off)
+     - 0
+     - +9.2 (FF, sign-off)
+     - none
+     - not run
+     - kept: lead 28 ps, read-stream hold buffers 502, skew 95.1 ps (SS) and 55.9 ps (FF), scan shift passes
+   * - hold repair with the kit's delay cells
+     - collide_tile
+     - GDS
+     - +20.8 (SS, flow)
+     - 0
+     - repaired
+     - none
+     - 0 router violations
+     - rejected: 905 hold cells against 932, one for each padded net either way
+   * - the writer's macros one trunk level up
+     - abacus_lbm
+     - clock tree
+     - +54.8 (SS)
+     - 0
+     - repaired
+     - n/a
+     - n/a
+     - rejected: the macros gained 3.6 ps of lead, and the extra load made tiles 4 to 7 11 ps later
+   * - early tap for the tile's site inputs
+     - collide_tile
+     - GDS
+     - +12.7 (SS, flow)
+     - 0
+     - repaired
+     - none
+     - 0 router violations
+     - rejected: site-input hold buffers 112 (224), all hold buffers 907 (932), cells 20,275 (20,273)
+   * - chains by branch and early tap, ports buffered after the tree again
+     - abacus_lbm
+     - GDS
+     - +22.9 (SS, flow)
+     - 0
+     - +11.2 (FF, flow)
+     - none
+     - 0 router violations
+     - kept: 18,923 cells against 20,058 with the ports buffered before placement; 2,943 hold, 4,532 repair and 1,036 port buffers
+   * - outputs keep placement's buffer as their port buffer
+     - abacus_lbm
+     - GDS
+     - +85.4 (SS, flow)
+     - 0
+     - +11.4 (FF, flow)
+     - none
+     - 0 router violations
+     - rejected: 508 port buffers (1,036) but 3,596 hold buffers (2,943); the tree came out 47 ps apart from the tiles and its spread 94.2 ps
+   * - release 1.2 (``2be8081``), whole sign-off from a clean checkout
+     - both
+     - GDS, tile PASS, top OPEN (goals only)
+     - +27.4 tile, +25.6 top (SS)
+     - 0
+     - +10.8 tile, +10.5 top (FF)
+     - none
+     - clean (3 of 3 items at each level)
+     - 181,107 cells (tile 20,273, top 18,923), skew 93.3 ps, 317.9 mW, IR 0.96% / 1.02%
    * - B, bumps 30 um apart, centre straps, new scan order
      - abacus_lbm
      - GDS, whole sign-off FAIL
@@ -354,21 +462,21 @@ Own checks
 
 ``make signoff`` also runs the project's own checks on the final layouts
 (``physical_checks.rst``, ``simulation_checks.rst``). On the layouts of the
-release run (``release.rst``, commit ``32a94bf``) they gave:
+release run (``release.rst``, commit ``2be8081``) they gave:
 
 =======================  ============================================================  ======
 Check                    Figure                                                        Result
 =======================  ============================================================  ======
-SLVT share               2.5% of 189,825 logic cells, top and 8 tiles                  pass
-Tile outline             69.660 x 69.660 um, 63.9% final (58% at the floorplan)        pass
-Top utilization          17.0% of the free area on the final layout                    miss
+SLVT share               2.7% of 181,107 logic cells, top and 8 tiles                  pass
+Tile outline             69.660 x 69.660 um, 62.2% final (58% at the floorplan)        pass
+Top utilization          16.0% of the free area on the final layout                    miss
 Channels                 7 channels of 2.052 um                                        pass
 Bus latency              8 registers on all 265 bits                                   pass
 Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ    pass
-Clock-path slew          tile 50.5 ps; top 66.3 ps, limit 94 ps                        pass
+Clock-path slew          tile 49.0 ps; top 68.0 ps, limit 94 ps                        pass
 Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF             pass
 Flat timing, design      setup and hold met in the whole flat design at SS and FF      pass
-Clock skew               90.5 ps at SS, 52.8 ps at FF, over 26,972 core clock pins     pass
+Clock skew               93.3 ps at SS, 53.9 ps at FF, over 26,972 core clock pins     pass
 Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top         pass
                          (3,377 to 3,386 flops), each from and to a core flop
 Four-state after reset   RTL and final netlists, no control output unknown             pass

@@ -581,9 +581,111 @@ Wire                                    326,525 um                        263,75
 Top utilization                         16.9%                             17.0%
 ======================================  ================================  ================================
 
+Buffers the function does not need
+----------------------------------
+
+The cell-class record of release 1.1 (``abacus_lbm_cells.rst``) showed that
+half of the top's 20,529 cells were hold, repair and port buffers, and that
+each tile carried 1,671 hold buffers among its 21,162 cells. Release 1.2 takes
+out those whose cause could be named, without a change to the RTL, the
+constraints or a margin. Each change was tried on the release 1.1 netlists,
+one level at a time, before the release run. The rows in ``README.rst`` give
+every trial, the rejected ones included.
+
+*Scan steps across clock-gate branches.* Both stitch scripts cut the chains
+by place, so a chain stepped from a flop behind one gate to a flop behind
+another more than a thousand times at the top and 862 times in the tile. At
+FF nearly every such step took hold padding, 1,047 buffers at the top and 652
+in each tile. One path of the release 1.1 sign-off at FF shows it, with 28 ps
+between the two clocks once the derates are applied (the functional mode
+times the scan inputs too)::
+
+    u_feeder.g_slot[0].beat[13]$_DFF_P_/CLK   0.1859   launch, slot 0's branch
+    u_feeder.g_slot[1].beat[13]$_DFF_P_/CLK   0.2139   capture, slot 1's branch
+                                              0.0111   slack (MET), one hold buffer
+
+The flops are now sorted by branch, the branches west to east, each branch
+snaked on its own, and the sequence is cut into the eight chains. The top's
+chains change branch 2 to 5 times each and the tile's 13 times in all; the
+heads, tails, synchronizer pairs and the fabric segment with its lockup
+latches stay as they were.
+
+*The read stream's input registers.* The port budgets count from the mean
+clock arrival over the top's registers, whose reference pin at FF took its
+clock at 191.0 ps on the early edge, while the slot registers that take
+``s_axis_tdata`` took theirs at 216.0 ps on the late one. With the uncertainty
+and the flow's 10 ps margin each bit wanted about 47 ps of delay, and 1,028
+hold buffers padded the 256 bits. The slot registers' three gates now hang on
+a buffer midway between them and the node ``clknet_2_0_0_core_clk`` of the
+register tree, which gives the 768 registers a lead of 28 ps over the mean at
+SS. The registers that they feed had 37.6 ps of hold slack at FF, and a
+register on a port path may stand 47 ps off the mean, so neither binds. The
+first placement of the tap buffer, beside the gates, left 105 ps of
+transition at its input, and one beside the node's driver reached the lead
+only from the root, where the tree's balance then cost 800 more hold buffers.
+
+*Outputs buffered twice.* The clock tree stage puts a buffer on every port,
+in series with the buffers that placement has already put on 556 outputs
+(tile 7's bus and the write stream). Buffered before global placement, so
+that placement's own repair counted them, the ports took out the 480
+placement buffers between tile 7's bus outputs and their port buffers. But
+the placement changed with them: the writer's write data into its macros
+took 344 slew buffers at global routing against 28, the register tree came
+out 45 ps later, and the top ended with 20,058 cells against 18,923 with the
+ports buffered after the tree as before. A second trial kept the ports
+buffered after the tree but let an output that placement had already
+buffered keep that buffer as its port buffer: 528 outputs did, and 528 port
+buffers went, but the tree built on that netlist came out 47 ps apart from
+the tiles, and its balance and hold repair cost 653 more hold buffers. The
+ports are buffered after the tree, as in release 1.1, and the 556 outputs
+keep two buffers in series.
+
+*Tried and left.* A repeater under each tile's configuration pins, chained
+outwards from the run control, kept 770 repair buffers on the 60 nets beside
+its 480 repeaters, against 896 without them: the wires between the pins are
+longer than the length that repair allows, so the nets need buffers in any
+topology, and their number follows the pins' 502 um spread. Hold repair with
+the kit's delay cells put one cell on each padded net as buffers do (905
+against 932 in the tile). Taking the writer's macros from the trunk one level
+up gave them 3.6 ps more lead and made tiles 4 to 7 11 ps later. An early tap
+for the tile's site inputs halved their hold buffers (224 to 112) but moved
+the rest by as many.
+
+The release run of commit ``2be8081`` (``release.rst``) built both levels
+with the chains by branch and the early tap, the ports buffered after the
+tree:
+
+======================================  ================================  ================================
+Figure                                  Release 1.1 (``32a94bf``)         Release 1.2 (``2be8081``)
+======================================  ================================  ================================
+Top verdict                             SIGNOFF OPEN (goals only)         SIGNOFF OPEN (goals only)
+Setup, SS                               +50.4 ps                          +25.6 ps
+Hold, FF                                +11.1 ps                          +10.5 ps
+Flat design, setup SS / hold FF         +20.7 / +10.0 ps                  +8.1 / +11.2 ps
+Tile pairs, worst setup SS / hold FF    480.5 / 46.0 ps                   477.8 / 37.2 ps
+Skew, SS / FF                           90.5 / 52.8 ps                    93.3 / 53.9 ps
+Clock-path transition                   66.3 ps at worst                  68.0 ps at worst
+Static drop, VDD / VSS                  0.96% / 1.02%                     0.96% / 1.02%
+Power                                   319.4 mW                          317.9 mW
+Cells of the top (final)                20,529 logic cells, 2,700 um2     18,923 logic cells, 2,553 um2
+Repair, hold and port buffers           4,677, 4,393, 1,036               4,532, 2,943, 1,036
+Wire                                    263,757 um                        258,211 um
+Top utilization                         17.0%                             16.0%
+======================================  ================================  ================================
+
+The top's setup margin at SS fell from 50.4 to 25.6 ps. The worst paths now
+run from the ``s_axis_tvalid`` port, with its 377 ps budget, into the feeder's
+strip counter (``u_feeder.in_strip[8]``, then bits 14, 6 and 5), next to the
+writer's entry gate at 28.4 ps. The register tree of this placement came out
+about 45 ps earlier than release 1.1's, and the budget counts from its mean. The tile-to-tile paths lost up to 9 ps of
+hold margin at FF and still keep 37 ps, and no tile budget was changed.
+
 What is open
 ------------
 
-* The top's utilization (17.0%) and the die-area goal (67,074 um2 against
+* The top's utilization (16.0%) and the die-area goal (67,074 um2 against
   54,300 um2), which no arrangement with the macros upright along the north
   edge can reach (``doc/floorplan.rst``).
+* The top's repair, hold and port buffers, 8,511 against the 6,500 aimed at
+  for release 1.2. The groups that remain and what limits each are in
+  ``abacus_lbm_cells.rst``.

@@ -577,3 +577,161 @@ flop's ``SI`` was made an ``AND2x2`` cell ("FAIL: 1 of 3055 scan steps trace
 to no flop, lockup latch, port or tile pin", and make stopped), on a copy in
 which one clock tree buffer was made an ``AND2x2`` cell (23 of 3,060 clock
 pins without a branch) and on a missing DEF.
+
+Release 1.2
+-----------
+
+Release 1.2 takes out the buffers whose cause could be named: the chains of
+both levels are stitched by clock-gate branch, and the registers that take
+the read stream hang on an early tap of the top's register tree
+(``abacus_lbm.rst``). The RTL, the constraints and the margins are those of
+release 1.1. The figures below come from the release 1.2 run (``release.rst``)
+through ``make abacus_lbm-cells collide_tile-cells``, against the same targets
+on the release 1.1 layouts.
+
+Classes of the final layouts:
+
+=============================================  ==========  ==========  ==========  ==========
+Class                                          Top 1.1     Top 1.2     Tile 1.1    Tile 1.2
+=============================================  ==========  ==========  ==========  ==========
+logic from synthesis                           6,748       6,778       14,516      14,480
+scan flops                                     2,762       2,762       3,039       3,039
+clock gates                                    11          11          13          13
+logic rebuilt by setup repair                  64          23          591         601
+lockup latches                                 2           2           8           8
+scan enable tree                               98          111         128         39
+port buffers                                   1,036       1,036       640         634
+repair buffers, placement and setup            3,090       2,808       406         388
+repair buffers, wire length                    890         985         0           0
+repair buffers, slew and load                  697         739         0           2
+hold buffers                                   4,393       2,943       1,671       932
+clock tree buffers                             295         282         149         136
+tie cells                                      443         443         1           1
+**Cells without fillers and taps**             **20,529**  **18,923**  **21,162**  **20,273**
+=============================================  ==========  ==========  ==========  ==========
+
+The engine (the top and eight tiles) has 181,107 cells against 189,825, 8,718
+fewer: 7,112 from the tiles and 1,606 from the top. The top's repair, hold and
+port buffers number 8,511 against 10,106, and each tile's hold buffers 932
+against 1,671. Note that release 1.1's record gave 1,685 hold buffers a tile
+from an earlier build; its own layout has 1,671.
+
+Scan steps and port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_causes.tcl`` on the final layouts of both releases:
+
+=======================================  =============  =============  =============  =============
+Hold buffers on                          Top 1.1        Top 1.2        Tile 1.1       Tile 1.2
+=======================================  =============  =============  =============  =============
+scan steps between gate branches         1,047 (1,017)  17 (26)        652 (862)      0 (13)
+scan steps within one branch             215 (1,735)    361 (2,726)    17 (2,169)     49 (3,018)
+other scan steps                         30             25             8              4
+``s_axis_tdata`` into the feeder         1,028          691
+``result_bus_in`` into tile 0            785            717
+the tile's ``site_in_data``                                            227            224
+the tile's ``site_out_data``                                           284            306
+the tile's ``result_bus_in``                                           265            10
+other port paths                         35             21             63             82
+the rest                                 1,253          1,111          155            257
+**All hold buffers**                     **4,393**      **2,943**      **1,671**      **932**
+=======================================  =============  =============  =============  =============
+
+The figures in parentheses are the steps of each kind. Steps between branches
+fell from 1,017 to 26 at the top and from 862 to 13 in the tile, and their
+hold buffers with them. The steps within one branch that still take hold
+buffers lie in the largest branches (each feeder slot's 256 registers, the
+packer's branches and the ungated core and fabric registers), whose leaves
+differ by a few picoseconds.
+
+Each change's share
+~~~~~~~~~~~~~~~~~~~
+
+The top was built with each change in turn, on release 1.1's netlists and the
+tile with branch-ordered chains (``README.rst``). The figures are those of the
+final layouts:
+
+=================================================  ======  ======  =====  ======
+Top built with                                     Hold    Repair  Port   Cells
+=================================================  ======  ======  =====  ======
+release 1.1                                        4,393   4,677   1,036  20,529
+chains by branch, ports buffered before placement  3,659   5,325   1,163  20,544
+the same and the early input tap                   3,261   5,197   1,163  20,058
+chains by branch and early tap (release 1.2)       2,943   4,532   1,036  18,923
+the same, outputs keeping placement's buffer       3,596   4,584   508    19,126
+=================================================  ======  ======  =====  ======
+
+The chains by branch took 890 to 970 hold buffers off the top's scan steps in
+each trial, and 624 off each tile. Between the two trials with the ports
+buffered before placement, the early tap took 721 hold buffers off the read
+stream. Against release 1.1 the read stream has 337 fewer.
+Buffering the ports before placement took 480 placement buffers off tile 7's
+bus outputs, but the placement changed with it and cost more than it saved,
+and so did letting an output keep placement's buffer as its port buffer,
+through the tree that came out of it. Both stay out of the release.
+
+Power
+~~~~~
+
+``make power-split`` divides each release's workload power by level and by
+class, from both sign-off runs:
+
+=============================  =======  =======  =======  =======  =========  =========
+Class                          Tile     Tile     Top      Top      Engine     Engine
+                               1.1      1.2      1.1      1.2      1.1        1.2
+=============================  =======  =======  =======  =======  =========  =========
+registers                      6.47     6.48     2.67     2.69     54.44      54.55
+logic                          4.90     4.88     1.06     1.06     40.24      40.09
+clock gates                    0.04     0.04     0.02     0.02     0.32       0.31
+clock tree buffers             1.77     1.76     2.56     2.56     16.73      16.63
+hold buffers                   0.43     0.30     0.86     0.64     4.32       3.01
+repair buffers                 0.10     0.09     1.75     1.70     2.56       2.46
+port buffers                   0.26     0.26     0.37     0.37     2.41       2.46
+lockup latches                 0.01     0.01     0.00     0.00     0.06       0.07
+**Logic of the level**         13.97    13.82    9.30     9.04     121.10     119.59
+=============================  =======  =======  =======  =======  =========  =========
+
+The figures are in mW, and the engine counts eight tiles and the top. The
+27 macros draw 157.83 mW by their Liberty at the workload (157.84 mW in
+release 1.1) and the 40.50 mW that the specification adds, so the workload
+power is 317.91 mW against 319.43 mW. The saving of 1.51 mW in the logic
+comes mostly from the hold buffers (1.31 mW); the scan steps' hold buffers
+switch in functional operation too, since every flop's output drives the next
+flop's scan input. Both runs' per-instance tables passed the script's own
+check that the parts sum to the run's figure within 1%. The script failed as
+it must on a copy of the tile's table with one cell renamed ("FAIL: ... falls
+in no class").
+
+What limits the top's buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps 8,511 repair, hold and port buffers against the 6,500 aimed at.
+A scratch trace of the release 1.2 layout (not part of the project; each
+buffer counted by the source and the ends of its tree) puts the largest groups
+here:
+
+==============================================  =====  ==============================================
+Group                                           Cells  What limits it
+==============================================  =====  ==============================================
+Configuration to all eight tiles                1,279  The pins spread over 502 um, longer than the
+                                                       wire that repair allows; a repeater chain
+                                                       needed as many cells
+Bus into tile 0 (port and hold buffers)         982    The tile's hold at its pins against a budget
+                                                       counted from the top's mean; clocking tile 0
+                                                       earlier would widen the skew past 100 ps
+Read stream into the feeder                     924    The early tap's lead is held at 28 ps by the
+                                                       skew across the hierarchy (93.3 ps at SS)
+Bus and write-stream outputs, two buffers       1,301  The port buffers after the tree; buffered
+                                                       before placement they cost more than they
+                                                       saved
+The writer's macros                             711    55 ps of macro hold at FF against registers
+                                                       that lead them by less; an earlier tap slowed
+                                                       the last tiles
+Tile 7's site stream to the writer              478    The writer's registers spread along the band
+                                                       above the last tile
+==============================================  =====  ==============================================
+
+Three attempts at the top's buffer count beyond the causes above were run and
+rejected: a repeater chain for the configuration, the kit's delay cells for
+hold (tried in the tile, 905 cells against 932) and the writer's macros one
+trunk level up. The target stays open with 8,511 as the best figure.

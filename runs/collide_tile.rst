@@ -305,3 +305,39 @@ What is still open
 * The top's sign-off configuration names the tile's Liberty files by role
   (``collide_tile_slow.lib``), while the flow writes them by corner
   (``collide_tile_ss.lib``).
+
+Scan chains by clock-gate branch (release 1.2)
+----------------------------------------------
+
+The chains were cut by place, eight strips by x, each climbing the west half
+of its strip and coming down the east half. 862 of the 3,055 steps went from
+a flop behind one clock gate to a flop behind another, and at FF 643 of them
+took hold padding, 652 buffers in all, against 17 on the 2,169 steps within
+one branch (``scripts/hold_causes.tcl`` on release 1.1's layout). The tile's
+14 branches (13 gates and the ungated core clock) differ by a few picoseconds
+at the leaves, and the derates double that on a step between them.
+
+``flow/common/scan_stitch.tcl`` now sorts the flops by branch, the branches
+by their centre from west to east, snakes each branch in 10 um bands, and cuts
+that sequence into eight chains of 379 or 380 flops. Each chain runs the way
+that leaves the shorter wires to its ports, and ends in its lockup latch as
+before. The chains change branch 13 times in all.
+
+=======================================  ===============  ===============
+Figure (final layout)                    Release 1.1      Release 1.2
+=======================================  ===============  ===============
+Scan steps between gate branches         862              13
+Hold buffers on scan steps               677              53
+Hold buffers in all                      1,671            932
+Cells without fillers and taps           21,162           20,273
+Setup, SS (sign-off)                     +26.4 ps         +27.4 ps
+Hold, FF (sign-off)                      +9.7 ps          +10.8 ps
+Workload power (sign-off)                13.97 mW         13.82 mW
+=======================================  ===============  ===============
+
+The scan shift of every chain passes (``make scan-shift-tile``), and so does
+the tile's whole sign-off. The hold buffers that remain sit mostly on the
+site stream's ports (224 on ``site_in_data`` and 306 before
+``site_out_data``), whose neighbour budgets count from the mean clock arrival.
+An early tap for the site inputs' registers halved the first group but moved
+as many buffers elsewhere (``README.rst``), so it was left out.
