@@ -186,10 +186,12 @@ Bumps              16 um square, 30 um apart in each rail, rails alternating,
                    four rows (``flow/abacus_lbm/setup.tcl``)
 Feed points        720 on VDD, 720 on VSS (``feed_points_vdd``,
                    ``feed_points_vss``)
-Power              319.4 mW on the workload, 27 macros at 1.5 mW
-                   (estimate)
+Power              317.9 mW on the workload: 8 tiles 110.5 mW, the
+                   27 macros 157.8 mW by their Liberty and 40.5 mW
+                   at the specification's 1.5 mW each (estimate), the
+                   top's own cells 9.0 mW (``make power-split``)
 Static drop, top   0.96% VDD, 1.02% VSS
-Static drop, tile  0.12%
+Static drop, tile  0.15%
 =================  =========================================================
 
 The static drop limit is 2% of the supply on each rail, shared between the
@@ -237,7 +239,7 @@ goal alone. ``signoff/pending`` lists the misses with their figures, and
 ======================================  =======================================  ==============================================
 Miss                                    Figure                                   Reason
 ======================================  =======================================  ==============================================
-Top utilization                         17.0% of the free area against 52%       the macro band leaves more free area than
+Top utilization                         16.0% of the free area against 52%       the macro band leaves more free area than
                                                                                  52% allows (``doc/floorplan.rst``)
 Die area goal                           67,074 um2 against 54,300 um2            the same
 Row-buffer macros                       empty cells, typical timing derated      the kit has no layout or corner views for them

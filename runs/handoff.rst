@@ -212,3 +212,16 @@ Every view was built and read back, and all 38 checks of the readback passed::
     check handoff_abacus_lbm_lef_sides pass pins by edge: east 265 south 653 west 265, 0 off their edge
     check handoff_abacus_lbm_ss_model pass 0 port checks timed on the layout but not in the model, 0 misses of the layout that the model meets, 0 over 10 ps below the layout
     readback: every view read back without a miss
+
+Release 1.2
+-----------
+
+``make THREADS=8 handoff handoff-check`` ran in the clone of release 1.2
+(``release.rst``, commit ``2be8081``) on its final layouts of both levels.
+Every view was built and read back, and all 38 checks of the readback passed::
+
+    check handoff_abacus_lbm_lef_pins pass 1183 signal pins against 1183 port bits, 0 missing (), 0 extra (), 0 of the wrong direction ()
+    check handoff_abacus_lbm_lef_outline pass 0 pin or obstruction shapes reach past the outline ()
+    check handoff_abacus_lbm_lef_sides pass pins by edge: east 265 south 653 west 265, 0 off their edge ()
+    check handoff_abacus_lbm_ss_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
+    readback: every view read back without a miss

@@ -1,3 +1,101 @@
+Release 1.2
+===========
+
+Release 1.2 is the design as built by the release run below. It removes
+buffers that the function does not need, and changes neither the RTL nor the
+constraints: the scan chains of both levels follow the clock-gate branches,
+and the registers that take the read stream hang on an early tap of the top's
+register tree (``abacus_lbm.rst``, ``abacus_lbm_cells.rst``). The tile is signed
+off. The top's whole sign-off ends OPEN on the die-area goal alone, listed in
+``signoff/pending`` with the top's utilization among the project's own checks.
+
+Run
+---
+
+A clean clone of commit ``2be8081`` was built with
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
+in one run of 45 min (2,716 s over the steps, 8 threads). The summary ended
+``13 passed, 0 failed``.
+
+==============================  ============================================
+Step                            Result
+==============================  ============================================
+Tile flow                       120 s; 18,094 synthesized cells, 20,273
+                                placed cells without fillers and taps
+Top flow                        167 s; setup +22.9 ps (SS), hold +11.2 ps
+                                (FF) in the flow's own report; route and
+                                ECO route with no violation
+Tile sign-off                   SIGNOFF PASS, 25 passed (lock not applicable
+                                outside the project folder), 615 s
+Top sign-off                    SIGNOFF OPEN, 27 passed, goals open, 1,500 s
+Own checks                      scan shift of both levels, four-state (RTL
+                                and netlists), pin offsets, targets (top
+                                utilization pending), clock-path slew, flat
+                                timing and skew: all pass
+==============================  ============================================
+
+Top sign-off report lines::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed          (VDD 0.96%, VSS 1.02%)
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        4 of 5 items passed
+            fail die_area_um2: 67074 (at most 54300) [open: ...]
+    figures: setup_slack_ns=0.025587 hold_slack_ns=0.010489 power_mw=317.91 die_area_um2=67074 cell_area_um2=2552.9
+    SIGNOFF OPEN abacus_lbm (not signed off): 27 passed; open: goals
+
+Tile sign-off::
+
+    figures: setup_slack_ns=0.027431 hold_slack_ns=0.010796 power_mw=13.818 cell_area_um2=2926.6
+    SIGNOFF PASS collide_tile: 25 passed
+
+Own checks, from the same run::
+
+    check tile_scan_shift pass 8 chains of collide_tile shift through, 379 to 380 flops
+    check top_scan_shift pass 8 chains of abacus_lbm shift through, 3377 to 3386 flops
+    check clock_slew pass 15 limited clock trees within their limits, 0 without a limit; worst 68.0 ps (abacus_lbm func SS)
+    check clock_skew_SS pass 93.3 ps over 26972 core_clk clock pins at SS, at most 100.0 ps
+    check clock_skew_FF pass 53.9 ps over 26972 core_clk clock pins at FF, at most 100.0 ps
+    check design_slvt pass 2.7% SLVT, 4910 of 181107 logic cells of the top with its 8 tiles, at most 28%
+    check top_utilization miss 16.0% final, 2553 um2 of the top's 18923 cells in 15911 um2 of free area, at least 52%
+
+Against release 1.1:
+
+======================================  ==================  ==================
+Figure                                  Release 1.1         Release 1.2
+======================================  ==================  ==================
+Tile: setup SS, hold FF                 +26.4 / +9.7 ps     +27.4 / +10.8 ps
+Top: setup SS, hold FF                  +50.4 / +11.1 ps    +25.6 / +10.5 ps
+Skew, SS / FF                           90.5 / 52.8 ps      93.3 / 53.9 ps
+Clock-path transition, top              66.3 ps             68.0 ps
+Cells: tile, top, engine                21,162, 20,529,     20,273, 18,923,
+                                        189,825             181,107
+Top's repair, hold and port buffers     10,106              8,511
+Hold buffers in each tile               1,671               932
+Workload power                          319.43 mW           317.91 mW
+Logic power (tiles and top cells)       121.10 mW           119.59 mW
+Static drop, top VDD / VSS              0.96% / 1.02%       0.96% / 1.02%
+Top utilization                         17.0%               16.0%
+======================================  ==================  ==================
+
+The run was followed in the same clone by ``make THREADS=8 handoff
+handoff-check``, which read every view back without a miss, 38 checks passed
+(``handoff.rst``), and by ``make power-split``. A later ``make`` of the
+pictures in that clone with ``THREADS=4`` changed the stamps' words and began
+to rebuild the tile; it was stopped, and the pictures and the cell counts
+(``make abacus_lbm-cells collide_tile-cells``) were made from the clone's
+final files through a working tree, with ``-o`` on the layouts, so that
+nothing was rebuilt. The files that the tile's rebuild had rewritten before it
+was stopped came out identical to the run's (the same MD5 sums for its
+netlist and placed DEF). CI on a clean clone of commit ``2be8081`` with an
+empty HOME gave 8 passed, 0 failed in 852 s.
+
+Release 1.1's design stays buildable from commit ``32a94bf``.
+
 Release 1.1
 ===========
 
