@@ -94,6 +94,11 @@ was stopped came out identical to the run's (the same MD5 sums for its
 netlist and placed DEF). CI on a clean clone of commit ``2be8081`` with an
 empty HOME gave 8 passed, 0 failed in 852 s.
 
+An earlier release run, of commit ``585f074`` with the ports buffered before
+global placement, passed its tile sign-off and was stopped during the top's,
+when a trial showed that the top comes out with 1,135 fewer cells with the
+ports buffered after the tree (``abacus_lbm.rst``). Its figures are not used.
+
 Release 1.1's design stays buildable from commit ``32a94bf``.
 
 Release 1.1
