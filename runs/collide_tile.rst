@@ -314,8 +314,11 @@ of its strip and coming down the east half. 862 of the 3,055 steps went from
 a flop behind one clock gate to a flop behind another, and at FF 643 of them
 took hold padding, 652 buffers in all, against 17 on the 2,169 steps within
 one branch (``scripts/hold_causes.tcl`` on release 1.1's layout). The tile's
-14 branches (13 gates and the ungated core clock) differ by a few picoseconds
-at the leaves, and the derates double that on a step between them.
+14 branches (13 gates and the ungated core clock) reach their registers at
+different times: on the release 1.2 tile their mean arrivals at SS lie from
+5.8 ps ahead of the mean (``u_output_register``) to 8.5 ps behind it (the row
+delay's write gate). A step between two branches meets that difference, with
+the derates of the two clock paths on top.
 
 ``flow/common/scan_stitch.tcl`` now sorts the flops by branch, the branches
 by their centre from west to east, snakes each branch in 10 um bands, and cuts
