@@ -106,7 +106,7 @@ Signed off or met:
   latency.
 * The hand-off views (`make handoff`), built from the release run's layouts
   and read back without a miss (`runs/handoff.rst`), the integration notes
-  (`doc/integration.rst`) and CI (8 passed, 0 failed on a clean clone of commit `2be8081` with an empty HOME; later commits change documents and records only).
+  (`doc/integration.rst`) and CI (8 passed, 0 failed on clean clones of commit `2be8081` and of commit `e7c93bb`, each with an empty HOME; later commits change documents only).
 
 Open:
 
