@@ -1,0 +1,207 @@
+# Run-progress ECO: the new flops into the top's scan chains
+
+# Trace each chain back from the first tile's scan input: a scan pin's net
+# leads, through the buffers that hold repair put on it, to the flop or lockup
+# latch before it
+proc scan_driver {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} { return $inst }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return ""
+}
+
+proc scan_input {inst} {
+    if {[string match DLL* [[$inst getMaster] getName]]} { return [$inst findITerm D] }
+    return [$inst findITerm SI]
+}
+
+set first_tile ""
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ne "collide_tile"} continue
+    set driver [scan_driver [$inst findITerm {scan_in[0]}]]
+    if {$driver eq "" || [[$driver getMaster] getName] ne "collide_tile"} { set first_tile $inst }
+}
+if {$first_tile eq ""} { error "no tile takes its chains from the top" }
+
+set chains {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set members {}
+    set inst [scan_driver [$first_tile findITerm "scan_in\[$k\]"]]
+    while {$inst ne ""} {
+        set members [linsert $members 0 $inst]
+        set inst [scan_driver [scan_input $inst]]
+    }
+    lappend chains $members
+}
+
+# Clock of each start flop
+set domain {}
+foreach clock {core_clk fabric_clk} {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        dict set domain [string map {\\ {}} [get_full_name $cell]] $clock
+    }
+}
+proc flop_clock {inst} {
+    global domain clock_of
+    if {[dict exists $clock_of [$inst getName]]} { return [dict get $clock_of [$inst getName]] }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $domain $name]} { return [dict get $domain $name] }
+    return ""
+}
+
+# Links where new flops may go: between two flops of one clock, never after a
+# synchronizer's first stage
+set links {}
+set lengths {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set members [lindex $chains $k]
+    lappend lengths [llength [lmap inst $members { if {[string match DLL* [[$inst getMaster] getName]]} continue; set inst }]]
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        set before [lindex $members [expr {$i - 1}]]
+        set after [lindex $members $i]
+        if {[string match DLL* [[$before getMaster] getName]] || [string match DLL* [[$after getMaster] getName]]} continue
+        if {[string match *.stage1* [$before getName]]} continue
+        set clock [flop_clock $before]
+        if {$clock eq "" || $clock ne [flop_clock $after]} continue
+        lappend links [list $k $before $after $clock]
+    }
+}
+puts "scan eco: top segments of [join $lengths {, }] flops, [llength $links] links between flops of one clock"
+
+# Units to insert: each new flop, a synchronizer's two stages together
+set units {}
+set seconds {}
+foreach inst $new_flops {
+    if {[string match *.stage2* [$inst getName]]} continue
+    set unit [list $inst]
+    if {[string match *.stage1* [$inst getName]]} {
+        set second [$db_block findInst [string map {.stage1 .stage2} [$inst getName]]]
+        if {$second eq "NULL"} { error "[$inst getName] has no second stage" }
+        lappend unit $second
+    }
+    lappend units $unit
+}
+
+# Room in each chain, so that the top segments stay level: the fabric flops go
+# to the chain that holds the fabric segment, and the core flops share the rest
+set fabric_chain -1
+for {set k 0} {$k < $scan_chains} {incr k} {
+    foreach inst [lindex $chains $k] {
+        if {[flop_clock $inst] eq "fabric_clk"} { set fabric_chain $k }
+    }
+}
+set new_count(core_clk) 0
+set new_count(fabric_clk) 0
+foreach inst $new_flops { incr new_count([flop_clock $inst]) }
+set level [expr {([tcl::mathop::+ {*}$lengths] + [llength $new_flops] + $scan_chains - 1) / $scan_chains}]
+set core_level [expr {$level}]
+for {set k 0} {$k < $scan_chains} {incr k} {
+    if {$k == $fabric_chain} {
+        set room($k,fabric_clk) $new_count(fabric_clk)
+        set room($k,core_clk) [expr {max(0, $level - [lindex $lengths $k] - $new_count(fabric_clk))}]
+    } else {
+        set room($k,fabric_clk) 0
+        set room($k,core_clk) [expr {max(0, $level - [lindex $lengths $k])}]
+    }
+}
+
+# Cost of a unit at a link: the wire that it adds from the cell that drives
+# the scan input after the link, a buffer where the link's wire is long
+proc link_cost {unit link} {
+    lassign $link k before after
+    set driver [[[[$after findITerm SI] getNet] getFirstOutput] getInst]
+    set head [centre [lindex $unit 0]]
+    set tail [centre [lindex $unit end]]
+    expr {[distance [centre $driver] $head] + [distance $tail [centre $after]] - [distance [centre $driver] [centre $after]]}
+}
+
+# Nearest links first, within each chain's room
+set offers {}
+foreach unit $units {
+    set clock [flop_clock [lindex $unit 0]]
+    set best_in {}
+    foreach link $links {
+        if {[lindex $link 3] ne $clock} continue
+        set k [lindex $link 0]
+        set cost [link_cost $unit $link]
+        if {![dict exists $best_in $k] || $cost < [lindex [dict get $best_in $k] 0]} {
+            dict set best_in $k [list $cost $link]
+        }
+    }
+    dict for {k entry} $best_in {
+        lappend offers [list [lindex $entry 0] $unit [lindex $entry 1]]
+    }
+}
+set placed {}
+set at_link {}
+foreach offer [lsort -integer -index 0 $offers] {
+    lassign $offer cost unit link
+    set key [[lindex $unit 0] getName]
+    if {[dict exists $placed $key]} continue
+    set k [lindex $link 0]
+    set clock [lindex $link 3]
+    if {$room($k,$clock) < [llength $unit]} continue
+    incr room($k,$clock) -[llength $unit]
+    dict set placed $key $k
+    dict lappend at_link "[[lindex $link 1] getName] [[lindex $link 2] getName]" $unit
+}
+if {[dict size $placed] != [llength $units]} {
+    error "[expr {[llength $units] - [dict size $placed]}] new flops found no room in a chain"
+}
+
+# Splice each link's units in, nearest first from the flop before them
+foreach key [dict keys $at_link] {
+    lassign $key before_name after_name
+    set before [$db_block findInst $before_name]
+    set after [$db_block findInst $after_name]
+    set left [dict get $at_link $key]
+    set order {}
+    set from [centre $before]
+    while {[llength $left]} {
+        set best 0
+        for {set i 1} {$i < [llength $left]} {incr i} {
+            if {[distance $from [centre [lindex [lindex $left $i] 0]]] < [distance $from [centre [lindex [lindex $left $best] 0]]]} {
+                set best $i
+            }
+        }
+        set unit [lindex $left $best]
+        lappend order {*}$unit
+        set from [centre [lindex $unit end]]
+        set left [lreplace $left $best $best]
+    }
+
+    set scan_enable [[$before findITerm SE] getNet]
+    set input [$after findITerm SI]
+    set net [$input getNet]
+    dict set touched [$net getName] $net
+    $input disconnect
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        [$flop findITerm SE] connect $scan_enable
+        set net [output_net [$flop findITerm QN] "eco_progress_scan_[string map {. _ [ _ ] _ \$ _} [$flop getName]]"]
+    }
+    $input connect $net
+    dict set touched [$scan_enable getName] $scan_enable
+}
+
+# The chains again, to check and report them
+set lengths {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set members {}
+    set inst [scan_driver [$first_tile findITerm "scan_in\[$k\]"]]
+    while {$inst ne ""} {
+        if {![string match DLL* [[$inst getMaster] getName]]} { lappend members $inst }
+        set inst [scan_driver [scan_input $inst]]
+    }
+    lappend lengths [llength $members]
+}
+puts "scan eco: [llength $new_flops] new flops stitched; top segments now [join $lengths {, }] flops"
