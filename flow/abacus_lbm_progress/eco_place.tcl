@@ -260,8 +260,12 @@ dict for {inst_name point} $point_of {
 }
 puts [format "eco place: new cells legalized, %.1f um from their first place at most" [expr {double($moved) / $dbu}]]
 
-# Clocks: each new flop joins the nearest leaf net of its own clock's ungated
-# tree; the tree's cells stay as they are
+source flow/abacus_lbm_progress/eco_scan.tcl
+
+# Clocks: each new flop joins the leaf net of the start flop after it in its
+# chain where that leaf is on its own clock's ungated tree, so that the scan
+# step into that flop meets no skew, and else the nearest such leaf net. The
+# tree's cells stay as they are.
 foreach clock {core_clk fabric_clk} {
     set leaves($clock) {}
     foreach net [$db_block getNets] {
@@ -272,20 +276,37 @@ foreach clock {core_clk fabric_clk} {
     }
     if {![llength $leaves($clock)]} { error "no leaf nets of $clock" }
 }
+# The row count and the strip end read the write stream's ready port, so
+# they are port registers, whose clock must arrive with the others: they take
+# the leaf of the write stream's valid register
+set port_leaf [[[register u_writer.u_packer.m_axis_tvalid] findITerm CLK] getNet]
+if {![string match "clknet_leaf_*_core_clk" [$port_leaf getName]]} { error "the write stream's valid register is not on a leaf net" }
+set shared 0
 foreach inst $new_flops {
     set clock [dict get $clock_of [$inst getName]]
-    set best ""
-    foreach leaf $leaves($clock) {
-        lassign $leaf net point
-        set reach [distance $point [centre $inst]]
-        if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $net] }
+    set net ""
+    if {[regexp {^u_writer\.(row\\\[|strip_end)} [$inst getName]]} {
+        set net $port_leaf
+    } elseif {[dict exists $scan_next [$inst getName]]} {
+        set next_net [[[dict get $scan_next [$inst getName]] findITerm CLK] getNet]
+        if {[string match "clknet_leaf_*_$clock" [$next_net getName]]} {
+            set net $next_net
+            incr shared
+        }
     }
-    set net [lindex $best 1]
+    if {$net eq ""} {
+        set best ""
+        foreach leaf $leaves($clock) {
+            lassign $leaf candidate point
+            set reach [distance $point [centre $inst]]
+            if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $candidate] }
+        }
+        set net [lindex $best 1]
+    }
     [$inst findITerm CLK] connect $net
     dict set touched [$net getName] $net
 }
-
-source flow/abacus_lbm_progress/eco_scan.tcl
+puts "eco clock: [llength $new_flops] new flops on leaf nets, $shared of them on the leaf of the start flop after them in the chain"
 
 # Fill the gaps beside the new cells, and route the touched nets again
 restore_fill $fill [fill_masters]

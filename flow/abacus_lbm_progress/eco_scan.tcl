@@ -116,12 +116,19 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 
 # Cost of a unit at a link: the wire that it adds from the cell that drives
 # the scan input after the link, a buffer where the link's wire is long
+# The new flops share the clock of the flop after them, which a flop behind a
+# clock gate cannot give: such a link costs as much as 50 um more
 proc link_cost {unit link} {
-    lassign $link k before after
+    global dbu
+    lassign $link k before after clock
     set driver [[[[$after findITerm SI] getNet] getFirstOutput] getInst]
     set head [centre [lindex $unit 0]]
     set tail [centre [lindex $unit end]]
-    expr {[distance [centre $driver] $head] + [distance $tail [centre $after]] - [distance [centre $driver] [centre $after]]}
+    set cost [expr {[distance [centre $driver] $head] + [distance $tail [centre $after]] - [distance [centre $driver] [centre $after]]}]
+    if {![string match "clknet_leaf_*_$clock" [[[$after findITerm CLK] getNet] getName]]} {
+        set cost [expr {$cost + 50 * $dbu}]
+    }
+    return $cost
 }
 
 # Nearest links first, within each chain's room
@@ -159,6 +166,7 @@ if {[dict size $placed] != [llength $units]} {
 }
 
 # Splice each link's units in, nearest first from the flop before them
+set scan_next {}
 foreach key [dict keys $at_link] {
     lassign $key before_name after_name
     set before [$db_block findInst $before_name]
@@ -191,6 +199,7 @@ foreach key [dict keys $at_link] {
     }
     $input connect $net
     dict set touched [$scan_enable getName] $scan_enable
+    foreach flop $order { dict set scan_next [$flop getName] $after }
 }
 
 # The chains again, to check and report them
