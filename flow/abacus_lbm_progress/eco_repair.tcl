@@ -80,6 +80,25 @@ set status [lock_start_cells]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 12
+# Hold may also need a buffer on a start net: a new sink on a leaf net moves
+# that leaf's clock by a few ps, and a scan step out of a new flop ends on a
+# start flop. Only the nets into endpoints under the margin are opened to
+# repair; opening every start net let repair put 2,231 buffers on 27
+# endpoints. Such buffers are new cells, and no start cell moves.
+set opened {}
+foreach scene {func_FF shift_FF} {
+    set file $reports/5_6_eco_hold_endpoints_$scene.rpt
+    report_checks -scenes $scene -path_delay min -slack_max 10 -group_path_count 1000 -format end > $file
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(\S+/(?:D|SI|SE)) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> pin]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {[llength $net]} { dict set opened [get_full_name $net] $net }
+    }
+    close $stream
+}
+if {[dict size $opened]} { unset_dont_touch [dict values $opened] }
+puts "eco repair: [dict size $opened] start nets into endpoints under the hold margin opened to repair"
 repair_timing -hold -hold_margin 10
 set repairs 0
 foreach inst [$db_block getInsts] {

@@ -91,8 +91,9 @@ foreach inst $new_flops {
     lappend units $unit
 }
 
-# Room in each chain, so that the top segments stay level: the fabric flops go
-# to the chain that holds the fabric segment, and the core flops share the rest
+# Room in each chain, so that the chains stay level: the fabric flops go to the
+# chain that holds the fabric segment, and the core flops are shared out
+# evenly among the others, the shortest segments first
 set fabric_chain -1
 for {set k 0} {$k < $scan_chains} {incr k} {
     foreach inst [lindex $chains $k] {
@@ -102,18 +103,16 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 set new_count(core_clk) 0
 set new_count(fabric_clk) 0
 foreach inst $new_flops { incr new_count([flop_clock $inst]) }
-set level [expr {([tcl::mathop::+ {*}$lengths] + [llength $new_flops] + $scan_chains - 1) / $scan_chains}]
-set core_level [expr {$level}]
+set others {}
 for {set k 0} {$k < $scan_chains} {incr k} {
-    if {$k == $fabric_chain} {
-        set room($k,fabric_clk) $new_count(fabric_clk)
-        set room($k,core_clk) [expr {max(0, $level - [lindex $lengths $k] - $new_count(fabric_clk))}]
-    } else {
-        set room($k,fabric_clk) 0
-        set room($k,core_clk) [expr {max(0, $level - [lindex $lengths $k])}]
-    }
+    set room($k,fabric_clk) [expr {$k == $fabric_chain ? $new_count(fabric_clk) : 0}]
+    set room($k,core_clk) 0
+    if {$k != $fabric_chain} { lappend others [list [lindex $lengths $k] $k] }
 }
-
+set others [lmap entry [lsort -integer -index 0 $others] { lindex $entry 1 }]
+for {set i 0} {$i < $new_count(core_clk)} {incr i} {
+    incr room([lindex $others [expr {$i % [llength $others]}]],core_clk)
+}
 # Cost of a unit at a link: the wire that it adds from the cell that drives
 # the scan input after the link, a buffer where the link's wire is long
 # The new flops share the clock of the flop after them, which a flop behind a
@@ -145,13 +144,13 @@ foreach unit $units {
         }
     }
     dict for {k entry} $best_in {
-        lappend offers [list [lindex $entry 0] $unit [lindex $entry 1]]
+        lappend offers [list [lindex $entry 0] $unit [lindex $entry 1] [llength $unit]]
     }
 }
 set placed {}
 set at_link {}
-foreach offer [lsort -integer -index 0 $offers] {
-    lassign $offer cost unit link
+foreach offer [lsort -integer -decreasing -index 3 [lsort -integer -index 0 $offers]] {
+    lassign $offer cost unit link size
     set key [[lindex $unit 0] getName]
     if {[dict exists $placed $key]} continue
     set k [lindex $link 0]
