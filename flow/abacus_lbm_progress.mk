@@ -24,7 +24,7 @@ progress-sources: $(progress_SRC)/design.json
 # Patched top, synthesized by the base's script as the netlist that the ECO's
 # layout must equal
 progress_RTL = $(addprefix $(progress_SRC)/,$(abacus_lbm_RTL))
-$(progress_DIR)/stamps/synth.hash: STAMP_FILES = $(progress_SRC)/design.json $(progress_PATCHES) tools/synthesis.tcl \
+$(progress_DIR)/stamps/synth.hash: STAMP_FILES = $(progress_RTL) tools/synthesis.tcl \
 	$(abacus_lbm_SDC) $(abacus_lbm_TILE_VIEWS)/collide_tile_ss.lib
 $(progress_DIR)/stamps/synth.hash: STAMP_WORDS = $(abacus_lbm_WORDS) $(abacus_lbm_SYNTH_DONT_USE) \
 	$(abacus_lbm_RTL) $(abacus_lbm_SYNTH_EFFORT) $(abacus_lbm_FAST_VT) $(abacus_lbm_FAST_VT_LIMIT)
