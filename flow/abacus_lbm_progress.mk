@@ -142,3 +142,39 @@ $(progress_DIR)/6_final.gds: $(progress_DIR)/stamps/gds.hash
 progress-final: $(progress_DIR)/6_final.odb
 progress-report: $(progress_DIR)/6_final.spef
 progress-gds: $(progress_DIR)/6_final.gds
+
+# Cells that the ECO added, removed, moved and resized, class by class, against
+# its own targets; and the same count on a copy with one start cell moved,
+# which must fail
+progress-cells: $(abacus_lbm_DIR)/6_final.def $(progress_DIR)/6_final.def
+	@mkdir -p $(progress_DIR)/reports
+	python3 scripts/eco_cells.py --start $(abacus_lbm_DIR)/6_final.def --final $(progress_DIR)/6_final.def \
+		--max-added 1000 --max-removed 100 | tee $(progress_DIR)/reports/eco_cells.txt
+
+progress-cells-fault: $(abacus_lbm_DIR)/6_final.def $(progress_DIR)/6_final.def
+	@mkdir -p $(progress_DIR)/faults
+	perl -pe 's/^(\s*- u_run_control\.busy\S* \S+ \+ PLACED \( )(\d+)/$$1 . ($$2 + 540)/e' $(progress_DIR)/6_final.def \
+		> $(progress_DIR)/faults/moved_cell.def
+	test $$(diff $(progress_DIR)/6_final.def $(progress_DIR)/faults/moved_cell.def | grep -c '^>') -eq 1
+	! python3 scripts/eco_cells.py --start $(abacus_lbm_DIR)/6_final.def --final $(progress_DIR)/faults/moved_cell.def \
+		--max-added 1000 --max-removed 100 > $(progress_DIR)/faults/moved_cell.log
+	grep "check eco_cells miss start cells moved, fill aside: 1 " $(progress_DIR)/faults/moved_cell.log
+
+.PHONY: progress-cells progress-cells-fault
+
+# Pictures of the ECO top: routed, and the middle pockets with the new cells marked
+doc/images/abacus_lbm_progress_routed.png: $(progress_DIR)/6_final.def flow/abacus_lbm/routed_image.tcl
+	@mkdir -p $(@D)
+	$(progress_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1600 \
+	$(VIEWER_WINDOW) flow/abacus_lbm/routed_image.tcl > $(progress_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(progress_DIR)/logs/routed_image.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+doc/images/abacus_lbm_progress_cells.png: $(progress_DIR)/6_final.def $(abacus_lbm_DIR)/6_final.def flow/abacus_lbm_progress/eco_image.tcl
+	@mkdir -p $(@D)
+	$(progress_ENV) FLOW_DEF=$< START_DEF=$(abacus_lbm_DIR)/6_final.def FLOW_IMAGE=$@ IMAGE_WIDTH=800 \
+	$(VIEWER_WINDOW) flow/abacus_lbm_progress/eco_image.tcl > $(progress_DIR)/logs/cells_image.log 2>&1 || { tail -20 $(progress_DIR)/logs/cells_image.log; exit 1; }
+	grep -h "^picture" $(progress_DIR)/logs/cells_image.log
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: progress-images
+progress-images: doc/images/abacus_lbm_progress_routed.png doc/images/abacus_lbm_progress_cells.png

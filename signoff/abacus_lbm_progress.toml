@@ -109,3 +109,22 @@ except = [
     "u_config.progress_*", "u_config.u_progress_acknowledge_sync.*",
 ]
 reason = "release 1.3 is a functional ECO on release 1.2's routed top, which adds cells and keeps every start cell in place; the new registers are new sinks of the clock tree's leaf nets, whose cells stay as they are"
+
+# The ECO's own targets, on the frozen check's figures, which count logic
+# cells and leave fill out: release 1.2's top has 26,573 nets, and 5% of them
+# is 1,328
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1328
