@@ -178,3 +178,17 @@ doc/images/abacus_lbm_progress_cells.png: $(progress_DIR)/6_final.def $(abacus_l
 
 .PHONY: progress-images
 progress-images: doc/images/abacus_lbm_progress_routed.png doc/images/abacus_lbm_progress_cells.png
+
+# The frozen check alone on the first placed ECO database, before any timing
+# work: the configuration with the placed DEF in place of the final one
+$(progress_DIR)/signoff_placed.toml: signoff/abacus_lbm_progress.toml
+	@mkdir -p $(@D)
+	sed 's|^def = "build/abacus_lbm_progress/6_final.def"|def = "$(progress_DIR)/5_4_eco_place.def"|' $< > $@
+	grep -q '^def = "$(progress_DIR)/5_4_eco_place.def"' $@
+
+progress-frozen-placed: $(progress_DIR)/signoff_placed.toml $(progress_DIR)/5_4_eco_place.def
+	signoff run $< --only frozen -v --out $(BUILD)/signoff/abacus_lbm_progress_placed 2>&1 | tee $(progress_DIR)/reports/frozen_placed.log
+	@tail -n 1 $(progress_DIR)/reports/frozen_placed.log | grep -q '^SIGNOFF PARTIAL'
+	@grep -q '^PASS  frozen' $(progress_DIR)/reports/frozen_placed.log
+
+.PHONY: progress-frozen-placed
