@@ -105,8 +105,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # fill cell, and an entry that matches no change fails it.
 except = [
     "u_run_control.drain_last*", "u_run_control.strip_count*", "u_run_control.done*", "u_run_control.progress_*", "u_run_control.u_progress_request_sync.*",
-    "u_writer.rows_last_copy*", "u_writer.row[*", "u_writer.strip_end*",
-    "u_config.progress_*", "u_config.u_progress_acknowledge_sync.*",
+    "u_writer.row[*", "u_writer.strip_end*",
+    "u_config.phase_progress*", "u_config.progress_*", "u_config.u_progress_acknowledge_sync.*",
 ]
 reason = "release 1.3 is a functional ECO on release 1.2's routed top, which adds cells and keeps every start cell in place; the new registers are new sinks of the clock tree's leaf nets, whose cells stay as they are"
 

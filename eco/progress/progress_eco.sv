@@ -1,10 +1,10 @@
 // Run-progress ECO logic
 
 // The ECO's new cells, written against the nets of release 1.2's routed top.
-// A register's output is taken from its QN pin, and a register's next state
-// from its D pin. Each submodule holds the registers of the RTL module of the
-// same instance name, so that the new registers take the patched RTL's names.
-// The outputs *_d replace the D-pin nets named *_d_base.
+// A register's output is taken from its QN pin. Each submodule holds the
+// registers of the RTL module of the same instance name, so that the new
+// registers take the patched RTL's names. The outputs *_d replace the D-pin
+// nets named *_d_base.
 
 module progress_eco (
   input  logic        core_clock,
@@ -43,10 +43,12 @@ module progress_eco (
   input  logic [3:0]  phase_index_n,
   input  logic        control_enable_n,
   input  logic        ready_sync_n,
-  input  logic        pending_d,
-  input  logic        phase_refused_d_base,
+  input  logic        start_pending_n,
+  input  logic        readyout_d_base,
+  input  logic        resp_d_base,
   input  logic [15:0] rdata_d_base,
-  output logic        phase_refused_d,
+  output logic        readyout_d,
+  output logic        resp_d,
   output logic [15:0] rdata_d
 );
 
@@ -101,10 +103,12 @@ module progress_eco (
     .phase_index_n(phase_index_n),
     .control_enable_n(control_enable_n),
     .ready_sync_n(ready_sync_n),
-    .pending_d(pending_d),
-    .phase_refused_d_base(phase_refused_d_base),
+    .start_pending_n(start_pending_n),
+    .readyout_d_base(readyout_d_base),
+    .resp_d_base(resp_d_base),
     .rdata_d_base(rdata_d_base),
-    .phase_refused_d(phase_refused_d),
+    .readyout_d(readyout_d),
+    .resp_d(resp_d),
     .rdata_d(rdata_d),
     .progress_request(progress_request),
     .core_progress_acknowledge(progress_acknowledge),
@@ -126,13 +130,11 @@ module progress_eco_writer (
   output logic        strip_end
 );
 
-  logic [15:0] rows_last_copy;
+  logic [15:0] rows_last;
   logic [15:0] row;
   logic        row_accepted;
 
-  always_ff @(posedge clock) begin
-    rows_last_copy <= ~rows_last_n;
-  end
+  assign rows_last = ~rows_last_n;
 
   assign row_accepted = !m_axis_tvalid_n && m_axis_tready && !m_axis_tlast_n;
 
@@ -141,9 +143,9 @@ module progress_eco_writer (
       row <= '0;
       strip_end <= 1'b0;
     end else begin
-      strip_end <= row_accepted && (row == rows_last_copy);
+      strip_end <= row_accepted && (row == rows_last);
       if (row_accepted) begin
-        row <= (row == rows_last_copy) ? '0 : row + 1'b1;
+        row <= (row == rows_last) ? '0 : row + 1'b1;
       end
     end
   end
@@ -238,10 +240,12 @@ module progress_eco_fabric (
   input  logic [3:0]  phase_index_n,
   input  logic        control_enable_n,
   input  logic        ready_sync_n,
-  input  logic        pending_d,
-  input  logic        phase_refused_d_base,
+  input  logic        start_pending_n,
+  input  logic        readyout_d_base,
+  input  logic        resp_d_base,
   input  logic [15:0] rdata_d_base,
-  output logic        phase_refused_d,
+  output logic        readyout_d,
+  output logic        resp_d,
   output logic [15:0] rdata_d,
   output logic        progress_request,
   input  logic        core_progress_acknowledge,
@@ -254,12 +258,14 @@ module progress_eco_fabric (
   localparam logic [3:0] INDEX_STATUS = 4'd1;
   localparam logic [3:0] INDEX_PROGRESS = 4'd10;
 
-  logic        capture;
-  logic        progress_read_address;
+  logic        address_progress;
+  logic        phase_progress;
+  logic        progress_read;
   logic [3:0]  phase_index;
   logic        decide;
   logic        start_write;
   logic        read_taken;
+  logic        progress_taken;
   logic        progress_acknowledge_sync;
   logic        progress_acknowledge_last;
   logic        progress_take;
@@ -272,12 +278,17 @@ module progress_eco_fabric (
   logic        progress_shown;
   logic [15:0] read_extra;
 
-  // Accept a word read of PROGRESS in the address phase: clear the refusal
-  // that the unmapped offset gave
-  assign capture = bus_reset_n && !ahb_readyout_n && ahb_sel && ahb_trans1 && ahb_ready;
-  assign progress_read_address = (ahb_addr[7:6] == 2'b00) && (ahb_addr[1:0] == 2'b00)
-                                 && (ahb_addr[5:2] == INDEX_PROGRESS) && (ahb_size == 3'd2) && !ahb_write;
-  assign phase_refused_d = phase_refused_d_base && !(capture && progress_read_address);
+  // Note a word read of PROGRESS in the address phase
+  assign address_progress = (ahb_addr[7:6] == 2'b00) && (ahb_addr[1:0] == 2'b00)
+                            && (ahb_addr[5:2] == INDEX_PROGRESS) && (ahb_size == 3'd2) && !ahb_write;
+
+  always_ff @(posedge clock) begin
+    if (!bus_reset_n) begin
+      phase_progress <= 1'b0;
+    end else if (!ahb_readyout_n && ahb_sel && ahb_trans1 && ahb_ready) begin
+      phase_progress <= address_progress;
+    end
+  end
 
   // Decision edge of a transfer, and a write that sets ENABLE
   assign phase_index = ~phase_index_n;
@@ -285,6 +296,8 @@ module progress_eco_fabric (
   assign start_write = decide && !phase_write_n && phase_refused_n && (phase_index == INDEX_CONTROL)
                        && ahb_wdata0 && control_enable_n && !ready_sync_n;
   assign read_taken = decide && phase_write_n && phase_refused_n;
+  assign progress_read = phase_progress && phase_write_n;
+  assign progress_taken = decide && progress_read;
 
   // Request and copy
   synchronizer #(.WIDTH(1)) u_progress_acknowledge_sync (
@@ -307,7 +320,6 @@ module progress_eco_fabric (
     end
   end
 
-  // Out of reset the start flag's D pin is its next value
   always_ff @(posedge clock) begin
     if (reset) begin
       progress_request <= 1'b0;
@@ -327,25 +339,27 @@ module progress_eco_fabric (
       end else if (progress_take && progress_fresh) begin
         progress_stale <= 1'b0;
         progress_fresh <= 1'b0;
-      end else if (progress_stale && !pending_d && (progress_acknowledge_sync == progress_request)) begin
+      end else if (progress_stale && start_pending_n && (progress_acknowledge_sync == progress_request)) begin
         progress_fresh <= 1'b1;
       end
     end
   end
 
-  // Add STATUS[4], the word's BUSY and PROGRESS to the read data
+  // Accept a read of PROGRESS: OKAY in place of ERROR, and its word in place
+  // of the read data. Add STATUS[4] and the word's BUSY to a read of STATUS.
   assign progress_shown = progress_valid && !progress_stale;
+  assign readyout_d = readyout_d_base || progress_taken;
+  assign resp_d = resp_d_base && !progress_taken;
 
   always_comb begin
     read_extra = '0;
     if (phase_index == INDEX_STATUS) begin
       read_extra[0] = !progress_valid || progress_busy;
       read_extra[4] = progress_shown && progress_done;
-    end else if (phase_index == INDEX_PROGRESS) begin
-      read_extra = progress_shown ? progress_strips : '0;
     end
   end
 
-  assign rdata_d = rdata_d_base | (read_taken ? read_extra : '0);
+  assign rdata_d = progress_taken ? (progress_shown ? progress_strips : '0)
+                                  : (rdata_d_base | (read_taken ? read_extra : '0));
 
 endmodule

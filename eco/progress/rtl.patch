@@ -82,7 +82,23 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
    localparam logic [7:0] WIDTH_MIN = 8'(2 * DEPTH + 1);
    localparam logic [7:0] WIDTH_MAX = 8'(MAX_WIDTH);
  
-@@ -83,6 +91,20 @@
+@@ -57,12 +65,15 @@
+   logic [3:0]            address_index;
+   logic                  address_mapped;
+   logic                  address_refused;
++  logic                  address_progress;
+ 
+   // Data phase
+   logic                  waiting;
+   logic                  decide;
+   logic                  phase_write;
+   logic                  phase_refused;
++  logic                  phase_progress;
++  logic                  progress_read;
+   logic [3:0]            phase_index;
+   logic                  write_control;
+   logic                  write_config;
+@@ -83,6 +94,20 @@
    logic                  pending_next;
    logic                  busy_read;
  
@@ -103,21 +119,39 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
    // Register values after this cycle's write
    logic                  enable_next;
    logic [OMEGA_BITS-1:0] omega_next;
-@@ -127,10 +149,11 @@
-   assign address_phase = ahb_sel && ahb_trans[1] && ahb_ready;
-   assign address_index = ahb_addr[5:2];
-   assign address_mapped = (ahb_addr[7:6] == 2'b00) && (ahb_addr[1:0] == 2'b00)
--                          && (address_index <= INDEX_DEPTH);
-+                          && (address_index <= INDEX_PROGRESS);
+@@ -131,16 +156,22 @@
    assign address_refused = (ahb_size != 3'd2) || !address_mapped
                             || (ahb_write && (address_index == INDEX_STATUS
--                                             || address_index == INDEX_DEPTH));
-+                                             || address_index == INDEX_DEPTH
-+                                             || address_index == INDEX_PROGRESS));
+                                              || address_index == INDEX_DEPTH));
++  // A word read of PROGRESS is noted beside the refusal that the release 1.2
++  // decode still gives it, and lifts that refusal in the data phase
++  assign address_progress = (ahb_addr[7:6] == 2'b00) && (ahb_addr[1:0] == 2'b00)
++                            && (address_index == INDEX_PROGRESS) && (ahb_size == 3'd2) && !ahb_write;
  
    // Hold the address phase of a sampled transfer
    always_ff @(posedge clock) begin
-@@ -166,6 +189,7 @@
+     if (!bus_reset_n) begin
+       phase_write <= 1'b0;
+       phase_refused <= 1'b0;
++      phase_progress <= 1'b0;
+       phase_index <= '0;
+     end else if (ahb_readyout && address_phase) begin
+       phase_write <= ahb_write;
+       phase_refused <= address_refused;
++      phase_progress <= address_progress;
+       phase_index <= address_index;
+     end
+   end
+@@ -159,13 +190,15 @@
+   assign write_count = write_config && (phase_index == INDEX_ROWS || phase_index == INDEX_STRIPS);
+   assign busy_read = busy_sync || start_pending;
+ 
+-  assign refused = phase_refused
++  assign progress_read = phase_progress && !phase_write;
++  assign refused = (phase_refused && !progress_read)
+                    || (write_config && (control_enable || busy_read))
+                    || (write_width && (ahb_wdata[7:0] < WIDTH_MIN || ahb_wdata[7:0] > WIDTH_MAX))
+                    || (write_count && ahb_wdata[15:0] == '0)
                     || (write_control && ahb_wdata[0] && !control_enable && !ready_sync)
                     || (write_control && !ahb_wdata[0] && start_pending);
    assign commit = decide && phase_write && !refused;
@@ -125,7 +159,7 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
  
    // Step the response: idle, wait, ERROR first cycle, ERROR second cycle
    always_ff @(posedge clock) begin
-@@ -235,7 +259,7 @@
+@@ -235,7 +268,7 @@
    // acknowledges its decision or READY falls with a core reset
    always_comb begin
      pending_next = start_pending;
@@ -134,7 +168,7 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
        pending_next = 1'b1;
      end else if ((acknowledge_sync != acknowledge_last) || (ready_last && !ready_sync)) begin
        pending_next = 1'b0;
-@@ -252,12 +276,71 @@
+@@ -252,12 +285,71 @@
      end
    end
  
@@ -164,8 +198,8 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
 +  end
 +
 +  // Hide the word from the write that sets ENABLE until one requested after
-+  // the core took the start has arrived, so that no value of the previous run
-+  // shows in the new one
++  // the start flag fell, when the core had taken the start, has arrived, so
++  // that no value of the previous run shows in the new one
 +  always_ff @(posedge clock) begin
 +    if (!reset_n) begin
 +      progress_request <= 1'b0;
@@ -185,7 +219,7 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
 +      end else if (progress_take && progress_fresh) begin
 +        progress_stale <= 1'b0;
 +        progress_fresh <= 1'b0;
-+      end else if (progress_stale && !pending_next && (progress_acknowledge_sync == progress_request)) begin
++      end else if (progress_stale && !start_pending && (progress_acknowledge_sync == progress_request)) begin
 +        progress_fresh <= 1'b1;
 +      end
 +    end
@@ -207,14 +241,15 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
        INDEX_OMEGA: read_value[OMEGA_BITS-1:0] = config_omega;
        INDEX_RHO_IN: read_value[POP_BITS-1:0] = config_rho_in;
        INDEX_UX_IN: read_value[POP_BITS-1:0] = config_ux_in;
-@@ -266,6 +349,7 @@
-       INDEX_ROWS: read_value[15:0] = config_rows;
-       INDEX_STRIPS: read_value[15:0] = config_strips;
-       INDEX_DEPTH: read_value[3:0] = 4'(DEPTH);
-+      INDEX_PROGRESS: read_value[15:0] = progress_shown ? progress_strips : '0;
-       default: begin
-       end
-     endcase
+@@ -275,7 +367,7 @@
+     if (!bus_reset_n) begin
+       ahb_rdata <= '0;
+     end else if (decide && !phase_write && !refused) begin
+-      ahb_rdata <= read_value;
++      ahb_rdata <= progress_read ? 32'(progress_shown ? progress_strips : 16'd0) : read_value;
+     end else begin
+       ahb_rdata <= '0;
+     end
 diff -ruN a/rtl/output_writer.sv b/rtl/output_writer.sv
 --- a/rtl/output_writer.sv
 +++ b/rtl/output_writer.sv
@@ -239,18 +274,14 @@ diff -ruN a/rtl/output_writer.sv b/rtl/output_writer.sv
    // Write stream
    output logic [STREAM_BITS-1:0]  m_axis_tdata,
    output logic [STREAM_BYTES-1:0] m_axis_tkeep,
-@@ -157,6 +161,29 @@
+@@ -157,6 +161,25 @@
  
    assign idle = (stored == '0) && !write_enable && !read_valid && packer_idle;
  
-+  // Count the rows accepted on the write stream within the strip
-+  logic [15:0] rows_last_copy;
++  // Count the rows accepted on the write stream within the strip. H-1 comes
++  // from the run control's register, which holds still through the run.
 +  logic [15:0] row;
 +  logic        row_accepted;
-+
-+  always_ff @(posedge clock) begin
-+    rows_last_copy <= rows_last;
-+  end
 +
 +  assign row_accepted = m_axis_tvalid && m_axis_tready && m_axis_tlast;
 +
@@ -259,9 +290,9 @@ diff -ruN a/rtl/output_writer.sv b/rtl/output_writer.sv
 +      row <= '0;
 +      strip_end <= 1'b0;
 +    end else begin
-+      strip_end <= row_accepted && (row == rows_last_copy);
++      strip_end <= row_accepted && (row == rows_last);
 +      if (row_accepted) begin
-+        row <= (row == rows_last_copy) ? '0 : row + 1'b1;
++        row <= (row == rows_last) ? '0 : row + 1'b1;
 +      end
 +    end
 +  end

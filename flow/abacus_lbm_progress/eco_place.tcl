@@ -99,8 +99,9 @@ set taps [dict create \
     phase_refused_n {qn u_config.phase_refused} \
     control_enable_n {qn u_config.control_enable} \
     ready_sync_n {qn {u_config.u_status_sync.stage2[0]}} \
-    pending_d {d u_config.start_pending} \
-    phase_refused_d_base {d u_config.phase_refused}]
+    start_pending_n {qn u_config.start_pending} \
+    readyout_d_base {d u_config.ahb_readyout} \
+    resp_d_base {d u_config.ahb_resp}]
 for {set i 0} {$i < 16} {incr i} {
     dict set taps "rows_last_n\[$i\]" [list qn "u_run_control.rows_last\[$i\]"]
     dict set taps "run_strips_n\[$i\]" [list qn "u_run_control.run_strips\[$i\]"]
@@ -117,9 +118,10 @@ for {set i 0} {$i < 8} {incr i} {
     dict set taps "ahb_addr\[$i\]" [list port "ahb_addr\[$i\]"]
 }
 set unanchored {core_reset fabric_reset bus_reset_n}
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Outputs of the ECO logic replace the D-pin nets of these registers
-set inserted [dict create phase_refused_d u_config.phase_refused]
+set inserted [dict create readyout_d u_config.ahb_readyout resp_d u_config.ahb_resp]
 for {set i 0} {$i < 16} {incr i} {
     dict set inserted "rdata_d\[$i\]" "u_config.ahb_rdata\[$i\]"
 }
@@ -128,6 +130,7 @@ for {set i 0} {$i < 16} {incr i} {
 global_route -start_incremental
 set net_of {}
 set anchor_of {}
+set tap_buffers {}
 set touched {}
 set clock_ports {core_clock core_clk fabric_clock fabric_clk}
 foreach entry $eco_ports {
@@ -136,13 +139,30 @@ foreach entry $eco_ports {
     if {$direction eq "input"} {
         if {![dict exists $taps $name]} { error "ECO input $name has no tap" }
         lassign [tap [dict get $taps $name]] net source
-        dict set net_of $name $net
         dict set touched [$net getName] $net
         if {$name ni $unanchored} { dict set anchor_of $name [centre $source] }
+        if {![regexp {^(ahb_|bus_reset_n|m_axis_)} $name]} {
+            dict set net_of $name $net
+            continue
+        }
+        # Take a tap of a port, or of a register that drives one, through a
+        # buffer beside its source, so that the port's path carries one small
+        # load more and the ECO's wires hang on the buffer
+        set label [string trim [string map {[ _ ] {}} $name] _]
+        set buffer [odb::dbInst_create $db_block $tap_master "eco_progress_tap_$label"]
+        dict set new_names [$buffer getName] 1
+        [$buffer findITerm A] connect $net
+        set tapped [odb::dbNet_create $db_block "eco_progress_tap_$label"]
+        [$buffer findITerm Y] connect $tapped
+        $buffer setLocation {*}[centre $source]
+        $buffer setPlacementStatus PLACED
+        lappend tap_buffers $buffer
+        dict set net_of $name $tapped
     } else {
         if {![dict exists $inserted $name]} { error "ECO output $name replaces no D pin" }
         set net [odb::dbNet_create $db_block "eco_progress_[string map {[ _ ] {}} $name]"]
         dict set net_of $name $net
+        dict set anchor_of $name [centre [register [dict get $inserted $name]]]
     }
 }
 
@@ -193,7 +213,9 @@ dict for {name register_name} $inserted {
 
 # First places: each new register beside a register of the module that it
 # joins, and each gate at the mean of its anchors and of the other new cells
-# that it shares a net with, repeated until the places settle
+# that it shares a net with, repeated until the places settle. A gate ahead of
+# a start register's D pin is held beside that register, since it sits on the
+# register's own paths.
 set homes [dict create u_writer u_writer.u_packer.m_axis_tvalid u_run_control u_run_control.busy \
     u_config u_config.start_pending]
 set point_of {}
@@ -224,10 +246,11 @@ for {set pass 0} {$pass < 40} {incr pass} {
         set count 0
         foreach net_name $nets {
             if {[dict exists $anchor_of $net_name]} {
+                set weight [expr {[dict exists $inserted $net_name] ? 50 : 2}]
                 lassign [dict get $anchor_of $net_name] x y
-                set sx [expr {$sx + 2 * $x}]
-                set sy [expr {$sy + 2 * $y}]
-                incr count 2
+                set sx [expr {$sx + $weight * $x}]
+                set sy [expr {$sy + $weight * $y}]
+                incr count $weight
             }
             foreach other [dict get $sharers $net_name] {
                 if {$other eq $inst_name} continue
@@ -262,34 +285,46 @@ puts [format "eco place: new cells legalized, %.1f um from their first place at 
 
 source flow/abacus_lbm_progress/eco_scan.tcl
 
-# Clocks: each new flop joins the leaf net of the start flop after it in its
-# chain where that leaf is on its own clock's ungated tree, so that the scan
-# step into that flop meets no skew, and else the nearest such leaf net. The
-# tree's cells stay as they are.
+# Clocks: each new flop joins a leaf net of its own clock's ungated tree that
+# clocks flops more than clock gates and no macro, at most eight new ones a
+# leaf: a leaf that feeds clock gates or macros stands ahead of the registers,
+# and each new sink delays its leaf a little. It takes the leaf of the start flop after it in its chain
+# where it can, so that the scan step into that flop meets no skew, and else
+# the nearest. The tree's cells stay as they are.
 foreach clock {core_clk fabric_clk} {
     set leaves($clock) {}
     foreach net [$db_block getNets] {
         if {![string match "clknet_leaf_*_$clock" [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        lappend leaves($clock) [list $net [centre [$driver getInst]]]
+        set flops 0
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK"} {
+                set others 1000
+                break
+            }
+            if {[string match SDFH* [$master getName]]} { incr flops } else { incr others }
+        }
+        if {$flops > $others} { lappend leaves($clock) [list $net [centre [$driver getInst]]] }
     }
-    if {![llength $leaves($clock)]} { error "no leaf nets of $clock" }
+    if {![llength $leaves($clock)]} { error "no leaf net of $clock clocks flops mostly" }
 }
-# The row count and the strip end read the write stream's ready port, so
-# they are port registers, whose clock must arrive with the others: they take
-# the leaf of the write stream's valid register
-set port_leaf [[[register u_writer.u_packer.m_axis_tvalid] findITerm CLK] getNet]
-if {![string match "clknet_leaf_*_core_clk" [$port_leaf getName]]} { error "the write stream's valid register is not on a leaf net" }
+set joined {}
+proc leaf_room {net} {
+    global joined
+    expr {![dict exists $joined [$net getName]] || [dict get $joined [$net getName]] < 8}
+}
 set shared 0
+set farthest 0
 foreach inst $new_flops {
     set clock [dict get $clock_of [$inst getName]]
     set net ""
-    if {[regexp {^u_writer\.(row\\\[|strip_end)} [$inst getName]]} {
-        set net $port_leaf
-    } elseif {[dict exists $scan_next [$inst getName]]} {
+    if {[dict exists $scan_next [$inst getName]]} {
         set next_net [[[dict get $scan_next [$inst getName]] findITerm CLK] getNet]
-        if {[string match "clknet_leaf_*_$clock" [$next_net getName]]} {
+        if {[lsearch -exact -index 0 $leaves($clock) $next_net] >= 0 && [leaf_room $next_net]} {
             set net $next_net
             incr shared
         }
@@ -298,15 +333,21 @@ foreach inst $new_flops {
         set best ""
         foreach leaf $leaves($clock) {
             lassign $leaf candidate point
+            if {![leaf_room $candidate]} continue
             set reach [distance $point [centre $inst]]
             if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $candidate] }
         }
+        if {$best eq ""} { error "no leaf of $clock has room for [$inst getName]" }
         set net [lindex $best 1]
     }
     [$inst findITerm CLK] connect $net
+    set driver [[$net getFirstOutput] getInst]
+    set farthest [expr {max($farthest, [distance [centre $driver] [centre $inst]])}]
+    dict incr joined [$net getName]
     dict set touched [$net getName] $net
 }
-puts "eco clock: [llength $new_flops] new flops on leaf nets, $shared of them on the leaf of the start flop after them in the chain"
+puts [format "eco clock: %d new flops on %d leaf nets, %d of them on the leaf of the start flop after them in the chain, %.1f um from the leaf buffer at most" \
+    [llength $new_flops] [dict size $joined] $shared [expr {double($farthest) / $dbu}]]
 
 # Fill the gaps beside the new cells, and route the touched nets again
 restore_fill $fill [fill_masters]

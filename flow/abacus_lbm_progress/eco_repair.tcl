@@ -19,7 +19,7 @@ proc new_endpoints {} {
     global db_block new_names
     set pins {}
     foreach inst [$db_block getInsts] {
-        if {![is_new $inst] && ![string match "*.ahb_rdata*" [$inst getName]] && ![string match "*.phase_refused\$*" [$inst getName]]} continue
+        if {![is_new $inst] && ![string match "*.ahb_rdata*" [$inst getName]] && ![string match "*.ahb_readyout\$*" [$inst getName]] && ![string match "*.ahb_resp\$*" [$inst getName]]} continue
         set d [$inst findITerm D]
         if {$d eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
         lappend pins [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == D"]

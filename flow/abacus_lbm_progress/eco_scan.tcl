@@ -103,16 +103,16 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 set new_count(core_clk) 0
 set new_count(fabric_clk) 0
 foreach inst $new_flops { incr new_count([flop_clock $inst]) }
-set others {}
+# Each other chain takes at least two and at most 13 core flops, nearest
+# links first, so that no chain ends more than 1% longer than another: the
+# fabric chain's share lengthens it most
+set least 2
+set most 13
 for {set k 0} {$k < $scan_chains} {incr k} {
     set room($k,fabric_clk) [expr {$k == $fabric_chain ? $new_count(fabric_clk) : 0}]
-    set room($k,core_clk) 0
-    if {$k != $fabric_chain} { lappend others [list [lindex $lengths $k] $k] }
+    set room($k,core_clk) [expr {$k == $fabric_chain ? 0 : $most}]
 }
-set others [lmap entry [lsort -integer -index 0 $others] { lindex $entry 1 }]
-for {set i 0} {$i < $new_count(core_clk)} {incr i} {
-    incr room([lindex $others [expr {$i % [llength $others]}]],core_clk)
-}
+
 # Cost of a unit at a link: the wire that it adds from the cell that drives
 # the scan input after the link, a buffer where the link's wire is long
 # The new flops share the clock of the flop after them, which a flop behind a
@@ -149,7 +149,25 @@ foreach unit $units {
 }
 set placed {}
 set at_link {}
-foreach offer [lsort -integer -decreasing -index 3 [lsort -integer -index 0 $offers]] {
+set ordered_first {}
+set ordered [lsort -integer -decreasing -index 3 [lsort -integer -index 0 $offers]]
+
+# The least share of each core chain first, then the rest by cost
+set first {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    if {$k == $fabric_chain} continue
+    set taken 0
+    foreach offer $ordered {
+        lassign $offer cost unit link size
+        if {$taken >= $least} break
+        if {[lindex $link 0] != $k || [lindex $link 3] ne "core_clk" || $size != 1} continue
+        if {[dict exists $first [[lindex $unit 0] getName]]} continue
+        dict set first [[lindex $unit 0] getName] 1
+        lappend ordered_first $offer
+        incr taken
+    }
+}
+foreach offer [concat $ordered_first $ordered] {
     lassign $offer cost unit link size
     set key [[lindex $unit 0] getName]
     if {[dict exists $placed $key]} continue
