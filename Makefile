@@ -230,6 +230,7 @@ help:
 	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"
 	@echo "make handoff | handoff-check | handoff-faults   hand-off views of both levels, their readback, its fault runs"
 -include flow/abacus_lbm_progress.mk
+-include flow/abacus_lbm_progress_checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
 include flow/cells.mk

@@ -7,6 +7,10 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Name of the run that made the final layouts, for the manifest
 HANDOFF_RUN ?= $(abspath $(BUILD))
+# Folders of each level's final files: the tile as built, the top after the
+# run-progress ECO
+collide_tile_HANDOFF_DIR ?= $(collide_tile_DIR)
+abacus_lbm_HANDOFF_DIR ?= $(progress_DIR)
 
 # The tile's final stage writes its parasitics beside its database
 $(collide_tile_DIR)/6_final.spef: $(collide_tile_DIR)/6_final.odb
@@ -25,11 +29,11 @@ $(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v .spef 
 	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 
 # Final files as the flow wrote them
-$(HANDOFF)/$(1)/$(1).gds: $$($(1)_DIR)/6_final.gds
+$(HANDOFF)/$(1)/$(1).gds: $$($(1)_HANDOFF_DIR)/6_final.gds
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1).v: $$($(1)_DIR)/6_final.v
+$(HANDOFF)/$(1)/$(1).v: $$($(1)_HANDOFF_DIR)/6_final.v
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1).spef: $$($(1)_DIR)/6_final.spef
+$(HANDOFF)/$(1)/$(1).spef: $$($(1)_HANDOFF_DIR)/6_final.spef
 	$$(handoff_copy)
 $(HANDOFF)/$(1)/$(1)_func.sdc: $$($(1)_SDC)
 	$$(handoff_copy)
@@ -37,9 +41,9 @@ $(HANDOFF)/$(1)/$(1)_shift.sdc: $$($(1)_SHIFT_SDC)
 	$$(handoff_copy)
 
 # Abstract and netlist with supplies
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pg.v &: $$($(1)_DIR)/6_final.odb scripts/handoff_layout.tcl
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pg.v &: $$($(1)_HANDOFF_DIR)/6_final.odb scripts/handoff_layout.tcl
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/logs
-	FLOW_INPUT=$$($(1)_DIR)/6_final.odb HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef HANDOFF_PG_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v \
+	FLOW_INPUT=$$($(1)_HANDOFF_DIR)/6_final.odb HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef HANDOFF_PG_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v \
 	$$(LAYOUT) scripts/handoff_layout.tcl > $(HANDOFF_WORK)/logs/$(1)_layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/$(1)_layout.log; exit 1; }
 	grep -h "^handoff: " $(HANDOFF_WORK)/logs/$(1)_layout.log
 
@@ -49,12 +53,12 @@ $(HANDOFF_WORK)/$(1)_view.sdc: $$($(1)_SDC)
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF_WORK)/$(1)_%_ports.txt: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef \
+$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF_WORK)/$(1)_%_ports.txt: $$($(1)_HANDOFF_DIR)/6_final.odb $$($(1)_HANDOFF_DIR)/6_final.spef \
 		$(HANDOFF_WORK)/$(1)_view.sdc scripts/handoff_timing.tcl $$($(1)_SETUP) $(2) \
 		| $$(foreach corner,$(KIT_CORNERS),$$(call kit_liberty,$$(corner),$$($(1)_VTS)))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/logs
 	$$($(1)_ENV) FLOW_CORNERS=$$(shell echo $$* | tr a-z A-Z) FLOW_SDC=$(HANDOFF_WORK)/$(1)_view.sdc HANDOFF_SDC=$$($(1)_SDC) \
-	FLOW_INPUT=$$($(1)_DIR)/6_final.odb HANDOFF_SPEF=$$($(1)_DIR)/6_final.spef HANDOFF_LIBERTY=$(HANDOFF)/$(1)/$(1)_$$*.lib \
+	FLOW_INPUT=$$($(1)_HANDOFF_DIR)/6_final.odb HANDOFF_SPEF=$$($(1)_HANDOFF_DIR)/6_final.spef HANDOFF_LIBERTY=$(HANDOFF)/$(1)/$(1)_$$*.lib \
 	HANDOFF_PORTS=$(HANDOFF_WORK)/$(1)_$$*_ports.txt \
 	$$(LAYOUT) scripts/handoff_timing.tcl > $(HANDOFF_WORK)/logs/$(1)_$$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/$(1)_$$*.log; exit 1; }
 	grep -h "^handoff: " $(HANDOFF_WORK)/logs/$(1)_$$*.log
@@ -65,7 +69,8 @@ $(eval $(call handoff_level,collide_tile))
 $(eval $(call handoff_level,abacus_lbm,$(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST) $(abacus_lbm_MACRO_LIB)))
 
 # Feed points of the top's mesh, which the chip's bumps must meet. The
-# floorplan writes them beside its database.
+# floorplan writes them beside its database. The ECO keeps the base's mesh, so
+# they come from the base's floorplan.
 abacus_lbm_HANDOFF_VIEWS += $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml
 $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml: $(abacus_lbm_DIR)/2_floorplan.odb
 	@mkdir -p $(@D)
@@ -74,8 +79,13 @@ $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml: $(abacus_lbm_DIR)/2_floorplan
 
 # Manifest: every view checked, listed with its checksum, the commit and the
 # run. It is written again on every call, so that it names the checkout as it is.
+# The manifest looks for each level's database in <build>/<level>, so a folder
+# of links stands in for the build folder and leads the top to its ECO's files.
+HANDOFF_LAYOUTS := $(HANDOFF_WORK)/layouts
 $(HANDOFF)/manifest.toml: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_VIEWS)) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --build $(BUILD) --run '$(HANDOFF_RUN)' \
+	@mkdir -p $(HANDOFF_LAYOUTS)
+	@$(foreach level,$(HANDOFF_LEVELS),ln -sfn $(abspath $($(level)_HANDOFF_DIR)) $(HANDOFF_LAYOUTS)/$(level) &&) true
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --build $(HANDOFF_LAYOUTS) --run '$(HANDOFF_RUN)' \
 		--levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --feed-points abacus_lbm
 
 .PHONY: handoff handoff-check
@@ -224,10 +234,10 @@ handoff-faults: $(HANDOFF)/manifest.toml | $(foreach corner,SS FF,$(call kit_lib
 	@echo "Bad views made"
 
 	$(call handoff_fault,empty_view,abacus_lbm/abacus_lbm_ff.lib: empty,\
-		python3 scripts/handoff_manifest.py --handoff $(HANDOFF_FAULTS)/empty_view --work $(HANDOFF_WORK) --build $(BUILD) \
+		python3 scripts/handoff_manifest.py --handoff $(HANDOFF_FAULTS)/empty_view --work $(HANDOFF_WORK) --build $(HANDOFF_LAYOUTS) \
 			--run fault --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --feed-points abacus_lbm)
 	$(call handoff_fault,corner_header,abacus_lbm/abacus_lbm_ff.lib: header comment does not name corner FF,\
-		python3 scripts/handoff_manifest.py --handoff $(HANDOFF_FAULTS)/corner_header --work $(HANDOFF_WORK) --build $(BUILD) \
+		python3 scripts/handoff_manifest.py --handoff $(HANDOFF_FAULTS)/corner_header --work $(HANDOFF_WORK) --build $(HANDOFF_LAYOUTS) \
 			--run fault --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --feed-points abacus_lbm)
 	$(call handoff_fault,lost_pin,^check handoff_abacus_lbm_lef_pins miss .* 1 missing \(result_bus_in\[100\]\),\
 		$(call handoff_fault_readback,lost_pin,abacus_lbm,))
