@@ -438,3 +438,70 @@ covers it.
        and unwritten macro words never reach a tag or a control output,
        because flush rows are forced to halo.
      - Four-state runs of every test, the four-state check after reset
+
+Review of the run-progress change
+---------------------------------
+
+The plan's run-progress change (PROGRESS and STATUS[4] DONE, release 1.3) was
+reviewed before design work against the requirements, the plan and the
+released interface and RTL. The runs named below are those of the patched
+bench (``eco/progress/bench.patch``); ``tb/README.rst`` in the patched copy
+describes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - At a normal end BUSY falls and DONE rises in one core edge, but BUSY
+       reaches STATUS through its own two-flop synchronizer while DONE needs
+       the next handshake. Reads over about five fabric edges return BUSY 0
+       and DONE 0, which a driver takes for a failed run. The same follows a
+       fabric reset after a finished run.
+     - Serious
+     - BUSY travels in the held word with DONE and the count, and the word's
+       BUSY also covers the cycle after the drain ends, in which DONE is set.
+       STATUS.BUSY reads 1 while a start is pending, the synchronized BUSY is
+       1 or the word's BUSY is 1, and after a fabric reset until the first
+       word arrives.
+     - ``run_end`` (back-to-back STATUS reads across each run's end, the
+       fabric clock's phase swept), ``first_word`` (reads at every edge from
+       R+2 to R+12 after a fabric reset)
+   * - E2
+     - A new run shows the previous run's DONE and count for about ten fabric
+       cycles, and then PROGRESS falls to 0, a decrease within the run.
+     - Serious
+     - From the decision edge of a write that sets ENABLE, DONE and PROGRESS
+       read 0 until a word requested after the fabric side saw the start
+       acknowledged has arrived.
+     - ``restart`` (back-to-back runs and a refused start, STATUS and
+       PROGRESS read at every edge from B+2)
+   * - E3
+     - A core reset that clears the held word just before the fabric side's
+       load can give a copy of DONE 1 with a count of 4 or 0, or a metastable
+       copy, and a reset acknowledge makes a change that no request asked
+       for.
+     - Serious
+     - The held word, the acknowledge and the core's request synchronizer
+       take no core reset. The run control clears DONE and the count, and
+       the next ordinary handshake carries the zeros.
+     - The bench's assertion that the held word is static from each
+       acknowledge change until the fabric side's next load;
+       ``handshake_reset`` (core reset swept over every cycle of the loop,
+       each read checked against the values the core held); the four-state
+       check after reset
+   * - E4
+     - The frozen check fails the first edit: the address decoder's change
+       replaces a gate, and new cells displace fill.
+     - Moderate
+     - The ECO adds gates ahead of the D pins of ``phase_refused`` and
+       ``ahb_rdata[15:0]`` and removes no start cell. The frozen check counts
+       no fill cell, and an ``except`` entry that matches no change fails it,
+       so the displaced fill needs no entry.
+     - ``make progress-frozen-placed``: the frozen check alone on the first
+       placed ECO database, before any timing work

@@ -54,11 +54,11 @@ The registers are 32 bits wide at word addresses on ``fabric_clk``. Only word
 transfers (``ahb_size`` = 2) are accepted. Fields not listed read zero and are
 ignored on write.
 
-=======  =========  ======  ===========  =======================================================
+=======  =========  ======  ===========  =================================================================
 Offset   Name       Access  Reset        Fields
-=======  =========  ======  ===========  =======================================================
+=======  =========  ======  ===========  =================================================================
 0x00     CONTROL    RW      0            [0] ENABLE
-0x04     STATUS     RO      0x1          [0] BUSY, [1] CONFIG_ERROR, [2] READY, [3] FRAME_ERROR
+0x04     STATUS     RO      0x1          [0] BUSY, [1] CONFIG_ERROR, [2] READY, [3] FRAME_ERROR, [4] DONE
 0x08     OMEGA      RW      0x800        [11:0] relaxation rate, 11 fraction bits
 0x0C     RHO_IN     RW      0            [15:0] inlet density deviation, Q1.14
 0x10     UX_IN      RW      0            [15:0] inlet velocity x, Q1.14
@@ -67,22 +67,54 @@ Offset   Name       Access  Reset        Fields
 0x1C     ROWS       RW      1            [15:0] strip height H, 1 to 65535
 0x20     STRIPS     RW      1            [15:0] strips in a run, 1 to 65535
 0x24     DEPTH      RO      N            [3:0] cascade depth N
-=======  =========  ======  ===========  =======================================================
+0x28     PROGRESS   RO      0            [15:0] strips written in the current or last run
+=======  =========  ======  ===========  =================================================================
+
+STATUS[4] DONE and PROGRESS are new in release 1.3. In release 1.2, offset
+0x28 was unmapped. Offsets above 0x28 are unmapped.
 
 Status fields
 ~~~~~~~~~~~~~
 
 * BUSY reads 1 from the write that sets ENABLE until the core has acknowledged
-  its start decision, and while the core runs a run and its flush. After a
-  fabric reset it reads 1 until the core's state has been sampled.
+  its start decision, and while the core runs a run and its flush. New in
+  release 1.3, it also reads 1 while the last run-progress word carries BUSY,
+  and after a fabric reset until the first word has arrived. At a normal end
+  it therefore falls with the word that sets DONE.
 * CONFIG_ERROR is set by the core when its copy of the configuration is out of
   range at a start. The run is then refused.
 * FRAME_ERROR is set by the feeder when TLAST does not fall on the last beat of
   an input row. The run then stops at the next strip boundary.
 * READY is set once the core, after its reset, has sampled ENABLE low. While it
   is clear, a write that sets ENABLE is refused.
+* DONE (new in release 1.3) is set when a run ends after its last strip, once
+  all STRIPS strips have been written and the flush has ended, with
+  FRAME_ERROR clear. A run that ends early (ENABLE cleared, or the stop after
+  FRAME_ERROR) or is refused leaves it clear.
 
 Both error bits are sticky. They clear when a run starts and at a core reset.
+DONE is sticky too. It clears when the core takes a start, also one that is
+then cancelled or refused, and at a core reset.
+
+Run progress
+~~~~~~~~~~~~
+
+PROGRESS (new in release 1.3) counts the strips of the current or last run
+whose last output beat has been accepted on the write stream. It clears with
+DONE and keeps its final value after the run. Within a run, successive reads
+of PROGRESS never decrease, and once DONE reads 1, PROGRESS reads STRIPS.
+
+From the decision edge of a write that sets ENABLE, DONE and PROGRESS read 0
+until a word that the core loaded after it took the start has arrived. No value
+of the previous run therefore shows in the new one.
+
+BUSY, DONE and the count reach the fabric side together, as one word that the
+fabric side requests again as soon as it has taken the last one (see Run
+progress in the specification). Except where DONE and PROGRESS are held at 0,
+after a write that sets ENABLE as above or after a fabric reset, a read returns
+the word's BUSY, DONE and count exactly as the core held them at one instant no
+more than 10 ``fabric_clk`` cycles (25 ns) before its decision edge, and never
+a mix of two words.
 
 Transfers
 ~~~~~~~~~
@@ -131,16 +163,23 @@ A transfer is refused in the cases below and then changes nothing.
 =============================================  =============================================
 Transfer                                       Why it is refused
 =============================================  =============================================
-write to OMEGA through STRIPS                  ENABLE or BUSY reads 1
+write to OMEGA through STRIPS                  ENABLE is 1, a start is pending or the core
+                                               is busy
 write of WIDTH outside 2N+1 to 128             the row counters would alias or keep no site
 write of ROWS or STRIPS as zero                the feeder would wait for 65,536 rows
 write that sets ENABLE while READY is 0        the core could not see ENABLE low first
 write that clears ENABLE while a start is      the core may not have seen the rise yet
 pending (BUSY from the write alone)
-write to STATUS or DEPTH                       read-only
+write to STATUS, DEPTH or PROGRESS             read-only
 any transfer to an unmapped offset             no register
 any transfer with ``ahb_size`` other than 2    only word transfers
 =============================================  =============================================
+
+Note that the refusal of a configuration write follows ENABLE, a pending start
+and the core's BUSY through its synchronizer, and not the BUSY of the
+run-progress word. Since release 1.3, STATUS.BUSY can read 1 for a few cycles
+after the core has gone idle, and a configuration write in those cycles is
+accepted.
 
 Reset of the fabric side
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +207,15 @@ sampled high after a reset.
   second wait state and is decided at edge R+2. A transfer sampled at R+1 or
   later takes the usual single wait state.
 * STATUS reads 0x1 (BUSY alone) in a read decided at edge R+2 or R+3. From
-  edge R+4 on, its bits follow the core's state through the two-flop
-  synchronizers.
+  edge R+4 on, CONFIG_ERROR, READY and FRAME_ERROR follow the core's state
+  through the two-flop synchronizers.
+* New in release 1.3, BUSY, DONE and PROGRESS wait for the first run-progress
+  word. Its request leaves at edge R+2, and the word is taken at edge R+5 at
+  the earliest and R+7 at the latest. A read decided at edge R+5 or earlier
+  returns BUSY 1, DONE 0 and PROGRESS 0, and a read decided at R+8 or later
+  shows that word or a later one. Whether a read decided at R+6 or R+7 shows it
+  depends on the phase of the two clocks and on whether a synchronizer stage
+  resolves late.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -186,14 +232,17 @@ Fabric reset during the core's copy                      The copy is discarded, 
 ENABLE cleared during a run                              The run stops before the next strip's first beat,
                                                          even if ENABLE is set again before that boundary.
                                                          A new run then starts once the flush is done.
-Configuration write while BUSY                           Refused with ERROR.
+Configuration write while a start is pending or the      Refused with ERROR.
+core is busy
 Core reset during a run                                  The run ends at once. The tiles' row marks become
                                                          flush, credits return to 128, READY clears.
 Core reset while ENABLE is high                          No start until ENABLE has been seen low again.
 Fabric reset during a run                                ENABLE clears, the run stops at the next strip
                                                          boundary and flushes.
-Both resets                                              Both domains start from reset. The core starts
-                                                         only after ENABLE has been seen low.
+Both resets                                              Both domains start from reset. The core starts only
+                                                         after ENABLE has been seen low. The first
+                                                         run-progress word after release carries BUSY 0,
+                                                         DONE 0 and PROGRESS 0.
 Write, then a read of the same register right behind it  The read returns the written value, because the
                                                          write is decided at its own edge B and the read two
                                                          edges later at the earliest.
@@ -217,6 +266,33 @@ Transfer sampled at edge R, the first edge after a       Two wait states. It is 
 fabric reset                                             first edge at which the configuration registers are
                                                          out of reset. A write to OMEGA through STRIPS is
                                                          refused there, because BUSY still reads 1.
+A strip's end in the cycle of a run start (new in        Cannot happen, because the writer signals the last
+release 1.3)                                             strip end of a run before the drain ends and the
+                                                         core starts only from idle. Were they to meet, the
+                                                         start clears the count and that strip is not
+                                                         counted.
+Reads of STATUS across a run's end (new in release 1.3)  BUSY reads 1 until the word that sets DONE has
+                                                         arrived, so no read after a normal end returns BUSY
+                                                         and DONE both 0. After a run that ends early, BUSY
+                                                         falls with DONE 0.
+Write that sets ENABLE while an older run-progress word  The older word is taken but not shown. DONE and
+is in flight (new in release 1.3)                        PROGRESS read 0 from the write's decision edge
+                                                         until a word that the core loaded after it took the
+                                                         start has arrived.
+Core reset while a run-progress request is on its way    The handshake completes, because its core-side
+to the core (new in release 1.3)                         flops take no core reset. The word carries either
+                                                         the values from before the reset or the cleared
+                                                         ones, not a mix, and the next word carries DONE 0
+                                                         and PROGRESS 0.
+Core reset while a run-progress acknowledge is on its    The held word does not change, so the fabric side
+way back (new in release 1.3)                            takes the values from before the reset. The next
+                                                         word carries DONE 0 and PROGRESS 0.
+Fabric reset while a run-progress request is on its way  Nothing from that handshake is shown. The minimum
+to the core, or while its acknowledge is on its way      reset length lets the cut handshake end before the
+back (new in release 1.3)                                first request after release. BUSY reads 1 and DONE
+                                                         and PROGRESS read 0 until the first word arrives,
+                                                         which carries DONE and the count as the core holds
+                                                         them.
 =======================================================  ===================================================
 
 Collide tile ports

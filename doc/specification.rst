@@ -289,6 +289,39 @@ until the last flush site has left the last tile (``N TILE_LATENCY`` cycles
 after it was issued), every credit has returned, and the writer's last beat has
 been accepted.
 
+Run progress
+~~~~~~~~~~~~
+
+New in release 1.3, the core counts the strips that a run has written and
+notes whether the run ended after its last strip, for PROGRESS and STATUS.DONE.
+The writer counts the rows accepted on the write stream within a strip and
+pulses once when it accepts the last beat of the strip's last row. The run control counts these pulses. It clears the count and DONE
+when it takes a start, and sets DONE in the cycle after the drain has ended if
+the count equals its copy of STRIPS and FRAME_ERROR is clear.
+
+BUSY, DONE and the count cross to ``fabric_clk`` as one word by a toggle
+handshake. The fabric side toggles its request whenever its synchronized
+acknowledge equals the request, so a new request leaves at the edge where the
+last word is taken. The run control loads its held word when its synchronized
+request differs from its acknowledge, and the acknowledge then follows the
+request. The fabric side copies the held word at the edge where its
+synchronized acknowledge changes. The held word is stable from each load until
+it has been copied, so the copy takes one consistent word. One loop takes 3 to
+6 ``fabric_clk`` cycles.
+
+The word's BUSY is the core's BUSY or the cycle after the drain has ended, in
+which DONE is set. At a normal end, the first word with BUSY 0 therefore
+carries DONE 1.
+
+The held word, the acknowledge and the request synchronizer take no core reset,
+so a core reset cannot change the word while the fabric side may sample it. The
+core reset clears DONE and the count in the run control, and the next word
+carries the zeros. On the fabric side, the request and the flags that show or
+hide the copy take the synchronized fabric reset. After a write that sets
+ENABLE, the fabric side hides its copy until the word requested at or after the
+edge where it has seen that start acknowledged has arrived. That word was
+loaded after the core took the start.
+
 Resets
 ------
 
@@ -313,11 +346,16 @@ Reset              Minimum length       Effect of this reset alone
 ``core_rst_n``     16 ``core_clk``      Stops the engine, empties the pipelines, sets
                    cycles               every tile's row marks to flush, returns all
                                         credits and clears READY and the sticky error.
-                                        The stream partners must be reset with it.
+                                        New in release 1.3, it clears DONE and the strip
+                                        count, which reach the fabric side with the next
+                                        word. The stream partners must be reset with it.
 ``fabric_rst_n``   16 ``fabric_clk``    Ends any AHB-Lite transfer, clears the registers
                    cycles               and ENABLE, so the core finishes its strip,
-                                        flushes and stops. BUSY reads 1 until the core's
-                                        state has been sampled.
+                                        flushes and stops. BUSY reads 1, and DONE and
+                                        PROGRESS read 0, until the first run-progress
+                                        word after release has arrived (new in release
+                                        1.3). The core keeps DONE and its count, so that
+                                        word shows them.
 =================  ===================  ================================================
 
 The minimum lengths cover the two synchronizer stages, the tile's own reset
@@ -326,6 +364,12 @@ transfer while the logic behind it is in reset. ``s_axis_tready`` and
 ``m_axis_tvalid`` are held low during ``core_rst_n``. ``ahb_readyout`` reads 1
 from the first ``fabric_clk`` edge with ``fabric_rst_n`` low until release, and
 a transfer sampled at the first edge after release gets a second wait state.
+
+New in release 1.3, the minimum fabric reset also lets a run-progress handshake
+that the reset cut end before the first request after release. The core-side
+flops of the handshake take no reset. They start unknown at power-up and become
+known with the first request after the fabric reset, so ``core_clk`` must run
+while ``fabric_rst_n`` is asserted.
 
 Note that the bus may assert ``fabric_rst_n`` asynchronously. The front end's
 registers sample it like any bus input, so an assertion within their setup
