@@ -192,3 +192,49 @@ progress-frozen-placed: $(progress_DIR)/signoff_placed.toml $(progress_DIR)/5_4_
 	@grep -q '^PASS  frozen' $(progress_DIR)/reports/frozen_placed.log
 
 .PHONY: progress-frozen-placed
+
+# The patched bench under its probe, which watches the handshake inside the
+# design: the held word static from each load until the fabric side's copy, and
+# every read against the core's values. One run for each entry of the patched
+# design's runs; each must end with BENCH PASS.
+progress_PROBE_WORK ?= $(BUILD)/own_checks/progress/probe
+progress_PROBE_SRC ?= $(progress_SRC)
+progress_PROBE_RUNS ?=
+progress-probe: $(progress_SRC)/design.json
+	@rm -rf $(progress_PROBE_WORK)
+	@mkdir -p $(progress_PROBE_WORK)
+	python3 -c "import json; d = json.load(open('$(progress_PROBE_SRC)/design.json')); \
+		print('\n'.join(['$(progress_PROBE_SRC)/rtl/macro/fakeregfile_128x64.sv', 'tests/sim/asap7_icg_model.sv'] \
+		+ [f.replace('$(progress_SRC)/', '$(progress_PROBE_SRC)/') for f in d['files'] + d['bench']['files']] \
+		+ ['$(progress_PROBE_SRC)/tb/abacus_lbm_progress_tb.sv']))" > $(progress_PROBE_WORK)/files.f
+	$(if $(progress_PROBE_RUNS),printf '%s\n' $(progress_PROBE_RUNS),python3 -c "import json; print('\n'.join(json.load(open('$(progress_PROBE_SRC)/design.json'))['bench']['plusargs']))") \
+		> $(progress_PROBE_WORK)/runs.txt
+	@passed=0; failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/^+test=//'); \
+		$(call SIMULATE,$(progress_PROBE_WORK)/files.f,abacus_lbm_progress_tb) $$run > "$(progress_PROBE_WORK)/$$name.log" 2>&1; \
+		if grep -qx "BENCH PASS" "$(progress_PROBE_WORK)/$$name.log" && ! grep -q "BENCH FAIL" "$(progress_PROBE_WORK)/$$name.log"; then \
+			passed=$$((passed + 1)); echo "pass  $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "MISS  $$name: see $(progress_PROBE_WORK)/$$name.log"; \
+		fi; \
+	done < $(progress_PROBE_WORK)/runs.txt; \
+	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then echo "check progress_probe pass $$passed runs under the probe"; \
+	else echo "check progress_probe miss $$failed of $$((passed + failed)) runs under the probe failed"; exit 1; fi
+
+# The probe on a copy whose core loads its held word in every cycle, which
+# must fail
+progress_PROBE_FAULT = $(BUILD)/own_checks/progress/probe_fault
+progress-probe-fault: $(progress_SRC)/design.json
+	rm -rf $(progress_PROBE_FAULT)
+	mkdir -p $(progress_PROBE_FAULT)
+	cp -r $(progress_SRC) $(progress_PROBE_FAULT)/src
+	sed -i 's/^    if (progress_request_sync != progress_acknowledge) begin$$/    if (1'"'"'b1) begin/' $(progress_PROBE_FAULT)/src/rtl/run_control.sv
+	! cmp -s $(progress_SRC)/rtl/run_control.sv $(progress_PROBE_FAULT)/src/rtl/run_control.sv
+	! $(MAKE) --no-print-directory progress-probe progress_PROBE_SRC=$(progress_PROBE_FAULT)/src \
+		progress_PROBE_WORK=$(progress_PROBE_FAULT)/work progress_PROBE_RUNS=+test=core_reset,handshake_reset \
+		> $(progress_PROBE_FAULT)/check.log 2>&1
+	grep "check progress_probe miss 1 of 1 runs" $(progress_PROBE_FAULT)/check.log
+	grep -m3 "BENCH FAIL\|rror" $(progress_PROBE_FAULT)/work/*.log
+
+.PHONY: progress-probe progress-probe-fault
