@@ -90,7 +90,8 @@ Status fields
 * DONE (new in release 1.3) is set when a run ends after its last strip, once
   all STRIPS strips have been written and the flush has ended, with
   FRAME_ERROR clear. A run that ends early (ENABLE cleared, or the stop after
-  FRAME_ERROR) or is refused leaves it clear.
+  FRAME_ERROR) or is refused leaves it clear. ENABLE cleared during the
+  last strip ends nothing early, since no strip follows, and DONE is set.
 
 Both error bits are sticky. They clear when a run starts and at a core reset.
 DONE is sticky too. It clears when the core takes a start, also one that is
