@@ -362,4 +362,13 @@ check_placement -verbose
 
 save_new_names
 save_stage 5_4_eco_place
+
+# The placed DEF, for the frozen check before any timing work. A tap buffer and
+# its net share a name, which a Verilog reader refuses; the DEF gets the net
+# renamed as the final stage does, after the database is saved.
+foreach net [$db_block getNets] {
+    if {[$db_block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
 write_def $build/5_4_eco_place.def
