@@ -505,3 +505,13 @@ describes them.
        so the displaced fill needs no entry.
      - ``make progress-frozen-placed``: the frozen check alone on the first
        placed ECO database, before any timing work
+
+Outcome on the layout of release 1.3 (``runs/release.rst``, commit
+``d271c70``): E1 and E2 by the runs ``run_end``, ``first_word`` and
+``restart``, which pass on the RTL and in the sign-off's gate-level runs; E3
+by the probe's assertion and ``handshake_reset`` (``make progress-probe``, 12
+runs) and the four-state check on the patched RTL and netlist; E4 by the
+frozen check alone on the first placed database (424 cells added, none moved
+or removed) and on the final layout (887 added). The frozen check counts no
+fill cell, so E4's fill entry was not needed; an ``except`` entry for fill
+fails the check, since it matches no change.

@@ -46,6 +46,17 @@ in the GDS as empty cells, because the kit has no layout for them, and that
 their timing is a typical view derated by 10%. Every figure that rests on them
 is an estimate, and the chip must merge the memory's own layout.
 
+From release 1.3 the top's views are built from the run-progress ECO's layout
+(``build/abacus_lbm_progress``), and the tile's from its own, which is release
+1.2's. The top's abstract keeps release 1.2's outline and pins exactly, so a
+floorplan made for release 1.2 stands. Its timing models do not. At SS the
+AHB-Lite inputs' setup grows by up to 123.5 ps, the fabric clock's minimum
+period by 104 ps, ``m_axis_tready``'s setup by 49 ps, and the clock-to-output
+of ``ahb_readyout``, ``ahb_resp``, ``m_axis_tvalid`` and ``scan_out`` by 11 to
+18 ps; every port still meets its budget on the layout. Time the chip again
+with the views of release 1.3 (``runs/abacus_lbm_progress.rst`` lists the
+arcs that moved).
+
 Outline and pins
 ----------------
 

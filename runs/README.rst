@@ -366,6 +366,78 @@ Table
      - none
      - routing and DRC clean
      - IR 1.71% (VSS), VDD within 1.6%; fabric clock-path slew 218 ps at stray HRDATA registers
+   * - ECO, taps on the start nets, new flops on the nearest leaf
+     - abacus_lbm-progress
+     - ECO GDS, partial sign-off
+     - +21.8 after repair (SS, sign-off)
+     - 0
+     - +7.9 (FF, sign-off)
+     - none
+     - 0 router violations
+     - ``clocks`` failed: port skew 67.6 ps at ``u_writer.row[2]`` (at most 47.2); 418 ECO cells and 356 repairs (``abacus_lbm_progress.rst``)
+   * - ECO, DONE from the state register's D pin
+     - abacus_lbm-progress
+     - ECO repair
+     - -323.4 before repair (SS, flow)
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - rejected: the D pin ends the state machine's longest path; DONE set a cycle later from registers
+   * - ECO, hold repair on every start net
+     - abacus_lbm-progress
+     - ECO repair
+     - +8.5 (SS, flow)
+     - 0
+     - +12.9 (FF, flow)
+     - none
+     - 0 router violations
+     - rejected: 2,231 hold buffers for 27 endpoints; the 27 nets alone took 108
+   * - ECO, new flops on the next chain flop's leaf
+     - abacus_lbm-progress
+     - ECO GDS, partial sign-off
+     - +20.5 (SS, sign-off)
+     - 0
+     - +9.7 (FF, sign-off)
+     - none
+     - 12 sign-off groups pass, DRC and LVS clean
+     - skew 113.9 ps (SS) from a clock-gate leaf; timing views up to 132.6 ps off release 1.2's (1,265 tables)
+   * - ECO, taps through buffers, flop-only leaves, four sinks a leaf
+     - abacus_lbm-progress
+     - ECO GDS
+     - +8.9 (SS, flow)
+     - 0
+     - +10.6 (FF, flow)
+     - none
+     - 0 router violations
+     - clock-path slew 393.5 ps on leaves 80 um away; 150 view tables over 5 ps
+   * - ECO, read of 0x28 accepted in the data phase
+     - abacus_lbm-progress
+     - ECO GDS
+     - -7.5 (SS, flow, row count's ripple incrementer)
+     - -7.5
+     - +10.8 (FF, flow)
+     - none
+     - 0 router violations
+     - 819 logic cells added; the ECO logic synthesized again for 400 ps
+   * - ECO, synthesized for 400 ps (the release's design)
+     - abacus_lbm-progress
+     - ECO GDS
+     - +21.8 (SS, flow)
+     - 0
+     - +11.2 (FF, flow)
+     - none
+     - 0 router violations
+     - 887 logic cells added; skew 93.5 / 53.6 ps; clock-path slew 68.0 ps; 135 view tables over 5 ps, up to 123.5 ps
+   * - release 1.3 (``d271c70``), whole sign-off from a clean checkout
+     - all three
+     - GDS, tile PASS, base top and ECO top OPEN (goals only)
+     - +27.4 tile, +25.6 base top, +24.0 ECO top (SS)
+     - 0
+     - +10.8 tile, +10.5 base top, +10.5 ECO top (FF)
+     - none
+     - clean at every level
+     - ECO: 887 cells added, 1,255 nets rerouted, none moved; 181,994 cells in the engine; 318.05 mW; views up to 123.5 ps off release 1.2's (pending)
 
 RTL freeze
 ----------
@@ -391,6 +463,13 @@ report, a review or a failing test, and its own row here.
        D2 on the fabric reset.
      - in both releases; release 1.1 signs it off at the top but for the
        die-area goal
+   * - Run progress: PROGRESS at 0x28 and STATUS[4] DONE, as an ECO
+     - ``eco/progress/rtl.patch`` on ``rtl/output_writer.sv``,
+       ``rtl/run_control.sv``, ``rtl/config_registers.sv``,
+       ``rtl/abacus_lbm.sv``; the base's files stay as they are
+     - Asked by chip integration for the host driver; reviewed before design
+       work (``doc/design_review.rst``, E1 to E4)
+     - in release 1.3, as a patch that make applies to a copy
 
 *AHB-Lite response.* ``ahb_readyout`` and ``ahb_resp`` followed the bus inputs
 through the write checks in the same cycle, which left that logic 10% of the
@@ -461,23 +540,24 @@ Own checks
 ----------
 
 ``make signoff`` also runs the project's own checks on the final layouts
-(``physical_checks.rst``, ``simulation_checks.rst``). On the layouts of the
-release run (``release.rst``, commit ``2be8081``) they gave:
+(``physical_checks.rst``, ``simulation_checks.rst``), on release 1.2's top and
+on the ECO top. On the layouts of the release run (``release.rst``, commit
+``d271c70``), with the ECO top, they gave:
 
 =======================  ============================================================  ======
 Check                    Figure                                                        Result
 =======================  ============================================================  ======
-SLVT share               2.7% of 181,107 logic cells, top and 8 tiles                  pass
+SLVT share               2.7% of 181,994 logic cells, top and 8 tiles                  pass
 Tile outline             69.660 x 69.660 um, 62.2% final (58% at the floorplan)        pass
-Top utilization          16.0% of the free area on the final layout                    miss
+Top utilization          16.6% of the free area on the final layout                    miss
 Channels                 7 channels of 2.052 um                                        pass
 Bus latency              8 registers on all 265 bits                                   pass
 Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ    pass
 Clock-path slew          tile 49.0 ps; top 68.0 ps, limit 94 ps                        pass
 Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF             pass
 Flat timing, design      setup and hold met in the whole flat design at SS and FF      pass
-Clock skew               93.3 ps at SS, 53.9 ps at FF, over 26,972 core clock pins     pass
+Clock skew               93.5 ps at SS, 53.6 ps at FF, over 27,028 core clock pins     pass
 Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top         pass
-                         (3,377 to 3,386 flops), each from and to a core flop
+                         (3,379 to 3,412 flops), each from and to a core flop
 Four-state after reset   RTL and final netlists, no control output unknown             pass
 =======================  ============================================================  ======

@@ -225,3 +225,17 @@ Every view was built and read back, and all 38 checks of the readback passed::
     check handoff_abacus_lbm_lef_sides pass pins by edge: east 265 south 653 west 265, 0 off their edge ()
     check handoff_abacus_lbm_ss_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
     readback: every view read back without a miss
+
+Release 1.3
+-----------
+
+``make THREADS=8 handoff handoff-check`` ran in the clone of release 1.3
+(``release.rst``, commit ``d271c70``). The tile's views come from its final
+layout, equal by checksum to release 1.2's, and the top's from the ECO layout
+(``abacus_lbm_progress.rst``). Every view was built and read back, and all 38
+checks of the readback passed::
+
+    check handoff_abacus_lbm_lef_pins pass 1183 signal pins against 1183 port bits, 0 missing (), 0 extra (), 0 of the wrong direction ()
+    check handoff_abacus_lbm_ss_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
+    check handoff_abacus_lbm_ff_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
+    readback: every view read back without a miss

@@ -1,3 +1,102 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with the run-progress ECO (PROGRESS and STATUS[4]
+DONE, ``abacus_lbm_progress.rst``). Release 1.2's sources, locked as they
+stood at commit ``a835556``, rebuild its databases exactly; the ECO's RTL and
+bench changes are patches in ``eco/progress/``, and its stages add new cells to
+release 1.2's routed top. The tile is signed off. The ECO top's whole sign-off
+ends OPEN on the die-area goal alone, with the frozen check passing; the
+comparison of the top's timing views with release 1.2's misses its 5 ps bound
+and stands in ``signoff/pending``, with the top's utilization.
+
+Run
+---
+
+A clean clone of commit ``d271c70`` was built with
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
+in one run of 71 min (4,247 s over the steps, 8 threads). The summary ended
+``24 passed, 0 failed``.
+
+==============================  ============================================
+Step                            Result
+==============================  ============================================
+Tile flow                       120 s; the same final DEF, abstract and
+                                Liberty as release 1.2's release run
+Top flow (release 1.2)          168 s; the same final DEF as release 1.2's
+Tile sign-off                   SIGNOFF PASS, 25 passed, 615 s
+Top sign-off (release 1.2)      SIGNOFF OPEN, 27 passed, goals open, 1,312 s
+Own checks, release 1.2 top     all pass (top utilization pending), with
+                                release 1.2's figures
+ECO flow                        89 s; 887 logic cells added; setup +21.8 ps
+                                (SS), hold +11.2 ps (FF) in the flow
+ECO top sign-off                SIGNOFF OPEN, 28 passed, goals open, 1,409 s
+Own checks, ECO top             scan shift, four-state (patched RTL and
+                                netlist), pin offsets, targets (top
+                                utilization pending), clock-path slew, flat
+                                timing and skew: all pass
+Views against release 1.2       tile views and top LEF equal; top Liberty
+                                up to 123.5 ps off (pending)
+==============================  ============================================
+
+ECO top sign-off report lines::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed          (VDD 0.96%, VSS 1.02%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  goals        8 of 9 items passed
+            fail die_area_um2: 67074 (at most 54300) [open: ...]
+    figures: setup_slack_ns=0.024041 hold_slack_ns=0.010489 power_mw=318.05 cell_area_um2=2649
+    SIGNOFF OPEN abacus_lbm-progress (not signed off): 28 passed; open: goals
+
+Own checks on the ECO layout, from the same run::
+
+    check top_scan_shift pass 8 chains of abacus_lbm shift through, 3379 to 3412 flops
+    check clock_skew_SS pass 93.5 ps over 27028 core_clk clock pins at SS, at most 100.0 ps
+    check clock_skew_FF pass 53.6 ps over 27028 core_clk clock pins at FF, at most 100.0 ps
+    check clock_slew pass 9 limited clock trees within their limits, 0 without a limit; worst 68.0 ps (abacus_lbm func SS)
+    check top_utilization miss 16.6% final, 2649 um2 of the top's 19810 cells in 15911 um2 of free area, at least 52%
+    check progress_tile_views pass 5 views equal to tile_views_release_1_2.sha256
+    check progress_top_lef pass 1185 pins and the outline equal, obstructions not compared
+    check progress_top_liberty_ss miss 135 of 7058 tables over 5 ps, 0 arcs unmatched
+
+Against release 1.2:
+
+======================================  ==================  ==================
+Figure                                  Release 1.2         Release 1.3
+======================================  ==================  ==================
+Top: setup SS, hold FF                  +25.6 / +10.5 ps    +24.0 / +10.5 ps
+Skew, SS / FF                           93.3 / 53.9 ps      93.5 / 53.6 ps
+Clock-path transition, top              68.0 ps             68.0 ps
+Cells: top, engine                      18,923, 181,107     19,810, 181,994
+Workload power                          317.91 mW           318.05 mW
+Static drop, top VDD / VSS              0.96% / 1.02%       0.96% / 1.02%
+Top utilization                         16.0%               16.6%
+Top chains                              3,377 to 3,386      3,379 to 3,412
+======================================  ==================  ==================
+
+The run was followed in the same clone by ``make THREADS=8 handoff
+handoff-check``, which built the views of the tile and the ECO top and read
+every one back without a miss, 38 checks passed (``handoff.rst``), by ``make
+progress-cells progress-cells-fault`` and by the pictures. The frozen check
+alone on the first placed ECO database (``make progress-frozen-placed``)
+stopped in that clone in its netlist reader, on a tap buffer and its net of
+one name; the stage was changed to rename such nets in the placed DEF alone
+(commit after ``d271c70``), which left every database's MD5 sum as it was, and
+the check then passed on that DEF in the working build, whose ECO layout has
+the same MD5 sums as the clone's: ``cells_added=424 cells_removed=0
+cells_moved=0 nets_rerouted=135``. ``make progress-probe`` passed its 12 runs
+on the same sources. CI on a clean clone of commit ``ee34955`` with an empty
+HOME gave 9 passed, 0 failed in 21.8 min, run beside the release run.
+
+Release 1.2's design stays buildable from commit ``a835556``.
+
 Release 1.2
 ===========
 

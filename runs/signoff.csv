@@ -17,6 +17,24 @@ abacus_lbm,site_updates_of_peak,0.999571
 abacus_lbm,synth_cells,9574
 abacus_lbm,timed_endpoints,25894
 abacus_lbm,wire_length_um,258211
+abacus_lbm-progress,bench_cascade_depth,8
+abacus_lbm-progress,bench_cycles,5491
+abacus_lbm-progress,bench_site_updates_per_cycle,6.997
+abacus_lbm-progress,bench_workload_end_ns,5248
+abacus_lbm-progress,cell_area_um2,2648.95
+abacus_lbm-progress,core_area_um2,66746.3
+abacus_lbm-progress,die_area_um2,67074.3
+abacus_lbm-progress,excepted_endpoints,268
+abacus_lbm-progress,exceptions,11
+abacus_lbm-progress,hold_slack_ns,0.010489
+abacus_lbm-progress,max_delays_ns,5.415
+abacus_lbm-progress,period_ns,0.943
+abacus_lbm-progress,power_mw,318.052
+abacus_lbm-progress,setup_slack_ns,0.024041
+abacus_lbm-progress,site_updates_of_peak,0.999571
+abacus_lbm-progress,synth_cells,10052
+abacus_lbm-progress,timed_endpoints,26222
+abacus_lbm-progress,wire_length_um,281230
 collide_tile,bench_cycles,4367
 collide_tile,bench_site_updates_per_cycle,1
 collide_tile,bench_workload_end_ns,4136

@@ -10,83 +10,85 @@ times in a row; the top `abacus_lbm` adds the 27 row-buffer macros in one
 upright row along its north edge, the input feeder, the output writer and the
 AHB-Lite configuration registers.
 
-![Top, routed: signal wires on M4 to M7](doc/images/abacus_lbm_routed.png)
+![Top of release 1.3, routed: signal wires on M4 to M7](doc/images/abacus_lbm_progress_routed.png)
 
-**Release 1.2.** The tile's whole sign-off ends `SIGNOFF PASS`. The top's ends
-`SIGNOFF OPEN`: every check passes, and only the die-area goal is open, with the
-top's utilization among the project's own checks, both listed in
-`signoff/pending` with the bound that `doc/floorplan.rst` derives. All other own
-checks pass. Release 1.2 removes buffers that the function does not need: the
-scan chains of both levels follow the clock-gate branches, and the registers
-that take the read stream hang on an early tap of the top's register tree. The
-RTL and the constraints are those of release 1.1.
+**Release 1.3** adds two registers that the host driver needs: PROGRESS
+(0x28), the strips of a run already written, and STATUS[4] DONE, set when a
+run has ended after its last strip (`doc/interface.rst`). They are made as a
+functional ECO on release 1.2's routed top: release 1.2's RTL, constraints and
+stage scripts stay as they are and `make` rebuilds its databases exactly, the
+RTL and bench changes are patches in `eco/progress/`, and a scripted stage adds
+887 logic cells to the routed top with every start cell in place
+(`runs/abacus_lbm_progress.rst`). The tile's whole sign-off ends `SIGNOFF
+PASS`. The ECO top's ends `SIGNOFF OPEN`, 28 passed, with the frozen check
+passing and only the die-area goal open, as release 1.2's top does. All own
+checks on the ECO layout pass but the top's utilization and the comparison of
+the top's timing views with release 1.2's, which differ by up to 123.5 ps
+where 5 ps was asked; both stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from the release run of commit `2be8081`
+The figures come from the release run of commit `d271c70`
 (`runs/release.rst`): `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a
-clean checkout, in one run of 45 min, 13 steps passed, 0 failed.
+clean checkout, which rebuilt the tile, release 1.2's top and the ECO top,
+24 steps passed, 0 failed. The top's figures are those of the ECO layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, hold at FF | setup +27.4 ps (SS), hold +10.8 ps (FF) | tile sign-off |
-| Core clock, top | 943 ps at SS, hold at FF, both modes | setup +25.6 ps (SS), hold +10.5 ps (FF) | top sign-off |
-| Flat timing, tile to tile | setup and hold at SS and FF | every tile pair and the whole flat design met at SS and FF | `make abacus_lbm-flat` |
-| Skew through the hierarchy | at most 100 ps | 93.3 ps (SS), 53.9 ps (FF) | `make abacus_lbm-skew` |
-| Clock-path transition | at most 94 ps at every clock pin | tile 49.0 ps, top 68.0 ps (SS) | `make clock-slew` |
+| Core clock, top | 943 ps at SS, hold at FF, both modes | setup +24.0 ps (SS), hold +10.5 ps (FF) | ECO top sign-off |
+| Flat timing, tile to tile | setup and hold at SS and FF | every tile pair and the whole flat design met at SS and FF | `make progress-flat` |
+| Skew through the hierarchy | at most 100 ps | 93.5 ps (SS), 53.6 ps (FF) | `make progress-skew` |
+| Clock-path transition | at most 94 ps at every clock pin | tile 49.0 ps, top 68.0 ps (SS) | `make clock-slew progress-clock-slew` |
 | Cascade depth N | 6 to 8 | 8 | workload run |
 | Throughput | N(128-2N)/128 = 7.0 site-updates per cycle | 6.997 | workload run |
-| Cells | about 233,000 | 181,107 logic cells (tile 20,273, top 18,923) | `make check-targets` |
+| Cells | about 233,000 | 181,994 logic cells (tile 20,273, top 19,810) | `make progress-targets` |
 | Tile outline | square, 58% | 69.66 um square, 58% at the floorplan, 62.2% routed | `make check-targets` |
-| Top utilization | 52% of the free area | 16.0%: **missed**, bound derived in `doc/floorplan.rst` | `make check-targets` |
-| Top die area (goal) | 54,300 um2 | 67,074 um2 (607.4 x 110.4 um): **missed** | top sign-off |
+| Top utilization | 52% of the free area | 16.6%: **missed**, bound derived in `doc/floorplan.rst` | `make progress-targets` |
+| Top die area (goal) | 54,300 um2 | 67,074 um2 (607.4 x 110.4 um): **missed** | ECO top sign-off |
 | Channels between tiles | at most 10 um | 2.052 um | `make check-targets` |
-| Pin offsets, east against west | zero mismatch | 0 of 417 pairs, 0 of 2,919 across 7 boundaries | `make pin-offsets` |
+| Pin offsets, east against west | zero mismatch | 0 of 417 pairs, 0 of 2,919 across 7 boundaries | `make progress-pin-offsets` |
 | Bus latency | at most 11 cycles | 8 | `make check-targets` |
-| SLVT share | at most 28% of cells | 2.7% (tile 2.6%, top 3.4%) | `make check-targets` |
+| SLVT share | at most 28% of cells | 2.7% (tile 2.6%, top 3.6%) | `make progress-targets` |
 | Static IR drop | tile 0.4%, top 1.6% | tile 0.15%; top 0.96% (VDD), 1.02% (VSS) | both sign-off runs |
-| Power | sized for 306 mW | 317.9 mW on the workload, split by part below | both sign-off runs, `make power-split` |
-| Slew | Liberty's 320 ps | met at both levels, every corner and mode | top sign-off |
+| Power | sized for 306 mW | 318.05 mW on the workload | ECO top sign-off |
+| Slew | Liberty's 320 ps | met at both levels, every corner and mode | ECO top sign-off |
 | Routing, DRC, LVS | clean | clean at both levels | both sign-off runs |
-| Scan | 8 chains a level, shift at 100 MHz | tile 379 to 380 flops a chain, top 3,377 to 3,386, every top chain from and to a core flop | `make scan-shift-top` |
+| Scan | 8 chains a level, shift at 100 MHz, chains within 1% | tile 379 to 380 flops a chain, top 3,379 to 3,412 (0.97%), every top chain from and to a core flop | `make progress-scan-shift` |
+| ECO: start cells moved, removed | none, at most 100 | 0, 0 | ECO top sign-off (`frozen`) |
+| ECO: logic cells added | at most 1,000 | 887 | ECO top sign-off (`frozen`) |
+| ECO: nets rerouted | at most 5% (1,328) | 1,255 | ECO top sign-off (`frozen`) |
+| ECO: tile views | release 1.2's | GDS, LEF and three Liberty views equal by checksum | `make progress-views` |
+| ECO: top LEF | release 1.2's pins and outline | 1,185 pins and the outline equal | `make progress-views` |
+| ECO: top Liberty arcs | within 5 ps of release 1.2's | up to 123.5 ps (SS), 79.9 ps (TT), 54.1 ps (FF): **missed** | `make progress-views` |
 
 The skew figure spans every core clock pin across the hierarchy at SS. The
-macros' clock pins come first (264.7 to 280.4 ps), since each tile's macros
+macros' clock pins come first (267.0 to 283.0 ps), since each tile's macros
 are clocked about 50 ps ahead of its registers by design, then the top's
-registers (285.9 to 341.8 ps, the read stream's early-tapped registers at the
-front) and the tiles' registers (334.6 to 358.0 ps). The registers alone span
-72.1 ps.
+registers (285.9 to 344.7 ps, the read stream's early-tapped registers at the
+front) and the tiles' registers (334.6 to 360.5 ps). The ECO's new flops join
+leaf nets of the register tree that clock flops and no macro or clock gate,
+eight at most a leaf, so the tree's cells stay as they are.
 
-The power figure is the sum of its parts, from both sign-off runs through
-`make power-split`:
+The workload power is 318.05 mW against release 1.2's 317.91 mW, with the
+new cells and a workload window of 5,248 ns against 5,233 (the patched bench
+reads PROGRESS during the run). Release 1.2's split by part is in
+`runs/release.rst`; the split was not run again for release 1.3.
 
-| Part | Release 1.1 | Release 1.2 |
+## What changed since release 1.2
+
+Release 1.3 is release 1.2 with the run-progress ECO; nothing else changes
+(`runs/abacus_lbm_progress.rst`, `doc/design_review.rst` E1 to E4).
+
+| Change | Release 1.2 | Release 1.3 |
 |---|---|---|
-| 8 tiles, each at its own run's power | 8 x 13.97 = 111.80 mW | 8 x 13.82 = 110.54 mW |
-| 27 macros by their Liberty at the workload's activity | 157.84 mW | 157.83 mW |
-| 27 macros at the specification's 1.5 mW each (estimate) | 40.50 mW | 40.50 mW |
-| the top's own cells | 9.30 mW | 9.04 mW |
-| **Workload power** | **319.43 mW** | **317.91 mW** |
-
-The logic of both levels (the tiles and the top's own cells) draws 119.59 mW
-against 121.10 mW. Of the 1.51 mW saved, 1.31 mW comes from hold buffers
-(4.32 to 3.01 mW over the engine) and the rest from repair and clock tree
-buffers.
-
-## What changed since release 1.1
-
-The cell-class record (`runs/abacus_lbm_cells.rst`) and the top's record
-(`runs/abacus_lbm.rst`) give the causes, the trials and the figures.
-
-| Change | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Scan steps between clock-gate branches, top / tile | 1,017 / 862 | 26 / 13 |
-| Hold buffers on scan steps, top / tile | 1,292 / 677 | 403 / 53 |
-| Hold buffers on the read stream's data (early tap, lead 28 ps at SS) | 1,028 | 691 |
-| Hold buffers in each tile | 1,671 | 932 |
-| Repair, hold and port buffers of the top | 10,106 | 8,511 |
-| Cells of the engine (top and 8 tiles) | 189,825 | 181,107 |
-| Workload power of the logic (tiles and the top's own cells) | 121.10 mW | 119.59 mW |
+| Registers | STATUS [3:0] | STATUS [4:0] with DONE; PROGRESS at 0x28 |
+| STATUS.BUSY after a normal end | falls before DONE could show | falls in the word that raises DONE |
+| Top cells | 18,923 | 19,810 (887 added: 82 scan flops, 22 tap buffers, 320 gates, 463 repair buffers) |
+| Top setup (SS) / hold (FF) | +25.6 / +10.5 ps | +24.0 / +10.5 ps |
+| Skew (SS / FF) | 93.3 / 53.9 ps | 93.5 / 53.6 ps |
+| Top scan chains | 3,377 to 3,386 flops | 3,379 to 3,412 flops |
+| Workload power | 317.91 mW | 318.05 mW |
 
 ## What is signed off and what is open
 
@@ -94,33 +96,45 @@ Signed off or met:
 
 * The tile: whole sign-off `SIGNOFF PASS`, recorded in `runs/signoff.csv`,
   with its own bench (29 of 30 mutants caught, the thirtieth shown equivalent in
-  `tb/README.rst`).
-* At the top: every check of the whole sign-off (`SIGNOFF OPEN`, 27
-  passed, the die-area goal open): setup and hold in both modes at both
-  corners, slew and capacitance at every corner, static drop, routing, DRC,
-  LVS, clocks, crossings, structure, equivalence, the bench with its AHB-Lite
-  reset cases, coverage, mutants and gate-level runs.
-* The project's own checks: flat timing and skew through the hierarchy,
-  clock-path transition at every clock pin, the scan shift of every chain, the
-  four-state check after reset, pin offsets, threshold mix, channels and bus
-  latency.
-* The hand-off views (`make handoff`), built from the release run's layouts
-  and read back without a miss (`runs/handoff.rst`), the integration notes
-  (`doc/integration.rst`) and CI (8 passed, 0 failed on clean clones of commit `2be8081` and of commit `e7c93bb`, each with an empty HOME; later commits change documents only).
+  `tb/README.rst`). Its GDS, LEF and Liberty views are release 1.2's, equal by
+  checksum.
+* The ECO top: every check of the whole sign-off (`SIGNOFF OPEN`, 28 passed,
+  the die-area goal open): the frozen check against release 1.2's final layout
+  (ports, pins, pin order, outline, placement and clock tree, with the new
+  registers as the only new clock sinks), setup and hold in both modes at both
+  corners, slew and capacitance, static drop, routing, DRC, LVS, clocks,
+  crossings with the new handshake, structure, equivalence with the patched
+  RTL, the patched bench with the E1 to E3 runs on RTL and netlists, coverage
+  and mutants. Release 1.2's top, rebuilt in the same run, ends as before
+  (`SIGNOFF OPEN`, 27 passed).
+* The frozen check alone on the first placed ECO database, before any timing
+  work (`make progress-frozen-placed`), and the probe of the handshake on the
+  patched RTL (`make progress-probe`, 12 runs).
+* The project's own checks on the ECO layout: flat timing and skew through the
+  hierarchy, clock-path transition, the scan shift of every chain, the
+  four-state check after reset on the patched RTL and netlist, pin offsets,
+  threshold mix, channels and bus latency.
+* The hand-off views (`make handoff`), built from the ECO layout and read back
+  (`runs/handoff.rst`), and CI: 9 passed, 0 failed on a clean clone of commit
+  `ee34955` with an empty HOME, in 21.8 min beside the release run. Later
+  commits change records and documents, and the net names of the ECO's placed
+  DEF, which CI does not build.
 
 Open:
 
-* The top's utilization, 16.0% against 52%, and the die area, 67,074 um2
+* The top's timing views differ from release 1.2's by up to 123.5 ps (SS),
+  79.9 ps (TT) and 54.1 ps (FF), where 5 ps was asked: the AHB inputs' setup
+  and the fabric clock's minimum period grow through the new gates beside and
+  ahead of the bus registers. Three placements of the change missed it
+  (`runs/abacus_lbm_progress.rst`); it stands in `signoff/pending`.
+* The top's utilization, 16.6% against 52%, and the die area, 67,074 um2
   against the goal of 54,300 um2 (each with its figure and reason in
   `signoff/pending`): with the tiles in one row and the macros upright along
   the north edge the band alone leaves more free area than 52% allows
-  (`doc/floorplan.rst`).
-* The top's repair, hold and port buffers number 8,511 against the 6,500 aimed
-  at for this release. The largest groups that remain (the configuration
-  wires to all eight tiles, the bus into tile 0, the read stream, the doubly
-  buffered outputs and the writer's macros) and what limits each are listed
-  in `runs/abacus_lbm_cells.rst`, with the three further attempts that were
-  run and rejected.
+  (`doc/floorplan.rst`). The ECO keeps the outline.
+* The top's repair, hold and port buffers from release 1.2 (8,511 against the
+  6,500 aimed at then) stay, with what limits each in
+  `runs/abacus_lbm_cells.rst`.
 * The row-buffer macros have no layout and a typical view only, so power and
   drop figures that rest on them are estimates.
 
@@ -136,8 +150,10 @@ and is required. Build output goes to `build/`.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make collide_tile-gds collide_tile-abstract` | the tile from RTL to GDS, and its views |
 | `make abacus_lbm-gds abacus_lbm-report` | the top from RTL to GDS on the tile's views, with its parasitics |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
-| `make handoff handoff-check` | the hand-off views of both levels with their manifest, and their readback |
+| `make signoff` | every level from a clean checkout to GDS, release 1.2's top and the ECO top, the sign-off command at every level and the project's own checks |
+| `make progress-gds progress-report` | the run-progress ECO on release 1.2's routed top, into `build/abacus_lbm_progress/` |
+| `make progress-views progress-cells progress-probe progress-frozen-placed` | the ECO's views against release 1.2's, its cells by class, the handshake probe, and the frozen check on its first placed database |
+| `make handoff handoff-check` | the hand-off views of the tile and the ECO top with their manifest, and their readback |
 | `make abacus_lbm-cells collide_tile-cells` | each level's cells by class, and its hold buffers by scan step and port path |
 | `make power-split` | the workload power of both sign-off runs by level and by cell class |
 | `make physical-check-faults simulation-check-faults` | the own checks on bad inputs, each of which must fail |
@@ -150,6 +166,7 @@ step.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` holds the macro's simulation model |
+| `eco/` | the run-progress ECO: its RTL and bench patches and the new logic against the routed top's nets |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbenches of the top and of one tile, and their lists of runs |
 | `constraints/` | SDC for each level and mode |
