@@ -88,7 +88,7 @@ progress-cells progress-cells-fault`` and by the pictures. The frozen check
 alone on the first placed ECO database (``make progress-frozen-placed``)
 stopped in that clone in its netlist reader, on a tap buffer and its net of
 one name; the stage was changed to rename such nets in the placed DEF alone
-(commit after ``d271c70``), which left every database's MD5 sum as it was, and
+(commit ``b8e42a3``), which left every database's MD5 sum as it was, and
 the check then passed on that DEF in the working build, whose ECO layout has
 the same MD5 sums as the clone's: ``cells_added=424 cells_removed=0
 cells_moved=0 nets_rerouted=135``. ``make progress-probe`` passed its 12 runs
