@@ -294,8 +294,9 @@ Run progress
 
 New in release 1.3, the core counts the strips that a run has written and
 notes whether the run ended after its last strip, for PROGRESS and STATUS.DONE.
-The writer counts the rows accepted on the write stream within a strip and
-pulses once when it accepts the last beat of the strip's last row. The run control counts these pulses. It clears the count and DONE
+The writer counts the rows accepted on the write stream within a strip, against
+the run control's H-1, and pulses once when it accepts the last beat of the
+strip's last row. The run control counts these pulses. It clears the count and DONE
 when it takes a start, and sets DONE in the cycle after the drain has ended if
 the count equals its copy of STRIPS and FRAME_ERROR is clear.
 
@@ -318,9 +319,15 @@ so a core reset cannot change the word while the fabric side may sample it. The
 core reset clears DONE and the count in the run control, and the next word
 carries the zeros. On the fabric side, the request and the flags that show or
 hide the copy take the synchronized fabric reset. After a write that sets
-ENABLE, the fabric side hides its copy until the word requested at or after the
-edge where it has seen that start acknowledged has arrived. That word was
-loaded after the core took the start.
+ENABLE, the fabric side hides its copy until a word requested after its start
+flag has fallen has arrived. The flag falls once the fabric side has seen the
+start acknowledged, so that word was loaded after the core took the start.
+
+A word read of 0x28 keeps the refusal that release 1.2's address decode gives
+an unmapped offset, and is noted beside it in the address phase. At the
+decision edge the note lifts the refusal, so the read takes its one wait state
+and OKAY, and ``ahb_rdata`` takes the shown count. A write to 0x28 stays
+refused.
 
 Resets
 ------
