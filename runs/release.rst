@@ -92,8 +92,10 @@ one name; the stage was changed to rename such nets in the placed DEF alone
 the check then passed on that DEF in the working build, whose ECO layout has
 the same MD5 sums as the clone's: ``cells_added=424 cells_removed=0
 cells_moved=0 nets_rerouted=135``. ``make progress-probe`` passed its 12 runs
-on the same sources. CI on a clean clone of commit ``ee34955`` with an empty
-HOME gave 9 passed, 0 failed in 21.8 min, run beside the release run.
+on the same sources. CI on clean clones with an empty HOME gave 9 passed, 0 failed: of commit
+``ee34955`` in 21.8 min beside the release run, and of commit ``2c4a994`` in
+20.3 min alone, of which the ECO configuration's lock, design, bench and
+mutants took 434 s.
 
 Release 1.2's design stays buildable from commit ``a835556``.
 

@@ -116,9 +116,8 @@ Signed off or met:
   threshold mix, channels and bus latency.
 * The hand-off views (`make handoff`), built from the ECO layout and read back
   (`runs/handoff.rst`), and CI: 9 passed, 0 failed on a clean clone of commit
-  `ee34955` with an empty HOME, in 21.8 min beside the release run. Later
-  commits change records and documents, and the net names of the ECO's placed
-  DEF, which CI does not build.
+  `2c4a994` with an empty HOME in 20.3 min, and on one of `ee34955` beside the
+  release run; later commits change documents only.
 
 Open:
 
