@@ -65,16 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=tlast",
-      "+test=core_reset",
+      "+test=tlast,progress",
+      "+test=core_reset,handshake_reset",
       "+test=fabric_reset",
       "+test=resets",
-      "+test=illegal_config",
-      "+test=limits",
-      "+test=enable",
+      "+test=illegal_config,restart",
+      "+test=limits,run_end",
+      "+test=enable,first_word",
       "+test=boundaries",
-      "+test=ahb_reset_release",
-      "+test=ahb_reset_wait,ahb_reset_error"
+      "+test=ahb_reset_release,run_end",
+      "+test=ahb_reset_wait,ahb_reset_error,first_word"
     ],
     "timescale": "1ns/1ps"
   },

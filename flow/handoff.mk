@@ -7,10 +7,9 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Name of the run that made the final layouts, for the manifest
 HANDOFF_RUN ?= $(abspath $(BUILD))
-# Folders of each level's final files: the tile as built, the top after the
-# run-progress ECO
+# Folders of each level's final files
 collide_tile_HANDOFF_DIR ?= $(collide_tile_DIR)
-abacus_lbm_HANDOFF_DIR ?= $(progress_DIR)
+abacus_lbm_HANDOFF_DIR ?= $(abacus_lbm_DIR)
 
 # The tile's final stage writes its parasitics beside its database
 $(collide_tile_DIR)/6_final.spef: $(collide_tile_DIR)/6_final.odb

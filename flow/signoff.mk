@@ -15,9 +15,7 @@ TOP_FINAL_NETLIST ?= $(abacus_lbm_DIR)/6_final.v
 TOP_FINAL_DEF ?= $(abacus_lbm_DIR)/6_final.def
 TOP_FINAL_SPEF ?= $(abacus_lbm_DIR)/6_final.spef
 TOP_PLACED_DEF ?= $(abacus_lbm_DIR)/3_place.def
-# The base's pin table stays in the build folder, since doc/ holds the ECO's
-# (make progress-pin-offsets)
-PIN_OFFSETS_DOC ?= $(OWN_CHECKS)/pin_offsets.rst
+PIN_OFFSETS_DOC ?= doc/pin_offsets.rst
 FOUR_STATE_RTL_DIR ?= rtl
 TILE_SLEW_SDC ?= $(collide_tile_SDC) $(collide_tile_SHIFT_SDC)
 TOP_SLEW_SDC ?= $(abacus_lbm_SDC) $(abacus_lbm_SHIFT_SDC)
@@ -27,13 +25,12 @@ own_space := $(own_empty) $(own_empty)
 own_comma := ,
 join_comma = $(subst $(own_space),$(own_comma),$(strip $(1)))
 
-.PHONY: signoff signoff-collide_tile signoff-abacus_lbm signoff-abacus_lbm_progress scan-shift-tile scan-shift-top \
+.PHONY: signoff signoff-collide_tile signoff-abacus_lbm scan-shift-tile scan-shift-top \
 	four-state four-state-gates pin-offsets check-targets clock-slew physical-check-faults power-split
 
 # Rebuild every level, run each whole sign-off in turn, then the project's own
-# checks; then the same for the run-progress ECO on the base top, and its views
-# against release 1.2's. Each step leaves a verdict and exits 0, so that a failed
-# step stops none after it; the summary fails if any step failed.
+# checks. Each step leaves a verdict and exits 0, so that a failed step stops
+# none after it; the summary fails if any step failed.
 signoff:
 	@rm -rf $(SIGNOFF_VERDICTS)
 	@mkdir -p $(SIGNOFF_VERDICTS)
@@ -50,17 +47,6 @@ signoff:
 	@$(SIGNOFF_STEP) clock_slew $(MAKE) --no-print-directory clock-slew
 	@$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory abacus_lbm-flat
 	@$(SIGNOFF_STEP) clock_skew $(MAKE) --no-print-directory abacus_lbm-skew
-	@$(SIGNOFF_STEP) eco_gds $(MAKE) --no-print-directory progress-gds progress-report
-	@$(SIGNOFF_STEP) eco_signoff $(MAKE) --no-print-directory signoff-abacus_lbm_progress
-	@$(SIGNOFF_STEP) eco_scan_shift $(MAKE) --no-print-directory progress-scan-shift
-	@$(SIGNOFF_STEP) eco_four_state $(MAKE) --no-print-directory progress-four-state
-	@$(SIGNOFF_STEP) eco_four_state_gates $(MAKE) --no-print-directory progress-four-state-gates
-	@$(SIGNOFF_STEP) eco_pin_offsets $(MAKE) --no-print-directory progress-pin-offsets
-	@$(SIGNOFF_STEP) eco_targets $(MAKE) --no-print-directory progress-targets
-	@$(SIGNOFF_STEP) eco_clock_slew $(MAKE) --no-print-directory progress-clock-slew
-	@$(SIGNOFF_STEP) eco_flat_timing $(MAKE) --no-print-directory progress-flat
-	@$(SIGNOFF_STEP) eco_clock_skew $(MAKE) --no-print-directory progress-skew
-	@$(SIGNOFF_STEP) eco_views $(MAKE) --no-print-directory progress-views
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
 
 # Workload power of both sign-off runs, by level and by cell class
@@ -71,7 +57,7 @@ power-split:
 # A release run gives SIGNOFF_FLAGS=--record, which writes its figures to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-collide_tile signoff-abacus_lbm signoff-abacus_lbm_progress: signoff-%:
+signoff-collide_tile signoff-abacus_lbm: signoff-%:
 	@mkdir -p $(OWN_CHECKS)
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_CHECKS)/signoff_$*.log
 	@tail -n 1 $(OWN_CHECKS)/signoff_$*.log | grep -Eq '^SIGNOFF (PASS|OPEN)'

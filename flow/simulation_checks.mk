@@ -127,3 +127,47 @@ simulation-check-faults: | $(OWN_LIBERTY)
 	else \
 		echo "check simulation_faults miss $$caught of $(words $(SIMULATION_FAULT_NAMES)) faults caught"; exit 1; \
 	fi
+
+# Run every run of the top's bench under the probe of the run-progress
+# handshake, on the RTL; the probe reads names that only the RTL keeps
+PROBE_WORK ?= $(OWN_CHECKS)/probe
+PROBE_SRC ?= .
+PROBE_RUNS ?=
+progress-probe:
+	@rm -rf $(PROBE_WORK)
+	@mkdir -p $(PROBE_WORK)
+	python3 -c "import json; d = json.load(open('$(PROBE_SRC)/design.json')); \
+		print('\n'.join(['$(PROBE_SRC)/rtl/macro/fakeregfile_128x64.sv', 'tests/sim/asap7_icg_model.sv'] \
+		+ ['$(PROBE_SRC)/' + f for f in d['files'] + d['bench']['files']] \
+		+ ['$(PROBE_SRC)/tb/abacus_lbm_progress_tb.sv']))" > $(PROBE_WORK)/files.f
+	$(if $(PROBE_RUNS),printf '%s\n' $(PROBE_RUNS),python3 -c "import json; print('\n'.join(json.load(open('$(PROBE_SRC)/design.json'))['bench']['plusargs']))") \
+		> $(PROBE_WORK)/runs.txt
+	@passed=0; failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/^+test=//'); \
+		$(call SIMULATE,$(PROBE_WORK)/files.f,abacus_lbm_progress_tb) $$run > "$(PROBE_WORK)/$$name.log" 2>&1; \
+		if grep -qx "BENCH PASS" "$(PROBE_WORK)/$$name.log" && ! grep -q "BENCH FAIL" "$(PROBE_WORK)/$$name.log"; then \
+			passed=$$((passed + 1)); echo "pass  $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "MISS  $$name: see $(PROBE_WORK)/$$name.log"; \
+		fi; \
+	done < $(PROBE_WORK)/runs.txt; \
+	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then echo "check progress_probe pass $$passed runs under the probe"; \
+	else echo "check progress_probe miss $$failed of $$((passed + failed)) runs under the probe failed"; exit 1; fi
+
+# The probe on a copy whose core loads its held word in every cycle, which
+# must fail
+PROBE_FAULT = $(OWN_CHECKS)/probe_fault
+progress-probe-fault:
+	rm -rf $(PROBE_FAULT)
+	mkdir -p $(PROBE_FAULT)/src
+	cp -r design.json rtl tb model $(PROBE_FAULT)/src/
+	sed -i 's/^    if (progress_request_sync != progress_acknowledge) begin$$/    if (1'"'"'b1) begin/' $(PROBE_FAULT)/src/rtl/run_control.sv
+	! cmp -s rtl/run_control.sv $(PROBE_FAULT)/src/rtl/run_control.sv
+	! $(MAKE) --no-print-directory progress-probe PROBE_SRC=$(PROBE_FAULT)/src \
+		PROBE_WORK=$(PROBE_FAULT)/work PROBE_RUNS=+test=core_reset,handshake_reset \
+		> $(PROBE_FAULT)/check.log 2>&1
+	grep "check progress_probe miss 1 of 1 runs" $(PROBE_FAULT)/check.log
+	grep -m3 "BENCH FAIL" $(PROBE_FAULT)/work/*.log
+
+.PHONY: progress-probe progress-probe-fault

@@ -71,6 +71,14 @@ module abacus_lbm
   logic                   core_frame_error;
   logic                   core_start_acknowledge;
 
+  // Run progress
+  logic                   strip_end;
+  logic                   progress_request;
+  logic                   progress_acknowledge;
+  logic                   progress_busy;
+  logic                   progress_done;
+  logic [15:0]            progress_strips;
+
   // Run
   logic [OMEGA_BITS-1:0]  run_omega;
   logic [POP_BITS-1:0]    run_rho_in;
@@ -139,6 +147,11 @@ module abacus_lbm
     .core_config_error(core_config_error),
     .core_frame_error(core_frame_error),
     .core_start_acknowledge(core_start_acknowledge),
+    .progress_request(progress_request),
+    .core_progress_acknowledge(progress_acknowledge),
+    .core_progress_busy(progress_busy),
+    .core_progress_done(progress_done),
+    .core_progress_strips(progress_strips),
     .control_enable(control_enable),
     .config_omega(config_omega),
     .config_rho_in(config_rho_in),
@@ -181,7 +194,13 @@ module abacus_lbm
     .frame_mismatch(frame_mismatch),
     .flush_done(flush_done),
     .credits_full(credits_full),
-    .writer_idle(writer_idle)
+    .writer_idle(writer_idle),
+    .strip_end(strip_end),
+    .progress_request(progress_request),
+    .progress_acknowledge(progress_acknowledge),
+    .progress_busy(progress_busy),
+    .progress_done(progress_done),
+    .progress_strips(progress_strips)
   );
 
   input_feeder #(.DEPTH(N)) u_feeder (
@@ -279,11 +298,13 @@ module abacus_lbm
     .test_enable(scan_en),
     .check_enable(check_enable),
     .kept_last(kept_last),
+    .rows_last(rows_last),
     .site_valid(chain_valid[N]),
     .site_data(chain_data[N]),
     .site_mark(chain_mark[N]),
     .credit_return(credit_return),
     .idle(writer_idle),
+    .strip_end(strip_end),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tkeep(m_axis_tkeep),
     .m_axis_tvalid(m_axis_tvalid),

@@ -28,6 +28,13 @@ module config_registers
   input  logic                  core_frame_error,
   input  logic                  core_start_acknowledge,
 
+  // Run progress word, held by the core while the fabric side samples it
+  output logic                  progress_request,
+  input  logic                  core_progress_acknowledge,
+  input  logic                  core_progress_busy,
+  input  logic                  core_progress_done,
+  input  logic [15:0]           core_progress_strips,
+
   // Registers read by the core
   output logic                  control_enable,
   output logic [OMEGA_BITS-1:0] config_omega,
@@ -49,6 +56,7 @@ module config_registers
   localparam logic [3:0] INDEX_ROWS = 4'd7;
   localparam logic [3:0] INDEX_STRIPS = 4'd8;
   localparam logic [3:0] INDEX_DEPTH = 4'd9;
+  localparam logic [3:0] INDEX_PROGRESS = 4'd10;
   localparam logic [7:0] WIDTH_MIN = 8'(2 * DEPTH + 1);
   localparam logic [7:0] WIDTH_MAX = 8'(MAX_WIDTH);
 
@@ -82,6 +90,20 @@ module config_registers
   logic                  start_pending;
   logic                  pending_next;
   logic                  busy_read;
+
+  // Run progress
+  logic                  start_write;
+  logic                  progress_acknowledge_sync;
+  logic                  progress_acknowledge_last;
+  logic                  progress_take;
+  logic                  progress_valid;
+  logic                  progress_stale;
+  logic                  progress_fresh;
+  logic                  progress_busy;
+  logic                  progress_done;
+  logic [15:0]           progress_strips;
+  logic                  progress_shown;
+  logic                  status_busy;
 
   // Register values after this cycle's write
   logic                  enable_next;
@@ -127,10 +149,11 @@ module config_registers
   assign address_phase = ahb_sel && ahb_trans[1] && ahb_ready;
   assign address_index = ahb_addr[5:2];
   assign address_mapped = (ahb_addr[7:6] == 2'b00) && (ahb_addr[1:0] == 2'b00)
-                          && (address_index <= INDEX_DEPTH);
+                          && (address_index <= INDEX_PROGRESS);
   assign address_refused = (ahb_size != 3'd2) || !address_mapped
                            || (ahb_write && (address_index == INDEX_STATUS
-                                             || address_index == INDEX_DEPTH));
+                                             || address_index == INDEX_DEPTH
+                                             || address_index == INDEX_PROGRESS));
 
   // Hold the address phase of a sampled transfer
   always_ff @(posedge clock) begin
@@ -166,6 +189,7 @@ module config_registers
                    || (write_control && ahb_wdata[0] && !control_enable && !ready_sync)
                    || (write_control && !ahb_wdata[0] && start_pending);
   assign commit = decide && phase_write && !refused;
+  assign start_write = write_control && commit && ahb_wdata[0] && !control_enable;
 
   // Step the response: idle, wait, ERROR first cycle, ERROR second cycle
   always_ff @(posedge clock) begin
@@ -235,7 +259,7 @@ module config_registers
   // acknowledges its decision or READY falls with a core reset
   always_comb begin
     pending_next = start_pending;
-    if (write_control && commit && ahb_wdata[0] && !control_enable) begin
+    if (start_write) begin
       pending_next = 1'b1;
     end else if ((acknowledge_sync != acknowledge_last) || (ready_last && !ready_sync)) begin
       pending_next = 1'b0;
@@ -252,12 +276,71 @@ module config_registers
     end
   end
 
+  // Request the run-progress word again as soon as the last one has been
+  // acknowledged, and copy the word when the acknowledge arrives. The
+  // acknowledge's synchronizer and its last value take no reset, as the start
+  // acknowledge's do. The fabric reset's minimum length lets a handshake that
+  // it cuts end before the first request after it.
+  synchronizer #(.WIDTH(1)) u_progress_acknowledge_sync (
+    .clock(clock),
+    .async_in(core_progress_acknowledge),
+    .sync_out(progress_acknowledge_sync)
+  );
+
+  always_ff @(posedge clock) begin
+    progress_acknowledge_last <= progress_acknowledge_sync;
+  end
+
+  assign progress_take = progress_acknowledge_sync != progress_acknowledge_last;
+
+  always_ff @(posedge clock) begin
+    if (progress_take) begin
+      progress_busy <= core_progress_busy;
+      progress_done <= core_progress_done;
+      progress_strips <= core_progress_strips;
+    end
+  end
+
+  // Hide the word from the write that sets ENABLE until one requested after
+  // the start flag fell, when the core had taken the start, has arrived, so
+  // that no value of the previous run shows in the new one
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      progress_request <= 1'b0;
+      progress_valid <= 1'b0;
+      progress_stale <= 1'b0;
+      progress_fresh <= 1'b0;
+    end else begin
+      if (progress_acknowledge_sync == progress_request) begin
+        progress_request <= !progress_request;
+      end
+      if (progress_take) begin
+        progress_valid <= 1'b1;
+      end
+      if (start_write) begin
+        progress_stale <= 1'b1;
+        progress_fresh <= 1'b0;
+      end else if (progress_take && progress_fresh) begin
+        progress_stale <= 1'b0;
+        progress_fresh <= 1'b0;
+      end else if (progress_stale && !start_pending && (progress_acknowledge_sync == progress_request)) begin
+        progress_fresh <= 1'b1;
+      end
+    end
+  end
+
+  // BUSY reads 1 until a word has arrived after a fabric reset and while the
+  // last word's BUSY is 1, so it falls with the word that raises DONE
+  assign progress_shown = progress_valid && !progress_stale;
+  assign status_busy = busy_read || !progress_valid || progress_busy;
+
   // Read at the decision edge
   always_comb begin
     read_value = '0;
     case (phase_index)
       INDEX_CONTROL: read_value[0] = control_enable;
-      INDEX_STATUS: read_value[3:0] = {frame_error_sync, ready_sync, config_error_sync, busy_read};
+      INDEX_STATUS: read_value[4:0] = {progress_shown && progress_done, frame_error_sync, ready_sync,
+                                       config_error_sync, status_busy};
       INDEX_OMEGA: read_value[OMEGA_BITS-1:0] = config_omega;
       INDEX_RHO_IN: read_value[POP_BITS-1:0] = config_rho_in;
       INDEX_UX_IN: read_value[POP_BITS-1:0] = config_ux_in;
@@ -266,6 +349,7 @@ module config_registers
       INDEX_ROWS: read_value[15:0] = config_rows;
       INDEX_STRIPS: read_value[15:0] = config_strips;
       INDEX_DEPTH: read_value[3:0] = 4'(DEPTH);
+      INDEX_PROGRESS: read_value[15:0] = progress_shown ? progress_strips : 16'd0;
       default: begin
       end
     endcase

@@ -10,8 +10,9 @@ module output_writer
   input  logic                    test_enable,
   input  logic                    check_enable,
 
-  // Run configuration: the last kept column, W-N-1
+  // Run configuration: the last kept column, W-N-1, and the strip's last row, H-1
   input  logic [COLUMN_BITS-1:0]  kept_last,
+  input  logic [15:0]             rows_last,
 
   // Site stream out of the last tile
   input  logic                    site_valid,
@@ -21,6 +22,9 @@ module output_writer
   // Credits back to the feeder, one for each entry read out
   output logic                    credit_return,
   output logic                    idle,
+
+  // Last beat of a strip's last row accepted, one cycle later
+  output logic                    strip_end,
 
   // Write stream
   output logic [STREAM_BITS-1:0]  m_axis_tdata,
@@ -156,6 +160,25 @@ module output_writer
   );
 
   assign idle = (stored == '0) && !write_enable && !read_valid && packer_idle;
+
+  // Count the rows accepted on the write stream within the strip. H-1 comes
+  // from the run control's register, which holds still through the run.
+  logic [15:0] row;
+  logic        row_accepted;
+
+  assign row_accepted = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      row <= '0;
+      strip_end <= 1'b0;
+    end else begin
+      strip_end <= row_accepted && (row == rows_last);
+      if (row_accepted) begin
+        row <= (row == rows_last) ? '0 : row + 1'b1;
+      end
+    end
+  end
 
   // Check that the credits keep the FIFO from overflowing, once a reset has acted
   always_ff @(posedge clock) begin

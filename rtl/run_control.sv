@@ -45,7 +45,16 @@ module run_control
   input  logic                   frame_mismatch,
   input  logic                   flush_done,
   input  logic                   credits_full,
-  input  logic                   writer_idle
+  input  logic                   writer_idle,
+
+  // Run progress: the writer's strip end, and the word that the fabric side
+  // requests by a toggle handshake
+  input  logic                   strip_end,
+  input  logic                   progress_request,
+  output logic                   progress_acknowledge,
+  output logic                   progress_busy,
+  output logic                   progress_done,
+  output logic [15:0]            progress_strips
 );
 
   // Cycles from the feeder's decision to issue a site to that site's release
@@ -79,6 +88,11 @@ module run_control
   logic                  config_valid;
   logic [14:0]           row_bits;
   logic [DRAIN_BITS-1:0] drain_count;
+  logic                  drain_last;
+  logic                  run_ended;
+  logic [15:0]           strip_count;
+  logic                  done;
+  logic                  progress_request_sync;
 
   // Synchronize ENABLE; its flops have no reset, so a shift register marks
   // when they hold samples taken since this domain's reset
@@ -230,6 +244,53 @@ module run_control
           busy <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Count the strips written, and note a run that ended after its last strip
+  // in the cycle after the drain ended, from registers alone. The held word's
+  // BUSY covers that cycle, so no word shows BUSY and DONE both low at a
+  // normal end.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      drain_last <= 1'b0;
+    end else begin
+      drain_last <= state == RUN_DRAIN;
+    end
+  end
+
+  assign run_ended = drain_last && (state == RUN_IDLE);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      strip_count <= '0;
+      done <= 1'b0;
+    end else if (copy_load) begin
+      strip_count <= '0;
+      done <= 1'b0;
+    end else begin
+      strip_count <= strip_count + 16'(strip_end);
+      if (run_ended && (strip_count == run_strips) && !frame_error) begin
+        done <= 1'b1;
+      end
+    end
+  end
+
+  // Load the held word on each new request and acknowledge it. These flops
+  // take no reset, so that a core reset never changes the word while the
+  // fabric side may sample it; the next request carries the cleared values.
+  synchronizer #(.WIDTH(1)) u_progress_request_sync (
+    .clock(clock),
+    .async_in(progress_request),
+    .sync_out(progress_request_sync)
+  );
+
+  always_ff @(posedge clock) begin
+    progress_acknowledge <= progress_request_sync;
+    if (progress_request_sync != progress_acknowledge) begin
+      progress_busy <= busy || drain_last;
+      progress_done <= done;
+      progress_strips <= strip_count;
     end
   end
 

@@ -35,16 +35,9 @@ signoff_partial() {
   [ "${status}" -eq 0 ] && [[ "$(tail -n 1 "${verdicts}/${name}.log")" == "SIGNOFF PARTIAL"* ]]
 }
 
-# Patched sources of release 1.3, then the function checks of its sign-off
-progress_function() {
-  make --no-print-directory progress-sources || return 1
-  signoff_partial progress_function signoff/abacus_lbm_progress.toml --only lock,design,bench,mutants --out build/signoff/ci_progress
-}
-
 # Steps of CI
 step top_function signoff_partial top_function signoff/abacus_lbm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile_function signoff_partial tile_function signoff/collide_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
-step progress_function progress_function
 step tile_flow make --no-print-directory ci-flow
 step tile_equivalence make --no-print-directory ci-equivalence
 step tile_early signoff_partial tile_early signoff/collide_tile.toml --early build/collide_tile/3_place.def --out build/signoff/ci_tile_early

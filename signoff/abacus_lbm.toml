@@ -72,3 +72,22 @@ from = ["u_config.config_omega", "u_config.config_rho_in", "u_config.config_ux_i
 to = ["u_run_control.run_omega", "u_run_control.run_rho_in", "u_run_control.run_ux_in", "u_run_control.run_uy_in", "u_run_control.run_width", "u_run_control.run_rows", "u_run_control.run_strips"]
 gated_by = ["u_run_control.u_enable_sync.stage2"]
 reason = "the run copy is clocked through u_copy_gate only while the synchronized ENABLE is high and the registers are static, and the copy is kept only if ENABLE is still high three core cycles later, longer than the synchronizer's latency"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.progress_request"]
+to = ["u_run_control.u_progress_request_sync.stage1"]
+reason = "the fabric side's request for the run-progress word is a toggle from a fabric register, taken into the core through a two-flop synchronizer; one edge carries each request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_run_control.progress_acknowledge"]
+to = ["u_config.u_progress_acknowledge_sync.stage1"]
+reason = "the core acknowledges each request by setting a register equal to its synchronized request, and that toggle enters the fabric side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_run_control.progress_busy", "u_run_control.progress_done", "u_run_control.progress_strips"]
+to = ["u_config.progress_busy", "u_config.progress_done", "u_config.progress_strips"]
+gated_by = ["u_config.u_progress_acknowledge_sync.stage2"]
+reason = "the core loads the held word only on a new synchronized request, before it acknowledges, and the fabric side copies it only where its synchronized acknowledge changes, so the word is static whenever the copy samples it; the word takes no core reset, so a core reset never changes it during a sample"

@@ -10,6 +10,12 @@ module abacus_lbm_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int MAX_ERRORS = 10;
   localparam int FABRIC_PERIOD_PS = 2500;
+  // Edges after R at which the first word of the core's state can first show,
+  // and core cycles by which a read of BUSY, DONE or PROGRESS can lag the core
+  localparam int FIRST_WORD_EARLIEST = 6;
+  localparam int FIRST_WORD_LATEST = 7;
+  localparam int READ_AGE_CYCLES = 18;
+  localparam int PHASE_BINS = 12;
 
   // ports
   logic core_clk;
@@ -157,6 +163,16 @@ module abacus_lbm_tb;
   bit busy_bound_check;
   bit source_gapped;
   int strip_start_cycle[$];
+  realtime strip_end_time[$];
+  realtime core_edge_time;
+
+  // run progress as the engine holds it
+  bit engine_done;
+  int engine_strips;
+  // The probe sets refuse_start_ready, and refuses the next start when
+  // refuse_start is set, because no register value can reach CONFIG_ERROR.
+  bit refuse_start_ready;
+  bit refuse_start;
 
   // pass-through bus
   logic [264:0] bus_history[64];
@@ -180,6 +196,7 @@ module abacus_lbm_tb;
     int release_edge;
     bit abandoned;
     bit cancel_next;
+    realtime decided;
   } ahb_op_t;
 
   // Procedures that many places call run in server processes of their own, so
@@ -208,6 +225,18 @@ module abacus_lbm_tb;
   strip_style_t run_style;
   int run_gaps;
   int run_stalls;
+  int watch_requests;
+  int watch_completions;
+  int watch_pattern;
+  bit watch_skip;
+  bit watch_normal;
+  int watch_strips;
+  int watch_base;
+  int watch_tail;
+  int watch_progress;
+  bit watch_done_seen;
+  bit watch_idle_seen;
+  int watch_reads;
 
   ahb_op_t ahb_ops[$];
   int ahb_requests;
@@ -267,6 +296,7 @@ module abacus_lbm_tb;
     forever begin
       #((low_ps - 1) * 1ps) -> core_sample;
       #(1ps) core_clk = 1'b1;
+      core_edge_time = $realtime;
       #(high_ps * 1ps) core_clk = 1'b0;
     end
   end
@@ -322,6 +352,11 @@ module abacus_lbm_tb;
     if (name == "ahb_reset_release") return 1777;
     if (name == "ahb_reset_wait") return 613;
     if (name == "ahb_reset_error") return 2111;
+    if (name == "progress") return 1301;
+    if (name == "run_end") return 457;
+    if (name == "first_word") return 2203;
+    if (name == "restart") return 1709;
+    if (name == "handshake_reset") return 743;
     return 0;
   endfunction
 
@@ -534,6 +569,7 @@ module abacus_lbm_tb;
     if (out_beat == strip.out_beats()) begin
       out_strip++;
       out_beat = 0;
+      strip_end_time.push_back($realtime + 1ps);
     end
   endtask
 
@@ -730,6 +766,7 @@ module abacus_lbm_tb;
     op.release_edge = 0;
     op.abandoned = 0;
     op.cancel_next = 0;
+    op.decided = 0;
     ahb_ops.push_back(op);
   endfunction
 
@@ -801,6 +838,7 @@ module abacus_lbm_tb;
     logic hready_sample;
     logic reset_sample;
     logic [31:0] rdata_sample;
+    realtime sample_time;
 
     if (!now) @(negedge fabric_clk);
     if (fabric_rst_n !== 1'b1) begin
@@ -818,6 +856,7 @@ module abacus_lbm_tb;
       rdata_sample = ahb_rdata;
       hready_sample = ahb_ready;
       reset_sample = fabric_rst_n;
+      sample_time = $realtime;
       @(negedge fabric_clk);
 
       // record the response of the transfer in its data phase
@@ -825,6 +864,8 @@ module abacus_lbm_tb;
         op = ahb_ops[data_index];
         if (op.cycles < 8) op.trace[2 * op.cycles +: 2] = {ready_sample, resp_sample};
         op.cycles++;
+        if (op.decided == 0 && {ready_sample, resp_sample} !== 2'b00)
+          op.decided = sample_time + 1ps - FABRIC_PERIOD_PS * 1ps;
         if (ready_sample === 1'b1) op.rdata = rdata_sample;
         ahb_ops[data_index] = op;
       end
@@ -1006,7 +1047,7 @@ module abacus_lbm_tb;
 
   task automatic read_status(output logic [31:0] status);
     reg_read(REG_STATUS, EXPECT_OKAY, status);
-    if (status[31:4] !== '0) fail($sformatf("STATUS reads %h, with bits above FRAME_ERROR set", status));
+    if (status[31:5] !== '0) fail($sformatf("STATUS reads %h, with bits above DONE set", status));
   endtask
 
   // Poll STATUS until a bit takes a value.
@@ -1115,6 +1156,162 @@ module abacus_lbm_tb;
                      since_reference, upper));
   endtask
 
+  // Run progress
+
+  // Stand on a falling fabric_clk edge whose next rising edge comes in slice
+  // bin of PHASE_BINS equal slices of the core period.
+  task automatic wait_phase(int bin);
+    int phase_ps;
+    for (int tries = 0; tries < 4000; tries++) begin
+      @(negedge fabric_clk);
+      phase_ps = int'(($realtime - core_edge_time) * 1000.0) + FABRIC_PERIOD_PS / 2;
+      phase_ps = phase_ps % core_period_ps;
+      if (phase_ps * PHASE_BINS / core_period_ps == bin) return;
+    end
+    fail($sformatf("bench error: no fabric edge in phase slice %0d", bin));
+  endtask
+
+  // Strips of this run whose last beat was accepted lag core cycles or more
+  // before time t. The core counts a strip one cycle after that beat.
+  function automatic int strips_written(realtime t, int lag);
+    realtime period;
+    int count;
+    period = real'(core_period_ps) / 1000.0;
+    count = 0;
+    foreach (strip_end_time[i])
+      if (strip_end_time[i] + lag * period <= t) count++;
+    return count;
+  endfunction
+
+  function automatic logic [7:0] watch_address(int pattern, int index);
+    case (pattern)
+      0: return REG_STATUS;
+      1: return index % 2 == 0 ? REG_STATUS : REG_PROGRESS;
+      2: return index % 2 == 0 ? REG_PROGRESS : REG_STATUS;
+      default: return index % 4 == 3 ? REG_STATUS : REG_PROGRESS;
+    endcase
+  endfunction
+
+  // Set ENABLE and read back to back from B+2 (B+3 with skip) until tail reads
+  // after BUSY has read 0: STATUS alone (pattern 0), STATUS and PROGRESS in
+  // turn (1 and 2) or PROGRESS three times in four (3). base is the count of
+  // strips written before the run, by a run that is still stopping.
+  task automatic watch_run(int pattern, bit skip, bit normal, int strips, int base, int tail);
+    watch_pattern = pattern;
+    watch_skip = skip;
+    watch_normal = normal;
+    watch_strips = strips;
+    watch_base = base;
+    watch_tail = tail;
+    watch_requests++;
+    wait (watch_completions == watch_requests);
+  endtask
+
+  initial begin : watch_server
+    #(1ps);
+    forever begin
+      wait (watch_requests != watch_completions);
+      watch_run_now(watch_pattern, watch_skip, watch_tail);
+      watch_completions++;
+    end
+  end
+
+  task automatic watch_run_now(int pattern, bit skip, int tail);
+    int after_idle;
+    int start;
+    int limit;
+    bit first;
+    watch_progress = 0;
+    watch_done_seen = 0;
+    watch_idle_seen = 0;
+    watch_reads = 0;
+    after_idle = 0;
+    start = fabric_cycle;
+    limit = run_timeout(sink_stall_percent) * 2;
+    first = 1;
+    run_open = 1;
+    while (after_idle < tail) begin
+      ahb_ops.delete();
+      if (first) begin
+        ahb_add_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
+        if (skip) ahb_add(0, REG_CONTROL, TRANS_NONSEQ, 0, SIZE_WORD, 32'h0, EXPECT_OKAY);
+      end
+      for (int i = 0; i < 16; i++) ahb_add_read(watch_address(pattern, watch_reads + i), EXPECT_OKAY);
+      ahb_execute(!first);
+      if (first) begin
+        shadow[0] = 32'h1;
+        busy_reference_time = $realtime;
+        engine_done = 0;
+        engine_strips = 0;
+      end
+      first = 0;
+      foreach (ahb_ops[i]) begin
+        if (ahb_ops[i].write || !ahb_ops[i].select) continue;
+        watch_read(ahb_ops[i]);
+        watch_reads++;
+        if (watch_idle_seen) after_idle++;
+      end
+      if (fabric_cycle - start > limit) begin
+        fail($sformatf("BUSY stayed high for %0d fabric cycles of back-to-back reads", fabric_cycle - start));
+        break;
+      end
+    end
+  endtask
+
+  // One read of a watched run. PROGRESS may lag the strips written by at most
+  // READ_AGE_CYCLES, and the strips are long enough that no read can skip a count.
+  task automatic watch_read(ahb_op_t op);
+    logic [31:0] value;
+    int written;
+    int settled;
+    value = op.rdata;
+    written = strips_written(op.decided, 0) - watch_base;
+    settled = strips_written(op.decided, READ_AGE_CYCLES + 1) - watch_base;
+    if (written < 0) written = 0;
+    if (settled < 0) settled = 0;
+
+    if (op.address == REG_STATUS) begin
+      if ($isunknown(value) || value[31:5] !== '0) begin
+        fail($sformatf("STATUS reads %h in a watched run", value));
+        return;
+      end
+      if (value[STATUS_DONE]) begin
+        if (!watch_normal)
+          fail($sformatf("DONE reads 1 in a run that must leave it clear (STATUS %h)", value));
+        else if (written < watch_strips)
+          fail($sformatf("DONE reads 1 with %0d of %0d strips written (STATUS %h)", written, watch_strips,
+                         value));
+        if (value[STATUS_BUSY]) fail($sformatf("BUSY and DONE both read 1 (STATUS %h)", value));
+        watch_done_seen = 1;
+      end else if (watch_done_seen) begin
+        fail($sformatf("DONE fell after it had read 1 (STATUS %h)", value));
+      end
+      if (!value[STATUS_BUSY]) begin
+        if (watch_normal && !value[STATUS_DONE])
+          fail($sformatf("BUSY and DONE both read 0 after a normal end (STATUS %h)", value));
+        watch_idle_seen = 1;
+      end else if (watch_idle_seen) begin
+        fail($sformatf("BUSY reads 1 again after it had read 0 (STATUS %h)", value));
+      end
+      return;
+    end
+
+    if ($isunknown(value) || value[31:16] !== '0)
+      fail($sformatf("PROGRESS reads %h in a watched run", value));
+    else if (int'(value) < watch_progress)
+      fail($sformatf("PROGRESS fell from %0d to %0d", watch_progress, value));
+    else if (int'(value) > watch_progress + 1)
+      fail($sformatf("PROGRESS went from %0d to %0d, skipping a strip", watch_progress, value));
+    else if (int'(value) > written)
+      fail($sformatf("PROGRESS reads %0d with %0d strips written", value, written));
+    else if (int'(value) < settled)
+      fail($sformatf("PROGRESS reads %0d, %0d strips were written %0d core cycles before the read",
+                     value, settled, READ_AGE_CYCLES + 1));
+    if (watch_done_seen && value !== 32'(watch_strips))
+      fail($sformatf("PROGRESS reads %0d after DONE, expected STRIPS %0d", value, watch_strips));
+    if (!$isunknown(value)) watch_progress = int'(value);
+  endtask
+
   // Runs
 
   task automatic plan_new();
@@ -1141,6 +1338,7 @@ module abacus_lbm_tb;
     busy_bound_check = 1;
     source_gapped = 0;
     strip_start_cycle.delete();
+    strip_end_time.delete();
   endtask
 
   task automatic plan_add(lbm_config_t cfg, int width, int height, int strips, strip_style_t style);
@@ -1188,7 +1386,8 @@ module abacus_lbm_tb;
     foreach (ahb_ops[i]) shadow_update(ahb_ops[i].address, ahb_ops[i].wdata);
   endtask
 
-  // Set ENABLE and read STATUS in the very next transfer: BUSY must already read 1.
+  // Set ENABLE and read STATUS in the very next transfer: BUSY must already
+  // read 1, and neither DONE nor PROGRESS may show the last run.
   task automatic start_run(bit offer_input = 1);
     logic [31:0] status;
     run_open = 1;
@@ -1196,14 +1395,22 @@ module abacus_lbm_tb;
     ahb_ops.delete();
     ahb_add_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
     ahb_add_read(REG_STATUS, EXPECT_OKAY);
+    ahb_add_read(REG_PROGRESS, EXPECT_OKAY);
     ahb_execute();
     shadow[0] = 32'h1;
     busy_reference_time = $realtime;
+    engine_done = 0;
+    engine_strips = 0;
     status = ahb_ops[1].rdata;
     if (status[STATUS_BUSY] !== 1'b1)
       fail($sformatf("BUSY reads 0 in the read right behind the ENABLE write (STATUS %h)", status));
     if (status[STATUS_READY] !== 1'b1)
       fail($sformatf("READY reads 0 at the start of a run (STATUS %h)", status));
+    if (status[STATUS_DONE] !== 1'b0)
+      fail($sformatf("DONE reads 1 in the read right behind the ENABLE write (STATUS %h)", status));
+    if (ahb_ops[2].rdata !== 32'h0)
+      fail($sformatf("PROGRESS reads %h in the second read behind the ENABLE write, expected 0",
+                     ahb_ops[2].rdata));
   endtask
 
   task automatic clear_enable();
@@ -1233,13 +1440,25 @@ module abacus_lbm_tb;
     note($sformatf("run done: %0d strips, %0d sites written", started_strips, out_sites));
   endtask
 
-  task automatic check_end_status(logic [31:0] status, bit frame_error);
+  // DONE comes with the word in which BUSY falls, so it is judged in the same read.
+  task automatic check_end_status(logic [31:0] status, bit frame_error, bit done);
     logic [31:0] expected;
     expected = 32'h0;
     expected[STATUS_READY] = 1'b1;
     expected[STATUS_FRAME_ERROR] = frame_error;
+    expected[STATUS_DONE] = done;
     if (status !== expected)
       fail($sformatf("STATUS reads %h after the run, expected %h", status, expected));
+    engine_done = done;
+  endtask
+
+  // PROGRESS holds the strips written by the current or last run.
+  task automatic check_progress(int strips, string when);
+    logic [31:0] value;
+    reg_read(REG_PROGRESS, EXPECT_OKAY, value);
+    if (value !== 32'(strips))
+      fail($sformatf("%s: PROGRESS reads %h, expected %0d", when, value, strips));
+    engine_strips = strips;
   endtask
 
   // A complete run: program, start, wait, judge.
@@ -1281,7 +1500,8 @@ module abacus_lbm_tb;
     wait_ready();
     start_run();
     wait_idle(run_timeout(stall_percent), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 1);
+    check_progress(strips, name);
     finish_run(strips, strips);
     clear_enable();
   endtask
@@ -1297,6 +1517,8 @@ module abacus_lbm_tb;
     run_open = 0;
     source_enable = 0;
     plan_new();
+    engine_done = 0;
+    engine_strips = 0;
     repeat (edges) @(negedge core_clk);
     core_rst_n = 1'b1;
     partners_reset = 0;
@@ -1504,7 +1726,8 @@ module abacus_lbm_tb;
     wait_ready();
     start_run();
     wait_idle(run_timeout(20), 1, status);
-    check_end_status(status, 1);
+    check_end_status(status, 1, 0);
+    check_progress(expected, name);
     finish_run(expected, expected);
     clear_enable();
   endtask
@@ -1531,6 +1754,7 @@ module abacus_lbm_tb;
     read_status(status);
     if (status[STATUS_FRAME_ERROR] !== 1'b0)
       fail($sformatf("FRAME_ERROR survives a core reset (STATUS %h)", status));
+    check_progress(0, "after the core reset that clears FRAME_ERROR");
     run_strips("after the frame errors", make_config(2048, 0, 0, 0), width, 5, 2,
                channel_style(width, 5, depth), 5, 5);
   endtask
@@ -1582,6 +1806,7 @@ module abacus_lbm_tb;
     read_status(status);
     if (status !== 32'h0)
       fail($sformatf("STATUS reads %h with ENABLE high after the core reset, expected 0", status));
+    check_progress(0, "after the core reset in strip 1");
     reg_write(REG_OMEGA, 32'h123, EXPECT_ERROR);
     check_registers("after the core reset");
 
@@ -1607,6 +1832,11 @@ module abacus_lbm_tb;
     core_reset_pulse(16);
     clear_enable();
     wait_ready();
+    wait_status(STATUS_BUSY, 1'b0, 100, "BUSY did not fall after the core reset in the flush");
+    read_status(status);
+    if (status !== 32'h4)
+      fail($sformatf("STATUS reads %h after the core reset in the flush, expected READY alone", status));
+    check_progress(0, "after the core reset in the flush");
     run_strips("after the reset in the flush", make_config(2600, 100, -900, 300), width, 6, 2,
                channel_style(width, 6, depth), 0, 0);
   endtask
@@ -1616,6 +1846,7 @@ module abacus_lbm_tb;
     lbm_config_t cfg;
     logic [31:0] status;
     int width;
+    bit taken;
 
     width = 2 * depth + 8;
     cfg = make_config(1000 + 97 * offset, 300, -500, 100);
@@ -1646,12 +1877,19 @@ module abacus_lbm_tb;
         shadow_reset();
       end
     join
+    taken = !ahb_ops[0].abandoned;
     busy_reference_time = $realtime;
     repeat (4) @(negedge fabric_clk);
     wait_idle(run_timeout(0), 0, status);
     if (status[STATUS_CONFIG_ERROR] !== 1'b0)
       fail($sformatf("fabric reset at edge %0d of the start: CONFIG_ERROR set, the copy was corrupted",
                      offset));
+    if (status[STATUS_DONE] !== 1'b0)
+      fail($sformatf("fabric reset at edge %0d of the start: DONE reads 1 (STATUS %h)", offset, status));
+
+    // a write that was taken started the core, which cleared its count
+    check_progress(taken ? started_strips : engine_strips,
+                   $sformatf("after the fabric reset at edge %0d of the start", offset));
     finish_run(0, 1);
     if (started_strips == 0) trials_cancelled++;
     else trials_started++;
@@ -1702,7 +1940,8 @@ module abacus_lbm_tb;
       end
     end
     wait_idle(run_timeout(10), 0, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 0);
+    check_progress(2, "after the run stopped by the fabric reset");
     finish_run(2, 2);
     check_registers("after the run stopped by the fabric reset");
 
@@ -1788,19 +2027,35 @@ module abacus_lbm_tb;
     width = 2 * depth + 4;
     cfg = make_config(2300, 200, 400, -100);
     check_registers("after both resets at minimum length");
+
+    // the held word takes no reset, so a word from the start state must never show
+    wait_ready();
+    read_status(status);
+    if (status !== 32'h4)
+      fail($sformatf("STATUS reads %h after both resets at minimum length, expected READY alone", status));
+    check_progress(0, "after both resets at minimum length");
     run_strips("after both resets", cfg, width, 4, 1, channel_style(width, 4, depth), 0, 0);
 
-    // core reset alone at minimum length, idle
+    // core reset alone at minimum length, idle: DONE and PROGRESS clear
     core_reset_pulse(16);
+    repeat (READ_AGE_CYCLES) @(negedge core_clk);
     wait_ready();
+    read_status(status);
+    if (status !== 32'h4)
+      fail($sformatf("STATUS reads %h after the core reset, expected READY alone", status));
+    check_progress(0, "after the core reset");
     run_strips("after the core reset", cfg, width, 4, 1, channel_style(width, 4, depth), 0, 0);
 
-    // fabric reset alone at minimum length, idle
+    // fabric reset alone at minimum length, idle: the core still holds DONE and PROGRESS
     fabric_reset_pulse(16);
     repeat (4) @(negedge fabric_clk);
     check_registers("after the fabric reset");
     wait_status(STATUS_BUSY, 1'b0, 100, "BUSY did not fall after the fabric reset");
     wait_ready();
+    read_status(status);
+    if (status !== 32'h14)
+      fail($sformatf("STATUS reads %h after the fabric reset, expected READY and DONE", status));
+    check_progress(1, "after the fabric reset");
     run_strips("after the fabric reset", cfg, width, 4, 1, channel_style(width, 4, depth), 0, 0);
 
     // both resets together at minimum length, in the middle of a run
@@ -1820,6 +2075,10 @@ module abacus_lbm_tb;
     check_registers("after both resets");
     wait_status(STATUS_BUSY, 1'b0, 200, "BUSY did not fall after both resets");
     wait_ready();
+    read_status(status);
+    if (status !== 32'h4)
+      fail($sformatf("STATUS reads %h after both resets in a run, expected READY alone", status));
+    check_progress(0, "after both resets in a run");
     run_strips("after both resets in a run", make_config(2800, -50, 60, 70), width, 5, 2,
                channel_style(width, 5, depth), 10, 10);
 
@@ -1837,7 +2096,7 @@ module abacus_lbm_tb;
     int widths[8];
     logic [7:0] unmapped[5];
 
-    unmapped = '{8'h28, 8'h2C, 8'h40, 8'h80, 8'hFC};
+    unmapped = '{8'h2C, 8'h30, 8'h40, 8'h80, 8'hFC};
 
     check_registers("at reset");
     read_status(status);
@@ -1871,6 +2130,12 @@ module abacus_lbm_tb;
     // read-only and unmapped offsets, and sizes other than a word
     reg_write(REG_STATUS, 32'hF, EXPECT_ERROR);
     reg_write(REG_DEPTH, 32'h3, EXPECT_ERROR);
+    reg_write(REG_PROGRESS, 32'hFFFF_FFFF, EXPECT_ERROR);
+    check_progress(0, "after a write to PROGRESS");
+    ahb_ops.delete();
+    ahb_add(1, REG_PROGRESS, TRANS_NONSEQ, 0, 3'd1, 32'h0, EXPECT_ERROR);
+    ahb_add(1, REG_PROGRESS, TRANS_NONSEQ, 1, 3'd3, 32'h5, EXPECT_ERROR);
+    ahb_execute();
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF, EXPECT_ERROR);
       reg_read(unmapped[i], EXPECT_ERROR, status);
@@ -1954,8 +2219,8 @@ module abacus_lbm_tb;
     ahb_add_write(REG_STRIPS, 32'h2, EXPECT_ERROR);
     ahb_execute();
     shadow[0] = 32'h1;
-    if (ahb_ops[2].rdata[STATUS_BUSY] !== 1'b1)
-      fail($sformatf("BUSY reads 0 right after the ENABLE write (STATUS %h)", ahb_ops[2].rdata));
+    if (ahb_ops[2].rdata[STATUS_BUSY] !== 1'b1 || ahb_ops[2].rdata[STATUS_DONE] !== 1'b0)
+      fail($sformatf("BUSY reads 0 or DONE 1 right after the ENABLE write (STATUS %h)", ahb_ops[2].rdata));
     check_registers("after writes refused during the start");
     wait (source_strip == 1 && source_beat >= beats);
     reg_write(REG_WIDTH, 32'h40, EXPECT_ERROR);
@@ -1970,7 +2235,8 @@ module abacus_lbm_tb;
       fail($sformatf("BUSY reads 0 while the run finishes its strip (STATUS %h)", ahb_ops[0].rdata));
     check_registers("after writes refused while BUSY");
     wait_idle(run_timeout(0), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 0);
+    check_progress(2, "after the run stopped with writes refused");
     finish_run(2, 2);
 
     // idle again: writes are taken, and a run is exact
@@ -2005,7 +2271,7 @@ module abacus_lbm_tb;
     wait_ready();
     start_run();
     wait_idle(run_timeout(0), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 1);
     finish_run(1, 1, 0);
     cfg = make_config(600, -100, 800, 400);
     plan_new();
@@ -2026,10 +2292,11 @@ module abacus_lbm_tb;
     ahb_add_read(REG_STATUS, EXPECT_OKAY);
     ahb_execute();
     foreach (ahb_ops[i]) if (ahb_ops[i].write) shadow_update(ahb_ops[i].address, ahb_ops[i].wdata);
-    if (ahb_ops[9].rdata[STATUS_BUSY] !== 1'b1)
-      fail($sformatf("BUSY reads 0 right after the ENABLE write (STATUS %h)", ahb_ops[9].rdata));
+    if (ahb_ops[9].rdata[STATUS_BUSY] !== 1'b1 || ahb_ops[9].rdata[STATUS_DONE] !== 1'b0)
+      fail($sformatf("BUSY reads 0 or DONE 1 right after the ENABLE write (STATUS %h)", ahb_ops[9].rdata));
     wait_idle(run_timeout(0), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 1);
+    check_progress(2, "the run right after BUSY fell");
     finish_run(2, 2);
     clear_enable();
   endtask
@@ -2058,7 +2325,8 @@ module abacus_lbm_tb;
     clear_enable();
     stop_deadline = core_cycle + 12;
     wait_idle(run_timeout(15), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 0);
+    check_progress(2, "ENABLE cleared in strip 1");
     finish_run(2, 2);
 
     // ENABLE falls right after strip 2's first beat: strip 2 is processed whole
@@ -2076,7 +2344,8 @@ module abacus_lbm_tb;
     clear_enable();
     stop_deadline = core_cycle + 12;
     wait_idle(run_timeout(0), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 0);
+    check_progress(3, "ENABLE cleared after the first beat of strip 2");
     finish_run(3, 3);
 
     // ENABLE falls before any input: the run stops ahead of its first strip
@@ -2094,7 +2363,8 @@ module abacus_lbm_tb;
     repeat (40) @(negedge core_clk);
     source_enable = 1;
     wait_idle(run_timeout(0), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 0);
+    check_progress(0, "ENABLE cleared before the first strip");
     finish_run(0, 0);
 
     // ENABLE falls and rises again in strip 1: the run stops, flushes, then starts anew
@@ -2118,7 +2388,8 @@ module abacus_lbm_tb;
     strip_limit = 5;
     reg_write(REG_CONTROL, 32'h1, EXPECT_OKAY);
     wait_idle(2 * run_timeout(0), 1, status);
-    check_end_status(status, 0);
+    check_end_status(status, 0, 1);
+    check_progress(3, "the run started again in strip 1");
     finish_run(5, 5);
     clear_enable();
   endtask
@@ -2204,9 +2475,34 @@ module abacus_lbm_tb;
 
   // AHB-Lite around the fabric reset
 
+  // The edge after R at which a transfer was decided
+  function automatic int release_decision(ahb_op_t op);
+    return op.release_edge + op.waits - 1;
+  endfunction
+
+  // STATUS of an idle engine with READY high, read at edge R+edge after a
+  // fabric reset: 0x1 at R+2 and R+3, then READY with BUSY until the first
+  // word of the core's state arrives, then READY with the core's DONE.
+  function automatic bit release_status_ok(int decision, logic [31:0] status);
+    logic [31:0] word;
+    word = 32'h4;
+    word[STATUS_DONE] = engine_done;
+    if (decision <= 3) return status === 32'h1;
+    if (decision < FIRST_WORD_EARLIEST) return status === 32'h5;
+    if (decision >= FIRST_WORD_LATEST) return status === word;
+    return status === 32'h5 || status === word;
+  endfunction
+
+  // PROGRESS read at edge R+edge: 0 until the first word, then the core's count
+  function automatic bit release_progress_ok(int decision, logic [31:0] value);
+    if (decision < FIRST_WORD_EARLIEST) return value === 32'h0;
+    if (decision >= FIRST_WORD_LATEST) return value === 32'(engine_strips);
+    return value === 32'h0 || value === 32'(engine_strips);
+  endfunction
+
   // Read at R, the first edge after a fabric reset, and once the status
   // synchronizers follow the core again. The engine is idle with READY high,
-  // so STATUS must read its reset value 0x1 first and then READY alone.
+  // so STATUS must read its reset value 0x1 first.
   task automatic check_after_release(string when);
     ahb_ops.delete();
     ahb_add_read(REG_STATUS, EXPECT_OKAY);
@@ -2220,9 +2516,9 @@ module abacus_lbm_tb;
       fail($sformatf("%s: STATUS reads %h at the first edge, expected 1", when, ahb_ops[0].rdata));
     if (ahb_ops[1].rdata !== 32'h0)
       fail($sformatf("%s: CONTROL reads %h, expected 0", when, ahb_ops[1].rdata));
-    if (ahb_ops[2].rdata !== 32'h4)
-      fail($sformatf("%s: STATUS reads %h once it follows the core, expected READY alone", when,
-                     ahb_ops[2].rdata));
+    if (!release_status_ok(release_decision(ahb_ops[2]), ahb_ops[2].rdata))
+      fail($sformatf("%s: STATUS reads %h at edge R+%0d", when, ahb_ops[2].rdata,
+                     release_decision(ahb_ops[2])));
     check_registers(when);
   endtask
 
@@ -2269,15 +2565,18 @@ module abacus_lbm_tb;
     if (ahb_ops[2].rdata !== 32'h800)
       fail($sformatf("after the %s: OMEGA reads %h, expected its reset value 800", what,
                      ahb_ops[2].rdata));
-    if (ahb_ops[3].rdata !== 32'h4)
-      fail($sformatf("after the %s: STATUS reads %h, expected READY alone", what, ahb_ops[3].rdata));
+    if (!release_status_ok(release_decision(ahb_ops[3]), ahb_ops[3].rdata))
+      fail($sformatf("after the %s: STATUS reads %h at edge R+%0d", what, ahb_ops[3].rdata,
+                     release_decision(ahb_ops[3])));
 
     // a start taken by mistake would show BUSY by now
     repeat (40) @(negedge fabric_clk);
     check_registers($sformatf("40 cycles after the %s", what));
+    expected = 32'h4;
+    expected[STATUS_DONE] = engine_done;
     read_status(status);
-    if (status !== 32'h4)
-      fail($sformatf("40 cycles after the %s: STATUS reads %h, expected READY alone", what, status));
+    if (status !== expected)
+      fail($sformatf("40 cycles after the %s: STATUS reads %h, expected %h", what, status, expected));
   endtask
 
   // A write and a read sampled at each of the first three edges after the
@@ -2365,6 +2664,438 @@ module abacus_lbm_tb;
               "00 00 01 11");
     run_strips("after the resets in ERROR responses", make_config(1800, 400, -200, 100), 2 * depth + 5, 4,
                1, channel_style(2 * depth + 5, 4, depth), 0, 0);
+  endtask
+
+  // Run progress: counts, run ends, restarts and resets
+
+  // PROGRESS steps through every strip, DONE is set only after the last one.
+  task automatic test_progress();
+    lbm_config_t cfg;
+    logic [31:0] status;
+    int width;
+
+    // PROGRESS read three times in four while short strips pass
+    width = 2 * depth + 8;
+    cfg = make_config(2600, -400, 900, 200);
+    note("PROGRESS through 10 strips of one row");
+    wait_ready();
+    program_run(cfg, width, 1, 10);
+    plan_new();
+    plan_add(cfg, width, 1, 10, scattered_style(2500));
+    strip_limit = 10;
+    source_gap_percent = 0;
+    sink_stall_percent = 0;
+    source_enable = 1;
+    watch_run(3, 0, 1, 10, 0, 4);
+    finish_run(10, 10);
+    clear_enable();
+    check_progress(10, "after the run, with ENABLE low");
+    engine_done = 1;
+
+    // input gaps and sink stalls
+    cfg = make_config(1900, 200, -700, 600);
+    note("PROGRESS through 4 strips with gaps and stalls");
+    program_run(cfg, 40, 3, 4);
+    plan_new();
+    plan_add(cfg, 40, 3, 4, channel_style(40, 3, depth));
+    strip_limit = 4;
+    source_gap_percent = 20;
+    sink_stall_percent = 30;
+    source_enable = 1;
+    watch_run(2, 1, 1, 4, 0, 4);
+    sink_stall_percent = 0;
+    finish_run(4, 4);
+    clear_enable();
+
+    // ENABLE cleared in the last strip: every strip is written, so DONE is set
+    cfg = make_config(3100, 0, 300, -300);
+    note("ENABLE falls in the last strip");
+    plan_new();
+    plan_add(cfg, width, 4, 3, channel_style(width, 4, depth));
+    strip_limit = 3;
+    source_gap_percent = 0;
+    program_run(cfg, width, 4, 3);
+    wait_ready();
+    start_run();
+    wait (source_strip == 2 && source_beat >= 2);
+    clear_enable();
+    wait_idle(run_timeout(0), 1, status);
+    check_end_status(status, 0, 1);
+    check_progress(3, "ENABLE cleared in the last strip");
+    finish_run(3, 3);
+  endtask
+
+  // Back-to-back STATUS reads across the end of short runs, started in every
+  // phase slice of the clocks and one edge apart in turn: BUSY must not fall
+  // before DONE rises.
+  task automatic test_run_end();
+    lbm_config_t cfg;
+    int width;
+    width = 2 * depth + 1;
+    cfg = make_config(2200, 300, -200, 100);
+    wait_ready();
+    program_run(cfg, width, 1, 2);
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      for (int skip = 0; skip < 2; skip++) begin
+        plan_new();
+        plan_add(cfg, width, 1, 2, scattered_style(2000));
+        strip_limit = 2;
+        source_gap_percent = 0;
+        sink_stall_percent = 0;
+        source_enable = 1;
+        wait_phase(bin);
+        watch_run(0, skip, 1, 2, 0, 6);
+        finish_run(2, 2, 0);
+        clear_enable();
+      end
+    end
+    engine_done = 1;
+    engine_strips = 2;
+    check_progress(2, "after the watched run ends");
+    note($sformatf("run ends watched in %0d phase slices, both edge parities", PHASE_BINS));
+  endtask
+
+  // Reads of one register at every second edge after a fabric reset, from R+2
+  // (kind bit 0 clear) or R+3, of STATUS (kind bit 1 clear) or PROGRESS. The
+  // edges of the first read that shows the core's word and of the last that
+  // does not are kept.
+  int first_word_shown;
+  int first_word_hidden;
+
+  task automatic first_word_trial(int bin, int kind);
+    logic [7:0] address;
+    logic [31:0] value;
+    bit shown;
+    bit ok;
+    bit is_word;
+    int decision;
+    address = kind[1] ? REG_PROGRESS : REG_STATUS;
+    wait_phase(bin);
+    fabric_reset_pulse(16);
+    ahb_ops.delete();
+    if (kind[0]) begin
+      ahb_add(0, REG_CONTROL, TRANS_NONSEQ, 0, SIZE_WORD, 32'h0, EXPECT_OKAY);
+      ahb_add(0, REG_CONTROL, TRANS_NONSEQ, 0, SIZE_WORD, 32'h0, EXPECT_OKAY);
+    end
+    for (int i = 0; i < 6; i++) ahb_add_read(address, EXPECT_OKAY);
+    ahb_execute(1);
+    shown = 0;
+    foreach (ahb_ops[i]) begin
+      if (!ahb_ops[i].select) continue;
+      value = ahb_ops[i].rdata;
+      decision = release_decision(ahb_ops[i]);
+      if (address == REG_STATUS) begin
+        ok = release_status_ok(decision, value);
+        is_word = decision > 3 && value[STATUS_BUSY] === 1'b0;
+      end else begin
+        ok = release_progress_ok(decision, value);
+        is_word = value !== 32'h0;
+      end
+      if (!ok)
+        fail($sformatf("%s reads %h at edge R+%0d after the fabric reset (phase slice %0d)",
+                       register_name(address), value, decision, bin));
+      if (shown && !is_word)
+        fail($sformatf("%s reads %h at edge R+%0d, after the first word had shown", register_name(address),
+                       value, decision));
+      if (is_word) begin
+        shown = 1;
+        if (decision < first_word_shown) first_word_shown = decision;
+      end else if (decision > first_word_hidden) begin
+        first_word_hidden = decision;
+      end
+    end
+    if (!shown) fail($sformatf("no read up to edge R+%0d showed the core's word", decision));
+  endtask
+
+  // A fabric reset after a normal run, in every phase slice, with reads at
+  // each edge from R+2 to R+13: BUSY reads 1 and DONE and PROGRESS 0 until the
+  // first word of the core's state shows.
+  task automatic test_first_word();
+    int width;
+    width = 2 * depth + 1;
+    run_strips("before the fabric resets", make_config(2700, 100, 100, -400), width, 2, 3,
+               scattered_style(2000), 0, 0);
+    first_word_shown = NEVER;
+    first_word_hidden = 0;
+    for (int bin = 0; bin < PHASE_BINS; bin++)
+      for (int kind = 0; kind < 4; kind++) first_word_trial(bin, kind);
+    note($sformatf("first word after a fabric reset: shown at R+%0d at the earliest, at every edge from R+%0d on",
+                   first_word_shown, first_word_hidden + 1));
+
+    // Writes are refused on the synchronized BUSY alone, so one decided at R+4
+    // is taken although STATUS still reads BUSY until the first word.
+    for (int bin = 0; bin < PHASE_BINS; bin += 3) begin
+      wait_phase(bin);
+      fabric_reset_pulse(16);
+      ahb_ops.delete();
+      for (int i = 0; i < 3; i++) ahb_add(0, REG_CONTROL, TRANS_NONSEQ, 0, SIZE_WORD, 32'h0, EXPECT_OKAY);
+      ahb_add_write(REG_OMEGA, 32'h400 + 32'(bin), EXPECT_OKAY);
+      ahb_add_read(REG_STATUS, EXPECT_OKAY);
+      ahb_execute(1);
+      shadow_update(REG_OMEGA, 32'h400 + 32'(bin));
+      if (release_decision(ahb_ops[3]) != 4)
+        fail($sformatf("bench error: the OMEGA write was decided at R+%0d", release_decision(ahb_ops[3])));
+      if (!release_status_ok(release_decision(ahb_ops[4]), ahb_ops[4].rdata))
+        fail($sformatf("STATUS reads %h at R+%0d after a write taken at R+4", ahb_ops[4].rdata,
+                       release_decision(ahb_ops[4])));
+      check_registers("after a write taken at R+4");
+    end
+    run_strips("after the fabric resets", make_config(1500, -300, 0, 800), width, 2, 2,
+               scattered_style(2000), 0, 0);
+  endtask
+
+  // Back-to-back runs read at every edge from B+2: DONE reads 0 and PROGRESS
+  // never falls from the ENABLE write on, until the new run ends.
+  task automatic test_restart();
+    lbm_config_t cfg;
+    logic [31:0] status;
+    int width;
+    int beats;
+    int strips;
+
+    width = 2 * depth + 1;
+    beats = row_beats(width);
+    cfg = make_config(2400, 500, 0, -500);
+    run_strips("the first run", cfg, width, 2, 3, scattered_style(2500), 0, 0);
+
+    // a new run right behind the last, with each register read at every edge over the four
+    for (int trial = 0; trial < 4; trial++) begin
+      strips = 4 - trial % 2;
+      note($sformatf("run %0d of %0d strips right behind a run that set DONE", trial + 2, strips));
+      program_run(cfg, width, 2, strips);
+      plan_new();
+      plan_add(cfg, width, 2, strips, scattered_style(2500));
+      strip_limit = strips;
+      source_gap_percent = 0;
+      sink_stall_percent = 0;
+      source_enable = 1;
+      watch_run(1 + trial % 2, trial / 2, 1, strips, 0, 4);
+      finish_run(strips, strips, 0);
+      clear_enable();
+      engine_done = 1;
+      engine_strips = strips;
+    end
+
+    // ENABLE set again while a stopped run still writes: its count must not show
+    for (int trial = 0; trial < 2; trial++) begin
+      note("ENABLE set again while the stopped run drains");
+      program_run(cfg, width, 2, 4);
+      plan_new();
+      plan_add(cfg, width, 2, 6, scattered_style(2500));
+      strip_limit = 6;
+      start_run();
+      wait (source_strip == 1 && source_beat >= 1);
+      clear_enable();
+      stop_deadline = core_cycle + 12;
+      restart_strip = 2;
+      restart_gap = (depth + 1) * width;
+      watch_run(1 + trial, 0, 1, 4, 2, 4);
+      finish_run(6, 6, 0);
+      clear_enable();
+      engine_done = 1;
+      engine_strips = 4;
+    end
+
+    // a start refused with CONFIG_ERROR leaves DONE and PROGRESS clear
+    if (!refuse_start_ready) begin
+      note("a start refused with CONFIG_ERROR needs the probe, left out");
+      return;
+    end
+    note("a start refused with CONFIG_ERROR, right behind a run that set DONE");
+    plan_new();
+    strip_limit = 0;
+    source_enable = 0;
+    refuse_start = 1;
+    watch_run(1, 0, 0, 0, 0, 4);
+    read_status(status);
+    if (status !== 32'h6)
+      fail($sformatf("STATUS reads %h after the refused start, expected READY and CONFIG_ERROR", status));
+    check_progress(0, "after the refused start");
+    finish_run(0, 0, 0);
+    clear_enable();
+    run_strips("after the refused start", cfg, width, 2, 2, scattered_style(2500), 0, 0);
+  endtask
+
+  // A core reset at each core cycle of two handshake loops after a normal run.
+  // Every read shows either the run's DONE and count or the cleared word, and
+  // once one shows the cleared word no later one shows the run's.
+  task automatic core_reset_loop_trial(int offset, int bin);
+    logic [31:0] value;
+    bit cleared;
+    bit is_cleared;
+    int width;
+    width = 2 * depth + 1;
+    run_strips($sformatf("before the core reset at cycle %0d", offset), make_config(2000 + offset, 0, 0, 0),
+               width, 1, 2, scattered_style(2000), 0, 0);
+    wait_phase(bin);
+    ahb_ops.delete();
+    for (int i = 0; i < 20; i++) ahb_add_read(i % 2 == 0 ? REG_STATUS : REG_PROGRESS, EXPECT_OKAY);
+    fork
+      ahb_execute(1);
+      begin
+        repeat (offset + 4) @(negedge core_clk);
+        core_reset_pulse(16);
+      end
+    join
+    cleared = 0;
+    foreach (ahb_ops[i]) begin
+      value = ahb_ops[i].rdata;
+      if (ahb_ops[i].address == REG_STATUS) begin
+        if (value[STATUS_BUSY] !== 1'b0 || value[STATUS_CONFIG_ERROR] !== 1'b0 ||
+            value[STATUS_FRAME_ERROR] !== 1'b0 || value[31:5] !== '0)
+          fail($sformatf("core reset at cycle %0d: STATUS reads %h", offset, value));
+        is_cleared = value[STATUS_DONE] === 1'b0;
+      end else begin
+        if (value !== 32'h0 && value !== 32'h2)
+          fail($sformatf("core reset at cycle %0d: PROGRESS reads %h, expected 2 or 0", offset, value));
+        is_cleared = value === 32'h0;
+      end
+      if (cleared && !is_cleared)
+        fail($sformatf("core reset at cycle %0d: %s reads %h after a read showed the cleared word", offset,
+                       register_name(ahb_ops[i].address), value));
+      cleared |= is_cleared;
+    end
+    if (!cleared) fail($sformatf("core reset at cycle %0d: no read showed the cleared word", offset));
+    wait_ready();
+  endtask
+
+  // A core reset while strips are counted: PROGRESS rises, then reads 0.
+  task automatic core_reset_run_trial(int offset);
+    lbm_config_t cfg;
+    logic [31:0] value;
+    int last;
+    bit cleared;
+    int width;
+    width = 2 * depth + 8;
+    cfg = make_config(2500, 100, 0, 0);
+    note($sformatf("core reset %0d cycles after strip 1 was written", offset));
+    program_run(cfg, width, 2, 6);
+    plan_new();
+    plan_add(cfg, width, 2, 6, scattered_style(2500));
+    strip_limit = 6;
+    source_gap_percent = 0;
+    sink_stall_percent = 0;
+    wait_ready();
+    start_run();
+    wait (out_strip >= 1);
+    @(negedge fabric_clk);
+    ahb_ops.delete();
+    for (int i = 0; i < 24; i++) ahb_add_read(i % 2 == 0 ? REG_PROGRESS : REG_STATUS, EXPECT_OKAY);
+    fork
+      ahb_execute(1);
+      begin
+        repeat (offset) @(negedge core_clk);
+        core_reset_pulse(16);
+      end
+    join
+    last = 0;
+    cleared = 0;
+    foreach (ahb_ops[i]) begin
+      value = ahb_ops[i].rdata;
+      if (ahb_ops[i].address == REG_STATUS) begin
+        if (value[STATUS_DONE] !== 1'b0 || value[31:5] !== '0)
+          fail($sformatf("core reset in a run: STATUS reads %h", value));
+        continue;
+      end
+      if ($isunknown(value) || (cleared && value !== 32'h0) || (!cleared && value !== 32'h0 && int'(value) < last))
+        fail($sformatf("core reset in a run: PROGRESS reads %h after %0d", value, last));
+      else if (value === 32'h0 && last > 0)
+        cleared = 1;
+      last = int'(value);
+    end
+    if (last != 0) fail($sformatf("core reset in a run: PROGRESS still reads %0d", last));
+    clear_enable();
+    wait_ready();
+  endtask
+
+  // A fabric reset while strips are counted, in a given phase slice. PROGRESS
+  // reads 0 until the first word, then the core's count, which goes on while
+  // the engine finishes its strip.
+  task automatic fabric_reset_run_trial(int bin);
+    lbm_config_t cfg;
+    logic [31:0] status;
+    logic [31:0] value;
+    int decision;
+    int written;
+    int settled;
+    int width;
+    width = 2 * depth + 8;
+    cfg = make_config(2100, -100, 400, 0);
+    note($sformatf("fabric reset in a run, phase slice %0d", bin));
+    program_run(cfg, width, 2, 16);
+    plan_new();
+    plan_add(cfg, width, 2, 16, scattered_style(2500));
+    strip_limit = 16;
+    source_gap_percent = 0;
+    sink_stall_percent = 0;
+    wait_ready();
+    start_run();
+    wait (out_strip >= 2);
+    wait_phase(bin);
+    stop_deadline = core_cycle + 60;
+    fabric_reset_pulse(16);
+    ahb_ops.delete();
+    for (int i = 0; i < 16; i++) ahb_add_read(i % 2 == 0 ? REG_STATUS : REG_PROGRESS, EXPECT_OKAY);
+    ahb_execute(1);
+    foreach (ahb_ops[i]) begin
+      value = ahb_ops[i].rdata;
+      decision = release_decision(ahb_ops[i]);
+      if (ahb_ops[i].address == REG_STATUS) begin
+        if (value !== (decision <= 3 ? 32'h1 : 32'h5))
+          fail($sformatf("fabric reset in a run: STATUS reads %h at edge R+%0d", value, decision));
+        continue;
+      end
+      written = strips_written(ahb_ops[i].decided, 0);
+      settled = strips_written(ahb_ops[i].decided, READ_AGE_CYCLES + 1);
+      if (value === 32'h0 && decision < FIRST_WORD_LATEST) continue;
+      if (decision < FIRST_WORD_EARLIEST || $isunknown(value) || int'(value) > written || int'(value) < settled)
+        fail($sformatf("fabric reset in a run: PROGRESS reads %h at edge R+%0d with %0d strips written",
+                       value, decision, written));
+    end
+    wait_idle(run_timeout(0), 0, status);
+    check_end_status(status, 0, 0);
+    check_progress(started_strips, "after the fabric reset in a run");
+    finish_run(3, 15);
+    check_registers("after the fabric reset in a run");
+  endtask
+
+  // Both resets at their minimum length after a normal run: reads from R show
+  // BUSY until the first word, and DONE and PROGRESS clear throughout.
+  task automatic both_resets_trial();
+    logic [31:0] value;
+    int decision;
+    int width;
+    width = 2 * depth + 1;
+    run_strips("before both resets", make_config(3000, 0, 0, 0), width, 1, 2, scattered_style(2000), 0, 0);
+    fork
+      core_reset_pulse(16);
+      fabric_reset_pulse(16);
+    join
+    ahb_ops.delete();
+    for (int i = 0; i < 10; i++) ahb_add_read(i % 2 == 0 ? REG_STATUS : REG_PROGRESS, EXPECT_OKAY);
+    ahb_execute(1);
+    foreach (ahb_ops[i]) begin
+      value = ahb_ops[i].rdata;
+      decision = release_decision(ahb_ops[i]);
+      if (ahb_ops[i].address == REG_PROGRESS) begin
+        if (value !== 32'h0) fail($sformatf("both resets: PROGRESS reads %h at edge R+%0d", value, decision));
+      end else if (value[STATUS_DONE] !== 1'b0 || value[31:5] !== '0 ||
+                   (decision < FIRST_WORD_EARLIEST && value[STATUS_BUSY] !== 1'b1) ||
+                   (decision >= FIRST_WORD_LATEST && value[STATUS_BUSY] !== 1'b0)) begin
+        fail($sformatf("both resets: STATUS reads %h at edge R+%0d", value, decision));
+      end
+    end
+    wait_ready();
+  endtask
+
+  task automatic test_handshake_reset();
+    for (int offset = 0; offset < 40; offset++) core_reset_loop_trial(offset, offset % PHASE_BINS);
+    for (int offset = 0; offset < 12; offset++) core_reset_loop_trial(8 + offset, offset % 4);
+    for (int offset = 0; offset < 4; offset++) core_reset_run_trial(7 * offset);
+    for (int bin = 0; bin < PHASE_BINS; bin++) fabric_reset_run_trial(bin);
+    both_resets_trial();
+    run_strips("after the resets in the handshake", make_config(2300, 100, 200, 300), 2 * depth + 5, 4, 2,
+               channel_style(2 * depth + 5, 4, depth), 5, 5);
   endtask
 
   // Main
@@ -2506,6 +3237,11 @@ module abacus_lbm_tb;
     else if (name == "ahb_reset_release") test_ahb_reset_release();
     else if (name == "ahb_reset_wait") test_ahb_reset_wait();
     else if (name == "ahb_reset_error") test_ahb_reset_error();
+    else if (name == "progress") test_progress();
+    else if (name == "run_end") test_run_end();
+    else if (name == "first_word") test_first_word();
+    else if (name == "restart") test_restart();
+    else if (name == "handshake_reset") test_handshake_reset();
     else fail($sformatf("no test named %s", name));
   endtask
 

@@ -14,6 +14,8 @@ package lbm_bench_pkg;
   localparam logic [7:0] REG_ROWS = 8'h1C;
   localparam logic [7:0] REG_STRIPS = 8'h20;
   localparam logic [7:0] REG_DEPTH = 8'h24;
+  localparam logic [7:0] REG_PROGRESS = 8'h28;
+  // PROGRESS follows the core, so it is judged apart from the shadow copy
   localparam int REGISTERS = 10;
 
   // STATUS fields
@@ -21,6 +23,7 @@ package lbm_bench_pkg;
   localparam int STATUS_CONFIG_ERROR = 1;
   localparam int STATUS_READY = 2;
   localparam int STATUS_FRAME_ERROR = 3;
+  localparam int STATUS_DONE = 4;
 
   // AHB-Lite codes
   localparam logic [1:0] TRANS_IDLE = 2'b00;
@@ -50,12 +53,13 @@ package lbm_bench_pkg;
   function automatic logic [31:0] register_mask(logic [7:0] offset);
     case (offset)
       REG_CONTROL: return 32'h0000_0001;
-      REG_STATUS: return 32'h0000_000F;
+      REG_STATUS: return 32'h0000_001F;
       REG_OMEGA: return 32'h0000_0FFF;
       REG_RHO_IN, REG_UX_IN, REG_UY_IN: return 32'h0000_FFFF;
       REG_WIDTH: return 32'h0000_00FF;
       REG_ROWS, REG_STRIPS: return 32'h0000_FFFF;
       REG_DEPTH: return 32'h0000_000F;
+      REG_PROGRESS: return 32'h0000_FFFF;
       default: return 32'h0;
     endcase
   endfunction
@@ -83,6 +87,7 @@ package lbm_bench_pkg;
       REG_ROWS: return "ROWS";
       REG_STRIPS: return "STRIPS";
       REG_DEPTH: return "DEPTH";
+      REG_PROGRESS: return "PROGRESS";
       default: return $sformatf("offset 0x%02h", offset);
     endcase
   endfunction
