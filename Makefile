@@ -77,7 +77,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.hash | $$(call kit_liberty,SS,
 	grep -h "^Cells" $$($(1)_DIR)/logs/1_synth.log
 
 # Layout stages: name, script, input, other scripts that the stage reads
-$$(eval $$(call layout_stage,$(1),2_floorplan,floorplan,1_synth.v,flow/common/scan_swap.tcl flow/common/port_flops.tcl flow/$(1)/floorplan.tcl))
+$$(eval $$(call layout_stage,$(1),2_floorplan,floorplan,1_synth.v,flow/common/scan_swap.tcl flow/common/port_flops.tcl flow/common/spare_cells.tcl flow/$(1)/floorplan.tcl))
 $$(eval $$(call layout_stage,$(1),3_1_global,global_place,2_floorplan.odb))
 $$(eval $$(call layout_stage,$(1),3_2_scan,scan_stitch,3_1_global.odb))
 $$(eval $$(call layout_stage,$(1),3_3_repair,repair,3_2_scan.odb))
@@ -229,8 +229,8 @@ help:
 	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
 	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"
 	@echo "make handoff | handoff-check | handoff-faults   hand-off views of both levels, their readback, its fault runs"
--include flow/abacus_lbm_progress.mk
--include flow/abacus_lbm_progress_checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/view_checks.mk
+-include flow/spare_checks.mk
 include flow/cells.mk

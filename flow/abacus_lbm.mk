@@ -66,7 +66,7 @@ $(abacus_lbm_DIR)/reports/power_%.txt: $(abacus_lbm_DIR)/stamps/power_%.hash | $
 abacus_lbm_FLOORPLAN_INPUTS := $(abacus_lbm_DIR)/1_synth.v $(abacus_lbm_DIR)/reports/power_collide_tile.txt \
 	$(abacus_lbm_DIR)/reports/power_abacus_lbm.txt
 $(abacus_lbm_DIR)/stamps/floorplan.hash: STAMP_FILES = $(abacus_lbm_FLOORPLAN_INPUTS) $(abacus_lbm_SETUP) \
-	flow/abacus_lbm/floorplan.tcl flow/abacus_lbm/mesh_estimate.py flow/common/scan_swap.tcl \
+	flow/abacus_lbm/floorplan.tcl flow/abacus_lbm/mesh_estimate.py flow/common/scan_swap.tcl flow/common/spare_cells.tcl \
 	$(abacus_lbm_SDC) $(abacus_lbm_TILE_FILES)
 $(abacus_lbm_DIR)/stamps/floorplan.hash: STAMP_WORDS = $(abacus_lbm_WORDS)
 $(abacus_lbm_DIR)/stamps/floorplan.hash: $(abacus_lbm_FLOORPLAN_INPUTS)

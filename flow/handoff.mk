@@ -68,8 +68,7 @@ $(eval $(call handoff_level,collide_tile))
 $(eval $(call handoff_level,abacus_lbm,$(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST) $(abacus_lbm_MACRO_LIB)))
 
 # Feed points of the top's mesh, which the chip's bumps must meet. The
-# floorplan writes them beside its database. The ECO keeps the base's mesh, so
-# they come from the base's floorplan.
+# floorplan writes them beside its database.
 abacus_lbm_HANDOFF_VIEWS += $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml
 $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml: $(abacus_lbm_DIR)/2_floorplan.odb
 	@mkdir -p $(@D)
@@ -79,7 +78,7 @@ $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml: $(abacus_lbm_DIR)/2_floorplan
 # Manifest: every view checked, listed with its checksum, the commit and the
 # run. It is written again on every call, so that it names the checkout as it is.
 # The manifest looks for each level's database in <build>/<level>, so a folder
-# of links stands in for the build folder and leads the top to its ECO's files.
+# of links stands in for the build folder.
 HANDOFF_LAYOUTS := $(HANDOFF_WORK)/layouts
 $(HANDOFF)/manifest.toml: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_VIEWS)) scripts/handoff_manifest.py FORCE
 	@mkdir -p $(HANDOFF_LAYOUTS)

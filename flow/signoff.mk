@@ -47,6 +47,8 @@ signoff:
 	@$(SIGNOFF_STEP) clock_slew $(MAKE) --no-print-directory clock-slew
 	@$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory abacus_lbm-flat
 	@$(SIGNOFF_STEP) clock_skew $(MAKE) --no-print-directory abacus_lbm-skew
+	@$(SIGNOFF_STEP) spare_check $(MAKE) --no-print-directory spare-check
+	@$(SIGNOFF_STEP) top_views $(MAKE) --no-print-directory $(foreach corner,ss tt ff,$(HANDOFF)/abacus_lbm/abacus_lbm_$(corner).lib) top-ahb-views
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
 
 # Workload power of both sign-off runs, by level and by cell class

@@ -87,6 +87,7 @@ proc class_of {name master} {
     if {[$master isBlock]} { return block }
     if {[regexp {^(FILLER|DECAP)} $cell] || [$master getType] eq "CORE_SPACER"} { return filler }
     if {[regexp {^TAPCELL} $cell] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} { return tap }
+    if {[regexp {^spare_\d+_} $name]} { return spare }
     if {[regexp {^TIE(HI|LO)} $cell]} { return tie }
     if {[regexp {^ICG} $cell]} { return clock_gate }
     if {[dict exists $::synthesized $name]} {
@@ -120,6 +121,7 @@ set classes {
     tie           "tie cells"
     tap           "tap and end cells"
     filler        "fillers and decaps"
+    spare         "spare cells"
     block         "blocks (tiles and macros)"
 }
 
@@ -196,8 +198,8 @@ foreach {class label} $classes {
     set lt [value_or $by_tool $class 0]
     if {$class eq "block"} {
         puts $line
-        puts [format "%-48s %8d %10.1f %8d %10.1f %9d" "cells without fillers and taps" {*}$totals]
-    } elseif {$class ni {filler tap}} {
+        puts [format "%-48s %8d %10.1f %8d %10.1f %9d" "cells without fillers, taps and spares" {*}$totals]
+    } elseif {$class ni {filler tap spare}} {
         set totals [lmap total $totals value [list $sc $sa $lc $la $lt] { expr {$total + $value} }]
     }
     puts [format "%-48s %8d %10.1f %8d %10.1f %9d" $label $sc $sa $lc $la $lt]

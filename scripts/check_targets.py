@@ -13,6 +13,7 @@ import pin_offsets  # noqa: E402
 
 FLOP = re.compile(r"^(SDFH|SDFL|DFF)")
 LATCH = re.compile(r"^(DLL|DHL)")
+SPARE = re.compile(r"^spare_\d+_")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 BUS_IN = "result_bus_in"
 BUS_OUT = "result_bus_out"
@@ -88,12 +89,18 @@ def cell_area(components, sizes):
     return sum(sizes[c["cell"]][0] * sizes[c["cell"]][1] for c in components)
 
 
-# Measure the tile's utilization
+def is_spare(component):
+    return SPARE.match(component["name"]) is not None
+
+
+# Measure the tile's utilization, without and with the spare cells
 def tile_utilization(path, sizes):
     _, rows, components = read_layout(path)
     area = sum(count * step * sizes[site][1] for site, _, _, count, _, step, _ in rows)
-    cells = cell_area([c for c in components if not netlist.is_physical_only(c["cell"])], sizes)
-    return cells / area, cells, area, {}
+    logic = [c for c in components if not netlist.is_physical_only(c["cell"])]
+    cells = cell_area([c for c in logic if not is_spare(c)], sizes)
+    spares = cell_area([c for c in logic if is_spare(c)], sizes)
+    return cells / area, cells, area, {"spare_area": spares, "with_spares": (cells + spares) / area}
 
 
 # Measure the top's utilization
@@ -106,10 +113,14 @@ def top_utilization(path, sizes):
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     taken = union_area([block_box(c, sizes) for c in blocks])
     own = [c for c in components if c not in blocks and not netlist.is_physical_only(c["cell"])]
+    spares = [c for c in own if is_spare(c)]
+    own = [c for c in own if not is_spare(c)]
     cells = cell_area(own, sizes)
+    spare_area = cell_area(spares, sizes)
     gaps = [right["x"] - (left["x"] + sizes["collide_tile"][0]) for left, right in zip(tiles, tiles[1:])]
     detail = {"cells": len(own), "tiles": len(tiles), "macros": len(blocks) - len(tiles), "taken": taken,
-              "die": die_area, "gaps": gaps}
+              "die": die_area, "gaps": gaps, "spares": len(spares), "spare_area": spare_area,
+              "with_spares": (cells + spare_area) / (die_area - taken)}
     return cells / (die_area - taken), cells, die_area - taken, detail
 
 
@@ -118,7 +129,8 @@ def slvt_share(path, top):
     if top not in modules:
         raise TargetError(f"{path} has no module {top}")
     instances = modules[top].instances
-    cells = [instance.cell for instance in instances if instance.cell.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R"))]
+    cells = [instance.cell for instance in instances if instance.cell.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R"))
+             and not SPARE.match(instance.name.lstrip("\\"))]
     logic = [cell for cell in cells if not netlist.is_physical_only(cell)]
     if not logic:
         raise TargetError(f"{path} has no kit cells")
@@ -238,9 +250,10 @@ def main():
         verdict("tile_square", abs(width - height) < 0.0005, f"die {width:.3f} x {height:.3f} um")
         share, cell_area, area, _ = tile_utilization(arguments.tile_placed_def, sizes)
         print(f"  placed tile: {100 * share:.1f}%, {cell_area:.0f} um2 of cells in {area:.0f} um2 of rows", flush=True)
-        share, cell_area, area, _ = tile_utilization(arguments.tile_def, sizes)
+        share, cell_area, area, detail = tile_utilization(arguments.tile_def, sizes)
         verdict("tile_utilization", share >= arguments.tile_utilization,
-                f"{100 * share:.1f}% final, {cell_area:.0f} um2 of cells in {area:.0f} um2 of rows, "
+                f"{100 * share:.1f}% final without spares ({100 * detail['with_spares']:.1f}% with "
+                f"{detail['spare_area']:.0f} um2 of spares), {cell_area:.0f} um2 of cells in {area:.0f} um2 of rows, "
                 f"at least {100 * arguments.tile_utilization:.0f}%")
     except (TargetError, OSError, KeyError) as error:
         if not any(key == "tile_square" for key, _, _ in results):
@@ -261,7 +274,8 @@ def main():
                 f"{len(gaps)} channels of {min(gaps):.3f} to {max(gaps):.3f} um between {detail['tiles']} tiles, "
                 f"at most {arguments.channel_limit:g} um")
         verdict("top_utilization", share >= arguments.top_utilization,
-                f"{100 * share:.1f}% final, {cell_area:.0f} um2 of the top's {detail['cells']} cells in "
+                f"{100 * share:.1f}% final without spares ({100 * detail['with_spares']:.1f}% with "
+                f"{detail['spares']} spare cells), {cell_area:.0f} um2 of the top's {detail['cells']} cells in "
                 f"{free:.0f} um2 of free area, at least {100 * arguments.top_utilization:.0f}%")
     except (TargetError, OSError, KeyError, ValueError) as error:
         if not any(key == "channels" for key, _, _ in results):

@@ -39,6 +39,7 @@ signoff_partial() {
 step top_function signoff_partial top_function signoff/abacus_lbm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile_function signoff_partial tile_function signoff/collide_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
 step tile_flow make --no-print-directory ci-flow
+step tile_spares make --no-print-directory spare-check-placed spare-check-placed-fault
 step tile_equivalence make --no-print-directory ci-equivalence
 step tile_early signoff_partial tile_early signoff/collide_tile.toml --early build/collide_tile/3_place.def --out build/signoff/ci_tile_early
 step top_synthesis make --no-print-directory collide_tile-abstract abacus_lbm-synth

@@ -727,6 +727,45 @@ foreach name {VDD VSS} {
     puts "Supply pins of $name: $count on $power_pin_layer"
 }
 
+# Spare clusters of core_clk along the band over the tiles, a quarter of the
+# way up, where the pockets' registers gather, and down both margins; those of
+# fabric_clk over the AHB-Lite pins, in the band and in the strip under the
+# read data pins, whose upper registers stand at their pins
+source flow/common/spare_cells.tcl
+proc port_span {pattern} {
+    set xs {}
+    foreach port [get_ports $pattern] {
+        set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+        lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+set core_net [[$db_block findBTerm core_clk] getNet]
+set fabric_net [[$db_block findBTerm fabric_clk] getNet]
+set band_y [expr {$tile_top + $halo + ($die_height - $tile_top) / 4}]
+set spare_places {}
+for {set k 0} {$k < $band_spares} {incr k} {
+    lappend spare_places [expr {$west + ($k + 0.5) * $tiles_width / $band_spares}] $band_y $core_net
+}
+foreach fraction {0.25 0.75} {
+    lappend spare_places [expr {$west / 2}] [expr {$tile_y + $fraction * $tile_height}] $core_net
+}
+foreach fraction {0.1667 0.5 0.8333} {
+    lappend spare_places [expr {$die_width - $east / 2}] [expr {$fraction * $die_height}] $core_net
+}
+lassign [port_span ahb_*] ahb_low ahb_high
+foreach fraction {0.0 0.5 1.0} {
+    lappend spare_places [expr {$ahb_low + $fraction * ($ahb_high - $ahb_low)}] $band_y $fabric_net
+}
+lassign [port_span ahb_rdata*] rdata_low rdata_high
+lappend spare_places [expr {($rdata_low + $rdata_high) / 2}] [expr {$strip / 2}] $fabric_net
+set index 0
+foreach {x y net} $spare_places {
+    spare_cluster $index $x $y $net {}
+    incr index
+}
+spare_finish
+
 # Record the outline's figures for the later stages and checks
 set figures [open $reports/floorplan_figures.txt w]
 puts $figures [format "die_width_um %.3f\ndie_height_um %.3f\nwest_column_um %.3f\neast_column_um %.3f" \

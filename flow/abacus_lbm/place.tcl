@@ -98,6 +98,7 @@ proc port_behind {net depth} {
 }
 set tied_registers 0
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed]} continue
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
     set tie [[$data getNet] getFirstOutput]
@@ -123,7 +124,7 @@ puts "Registers with a tied input moved to their ports: $tied_registers"
 # gated clock is then buffered out to its registers by the tree.
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} continue
     set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
     $inst setLocation {*}[[$driver getInst] getLocation]

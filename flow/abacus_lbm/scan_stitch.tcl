@@ -155,6 +155,7 @@ proc nearest_free {box} {
     set best ""
     foreach inst $flops_of(core_clk) {
         if {[dict exists $paired [$inst getName]] || [dict exists $taken [$inst getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set reach [distance $point [centre $inst]]
         if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $inst] }
     }

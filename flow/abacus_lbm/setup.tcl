@@ -16,6 +16,9 @@ set strip_height 4.32
 set west_column_least 16.0
 set route_share 0.7
 set pin_rows 2
+# Spare clusters of core_clk along the band: at 12, every register there
+# stood within 25 um of one in release 1.3's placement
+set band_spares 12
 set west_logic u_feeder.*
 set east_logic u_writer.*
 # Channel beside each pin edge of the packed macros over the last tile, for

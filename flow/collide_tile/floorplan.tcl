@@ -166,3 +166,25 @@ set rowbuf_flops [port_flops rowbuf_*]
 set band_height [expr {[cell_area $rowbuf_flops] / ($core_high - $core_margin) / $band_fill}]
 place_in_band rowbuf_band $rowbuf_flops $core_margin [expr {$core_high - $band_height}] $core_high $core_high
 save_stage 2_4_bands
+
+# Spare clusters on a 4 x 4 grid over the core, each moved off the two bands
+# to the nearest free rows. The regions' own boxes stay clear with half a
+# micron beside them, so that no band flop is pushed out of its band.
+source flow/common/spare_cells.tcl
+set avoid {}
+foreach region [$db_block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend avoid [list [expr {[$box xMin] / double($dbu) - 0.5}] [expr {[$box yMin] / double($dbu) - 0.5}] \
+            [expr {[$box xMax] / double($dbu) + 0.5}] [expr {[$box yMax] / double($dbu) + 0.5}]]
+    }
+}
+set spare_pitch [expr {($core_high - $core_margin) / 4}]
+set clock_net [[$db_block findBTerm core_clk] getNet]
+for {set row 0} {$row < 4} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+        spare_cluster [expr {4 * $row + $column}] [expr {$core_margin + ($column + 0.5) * $spare_pitch}] \
+            [expr {$core_margin + ($row + 0.5) * $spare_pitch}] $clock_net $avoid
+    }
+}
+spare_finish
+save_stage 2_5_spares

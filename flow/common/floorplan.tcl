@@ -19,3 +19,4 @@ source flow/$block/floorplan.tcl
 source flow/common/scan_swap.tcl
 report_stage 2_floorplan
 save_stage 2_floorplan
+write_def $build/2_floorplan.def

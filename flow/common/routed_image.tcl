@@ -16,6 +16,16 @@ foreach layer {M1 M2 M3 V1 V2 V3} {
     gui::set_display_controls "Layers/$layer" visible false
 }
 
+# Mark the spare clusters
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 1
+        incr spares
+    }
+}
+puts "picture: $spares spare cells marked"
+
 # Frame the die; the offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

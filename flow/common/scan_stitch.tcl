@@ -93,6 +93,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[distance $from $tail] + [distance $head $to] < [distance $from $head] + [distance $tail $to]} {
         set order [lreverse $order]
     }
+
+    # Start and end the chain on core flops: a spare flop at either end moves
+    # one place inwards, past the nearest core flop
+    set moved {}
+    while {[string match spare_* [[lindex $order 0 2] getName]]} {
+        lappend moved [lindex $order 0]
+        set order [lrange $order 1 end]
+    }
+    if {[llength $moved]} { set order [linsert $order 1 {*}$moved] }
+    set moved {}
+    while {[string match spare_* [[lindex $order end 2] getName]]} {
+        set moved [linsert $moved 0 [lindex $order end]]
+        set order [lrange $order 0 end-1]
+    }
+    if {[llength $moved]} { set order [linsert $order end-1 {*}$moved] }
     set changes 0
     for {set k 1} {$k < [llength $order]} {incr k} {
         if {[[[[lindex $order $k 2] findITerm CLK] getNet] getName] ne [[[[lindex $order [expr {$k - 1}] 2] findITerm CLK] getNet] getName]} {

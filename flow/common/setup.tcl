@@ -33,8 +33,26 @@ proc load_stage {} {
 
 # Save a stage and say where it went
 proc save_stage {name} {
+    keep_spare_sizes
     write_db $::build/$name.odb
     puts "stage $name saved"
+}
+
+# Put back the master of any spare clock gate or flop that a repair resized.
+# The tree builder must reach their clock pins, so they carry no dont_touch,
+# and this list keeps them at the size that the floorplan gave them.
+set spare_sizes {clock_gate ICGx1_ASAP7_75t_L flop_0 SDFHx1_ASAP7_75t_L flop_1 SDFHx1_ASAP7_75t_L}
+proc keep_spare_sizes {} {
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_\d+_(\w+)$} [$inst getName] -> role] || ![dict exists $::spare_sizes $role]} continue
+        set master [dict get $::spare_sizes $role]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
+    if {$restored} { puts "spare cells: $restored resized cells put back to their masters" }
 }
 
 # Wire parasitics of the kit
