@@ -376,6 +376,37 @@ foreach tap $path {
     if {[early_lead] >= $input_advance - $balance_tolerance} break
 }
 
+# Repeat the tap's wire halfway to the gates where it runs long. Tapped at
+# the root, the buffer midway was legalized into the rows under the band, 171 um
+# from the gates, and their clock pins saw 124 ps of transition against the
+# limit of 94 ps. The wire runs along those rows and then down the west margin,
+# so the repeater stands halfway along that path, once the tap is legal.
+set tap_reach 50.0
+detailed_placement
+lassign [$early_driver getLocation] tap_x tap_y
+set along [expr {abs($tap_x - $gates_x)}]
+set down [expr {abs($tap_y - $gates_y)}]
+set tap_length [microns [expr {$along + $down}]]
+if {$tap_length > $tap_reach} {
+    set half [expr {($along + $down) / 2.0}]
+    if {$half <= $along} {
+        set repeater_x [expr {$tap_x + ($gates_x > $tap_x ? $half : -$half)}]
+        set repeater_y $tap_y
+    } else {
+        set repeater_x $gates_x
+        set repeater_y [expr {$tap_y + ($gates_y > $tap_y ? 1 : -1) * ($half - $along)}]
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+        -load_pins [lmap gate $early_gates { format %s/CLK [$gate getName] }] \
+        -location [list [microns $repeater_x] [microns $repeater_y]] \
+        -buffer_name clock_early_repeater -net_name clock_early_repeater_output
+    lappend trunk_cells [[[[[lindex $early_gates 0] findITerm CLK] getNet] getFirstOutput] getInst]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock: tap %.1f um from the gates, repeated halfway, registers %.1f ps ahead of the mean" \
+        $tap_length [early_lead]]
+}
+
 # Delay the tap until the lead is down to the target
 set step 0
 while {[early_lead] > $input_advance + $balance_tolerance && $step < 20} {

@@ -22,6 +22,62 @@ report_worst_slack -min
 # longer closed, so hold keeps its 10 ps.
 remove_fillers
 global_route -start_incremental
+
+# Bring the read stream's input registers back within the port-skew bound,
+# on the routed wires. The tree's estimate put them 40.3 ps ahead of the mean
+# arrival at the top's registers, and routed they stood 51.3 ps ahead, against
+# the 47 ps that sign-off allows. Delay buffers go ahead of the tap that clocks
+# their gates, as many as the routed lead needs over the target.
+set lead_target 35.0
+set lead_limit 40.0
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set sinks [concat $sinks [sinks_below [$output getNet]]]
+                }
+            }
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+set tap [[ord::get_db_block] findInst clock_early_inputs]
+if {$tap eq "NULL"} { error "no clock tap of the read stream's input registers" }
+set early_pins [sinks_below [[$tap findITerm Y] getNet]]
+set register_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} { lappend register_pins [get_full_name $pin] }
+}
+proc routed_lead {} {
+    expr {[mean_arrival $::register_pins] - [mean_arrival $::early_pins]}
+}
+set lead [routed_lead]
+puts [format "eco: %d input registers %.1f ps ahead of the mean of %d registers" [llength $early_pins] $lead [llength $register_pins]]
+if {$lead > $lead_limit} {
+    set location [lmap value [$tap getLocation] { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }]
+    set before [mean_arrival $early_pins]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tap getName]/A] -location $location \
+        -buffer_name clock_early_delay -net_name clock_early_delay_output
+    set step [expr {max([mean_arrival $early_pins] - $before, 5.0)}]
+    set count [expr {min(int(ceil(($lead - $lead_target) / $step)), 6)}]
+    for {set k 1} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tap getName]/A] -location $location \
+            -buffer_name clock_early_delay -net_name clock_early_delay_output
+    }
+    puts [format "eco: %d delay buffers of about %.1f ps ahead of the tap" $count $step]
+}
 # Mend slew by giving the drivers of the nets over their limit the strongest
 # buffer of their kind. repair_design on the routed wires split about a
 # thousand nets that it took for long and moved the first tile's
@@ -46,10 +102,18 @@ proc slew_violators {} {
     dict keys $drivers
 }
 set resized 0
+set strong {}
 foreach name [slew_violators] {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-    if {![regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind suffix]} continue
+    if {![regexp {^(BUF|INV)x(\d*)[0-9a-z]*_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind drive suffix]} continue
+    # Leave a driver that is already as strong, such as a clock tree's
+    # BUFx16f: swapped to BUFx12f, one writer branch's root left 180 ps of
+    # transition at two leaf buffers 74 um away
+    if {$drive ne "" && $drive >= ($kind eq "BUF" ? 12 : 11)} {
+        lappend strong $inst
+        continue
+    }
     set strongest [expr {$kind eq "BUF" ? "BUFx12f" : "INVx11"}]_$suffix
     set master [[ord::get_db] findMaster $strongest]
     if {$master eq "NULL" || $master eq [$inst getMaster]} continue
@@ -57,6 +121,42 @@ foreach name [slew_violators] {
     incr resized
 }
 puts "eco: $resized drivers of nets over the slew limit made strongest"
+
+# Where the driver is already the strongest, put a repeater of its own kind
+# beside the loads in the far half of its net, and reach it by one plain wire
+# without the tree's wide spacing. One writer branch's root, whose routed
+# wire to two leaf buffers 74 um away across the writer's macros ran 306 um,
+# left 176 ps of transition at them; a repeater halfway was legalized back
+# beside the root, between the macros.
+set repeated 0
+foreach inst $strong {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq ""} continue
+    lassign [$inst getLocation] x0 y0
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength $loads]} continue
+    set reach [tcl::mathfunc::max {*}[lmap load $loads { lindex $load 0 }]]
+    set far [lmap load $loads { if {[lindex $load 0] <= $reach / 2} continue; set load }]
+    set xs [lmap load $far { lindex $load 1 }]
+    set ys [lmap load $far { lindex $load 2 }]
+    set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [lmap load $far { lindex $load 3 }] \
+        -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater_output
+    set net [$output getNet]
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr repeated
+}
+puts "eco: $repeated nets over the slew limit with the strongest driver repeated beside their far loads"
 
 repair_timing -setup -setup_margin 12
 repair_timing -hold -hold_margin 10

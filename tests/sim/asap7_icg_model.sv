@@ -18,3 +18,21 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// The spare clusters' clock gate, the same function at the smallest drive
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
