@@ -406,4 +406,16 @@ proc buffer_tree {net master fanout} {
     }
 }
 buffer_tree $scan_enable [[ord::get_db] findMaster $scan_enable_buffer] $scan_enable_fanout
+
+# Give each spare clock gate the scan enable of its own cluster's flops. On
+# the enable's port net from the floorplan on, the gates drew a chain of
+# repair buffers along the band in timing-driven global placement, and the top
+# came out with 805 more repair, hold and port buffers.
+set spare_gates 0
+foreach inst [$db_block getInsts] {
+    if {![regexp {^spare_(\d+)_clock_gate$} [$inst getName] -> cluster]} continue
+    [$inst findITerm SE] connect [[[$db_block findInst spare_${cluster}_flop_0] findITerm SE] getNet]
+    incr spare_gates
+}
+puts "scan stitch: $spare_gates spare clock gates on their flops' scan enable branch"
 global_connect

@@ -26,6 +26,16 @@ foreach pattern {result_bus_* site_in_* site_out_* rowbuf_*} group {0 1 2 3} {
     }
 }
 
+# Highlight the spare clusters
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 4
+        incr spares
+    }
+}
+puts "image: $spares spare cells"
+
 # Frame the die; the offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

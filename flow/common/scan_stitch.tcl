@@ -206,6 +206,17 @@ while {[llength $sinks] > $scan_enable_fanout} {
 foreach pin $sinks {
     $pin connect $enable
 }
+
+# Give each spare clock gate the scan enable of its own cluster's flops; on the
+# enable's port net from the floorplan on, the gates drew a chain of repair
+# buffers across the die in timing-driven global placement
+set spare_gates 0
+foreach inst [$db_block getInsts] {
+    if {![regexp {^spare_(\d+)_clock_gate$} [$inst getName] -> cluster]} continue
+    [$inst findITerm SE] connect [[[$db_block findInst spare_${cluster}_flop_0] findITerm SE] getNet]
+    incr spare_gates
+}
+puts "scan stitch: $spare_gates spare clock gates on their flops' scan enable branch"
 global_connect
 
 estimate_parasitics -placement

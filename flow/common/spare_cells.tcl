@@ -139,7 +139,6 @@ proc spare_cluster {index x y clock_net avoid} {
     set high [odb::dbNet_create $block spare_${index}_high]
     set low [odb::dbNet_create $block spare_${index}_low]
     set gated [odb::dbNet_create $block spare_${index}_clock]
-    set scan_enable [[$block findBTerm scan_en] getNet]
 
     # Place the cells left to right on their rows, each in its row's orientation
     set next [list $x0 $x0]
@@ -162,7 +161,6 @@ proc spare_cluster {index x y clock_net avoid} {
             clock_gate {
                 [$inst findITerm CLK] connect $clock_net
                 [$inst findITerm ENA] connect $high
-                [$inst findITerm SE] connect $scan_enable
                 [$inst findITerm GCLK] connect $gated
             }
             flop_* {
