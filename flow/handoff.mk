@@ -75,16 +75,25 @@ $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml: $(abacus_lbm_DIR)/2_floorplan
 	@test -s $(abacus_lbm_DIR)/reports/power_sources.toml || { echo "$(abacus_lbm_DIR)/reports/power_sources.toml is missing or empty"; exit 1; }
 	cp $(abacus_lbm_DIR)/reports/power_sources.toml $@
 
+# Spare map of both levels' final layouts, read back against their netlists
+# by the manifest
+$(HANDOFF)/spare_map.rst: $(collide_tile_HANDOFF_DIR)/6_final.def $(abacus_lbm_HANDOFF_DIR)/6_final.def scripts/spare_cells.py
+	@mkdir -p $(@D)
+	$(SPARE_CELLS) map --layout $(collide_tile_HANDOFF_DIR)/6_final.def --layout $(abacus_lbm_HANDOFF_DIR)/6_final.def \
+		$(addprefix --lef ,$(SPARE_TOP_LEF)) --output $@
+
 # Manifest: every view checked, listed with its checksum, the commit and the
 # run. It is written again on every call, so that it names the checkout as it is.
 # The manifest looks for each level's database in <build>/<level>, so a folder
 # of links stands in for the build folder.
 HANDOFF_LAYOUTS := $(HANDOFF_WORK)/layouts
-$(HANDOFF)/manifest.toml: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_VIEWS)) scripts/handoff_manifest.py FORCE
+$(HANDOFF)/manifest.toml: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_VIEWS)) $(HANDOFF)/spare_map.rst \
+		scripts/handoff_manifest.py FORCE
 	@mkdir -p $(HANDOFF_LAYOUTS)
 	@$(foreach level,$(HANDOFF_LEVELS),ln -sfn $(abspath $($(level)_HANDOFF_DIR)) $(HANDOFF_LAYOUTS)/$(level) &&) true
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --build $(HANDOFF_LAYOUTS) --run '$(HANDOFF_RUN)' \
-		--levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --feed-points abacus_lbm
+		--levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --feed-points abacus_lbm \
+		--spare-map $(HANDOFF)/spare_map.rst
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/manifest.toml
@@ -272,3 +281,17 @@ handoff-faults: $(HANDOFF)/manifest.toml | $(foreach corner,SS FF,$(call kit_lib
 	@caught=$$(grep -c '^caught' $(HANDOFF_FAULTS)/results.txt); missed=$$(grep -c '^missed' $(HANDOFF_FAULTS)/results.txt); \
 	echo "$$caught passed, $$missed failed"; \
 	[ $$caught -eq $(words $(HANDOFF_FAULT_NAMES)) ] && [ $$missed -eq 0 ]
+
+# The spare map's readback on a copy that names another master for the NAND2
+# gates, which must fail
+handoff-spare-map-fault: $(HANDOFF)/spare_map.rst
+	@rm -rf $(HANDOFF_FAULTS)_spare_map
+	@mkdir -p $(HANDOFF_FAULTS)_spare_map
+	sed 's/``NAND2xp33_ASAP7_75t_L``/``NAND2x1_ASAP7_75t_L``/' $< > $(HANDOFF_FAULTS)_spare_map/spare_map.rst
+	! cmp -s $< $(HANDOFF_FAULTS)_spare_map/spare_map.rst
+	! python3 -c 'import sys; sys.path.insert(0, "scripts"); import handoff_manifest; \
+		print(handoff_manifest.check_spare_map(sys.argv[1], sys.argv[2], sys.argv[3:]))' \
+		$(HANDOFF_FAULTS)_spare_map/spare_map.rst $(HANDOFF) $(HANDOFF_LEVELS) > $(HANDOFF_FAULTS)_spare_map/check.log 2>&1
+	grep "is NAND2xp33_ASAP7_75t_L in the netlist, NAND2x1_ASAP7_75t_L in the map" $(HANDOFF_FAULTS)_spare_map/check.log
+
+.PHONY: handoff-spare-map-fault

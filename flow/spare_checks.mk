@@ -12,7 +12,7 @@ SPARE_CELLS := python3 scripts/spare_cells.py
 SPARE_TILE_CHECK = $(SPARE_CELLS) check $(1) $(SPARE_TILE_LEF) --reach 20
 SPARE_TOP_CHECK = $(SPARE_CELLS) check $(1) $(SPARE_TOP_LEF) --reach 30
 
-.PHONY: spare-check spare-check-placed spare-map spare-check-faults spare-check-placed-fault
+.PHONY: spare-check spare-check-placed spare-check-top-placed spare-map spare-check-faults spare-check-placed-fault
 
 # Check both final layouts against their floorplans; the top is checked even
 # when the tile fails
@@ -25,6 +25,12 @@ spare-check:
 # Check the placed tile; its clock gates and flops wait for the final layout
 spare-check-placed:
 	$(call SPARE_TILE_CHECK,$(TILE_PLACED_DEF)) --items share,complete,reach,gates,ties
+
+# Check the placed top's clusters and reach; its share is judged on the final
+# layout, since repair adds most of its buffers after placement
+TOP_PLACED_DEF ?= $(abacus_lbm_DIR)/3_place.def
+spare-check-top-placed:
+	$(call SPARE_TOP_CHECK,$(TOP_PLACED_DEF)) --items complete,reach,gates,ties
 
 # Write the map of both levels' clusters
 spare-map:

@@ -93,6 +93,32 @@ def check_sdc(path, level):
         raise ViewError("no create_clock")
 
 
+def check_spare_map(path, handoff, levels):
+    """Read the spare map back against each level's hand-off netlist"""
+    text = open(path).read()
+    roles = dict(re.findall(r"^``(\w+)``\s+``(\w+)``\s*$", text, re.M))
+    if len(roles) != 17:
+        raise ViewError(f"{len(roles)} cell roles in the map, expected 17")
+    counts = {}
+    for level in levels:
+        section = re.search(rf"^{level}\n-+\n(.*?)(?=^\w+\n-+\n|\Z)", text, re.M | re.S)
+        if not section:
+            raise ViewError(f"no section for {level}")
+        clusters = re.findall(r"^(\d+)\s+[-\d.]+, [-\d.]+\s", section.group(1), re.M)
+        netlist = open(os.path.join(handoff, level, f"{level}.v")).read()
+        cells = re.findall(r"^\s*(\w+)\s+\\?(spare_(\d+)_(\w+))\s*\(", netlist, re.M)
+        found = {int(number) for _, _, number, _ in cells}
+        if found != {int(number) for number in clusters}:
+            raise ViewError(f"{level}: the map lists {len(clusters)} clusters, the netlist holds {len(found)}")
+        for master, name, _, role in cells:
+            if roles.get(role) != master:
+                raise ViewError(f"{level}: {name} is {master} in the netlist, {roles.get(role)} in the map")
+        if len(cells) != 17 * len(found):
+            raise ViewError(f"{level}: {len(cells)} spare cells in the netlist for {len(found)} clusters")
+        counts[level] = len(found)
+    return counts
+
+
 def check_feed_points(path):
     counts = {}
     for line in open(path):
@@ -206,6 +232,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--feed-points", nargs="*", default=[], help="levels that hand off the feed points of their mesh")
+    parser.add_argument("--spare-map", help="the spare map, read back against each level's netlist")
     arguments = parser.parse_args()
 
     # Views that every level must hand off
@@ -224,10 +251,14 @@ def main():
         if level in arguments.feed_points:
             expected.append((level, "feed_points", "", f"{folder}/{level}_feed_points.toml"))
 
+    if arguments.spare_map:
+        expected.append(("all", "spare_map", "", arguments.spare_map))
+
     misses = []
     entries = []
     comments = {}
     feed_points = {}
+    spare_clusters = {}
     print(f"Checking {len(expected)} views in {arguments.handoff}", flush=True)
     for level, kind, condition, path in expected:
         try:
@@ -249,6 +280,8 @@ def main():
                 check_sdc(path, level)
             elif kind == "feed_points":
                 feed_points[level] = check_feed_points(path)
+            elif kind == "spare_map":
+                spare_clusters = check_spare_map(path, arguments.handoff, arguments.levels)
         except (ViewError, OSError, UnicodeDecodeError) as error:
             misses.append(f"{os.path.relpath(path, arguments.handoff)}: {error}")
             continue
@@ -271,6 +304,8 @@ def main():
             table.update(lef_figures(os.path.join(arguments.handoff, level, f"{level}.lef"), level))
             for net, count in feed_points.get(level, {}).items():
                 table[f"feed_points_{net.lower()}"] = count
+            if level in spare_clusters:
+                table["spare_clusters"] = spare_clusters[level]
             for corner in arguments.corners:
                 liberty = os.path.join(arguments.handoff, level, f"{level}_{corner.lower()}.lib")
                 for (clock, side), time in sorted(clock_tree_figures(liberty).items()):

@@ -420,7 +420,11 @@ while {[early_lead] > $input_advance + $balance_tolerance && $step < 20} {
 puts [format "clock: input registers %.1f ps ahead of the mean after %d delay buffers" [early_lead] $step]
 
 # Balance the register tree against the tiles' registers: delay whichever
-# side comes first by buffers ahead of it, one at a time
+# side comes first by buffers ahead of it, one at a time. A delay buffer takes
+# about 20 ps, more than the tolerance either side, so a buffer that leaves
+# the gap no smaller comes out again and the balance ends. Without that, the
+# gap swung between -9 and +10 ps for all twelve steps, both sides took six
+# buffers, and every core register's clock came about 125 ps later.
 set balance_steps 12
 set fabric_steps 30
 set step 0
@@ -433,11 +437,25 @@ while {1} {
     } else {
         set load [[$db_block findInst clock_trunk_root] findITerm A]
     }
-    set location [lmap value [[$load getInst] getLocation] { microns $value }]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [list [[$load getInst] getName]/A] \
+    set driver [$load getInst]
+    set location [lmap value [$driver getLocation] { microns $value }]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [$driver getName]/A] \
         -location $location -buffer_name clock_balance -net_name clock_balance_output
-    lappend trunk_cells [[[$load getNet] getFirstOutput] getInst]
+    set delay [[[$load getNet] getFirstOutput] getInst]
     estimate_parasitics -placement
+    set after [expr {[tile_mean] - [mean [register_arrivals]]}]
+    if {abs($after) >= abs($gap)} {
+        set input [[$delay findITerm A] getNet]
+        set output [[$delay findITerm Y] getNet]
+        $load disconnect
+        $load connect $input
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        puts [format "clock: a further delay buffer would leave the tiles' registers %.1f ps after the top's; balance ends" $after]
+        break
+    }
+    lappend trunk_cells $delay
 }
 
 # Balance the fabric tree against the core registers, since in shift mode
