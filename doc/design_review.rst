@@ -515,3 +515,75 @@ frozen check alone on the first placed database (424 cells added, none moved
 or removed) and on the final layout (887 added). The frozen check counts no
 fill cell, so E4's fill entry was not needed; an ``except`` entry for fill
 fails the check, since it matches no change.
+
+Review of the spare-cell change
+-------------------------------
+
+Release 1.4 builds both levels from the RTL, with the run-progress change
+written in as ordinary design, and adds clusters of spare cells at both levels
+(``floorplan.rst``). The review of the plan for this change found the seven
+faults below, each fixed in the plan as built. Each row names the check that
+covers the finding, with its result in the release 1.4 run (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 30 30 13
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - No target for the spares' state by cell class
+     - The spare check states the target for each class: gates, ties, clock
+       gates and flops.
+     - ``make spare-check`` (items ``gates``, ``ties``, ``clock_gates``,
+       ``flops``) on the final layouts of both levels; ``make
+       spare-check-faults``, with a spare input moved to a logic net
+     - Met: every class passes at both levels; the fault run with a spare input on a logic net is caught
+   * - S2
+     - CI must see the spares
+     - The floorplan stage creates the clusters as fixed instances, so the
+       tile's placed DEF already holds them.
+     - CI's placed-design check, ``make spare-check-placed`` (items ``share``,
+       ``complete``, ``reach``, ``gates``, ``ties``) on the tile's placed DEF;
+       ``make spare-check-faults`` shows the check failing on a bad input
+     - Met: CI's ``tile_spares`` step passes, and its fault run is caught
+   * - S3
+     - Placement and masters of the spares must be kept
+     - The clusters are fixed. Spare clock gates and flops are held at their
+       masters by an explicit cell list that every saved stage enforces
+       (``keep_spare_sizes`` in ``flow/common/setup.tcl``).
+     - The spare check's ``places`` item, which compares each spare's master,
+       location and orientation between the floorplan DEF and the final one;
+       ``make spare-check-faults``, with a cluster moved
+     - Met: 272 and 357 spare cells with the floorplan's masters, places and orientations; the moved cluster is caught
+   * - S4
+     - Spare flops on gated leaves of the clock tree
+     - Each cluster has its own spare clock gate on the domain's ungated
+       clock.
+     - The scan shift of every chain with the spare flops in (``make
+       scan-shift-tile scan-shift-top``); the clock columns of the spare map
+       (``doc/spare_map.rst``, ``make spare-map``)
+     - Met: every chain of both levels shifts with its spare flops; the map names each flop's clock gate and branch
+   * - S5
+     - Margin of the top's spare share
+     - Spare cells make 1% to 2% of each level's logic cells.
+     - The spare check's ``share`` item at both levels
+     - Met: tile 1.35%, top 1.85%
+   * - S6
+     - The probe reads names that only the RTL keeps
+     - The probe runs on the RTL, and the netlists are covered by the
+       sign-off bench.
+     - The locked probe on the RTL (``make progress-probe``, 12 runs, with
+       ``make progress-probe-fault``); the sign-off bench on the netlists of
+       both levels (``gatesim`` in the sign-off)
+     - Met: the probe passes its 12 runs with its fault caught; ``gatesim`` passes at both levels
+   * - S7
+     - Reach of the feeder's registers to a cluster of their clock
+     - The top takes 21 clusters, more than the plan's 14: 12 along the band,
+       2 in the west margin, 3 in the east margin and 4 on ``fabric_clk``.
+     - The spare check's ``reach`` item on the top's final database (``make
+       spare-check``) and its placed one (``make spare-check-top-placed``)
+     - Met: worst 25.6 um at the top on the final layout

@@ -234,6 +234,66 @@ Below the mesh:
 * The bottom row is taken out, because its ground rail lies on the die's
   edge, where no via reaches it.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later fix can be made in
+the metal layers alone. A cluster is 17 cells of the kit's smallest drive on
+two abutting rows, 3.7 um wide: the gates and ties in the lower row, and the
+clock gate with its two scan flops in the upper one. The cells, their
+connections and the state of every cluster are listed in
+:doc:`spare_map`, which ``make spare-map`` writes from the final layouts.
+
+The floorplan stage creates the clusters, each at the free place nearest a
+point that it derives from the floorplan, on rows that no placed cell, block,
+halo or band takes, and fixes them there before global placement. Every later
+database holds them with the same masters in the same places.
+
+================  ========  ===================================================
+Level             Clusters  Points
+================  ========  ===================================================
+``collide_tile``  16        a 4 x 4 grid over the core, 17.15 um apart; each
+                            cluster keeps half a micron clear of the bus flop
+                            band and the row-buffer flop band
+``abacus_lbm``    21        ``core_clk``: 12 along the band over the tiles, a
+                            quarter of the way up from the tiles, where the
+                            pockets' registers gather; 2 in the west margin at
+                            a quarter and three quarters of the tiles' height;
+                            3 in the east margin at a sixth, a half and five
+                            sixths of the die's height. ``fabric_clk``: 3 in
+                            the band at both ends and the middle of the
+                            AHB-Lite pins, and 1 in the strip under the
+                            ``ahb_rdata`` pins, whose upper registers stand at
+                            their pins
+================  ========  ===================================================
+
+The top's points were chosen on release 1.3's placement, in which its
+registers reached from the west margin over the whole band to the east
+margin, not only the feeder's and writer's regions. With 12 clusters along
+the band, every register of that placement stood within 25 um of a cluster
+of its own clock. The count is a floor of the plan, which named 14.
+
+Two figures are checked at each level by ``make spare-check`` on the final
+layouts, and on the tile's placed layout in CI:
+
+* Share: the spare cells make 1% to 2% of the level's logic cells, counted
+  without fill, taps, blocks and spares.
+* Reach: every register lies within 20 um (tile) or 30 um (top) of the centre
+  of a complete cluster on its own clock.
+
+========================  ==================  ==================
+Figure                    ``collide_tile``    ``abacus_lbm``
+========================  ==================  ==================
+Spare cells               272                 357
+Share of logic cells      1.35%               1.85%
+Worst reach               12.2 um             25.6 um
+========================  ==================  ==================
+
+The figures come from the release 1.4 run (``runs/release.rst``). The gates
+and ties carry dont_touch. The clock gates and flops do not, because the tree
+builder must reach their clock pins, and every stage that saves a database
+puts back the master of any that a repair has resized.
+
 Checks
 ------
 

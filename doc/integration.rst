@@ -46,16 +46,16 @@ in the GDS as empty cells, because the kit has no layout for them, and that
 their timing is a typical view derated by 10%. Every figure that rests on them
 is an estimate, and the chip must merge the memory's own layout.
 
-From release 1.3 the top's views are built from the run-progress ECO's layout
-(``build/abacus_lbm_progress``), and the tile's from its own, which is release
-1.2's. The top's abstract keeps release 1.2's outline and pins exactly, so a
-floorplan made for release 1.2 stands. Its timing models do not. At SS the
-AHB-Lite inputs' setup grows by up to 123.5 ps, the fabric clock's minimum
-period by 104 ps, ``m_axis_tready``'s setup by 49 ps, and the clock-to-output
-of ``ahb_readyout``, ``ahb_resp``, ``m_axis_tvalid`` and ``scan_out`` by 11 to
-18 ps; every port still meets its budget on the layout. Time the chip again
-with the views of release 1.3 (``runs/abacus_lbm_progress.rst`` lists the
-arcs that moved).
+Release 1.4 rebuilds both levels from RTL with spare cells, so every view of
+both levels is new: GDS, netlists, parasitics, timing models and the LEF
+obstructions. Take the tile's views again with the top's, since the tile
+inside the top's GDS is the new one. The outlines and pins of both abstracts
+are release 1.3's, so a floorplan made for release 1.3 stands. At every
+corner the top's AHB-Lite setup arcs and the fabric clock's minimum period lie
+within 10 ps of release 1.2's (``make top-ahb-views``), so the bus timing that
+release 1.3 moved by up to 123.5 ps is back where release 1.2 had it. Time the
+chip again with the views of release 1.4. The spare map (``spare_map.rst``)
+lists the spare clusters that a later metal-only fix may use.
 
 Outline and pins
 ----------------

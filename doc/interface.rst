@@ -70,28 +70,29 @@ Offset   Name       Access  Reset        Fields
 0x28     PROGRESS   RO      0            [15:0] strips written in the current or last run
 =======  =========  ======  ===========  =================================================================
 
-STATUS[4] DONE and PROGRESS are new in release 1.3. In release 1.2, offset
-0x28 was unmapped. Offsets above 0x28 are unmapped.
+Offsets above 0x28 are unmapped. STATUS[4] DONE and PROGRESS exist since
+release 1.3. In release 1.2 and earlier, offset 0x28 is unmapped and a read of
+it gets the ERROR response.
 
 Status fields
 ~~~~~~~~~~~~~
 
 * BUSY reads 1 from the write that sets ENABLE until the core has acknowledged
-  its start decision, and while the core runs a run and its flush. New in
-  release 1.3, it also reads 1 while the last run-progress word carries BUSY,
-  and after a fabric reset until the first word has arrived. At a normal end
-  it therefore falls with the word that sets DONE.
+  its start decision, and while the core runs a run and its flush. It also
+  reads 1 while the last run-progress word carries BUSY, and after a fabric
+  reset until the first word has arrived. At a normal end it therefore falls
+  with the word that sets DONE.
 * CONFIG_ERROR is set by the core when its copy of the configuration is out of
   range at a start. The run is then refused.
 * FRAME_ERROR is set by the feeder when TLAST does not fall on the last beat of
   an input row. The run then stops at the next strip boundary.
 * READY is set once the core, after its reset, has sampled ENABLE low. While it
   is clear, a write that sets ENABLE is refused.
-* DONE (new in release 1.3) is set when a run ends after its last strip, once
-  all STRIPS strips have been written and the flush has ended, with
-  FRAME_ERROR clear. A run that ends early (ENABLE cleared, or the stop after
-  FRAME_ERROR) or is refused leaves it clear. ENABLE cleared during the
-  last strip ends nothing early, since no strip follows, and DONE is set.
+* DONE is set when a run ends after its last strip, once all STRIPS strips
+  have been written and the flush has ended, with FRAME_ERROR clear. A run
+  that ends early (ENABLE cleared, or the stop after FRAME_ERROR) or is
+  refused leaves it clear. ENABLE cleared during the last strip ends nothing
+  early, since no strip follows, and DONE is set.
 
 Both error bits are sticky. They clear when a run starts and at a core reset.
 DONE is sticky too. It clears when the core takes a start, also one that is
@@ -100,10 +101,10 @@ then cancelled or refused, and at a core reset.
 Run progress
 ~~~~~~~~~~~~
 
-PROGRESS (new in release 1.3) counts the strips of the current or last run
-whose last output beat has been accepted on the write stream. It clears with
-DONE and keeps its final value after the run. Within a run, successive reads
-of PROGRESS never decrease, and once DONE reads 1, PROGRESS reads STRIPS.
+PROGRESS counts the strips of the current or last run whose last output beat
+has been accepted on the write stream. It clears with DONE and keeps its final
+value after the run. Within a run, successive reads of PROGRESS never
+decrease, and once DONE reads 1, PROGRESS reads STRIPS.
 
 From the decision edge of a write that sets ENABLE, DONE and PROGRESS read 0
 until a word that the core loaded after it took the start has arrived. No value
@@ -210,11 +211,11 @@ sampled high after a reset.
 * STATUS reads 0x1 (BUSY alone) in a read decided at edge R+2 or R+3. From
   edge R+4 on, CONFIG_ERROR, READY and FRAME_ERROR follow the core's state
   through the two-flop synchronizers.
-* New in release 1.3, BUSY, DONE and PROGRESS wait for the first run-progress
-  word. Its request leaves at edge R+2, and the word is taken at edge R+5 at
-  the earliest and R+7 at the latest. A read decided at edge R+5 or earlier
-  returns BUSY 1, DONE 0 and PROGRESS 0, and a read decided at R+8 or later
-  shows that word or a later one. Whether a read decided at R+6 or R+7 shows it
+* BUSY, DONE and PROGRESS wait for the first run-progress word. Its request
+  leaves at edge R+2, and the word is taken at edge R+5 at the earliest and
+  R+7 at the latest. A read decided at edge R+5 or earlier returns BUSY 1,
+  DONE 0 and PROGRESS 0, and a read decided at R+8 or later shows that word or
+  a later one. Whether a read decided at R+6 or R+7 shows it
   depends on the phase of the two clocks and on whether a synchronizer stage
   resolves late.
 
@@ -267,30 +268,30 @@ Transfer sampled at edge R, the first edge after a       Two wait states. It is 
 fabric reset                                             first edge at which the configuration registers are
                                                          out of reset. A write to OMEGA through STRIPS is
                                                          refused there, because BUSY still reads 1.
-A strip's end in the cycle of a run start (new in        Cannot happen, because the writer signals the last
-release 1.3)                                             strip end of a run before the drain ends and the
+A strip's end in the cycle of a run start                Cannot happen, because the writer signals the last
+                                                         strip end of a run before the drain ends and the
                                                          core starts only from idle. Were they to meet, the
                                                          start clears the count and that strip is not
                                                          counted.
-Reads of STATUS across a run's end (new in release 1.3)  BUSY reads 1 until the word that sets DONE has
+Reads of STATUS across a run's end                       BUSY reads 1 until the word that sets DONE has
                                                          arrived, so no read after a normal end returns BUSY
                                                          and DONE both 0. After a run that ends early, BUSY
                                                          falls with DONE 0.
 Write that sets ENABLE while an older run-progress word  The older word is taken but not shown. DONE and
-is in flight (new in release 1.3)                        PROGRESS read 0 from the write's decision edge
+is in flight                                             PROGRESS read 0 from the write's decision edge
                                                          until a word that the core loaded after it took the
                                                          start has arrived.
 Core reset while a run-progress request is on its way    The handshake completes, because its core-side
-to the core (new in release 1.3)                         flops take no core reset. The word carries either
+to the core                                              flops take no core reset. The word carries either
                                                          the values from before the reset or the cleared
                                                          ones, not a mix, and the next word carries DONE 0
                                                          and PROGRESS 0.
 Core reset while a run-progress acknowledge is on its    The held word does not change, so the fabric side
-way back (new in release 1.3)                            takes the values from before the reset. The next
+way back                                                 takes the values from before the reset. The next
                                                          word carries DONE 0 and PROGRESS 0.
 Fabric reset while a run-progress request is on its way  Nothing from that handshake is shown. The minimum
 to the core, or while its acknowledge is on its way      reset length lets the cut handshake end before the
-back (new in release 1.3)                                first request after release. BUSY reads 1 and DONE
+back                                                     first request after release. BUSY reads 1 and DONE
                                                          and PROGRESS read 0 until the first word arrives,
                                                          which carries DONE and the count as the core holds
                                                          them.

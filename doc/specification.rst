@@ -292,8 +292,8 @@ been accepted.
 Run progress
 ~~~~~~~~~~~~
 
-New in release 1.3, the core counts the strips that a run has written and
-notes whether the run ended after its last strip, for PROGRESS and STATUS.DONE.
+The core counts the strips that a run has written and notes whether the run
+ended after its last strip, for PROGRESS and STATUS.DONE.
 The writer counts the rows accepted on the write stream within a strip, against
 the run control's H-1, and pulses once when it accepts the last beat of the
 strip's last row. The run control counts these pulses. It clears the count and DONE
@@ -323,11 +323,11 @@ ENABLE, the fabric side hides its copy until a word requested after its start
 flag has fallen has arrived. The flag falls once the fabric side has seen the
 start acknowledged, so that word was loaded after the core took the start.
 
-A word read of 0x28 keeps the refusal that release 1.2's address decode gives
-an unmapped offset, and is noted beside it in the address phase. At the
-decision edge the note lifts the refusal, so the read takes its one wait state
-and OKAY, and ``ahb_rdata`` takes the shown count. A write to 0x28 stays
-refused.
+Offset 0x28 is decoded with the other registers in the address phase, and the
+result is held with the rest of the sampled address phase. A read of PROGRESS
+therefore takes the usual wait state and OKAY, and ``ahb_rdata`` takes the
+shown count from the read multiplexer at the decision edge. A write to 0x28 is
+refused by the address decode, as a write to STATUS or DEPTH is.
 
 Resets
 ------
@@ -353,16 +353,15 @@ Reset              Minimum length       Effect of this reset alone
 ``core_rst_n``     16 ``core_clk``      Stops the engine, empties the pipelines, sets
                    cycles               every tile's row marks to flush, returns all
                                         credits and clears READY and the sticky error.
-                                        New in release 1.3, it clears DONE and the strip
-                                        count, which reach the fabric side with the next
-                                        word. The stream partners must be reset with it.
+                                        It also clears DONE and the strip count, which
+                                        reach the fabric side with the next word. The
+                                        stream partners must be reset with it.
 ``fabric_rst_n``   16 ``fabric_clk``    Ends any AHB-Lite transfer, clears the registers
                    cycles               and ENABLE, so the core finishes its strip,
                                         flushes and stops. BUSY reads 1, and DONE and
                                         PROGRESS read 0, until the first run-progress
-                                        word after release has arrived (new in release
-                                        1.3). The core keeps DONE and its count, so that
-                                        word shows them.
+                                        word after release has arrived. The core keeps
+                                        DONE and its count, so that word shows them.
 =================  ===================  ================================================
 
 The minimum lengths cover the two synchronizer stages, the tile's own reset
@@ -372,11 +371,11 @@ transfer while the logic behind it is in reset. ``s_axis_tready`` and
 from the first ``fabric_clk`` edge with ``fabric_rst_n`` low until release, and
 a transfer sampled at the first edge after release gets a second wait state.
 
-New in release 1.3, the minimum fabric reset also lets a run-progress handshake
-that the reset cut end before the first request after release. The core-side
-flops of the handshake take no reset. They start unknown at power-up and become
-known with the first request after the fabric reset, so ``core_clk`` must run
-while ``fabric_rst_n`` is asserted.
+The minimum fabric reset also lets a run-progress handshake that the reset cut
+end before the first request after release. The core-side flops of the
+handshake take no reset. They start unknown at power-up and become known with
+the first request after the fabric reset, so ``core_clk`` must run while
+``fabric_rst_n`` is asserted.
 
 Note that the bus may assert ``fabric_rst_n`` asynchronously. The front end's
 registers sample it like any bus input, so an assertion within their setup
@@ -495,6 +494,33 @@ joined to the tiles' M6 straps and to macro grids over the macros. The top is
 fed at bump sites on M9 at a pitch of at most 40 um for each rail, and the
 mesh is sized from the measured workload power. The static IR limit of 2% is
 split into 0.4% for the tile and 1.6% for the top, because their drops add.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a later logic change can be
+made on cells that are already placed. The floorplan stage creates each
+cluster as fixed instances named ``spare_<n>_<role>`` on two abutting rows,
+with the gates and ties in the lower row and the clock gate and its flops in
+the upper one. Every cell is from the kit's LVT library.
+
+===========  ==================================  ==========================================
+Cells        Masters                             Connection
+===========  ==================================  ==========================================
+12 gates     2 INVx1, 2 BUFx2, 2 NAND2xp33,      every input on the cluster's low tie,
+             2 NOR2xp33, AOI21xp33, OAI21xp33,   output open
+             XOR2xp5, AO22x1
+2 ties       TIEHIx1, TIELOx1                    load only their own cluster's spare pins
+Clock gate   ICGx1                               CLK on the domain's ungated clock, ENA on
+                                                 the high tie, SE on ``scan_en``, GCLK to
+                                                 the cluster's two flops alone
+2 flops      SDFHx1                              D on the low tie, clocked by the cluster's
+                                                 clock gate, stitched into a scan chain
+===========  ==================================  ==========================================
+
+Each level places its clusters as :doc:`floorplan` describes, where the
+spare cells' share and reach are also given. ``doc/spare_map.rst`` lists the
+place and clock of every cluster.
 
 Budgets
 -------

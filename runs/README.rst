@@ -438,6 +438,51 @@ Table
      - none
      - clean at every level
      - ECO: 887 cells added, 1,255 nets rerouted, none moved; 181,994 cells in the engine; 318.05 mW; views up to 123.5 ps off release 1.2's (pending)
+   * - release 1.4, first build from RTL with spares (``374df07``)
+     - both
+     - GDS, tile PASS, top sign-off FAIL (clocks)
+     - +28.8 tile, +68.8 top (SS)
+     - 0
+     - +9.7 tile, +7.5 top (FF)
+     - none
+     - routing, DRC and LVS clean
+     - port skew 50.5 ps (47.15 allowed) at the read stream's registers, tapped at the root; clock-path slew 124.2 ps at the slot gates; 9,367 top buffers (``spare_cells.rst``)
+   * - tap legalized and repeated halfway, routed lead held, no weaker clock driver (trials)
+     - abacus_lbm
+     - GDS, partial sign-off
+     - +24.1 to +47.7 (SS, flow)
+     - 0
+     - +11.8 to +12.4 (FF, flow)
+     - none
+     - 0 router violations
+     - ``clocks`` pass, lead 36.5 ps, slew 85.0 ps; two trials before it left 176 to 205 ps at a writer leaf, routed round the writer's macros (306 um)
+   * - spare clock gates' test enable from their flops' branch (trial)
+     - abacus_lbm
+     - GDS
+     - +65.4 (SS, flow)
+     - 0
+     - +11.3 (FF, flow)
+     - none
+     - 0 router violations
+     - kept: 8,562 top buffers (9,367), 19,444 cells (20,264); the gates had drawn a chain of repair buffers along the band
+   * - release candidate ``6349edc``, whole sign-off from a clean checkout
+     - both
+     - GDS, tile PASS, top OPEN (goals only)
+     - +24.6 tile, +80.4 top (SS)
+     - 0
+     - +9.9 tile, +3.5 top (FF)
+     - none
+     - clean at both levels
+     - rejected: the tile-top balance swung for all 12 steps and every core clock came about 125 ps late; AHB-Lite hold up to 325 ps (212), setup 184 ps lower, 9,604 top buffers
+   * - release 1.4 (``10ce6e2``), whole sign-off from a clean checkout
+     - both
+     - GDS, tile PASS, top OPEN (goals only)
+     - +24.6 tile, +55.6 top (SS)
+     - 0
+     - +9.9 tile, +2.4 top (FF)
+     - none
+     - clean at both levels
+     - 180,805 cells (tile 20,193, top 19,261) and 2,533 spares; 8,337 top buffers; skew 86.0 ps; 317.83 mW; IR 0.96% / 1.02%; AHB-Lite views up to +141.7 ps off release 1.2's (pending)
 
 RTL freeze
 ----------
@@ -470,6 +515,13 @@ report, a review or a failing test, and its own row here.
      - Asked by chip integration for the host driver; reviewed before design
        work (``doc/design_review.rst``, E1 to E4)
      - in release 1.3, as a patch that make applies to a copy
+   * - Run progress written into the RTL, 0x28 decoded in the address phase
+     - ``rtl/output_writer.sv``, ``rtl/run_control.sv``,
+       ``rtl/config_registers.sv``, ``rtl/abacus_lbm.sv`` (``cc07d2a``)
+     - Release 1.4 rebuilds from RTL as the base of metal-only changes; the
+       data-phase acceptance of the ECO is no longer needed
+       (``doc/design_review.rst``, S1 to S7)
+     - in release 1.4
 
 *AHB-Lite response.* ``ahb_readyout`` and ``ahb_resp`` followed the bus inputs
 through the write checks in the same cycle, which left that logic 10% of the
@@ -540,24 +592,26 @@ Own checks
 ----------
 
 ``make signoff`` also runs the project's own checks on the final layouts
-(``physical_checks.rst``, ``simulation_checks.rst``), on release 1.2's top and
-on the ECO top. On the layouts of the release run (``release.rst``, commit
-``d271c70``), with the ECO top, they gave:
+(``physical_checks.rst``, ``simulation_checks.rst``, ``spare_cells.rst``). On
+the layouts of the release run (``release.rst``, commit ``10ce6e2``) they
+gave:
 
 =======================  ============================================================  ======
 Check                    Figure                                                        Result
 =======================  ============================================================  ======
-SLVT share               2.7% of 181,994 logic cells, top and 8 tiles                  pass
-Tile outline             69.660 x 69.660 um, 62.2% final (58% at the floorplan)        pass
-Top utilization          16.6% of the free area on the final layout                    miss
+SLVT share               2.9% of 180,805 logic cells, top and 8 tiles                  pass
+Tile outline             69.660 x 69.660 um, 61.8% final without spares (62.4% with)   pass
+Top utilization          16.3% of the free area without spares (16.6% with)            miss
 Channels                 7 channels of 2.052 um                                        pass
 Bus latency              8 registers on all 265 bits                                   pass
 Pin offsets              417 pairs in the tile, 2,919 across 7 boundaries, 0 differ    pass
-Clock-path slew          tile 49.0 ps; top 68.0 ps, limit 94 ps                        pass
+Clock-path slew          worst 69.2 ps (top, SS), limit 94 ps                          pass
 Flat timing, tile pairs  every tile pair meets setup and hold at SS and FF             pass
 Flat timing, design      setup and hold met in the whole flat design at SS and FF      pass
-Clock skew               93.5 ps at SS, 53.6 ps at FF, over 27,028 core clock pins     pass
-Scan shift               8 chains of the tile (379 to 380 flops), 8 of the top         pass
-                         (3,379 to 3,412 flops), each from and to a core flop
+Clock skew               86.0 ps at SS, 53.2 ps at FF, over 27,318 core clock pins     pass
+Scan shift               8 chains of the tile (383 to 384 flops), 8 of the top         pass
+                         (3,424 to 3,433 flops), each from and to a core flop
 Four-state after reset   RTL and final netlists, no control output unknown             pass
+Spare check              share, completeness, reach, state and places, both levels     pass
+AHB-Lite views           up to +141.7 ps (SS) off release 1.2's, 10 ps allowed         miss
 =======================  ============================================================  ======

@@ -1,3 +1,96 @@
+Release 1.4
+===========
+
+Release 1.4 builds both levels from RTL with the run-progress change written
+into the RTL and spare cells at both levels (``spare_cells.rst``). It is the
+frozen base of the next change, a metal-only ECO on those spares. The tile is
+signed off. The top's whole sign-off ends OPEN on the die-area goal alone.
+The own checks pass but for the top's utilization, which stands in
+``signoff/pending``, and the comparison of the top's AHB-Lite views with
+release 1.2's, which missed its 10 ps bound and was added to the pending list
+after the run.
+
+Run
+---
+
+A clean clone of commit ``10ce6e2`` was built with
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
+in one run of 50 min. The summary ended ``14 passed, 1 failed``, the failed
+step being the AHB-Lite views.
+
+==============================  ============================================
+Step                            Result
+==============================  ============================================
+Tile flow                       144 s
+Top flow                        192 s
+Tile sign-off                   SIGNOFF PASS, 25 passed, 610 s
+Top sign-off                    SIGNOFF OPEN, 27 passed, goals open, 1,669 s
+Scan shift                      tile 383 to 384 flops a chain, top 3,424
+                                to 3,433, every chain through
+Four-state after reset          RTL and final netlists pass
+Pin offsets                     0 of 417 and 0 of 2,919 pairs differ
+Targets                         all met but the top's utilization (pending)
+Clock-path slew                 worst 69.2 ps (top, SS)
+Flat timing                     every tile pair and the flat design, SS and FF
+Clock skew                      86.0 ps (SS), 53.2 ps (FF)
+Spare check                     every item at both levels
+AHB-Lite views                  miss at SS, TT and FF (up to +141.7 ps)
+==============================  ============================================
+
+Top sign-off report lines::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed          (VDD 0.96%, VSS 1.02%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed          (28 of 30, 17 of 20)
+    OPEN  goals        4 of 5 items passed
+            fail die_area_um2: 67074 (at most 54300) [open: ...]
+    figures: setup_slack_ns=0.055629 hold_slack_ns=0.002435 power_mw=317.83 cell_area_um2=2634.3
+    SIGNOFF OPEN abacus_lbm (not signed off): 27 passed; open: goals
+
+The clone sits outside the project's shared folder, so the sign-off's lock
+check was not applicable there. ``signoff lock`` passes on the working tree
+(``LOCK PASS``).
+
+==============================  ==================  ==================
+Figure                          Release 1.3         Release 1.4
+==============================  ==================  ==================
+Tile: setup SS, hold FF         +27.4 / +10.8 ps    +24.6 / +9.9 ps
+Top: setup SS, hold FF          +24.0 / +10.5 ps    +55.6 / +2.4 ps
+Skew, SS / FF                   93.5 / 53.6 ps      86.0 / 53.2 ps
+Clock-path transition, top      68.0 ps             69.2 ps
+Cells: top, engine              19,810, 181,994     19,261, 180,805
+Spare cells: tile, top          none                272, 357
+Top repair, hold, port buffers  8,974               8,337
+Workload power                  318.05 mW           317.83 mW
+Static drop, top VDD / VSS      0.96% / 1.02%       0.96% / 1.02%
+Top utilization                 16.6%               16.3% (16.6% with spares)
+Top chains                      3,379 to 3,412      3,424 to 3,433
+==============================  ==================  ==================
+
+Rebuild
+-------
+
+Each level was built twice from the same sources at ``THREADS=8``: the tile
+in the release clone and in a scratch build folder of the same commit's
+stages, the top in the release clone and in a second folder from the release
+clone's sources on the same tile views. The final DEFs and databases agree by
+MD5:
+
+================  ======================================  ======================================
+Level             6_final.def                             6_final.odb
+================  ======================================  ======================================
+``collide_tile``  ``c992b63abef489add6d618d6383b765a``    ``aca01cb8140bd3512d443dbe30428a92``
+``abacus_lbm``    ``abb6ecbb4eb0799872effc1873a1bf96``    ``2e24330f9ecabee918618d142ac84c4b``
+================  ======================================  ======================================
+
+HANDOFF_TEXT
+
+Release 1.3 still builds from commit ``ba71302``, where its ECO stages,
+patches and sign-off configuration stand, and release 1.2 from ``a835556``.
+
 Release 1.3
 ===========
 

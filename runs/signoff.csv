@@ -1,22 +1,22 @@
 name,figure,value
 abacus_lbm,bench_cascade_depth,8
-abacus_lbm,bench_cycles,5475
+abacus_lbm,bench_cycles,5491
 abacus_lbm,bench_site_updates_per_cycle,6.997
-abacus_lbm,bench_workload_end_ns,5233
-abacus_lbm,cell_area_um2,2552.93
+abacus_lbm,bench_workload_end_ns,5248
+abacus_lbm,cell_area_um2,2634.27
 abacus_lbm,core_area_um2,66746.3
 abacus_lbm,die_area_um2,67074.3
-abacus_lbm,excepted_endpoints,228
+abacus_lbm,excepted_endpoints,268
 abacus_lbm,exceptions,11
-abacus_lbm,hold_slack_ns,0.010489
+abacus_lbm,hold_slack_ns,0.002435
 abacus_lbm,max_delays_ns,5.415
 abacus_lbm,period_ns,0.943
-abacus_lbm,power_mw,317.912
-abacus_lbm,setup_slack_ns,0.025587
+abacus_lbm,power_mw,317.83
+abacus_lbm,setup_slack_ns,0.055629
 abacus_lbm,site_updates_of_peak,0.999571
-abacus_lbm,synth_cells,9574
-abacus_lbm,timed_endpoints,25894
-abacus_lbm,wire_length_um,258211
+abacus_lbm,synth_cells,10049
+abacus_lbm,timed_endpoints,26302
+abacus_lbm,wire_length_um,267103
 abacus_lbm-progress,bench_cascade_depth,8
 abacus_lbm-progress,bench_cycles,5491
 abacus_lbm-progress,bench_site_updates_per_cycle,6.997
@@ -38,15 +38,15 @@ abacus_lbm-progress,wire_length_um,281230
 collide_tile,bench_cycles,4367
 collide_tile,bench_site_updates_per_cycle,1
 collide_tile,bench_workload_end_ns,4136
-collide_tile,cell_area_um2,2926.63
+collide_tile,cell_area_um2,2936.32
 collide_tile,core_area_um2,4703.22
 collide_tile,die_area_um2,4852.52
 collide_tile,excepted_endpoints,0
 collide_tile,exceptions,2
-collide_tile,hold_slack_ns,0.010796
+collide_tile,hold_slack_ns,0.009917
 collide_tile,period_ns,0.943
-collide_tile,power_mw,13.8176
-collide_tile,setup_slack_ns,0.027431
+collide_tile,power_mw,13.7816
+collide_tile,setup_slack_ns,0.024585
 collide_tile,synth_cells,18094
-collide_tile,timed_endpoints,13440
-collide_tile,wire_length_um,110579
+collide_tile,timed_endpoints,13504
+collide_tile,wire_length_um,114041

@@ -10,130 +10,123 @@ times in a row; the top `abacus_lbm` adds the 27 row-buffer macros in one
 upright row along its north edge, the input feeder, the output writer and the
 AHB-Lite configuration registers.
 
-![Top of release 1.3, routed: signal wires on M4 to M7](doc/images/abacus_lbm_progress_routed.png)
+![Top of release 1.4, routed: signal wires on M4 to M7, spare clusters marked in yellow](doc/images/abacus_lbm_routed.png)
 
-**Release 1.3** adds two registers that the host driver needs: PROGRESS
-(0x28), the strips of a run already written, and STATUS[4] DONE, set when a
-run has ended after its last strip (`doc/interface.rst`). They are made as a
-functional ECO on release 1.2's routed top: release 1.2's RTL, constraints and
-stage scripts stay as they are and `make` rebuilds its databases exactly, the
-RTL and bench changes are patches in `eco/progress/`, and a scripted stage adds
-887 logic cells to the routed top with every start cell in place
-(`runs/abacus_lbm_progress.rst`). The tile's whole sign-off ends `SIGNOFF
-PASS`. The ECO top's ends `SIGNOFF OPEN`, 28 passed, with the frozen check
-passing and only the die-area goal open, as release 1.2's top does. All own
-checks on the ECO layout pass but the top's utilization and the comparison of
-the top's timing views with release 1.2's, which differ by up to 123.5 ps
-where 5 ps was asked; both stand in `signoff/pending`.
+**Release 1.4** rebuilds both levels from RTL. The run-progress registers of
+release 1.3, PROGRESS (0x28) and STATUS[4] DONE, are now ordinary RTL, with the
+0x28 decode behind the registered address phase like every other register's,
+and both levels carry clusters of spare cells for later metal-only fixes: 16
+in the tile and 21 at the top, 17 cells each, fixed by the floorplan stage
+(`doc/floorplan.rst`, `doc/spare_map.rst`). Its function is release 1.3's at
+every port and register. The tile's whole sign-off ends `SIGNOFF PASS`; the
+top's ends `SIGNOFF OPEN` with only the die-area goal open. Release 1.4 is the
+frozen base of the next change: `make` rebuilds both final databases exactly
+at `THREADS=8`.
 
 ## Targets and results
 
-The figures come from the release run of commit `d271c70`
+The figures come from the release run of commit `10ce6e2`
 (`runs/release.rst`): `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a
-clean checkout, which rebuilt the tile, release 1.2's top and the ECO top,
-24 steps passed, 0 failed. The top's figures are those of the ECO layout.
+clean checkout, which rebuilt both levels from RTL, ran both whole sign-offs
+and the project's own checks: 14 steps passed and 1 failed, the comparison of the top's AHB-Lite views with release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, hold at FF | setup +27.4 ps (SS), hold +10.8 ps (FF) | tile sign-off |
-| Core clock, top | 943 ps at SS, hold at FF, both modes | setup +24.0 ps (SS), hold +10.5 ps (FF) | ECO top sign-off |
-| Flat timing, tile to tile | setup and hold at SS and FF | every tile pair and the whole flat design met at SS and FF | `make progress-flat` |
-| Skew through the hierarchy | at most 100 ps | 93.5 ps (SS), 53.6 ps (FF) | `make progress-skew` |
-| Clock-path transition | at most 94 ps at every clock pin | tile 49.0 ps, top 68.0 ps (SS) | `make clock-slew progress-clock-slew` |
+| Core clock, tile | 943 ps at SS, hold at FF | setup +24.6 ps (SS), hold +9.9 ps (FF) | tile sign-off |
+| Core clock, top | 943 ps at SS, hold at FF, both modes | setup +55.6 ps (SS), hold +2.4 ps (FF) | top sign-off |
+| Flat timing, tile to tile | setup and hold at SS and FF | every tile pair and the whole flat design met at SS and FF | `make abacus_lbm-flat` |
+| Skew through the hierarchy | at most 100 ps | 86.0 ps (SS), 53.2 ps (FF) over 27,318 core clock pins | `make abacus_lbm-skew` |
+| Clock-path transition | at most 94 ps at every clock pin | worst 69.2 ps (top, SS) | `make clock-slew` |
 | Cascade depth N | 6 to 8 | 8 | workload run |
 | Throughput | N(128-2N)/128 = 7.0 site-updates per cycle | 6.997 | workload run |
-| Cells | about 233,000 | 181,994 logic cells (tile 20,273, top 19,810) | `make progress-targets` |
-| Tile outline | square, 58% | 69.66 um square, 58% at the floorplan, 62.2% routed | `make check-targets` |
-| Top utilization | 52% of the free area | 16.6%: **missed**, bound derived in `doc/floorplan.rst` | `make progress-targets` |
-| Top die area (goal) | 54,300 um2 | 67,074 um2 (607.4 x 110.4 um): **missed** | ECO top sign-off |
+| Cells | about 233,000 | 180,805 logic cells (tile 20,193, top 19,261), spares apart | `make collide_tile-cells abacus_lbm-cells` |
+| Spare cells | 1% to 2% of each level's logic cells | tile 272 (1.35%), top 357 (1.85%) | `make spare-check` |
+| Spare reach | every register within 20 um (tile), 30 um (top) of a cluster of its clock | worst 12.2 um (tile), 25.6 um (top) | `make spare-check` |
+| Spare state | by class, same masters and places from floorplan to final | every item passes at both levels | `make spare-check` |
+| Top AHB-Lite views | setup and fabric minimum period within 10 ps of release 1.2's | -105 to +142 ps at SS, up to +101 (TT) and +78 (FF); minimum period 30.8 ps lower: **missed** | `make top-ahb-views` |
+| Top repair, hold and port buffers | at most release 1.2's 8,511 | 8,337 | `make abacus_lbm-cells` |
+| Rebuild | same final databases from two builds at `THREADS=8` | tile and top final DEF and database MD5 equal | two builds, `runs/release.rst` |
+| Tile outline | square, 58% | 69.66 um square, 58% at the floorplan, 61.8% routed without spares (62.4% with) | `make check-targets` |
+| Top utilization | 52% of the free area | 16.3% without spares (16.6% with): **missed**, bound derived in `doc/floorplan.rst` | `make check-targets` |
+| Top die area (goal) | 54,300 um2 | 67,074 um2 (607.4 x 110.4 um): **missed** | top sign-off |
 | Channels between tiles | at most 10 um | 2.052 um | `make check-targets` |
-| Pin offsets, east against west | zero mismatch | 0 of 417 pairs, 0 of 2,919 across 7 boundaries | `make progress-pin-offsets` |
+| Pin offsets, east against west | zero mismatch | 0 of 417 pairs, 0 of 2,919 across 7 boundaries | `make pin-offsets` |
 | Bus latency | at most 11 cycles | 8 | `make check-targets` |
-| SLVT share | at most 28% of cells | 2.7% (tile 2.6%, top 3.6%) | `make progress-targets` |
-| Static IR drop | tile 0.4%, top 1.6% | tile 0.15%; top 0.96% (VDD), 1.02% (VSS) | both sign-off runs |
-| Power | sized for 306 mW | 318.05 mW on the workload | ECO top sign-off |
-| Slew | Liberty's 320 ps | met at both levels, every corner and mode | ECO top sign-off |
+| SLVT share | at most 28% of cells | 2.9% (tile 2.9%, top 3.2%) | `make check-targets` |
+| Static IR drop | tile 0.4%, top 1.6% | tile 0.11%; top 0.96% (VDD), 1.02% (VSS) | both sign-off runs |
+| Power | within 1% of release 1.3's 318.05 mW | 317.83 mW on the workload | top sign-off |
+| Slew | Liberty's 320 ps | met at both levels, every corner and mode | both sign-off runs |
 | Routing, DRC, LVS | clean | clean at both levels | both sign-off runs |
-| Scan | 8 chains a level, shift at 100 MHz, chains within 1% | tile 379 to 380 flops a chain, top 3,379 to 3,412 (0.97%), every top chain from and to a core flop | `make progress-scan-shift` |
-| ECO: start cells moved, removed | none, at most 100 | 0, 0 | ECO top sign-off (`frozen`) |
-| ECO: logic cells added | at most 1,000 | 887 | ECO top sign-off (`frozen`) |
-| ECO: nets rerouted | at most 5% (1,328) | 1,255 | ECO top sign-off (`frozen`) |
-| ECO: tile views | release 1.2's | GDS, LEF and three Liberty views equal by checksum | `make progress-views` |
-| ECO: top LEF | release 1.2's pins and outline | 1,185 pins and the outline equal | `make progress-views` |
-| ECO: top Liberty arcs | within 5 ps of release 1.2's | up to 123.5 ps (SS), 79.9 ps (TT), 54.1 ps (FF): **missed** | `make progress-views` |
+| Scan | 8 chains a level, shift at 100 MHz, chains within 1%, from and to core flops | tile 383 to 384 flops a chain, top 3,424 to 3,433 (0.26%), spare flops in, every chain from and to a core flop | `make scan-shift-tile scan-shift-top` |
 
-The skew figure spans every core clock pin across the hierarchy at SS. The
-macros' clock pins come first (267.0 to 283.0 ps), since each tile's macros
-are clocked about 50 ps ahead of its registers by design, then the top's
-registers (285.9 to 344.7 ps, the read stream's early-tapped registers at the
-front) and the tiles' registers (334.6 to 360.5 ps). The ECO's new flops join
-leaf nets of the register tree that clock flops and no macro or clock gate,
-eight at most a leaf, so the tree's cells stay as they are.
+## What changed since release 1.3
 
-The workload power is 318.05 mW against release 1.2's 317.91 mW, with the
-new cells and a workload window of 5,248 ns against 5,233 (the patched bench
-reads PROGRESS during the run). Release 1.2's split by part is in
-`runs/release.rst`; the split was not run again for release 1.3.
+Release 1.3 was release 1.2's routed top with the run-progress logic added as a
+gate-level ECO. Release 1.4 builds the same function from RTL, with spares
+(`runs/spare_cells.rst`, `doc/design_review.rst` S1 to S7 of the spare-cell
+review).
 
-## What changed since release 1.2
-
-Release 1.3 is release 1.2 with the run-progress ECO; nothing else changes
-(`runs/abacus_lbm_progress.rst`, `doc/design_review.rst` E1 to E4).
-
-| Change | Release 1.2 | Release 1.3 |
+| Change | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Registers | STATUS [3:0] | STATUS [4:0] with DONE; PROGRESS at 0x28 |
-| STATUS.BUSY after a normal end | falls before DONE could show | falls in the word that raises DONE |
-| Top cells | 18,923 | 19,810 (887 added: 82 scan flops, 22 tap buffers, 320 gates, 463 repair buffers) |
-| Top setup (SS) / hold (FF) | +25.6 / +10.5 ps | +24.0 / +10.5 ps |
-| Skew (SS / FF) | 93.3 / 53.9 ps | 93.5 / 53.6 ps |
-| Top scan chains | 3,377 to 3,386 flops | 3,379 to 3,412 flops |
-| Workload power | 317.91 mW | 318.05 mW |
+| Run-progress logic | RTL patch and gate-level ECO on release 1.2's top | RTL; 0x28 decoded in the address phase |
+| Spare cells | none | tile 16 clusters (272 cells), top 21 (357 cells), fixed at the floorplan |
+| Top cells without spares | 19,810 | 19,261 |
+| Top repair, hold and port buffers | 8,974 (release 1.2's 8,511 and 463 ECO repairs) | 8,337 |
+| Tile setup (SS) / hold (FF) | +27.4 / +10.8 ps | +24.6 / +9.9 ps |
+| Top setup (SS) / hold (FF) | +24.0 / +10.5 ps | +55.6 / +2.4 ps |
+| Top AHB-Lite setup against release 1.2 | up to 123.5 ps more | -105 to +142 ps (SS) |
+| Skew (SS / FF) | 93.5 / 53.6 ps | 86.0 / 53.2 ps |
+| Workload power | 318.05 mW | 317.83 mW |
+| Top scan chains | 3,379 to 3,412 flops | 3,424 to 3,433 flops |
+
+The top's clock flow gained three fixes on the way (`runs/spare_cells.rst`):
+the read stream's tap is legalized and repeated halfway along its path, and
+its lead is held under the port-skew bound on the routed wires; the balance
+of the tiles against the top's registers stops where a delay buffer no longer
+helps; and the timing ECO no longer swaps a clock driver for a weaker one.
+The spare clock gates take their test enable from their own flops' branch,
+which took 805 buffers off the top.
 
 ## What is signed off and what is open
 
 Signed off or met:
 
 * The tile: whole sign-off `SIGNOFF PASS`, recorded in `runs/signoff.csv`,
-  with its own bench (29 of 30 mutants caught, the thirtieth shown equivalent in
-  `tb/README.rst`). Its GDS, LEF and Liberty views are release 1.2's, equal by
-  checksum.
-* The ECO top: every check of the whole sign-off (`SIGNOFF OPEN`, 28 passed,
-  the die-area goal open): the frozen check against release 1.2's final layout
-  (ports, pins, pin order, outline, placement and clock tree, with the new
-  registers as the only new clock sinks), setup and hold in both modes at both
-  corners, slew and capacitance, static drop, routing, DRC, LVS, clocks,
-  crossings with the new handshake, structure, equivalence with the patched
-  RTL, the patched bench with the E1 to E3 runs on RTL and netlists, coverage
-  and mutants. Release 1.2's top, rebuilt in the same run, ends as before
-  (`SIGNOFF OPEN`, 27 passed).
-* The frozen check alone on the first placed ECO database, before any timing
-  work (`make progress-frozen-placed`), and the probe of the handshake on the
-  patched RTL (`make progress-probe`, 12 runs).
-* The project's own checks on the ECO layout: flat timing and skew through the
-  hierarchy, clock-path transition, the scan shift of every chain, the
-  four-state check after reset on the patched RTL and netlist, pin offsets,
-  threshold mix, channels and bus latency.
-* The hand-off views (`make handoff`), built from the ECO layout and read back
-  (`runs/handoff.rst`), and CI: 9 passed, 0 failed on a clean clone of commit
-  `2c4a994` with an empty HOME in 20.3 min, and on one of `ee34955` beside the
-  release run; later commits change documents only.
+  with its own bench. Its views are new and must be taken again with the
+  top's (`doc/integration.rst`).
+* The top: every check of the whole sign-off but the die-area goal
+  (`SIGNOFF OPEN`, 27 passed): setup and hold in both modes at every corner,
+  clocks with the port skew (39.7 ps against 47.15 ps), slew and
+  capacitance, static drop, routing, DRC, LVS, crossings with the run-progress
+  handshake, structure, equivalence with synthesis and with the RTL, the
+  locked bench, gate-level simulation, coverage and mutants (28 of 30 and 17 of 20 caught at the top, 29 of 30 and 20 of 20 in the tile).
+* The locked probe of the handshake on the RTL (`make progress-probe`, 12 runs,
+  its fault run caught) and `signoff lock` on the working tree.
+* The project's own checks on the release layouts: the spare check at both
+  levels, the AHB-Lite views against release 1.2's, flat timing and skew
+  through the hierarchy, clock-path transition, the scan shift of every chain
+  with the spare flops, the four-state check after reset on the RTL and
+  netlists, pin offsets, threshold mix, channels and bus latency.
+* The hand-off views (`make handoff handoff-check`) with the spare map, and
+  CI on a clean clone with an empty HOME (`runs/release.rst`).
 
 Open:
 
-* The top's timing views differ from release 1.2's by up to 123.5 ps (SS),
-  79.9 ps (TT) and 54.1 ps (FF), where 5 ps was asked: the AHB inputs' setup
-  and the fabric clock's minimum period grow through the new gates beside and
-  ahead of the bus registers. Three placements of the change missed it
-  (`runs/abacus_lbm_progress.rst`); it stands in `signoff/pending`.
-* The top's utilization, 16.6% against 52%, and the die area, 67,074 um2
+* The top's utilization, 16.3% without spares (16.6% with) against 52%, and the die area, 67,074 um2
   against the goal of 54,300 um2 (each with its figure and reason in
   `signoff/pending`): with the tiles in one row and the macros upright along
   the north edge the band alone leaves more free area than 52% allows
-  (`doc/floorplan.rst`). The ECO keeps the outline.
-* The top's repair, hold and port buffers from release 1.2 (8,511 against the
-  6,500 aimed at then) stay, with what limits each in
-  `runs/abacus_lbm_cells.rst`.
+  (`doc/floorplan.rst`). Release 1.4 keeps release 1.3's outline.
+* The top's AHB-Lite timing views miss the 10 ps bound against release 1.2's
+  at every corner (`signoff/pending`): setup arcs move by -105 to +142 ps at
+  SS, with the fabric clock's minimum period 30.8 ps lower. The fabric tree
+  follows the core registers' clock, and the write-data paths run longer. No
+  attempt aimed at this target was made in this release.
+* The top's hold margin at FF is +2.4 ps against release 1.3's 10.5 ps. It is
+  met, but the routed timing ECO could not keep its 10 ps hold margin on 362
+  endpoints (`runs/spare_cells.rst`).
+* Mutant survivors: five at the top (two row-buffer write enables stuck at 1, a window shift and a tile reset stuck at 1, and the run control's copy of H-1 loaded outside RUN_COPY, which holds the same value through a run) and one in the tile. The benches are locked, so no test was added
+  for them (`runs/spare_cells.rst`).
 * The row-buffer macros have no layout and a typical view only, so power and
   drop figures that rest on them are estimates.
 
@@ -149,30 +142,30 @@ and is required. Build output goes to `build/`.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make collide_tile-gds collide_tile-abstract` | the tile from RTL to GDS, and its views |
 | `make abacus_lbm-gds abacus_lbm-report` | the top from RTL to GDS on the tile's views, with its parasitics |
-| `make signoff` | every level from a clean checkout to GDS, release 1.2's top and the ECO top, the sign-off command at every level and the project's own checks |
-| `make progress-gds progress-report` | the run-progress ECO on release 1.2's routed top, into `build/abacus_lbm_progress/` |
-| `make progress-views progress-cells progress-probe progress-frozen-placed` | the ECO's views against release 1.2's, its cells by class, the handshake probe, and the frozen check on its first placed database |
-| `make handoff handoff-check` | the hand-off views of the tile and the ECO top with their manifest, and their readback |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
+| `make spare-check spare-map` | the spare check of both final layouts, and the spare map `doc/spare_map.rst` |
+| `make progress-probe top-ahb-views` | the handshake probe on the RTL, and the top's AHB-Lite views against release 1.2's |
+| `make handoff handoff-check` | the hand-off views of both levels with their manifest and the spare map, and their readback |
 | `make abacus_lbm-cells collide_tile-cells` | each level's cells by class, and its hold buffers by scan step and port path |
 | `make power-split` | the workload power of both sign-off runs by level and by cell class |
-| `make physical-check-faults simulation-check-faults` | the own checks on bad inputs, each of which must fail |
+| `make physical-check-faults simulation-check-faults spare-check-faults` | the own checks on bad inputs, each of which must fail |
 
 `make ci` prints `N passed, N failed` as its last line and fails on any failed
-step.
+step. Release 1.3 still builds from commit `ba71302`, release 1.2 from
+`a835556` (`runs/release.rst`).
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` holds the macro's simulation model |
-| `eco/` | the run-progress ECO: its RTL and bench patches and the new logic against the routed top's nets |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking testbenches of the top and of one tile, and their lists of runs |
+| `tb/` | self-checking testbenches of the top and of one tile, the probe of the run-progress handshake, and their lists of runs |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout flow in OpenROAD Tcl, by stage and by level, and the hand-off views |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `tests/` | the model's self-test, the four-state bench and simulation models |
-| `doc/` | specification, interface, floorplan, integration notes, design review, pin offsets |
+| `doc/` | specification, interface, floorplan, integration notes, design review, pin offsets, spare map |
 | `runs/` | table of runs, the record of each run that decided something, the RTL freeze and the release |
