@@ -239,3 +239,23 @@ checks of the readback passed::
     check handoff_abacus_lbm_ss_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
     check handoff_abacus_lbm_ff_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
     readback: every view read back without a miss
+
+Release 1.4
+-----------
+
+``make THREADS=8 handoff handoff-check`` ran in the clone of release 1.4
+(``release.rst``, commit ``10ce6e2``). Both levels' views come from layouts
+rebuilt from RTL with spare cells, and the hand-off now also holds
+``spare_map.rst``, which the manifest reads back against both levels'
+netlists. Every view was built and read back, and all 38 checks of the
+readback passed::
+
+    check handoff_views pass 22 views of 2 levels, commit 10ce6e2eed49-dirty
+    check handoff_abacus_lbm_lef_pins pass 1183 signal pins against 1183 port bits, 0 missing (), 0 extra (), 0 of the wrong direction ()
+    check handoff_abacus_lbm_ff_model pass 0 port checks timed on the layout but not in the model (), 0 misses of the layout that the model meets (), 0 over 10 ps below the layout ()
+    readback: every view read back without a miss
+
+The checkout is marked dirty because the release run itself rewrites
+``runs/signoff.csv`` and ``doc/pin_offsets.rst``. The manifest gives
+``spare_clusters = 16`` for the tile and ``21`` for the top.
+``make handoff-faults`` was not run for this release.

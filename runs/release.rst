@@ -86,7 +86,40 @@ Level             6_final.def                             6_final.odb
 ``abacus_lbm``    ``abb6ecbb4eb0799872effc1873a1bf96``    ``2e24330f9ecabee918618d142ac84c4b``
 ================  ======================================  ======================================
 
-HANDOFF_TEXT
+Hand-off and later runs
+-----------------------
+
+In the same clone, ``make THREADS=8 handoff handoff-check`` built the views of
+both levels with the spare map and read every one back without a miss: 38
+checks passed, and the manifest's readback of the spare map found 16 and 21
+clusters with every cell's master as the map gives it (``handoff.rst``). The
+abstracts of both levels keep release 1.3's pins and outline
+(``compare_views.py lef``: 1,347 pins of the tile and 1,185 of the top, and
+both outlines, equal; obstructions not compared).
+
+A later command in that clone ran at ``THREADS=4`` and rebuilt the tile's
+stages there before it was stopped, so the fault runs below read the first
+build's tile files (``release7_build``, the same MD5 sums) and the second
+build's placed top. They were run from the working tree, with its sources
+equal to ``10ce6e2`` but for documents:
+
+=================================  ==============================================
+Run                                Result
+=================================  ==============================================
+``make spare-check-faults``        both faults caught (a spare input on a logic
+                                   net, a cluster moved by 40 um)
+``make spare-check-top-placed``    complete, reach (worst 25.60 um), gates and
+                                   ties pass on the placed top
+``make top-ahb-views-fault``       the raised ``ahb_write`` arc caught
+``make handoff-spare-map-fault``   the map with another NAND2 master caught
+``make progress-probe``            12 runs pass; its fault run (the word loaded
+                                   in every cycle) caught
+=================================  ==============================================
+
+CI on a clean clone of commit ``b9e7e14`` (the release records on top of
+``10ce6e2``) with an empty HOME gave ``9 passed, 0 failed`` in 14.4 min,
+with the spare items of the placed tile (``tile_spares``) and their fault run
+among its steps.
 
 Release 1.3 still builds from commit ``ba71302``, where its ECO stages,
 patches and sign-off configuration stand, and release 1.2 from ``a835556``.

@@ -108,7 +108,8 @@ Signed off or met:
   with the spare flops, the four-state check after reset on the RTL and
   netlists, pin offsets, threshold mix, channels and bus latency.
 * The hand-off views (`make handoff handoff-check`) with the spare map, and
-  CI on a clean clone with an empty HOME (`runs/release.rst`).
+  CI: 9 passed, 0 failed on a clean clone of commit `b9e7e14` with an empty
+  HOME in 14.4 min; later commits change documents only.
 
 Open:
 
