@@ -233,4 +233,8 @@ help:
 -include flow/handoff.mk
 -include flow/view_checks.mk
 -include flow/spare_checks.mk
+-include flow/abacus_lbm_metal.mk
+-include flow/abacus_lbm_metal_sim.mk
+-include flow/abacus_lbm_metal_checks.mk
+-include flow/abacus_lbm_metal_views.mk
 include flow/cells.mk
