@@ -11,6 +11,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_targets  # noqa: E402
+import metal_connections  # noqa: E402
 import pin_offsets  # noqa: E402
 
 KIT = "_ASAP7_75t_L"
@@ -27,6 +28,7 @@ MASTERS.update({"clock_gate": "ICGx1" + KIT, "flop_0": "SDFHx1" + KIT, "flop_1":
                 "tie_high": "TIEHIx1" + KIT, "tie_low": "TIELOx1" + KIT})
 SPARE = re.compile(r"^spare_(\d+)_(.+)$")
 ITEMS = ("share", "complete", "reach", "gates", "ties", "clock_gates", "flops", "places")
+CONNECTION_ITEMS = ("connections", "free_share", "free_reach")
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BLOCK = re.compile(r"^(collide_tile$|fakeregfile_)")
@@ -299,11 +301,16 @@ def open_output(layout, instance, pin):
     return f"{instance} {pin} on {net}"
 
 
-# Compare a cell's pins with the roles' table
-def cluster_findings(layout, number, members):
+# Compare a cell's pins with the roles' table. Pins of a connection list
+# (instance, pin: net after) are left to the list's own item.
+def cluster_findings(layout, number, members, listed=None):
     findings = {"gates": [], "ties": [], "clock_gates": [], "flops": []}
     prefix = f"spare_{number}"
     high, low, clock = f"{prefix}_high", f"{prefix}_low", f"{prefix}_clock"
+    listed = listed or {}
+
+    def free(instance, pin):
+        return (instance, pin) not in listed
 
     def present(item, role):
         if role not in members or layout.master(members[role]) != MASTERS[role]:
@@ -314,7 +321,7 @@ def cluster_findings(layout, number, members):
     def unexpected(item, instance, expected):
         for pin in layout.library.pins[layout.master(instance)]:
             net = layout.net(instance, pin)
-            if pin not in expected and net is not None and layout.nets[net] != [(instance, pin)]:
+            if pin not in expected and free(instance, pin) and net is not None and layout.nets[net] != [(instance, pin)]:
                 findings[item].append(f"{instance} {pin} on {net}")
 
     # Read the tie nets
@@ -324,7 +331,7 @@ def cluster_findings(layout, number, members):
         if tie is None:
             continue
         net = layout.net(tie, pin)
-        if net != name:
+        if net != name and free(tie, pin):
             findings["ties"].append(f"{tie} {pin} on {net or 'no net'}, not {name}")
         if net is None:
             continue
@@ -332,8 +339,8 @@ def cluster_findings(layout, number, members):
         drivers, loads = layout.ends(net)
         if drivers != [(tie, pin)]:
             findings["ties"].append(f"{net} has drivers {', '.join(f'{i}/{p}' for i, p in drivers)}")
-        strangers = [f"{i}/{p}" for i, p in loads if i == "PIN" or not i.startswith(prefix + "_")
-                     or SPARE.match(i).group(2) not in MASTERS]
+        strangers = [f"{i}/{p}" for i, p in loads if (i == "PIN" or not i.startswith(prefix + "_")
+                     or SPARE.match(i).group(2) not in MASTERS) and listed.get((i, p)) != net]
         if strangers:
             findings["ties"].append(f"{net} loads {', '.join(strangers[:4])}"
                                     + (f" and {len(strangers) - 4} more" if len(strangers) > 4 else ""))
@@ -347,9 +354,9 @@ def cluster_findings(layout, number, members):
             continue
         for pin in inputs:
             net = layout.net(gate, pin)
-            if net is None or net not in tie_nets:
+            if free(gate, pin) and (net is None or net not in tie_nets):
                 findings["gates"].append(f"{gate} {pin} on {net or 'no net'}, not a tie net of cluster {number}")
-        output = open_output(layout, gate, "Y")
+        output = open_output(layout, gate, "Y") if free(gate, "Y") else None
         if output:
             findings["gates"].append(output + ", not open")
         unexpected("gates", gate, inputs + ("Y",))
@@ -361,22 +368,23 @@ def cluster_findings(layout, number, members):
         # An odd count of inverters would clock the spare flops on the falling
         # edge, so the branch must pass the clock through in phase
         port, problem = layout.root(layout.net(gate, "CLK"), lambda master: CLOCK_BUFFER.match(master), even=True)
-        if port not in CLOCK_PORTS:
+        if port not in CLOCK_PORTS and free(gate, "CLK"):
             findings["clock_gates"].append(f"{gate} CLK on {layout.net(gate, 'CLK') or 'no net'} is no ungated clock, "
                                            + (problem or f"it comes from port {port}"))
-        if layout.net(gate, "ENA") != high:
+        if layout.net(gate, "ENA") != high and free(gate, "ENA"):
             findings["clock_gates"].append(f"{gate} ENA on {layout.net(gate, 'ENA') or 'no net'}, not {high}")
         port, problem = layout.root(layout.net(gate, "SE"), lambda master: ENABLE_BUFFER.match(master), even=True)
-        if port != SCAN_ENABLE:
+        if port != SCAN_ENABLE and free(gate, "SE"):
             findings["clock_gates"].append(f"{gate} SE on {layout.net(gate, 'SE') or 'no net'} is not the scan enable, "
                                            + (problem or f"it comes from port {port}"))
         net = layout.net(gate, "GCLK")
-        if net != clock:
+        if net != clock and free(gate, "GCLK"):
             findings["clock_gates"].append(f"{gate} GCLK on {net or 'no net'}, not {clock}")
-        if net is not None:
-            wanted = {(gate, "GCLK")} | {(flop, "CLK") for flop in flops if flop}
-            if set(layout.nets[net]) != wanted or len(layout.nets[net]) != len(wanted):
-                others = sorted(f"{i}/{p}" for i, p in set(layout.nets[net]) - wanted)
+        if net is not None and free(gate, "GCLK"):
+            wanted = {(gate, "GCLK")} | {(flop, "CLK") for flop in flops if flop and free(flop, "CLK")}
+            pins = [pin for pin in layout.nets[net] if listed.get(pin) != net]
+            if set(pins) != wanted or len(pins) != len(wanted):
+                others = sorted(f"{i}/{p}" for i, p in set(pins) - wanted)
                 findings["clock_gates"].append(f"{net} connects {', '.join(others[:4]) or 'too few pins'}, "
                                                f"not exactly the two flops' CLK")
         unexpected("clock_gates", gate, ("CLK", "ENA", "SE", "GCLK"))
@@ -385,21 +393,22 @@ def cluster_findings(layout, number, members):
     for flop in flops:
         if flop is None:
             continue
-        if layout.net(flop, "D") != low:
+        if layout.net(flop, "D") != low and free(flop, "D"):
             findings["flops"].append(f"{flop} D on {layout.net(flop, 'D') or 'no net'}, not {low}")
-        if layout.net(flop, "CLK") != clock:
+        if layout.net(flop, "CLK") != clock and free(flop, "CLK"):
             findings["flops"].append(f"{flop} CLK on {layout.net(flop, 'CLK') or 'no net'}, not {clock}")
         port, problem = layout.root(layout.net(flop, "SE"), lambda master: ENABLE_BUFFER.match(master), even=True)
-        if port != SCAN_ENABLE:
+        if port != SCAN_ENABLE and free(flop, "SE"):
             findings["flops"].append(f"{flop} SE on {layout.net(flop, 'SE') or 'no net'} is not the scan enable, "
                                      + (problem or f"it comes from port {port}"))
         source, problem = scan_source(layout, flop)
-        if source is None:
+        if source is None and free(flop, "SI"):
             findings["flops"].append(f"{flop} SI {problem}")
-        sinks, problems = scan_sinks(layout, flop)
-        findings["flops"].extend(f"{flop} QN {problem}" for problem in problems)
-        if not sinks and not problems:
-            findings["flops"].append(f"{flop} QN loads no scan input")
+        if free(flop, "QN"):
+            sinks, problems = scan_sinks(layout, flop)
+            findings["flops"].extend(f"{flop} QN {problem}" for problem in problems)
+            if not sinks and not problems:
+                findings["flops"].append(f"{flop} QN loads no scan input")
         unexpected("flops", flop, ("D", "CLK", "SE", "SI", "QN"))
     return findings
 
@@ -497,10 +506,12 @@ def design_name(path):
 
 
 def check(arguments):
-    items = ITEMS if arguments.items is None else tuple(arguments.items.split(","))
-    unknown = [item for item in items if item not in ITEMS]
+    known = ITEMS + (CONNECTION_ITEMS if arguments.connections else ())
+    items = known if arguments.items is None else tuple(arguments.items.split(","))
+    unknown = [item for item in items if item not in known]
     if unknown:
-        print(f"unknown items {', '.join(unknown)}; the items are {', '.join(ITEMS)}")
+        print(f"unknown items {', '.join(unknown)}; the items are {', '.join(known)}"
+              + ("" if arguments.connections else f", and {', '.join(CONNECTION_ITEMS)} with --connections"))
         return 1
     if arguments.items is None and not arguments.floorplan:
         items = tuple(item for item in items if item != "places")
@@ -517,10 +528,17 @@ def check(arguments):
               f"{len(layout.nets)} nets", flush=True)
         clusters, strays = clusters_of(layout)
         print(f"  {len(clusters)} spare clusters", flush=True)
+        connections, list_faults = [], []
+        if arguments.connections:
+            print(f"Reading {arguments.connections}", flush=True)
+            connections, list_faults = metal_connections.read_list(arguments.connections)
+            print(f"  {len(connections)} listed pins, {len(list_faults)} malformed lines", flush=True)
     except (SpareError, OSError) as error:
         for item in items:
             report.item(item, False, f"could not be checked: {error}")
         return 1
+    listed = {(entry.instance, entry.pin): metal_connections.net(entry.after) for entry in connections}
+    used = metal_connections.used_clusters(connections)
 
     complete = {}
     findings = {}
@@ -528,7 +546,7 @@ def check(arguments):
     for number, members in sorted(clusters.items()):
         try:
             complete[number] = incomplete(layout, number, members)
-            findings[number] = cluster_findings(layout, number, members)
+            findings[number] = cluster_findings(layout, number, members, listed)
         except SpareError as error:
             problems[number] = str(error)
     numbers = sorted(clusters)
@@ -568,10 +586,27 @@ def check(arguments):
                 elif faults:
                     report.item(item, False, f"{counted(len(faults), 'fault')}, {first(faults)}", faults)
                 else:
-                    report.item(item, True, PASSED[item].format(clusters=len(clusters)))
+                    report.item(item, True, PASSED[item].format(clusters=len(clusters))
+                                + (", listed pins apart" if listed else ""))
 
             elif item == "places":
                 places_item(report, layout, library, arguments.floorplan)
+
+            elif item == "connections":
+                connections_item(report, layout, connections, list_faults)
+
+            elif item == "free_share":
+                spares = [name for name in layout.components if SPARE.match(name)]
+                taken = {entry.instance for entry in connections} & set(spares)
+                logic = len(taken) + sum(1 for name, component in layout.components.items()
+                                         if not SPARE.match(name) and is_logic(component.master))
+                share = 100 * (len(spares) - len(taken)) / logic if logic else 0
+                report.item(item, logic > 0 and share >= 1.0,
+                            f"{len(spares) - len(taken)} free spare cells against {logic} logic cells with the "
+                            f"{len(taken)} used ones, {share:.2f}%, at least 1%")
+
+            elif item == "free_reach":
+                reach_item(report, layout, clusters, complete, arguments.reach, item, sorted(used))
         except (SpareError, OSError, KeyError, ValueError) as error:
             report.item(item, False, f"could not be checked: {type(error).__name__}: {error}")
 
@@ -580,13 +615,15 @@ def check(arguments):
     return 1 if failed or not report.verdicts else 0
 
 
-def reach_item(report, layout, clusters, complete, limit):
+def reach_item(report, layout, clusters, complete, limit, item="reach", used=()):
     if limit is None:
         raise SpareError("no --reach limit given")
-    print("Tracing the clock domains of the clusters and registers", flush=True)
+    kind = "a free cluster" if used else "a cluster"
+    print("Tracing the clock domains of the clusters and registers"
+          + (f", without the used clusters {' '.join(map(str, used))}" if used else ""), flush=True)
     centres = {}
     for number, members in sorted(clusters.items()):
-        if complete.get(number) != []:
+        if complete.get(number) != [] or number in used:
             continue
         port, problem = layout.domain(layout.net(members["clock_gate"], "CLK"))
         if port is None:
@@ -629,20 +666,20 @@ def reach_item(report, layout, clusters, complete, limit):
         print(f"  worst {worst[0]:.2f} um from {worst[1]} to cluster {worst[2]}", flush=True)
 
     # Count the registers that could not be measured before listing the far ones
-    faults = [f"{len(names)} registers on {port}, which has no complete cluster, first {names[0]}"
+    faults = [f"{len(names)} registers on {port}, which has no complete {kind[2:]}, first {names[0]}"
               for port, names in sorted(lonely.items())] + faults + [line for _, line in sorted(far)]
     if unplaced:
         faults.insert(0, f"{len(unplaced)} registers are not placed, first {unplaced[0]}")
     if not registers:
-        report.item("reach", False, "no registers found")
+        report.item(item, False, "no registers found")
     elif faults:
         detail = f"{len(far)} of {len(registers)} registers beyond {limit:g} um"
         if worst:
             detail += f", worst {worst[0]:.2f} um from {worst[1]} to cluster {worst[2]}"
-        report.item("reach", False, f"{detail}, {first(faults)}", faults)
+        report.item(item, False, f"{detail}, {first(faults)}", faults)
     else:
-        report.item("reach", True, f"worst {worst[0]:.2f} um from {worst[1]} to cluster {worst[2]}, "
-                    f"{len(registers)} registers within {limit:g} um of a cluster of their domain")
+        report.item(item, True, f"worst {worst[0]:.2f} um from {worst[1]} to cluster {worst[2]}, "
+                    f"{len(registers)} registers within {limit:g} um of {kind} of their domain")
 
 
 def point(component):
@@ -690,6 +727,40 @@ def places_item(report, layout, library, floorplan_path):
         report.item("places", True, f"{len(now)} spare cells with the floorplan's masters, places and orientations, FIXED")
 
 
+# Hold every pin of the connection list to its new net; an output whose net
+# holds nothing else counts as open
+def connections_item(report, layout, connections, list_faults):
+    faults = list(list_faults)
+    cells = set()
+    for entry in connections:
+        if entry.instance not in layout.components:
+            faults.append(f"{entry.instance} (line {entry.line}) is not in {layout.design}")
+            continue
+        try:
+            layout.library.direction(layout.master(entry.instance), entry.pin)
+        except SpareError as error:
+            faults.append(f"{entry.instance} {entry.pin} (line {entry.line}): {error}")
+            continue
+        now = layout.net(entry.instance, entry.pin)
+        if now is not None and layout.nets[now] == [(entry.instance, entry.pin)]:
+            now = None
+        wanted = metal_connections.net(entry.after)
+        if now != wanted:
+            faults.append(f"{entry.instance} {entry.pin} on {now or 'no net'}, not {wanted or 'open'} as listed "
+                          f"on line {entry.line}")
+        if SPARE.match(entry.instance):
+            cells.add(entry.instance)
+    spare_pins = sum(1 for entry in connections if SPARE.match(entry.instance))
+    if not connections and not faults:
+        faults.append("the list names no pin")
+    if faults:
+        report.item("connections", False, f"{counted(len(faults), 'fault')} in {len(connections)} listed pins, "
+                    f"{first(faults)}", faults)
+    else:
+        report.item("connections", True, f"{len(connections)} listed pins on their new nets, {spare_pins} of them on "
+                    f"{', '.join(sorted(cells)) or 'no spare cell'}")
+
+
 # Quote the names in a line of the map, since a trailing underscore or a
 # bracket would be read as RST markup
 def literal_words(line):
@@ -700,11 +771,14 @@ def literal_words(line):
     return " ".join(words)
 
 
-# Cluster table of one level
-def level_rows(layout):
+# Cluster table of one level. A cluster that a connection list uses is
+# marked used with the roles it takes, and with whatever else differs.
+def level_rows(layout, connections=()):
     clusters, strays = clusters_of(layout)
     if not clusters:
         raise SpareError(f"no spare clusters in {layout.path}")
+    listed = {(entry.instance, entry.pin): metal_connections.net(entry.after) for entry in connections}
+    taken = metal_connections.used_clusters(connections)
     rows = []
     for number, members in sorted(clusters.items()):
         faults = incomplete(layout, number, members)
@@ -721,9 +795,12 @@ def level_rows(layout):
             source, _ = scan_source(layout, members[role])
             sinks, _ = scan_sinks(layout, members[role])
             chains.append(literal_words(f"{source or 'none'} > {' '.join(sinks) or 'none'}"))
-        findings = cluster_findings(layout, number, members)
+        findings = cluster_findings(layout, number, members, listed)
         used = [fault.replace(f"spare_{number}_", "") for item in ("gates", "ties", "clock_gates", "flops")
                 for fault in findings[item]]
+        if number in taken:
+            roles = [role for role in MASTERS if role in taken[number]] or ["ties"]
+            used.insert(0, ", ".join(roles) + " by the connection list")
         rows.append([f"{number}", f"{x0:.3f}, {y0:.3f}", f"{x1:.3f}, {y1:.3f}", port or "none",
                      literal_words(branch or "open"), chains[0], chains[1],
                      "used: " + "; ".join(literal_words(fault) for fault in used) if used else "free"])
@@ -739,11 +816,28 @@ def short_path(path):
 def write_map(arguments):
     print(f"Reading {len(arguments.lef)} LEF files", flush=True)
     library = Library(arguments.lef)
-    levels = []
+    layouts = []
     for path in arguments.layouts:
         print(f"Reading {path}", flush=True)
-        layout = Layout(path, library)
-        rows, strays = level_rows(layout)
+        layouts.append(Layout(path, library))
+
+    # Find the level that the connection list changes
+    connections, changed = [], None
+    if arguments.connections:
+        print(f"Reading {arguments.connections}", flush=True)
+        connections, faults = metal_connections.read_list(arguments.connections)
+        if faults:
+            raise SpareError(f"{arguments.connections}: {'; '.join(faults[:3])}")
+        instances = {entry.instance for entry in connections}
+        holders = [layout for layout in layouts if instances <= set(layout.components)]
+        if len(holders) != 1:
+            raise SpareError(f"{len(holders)} of the layouts contain every instance of {arguments.connections}, not 1")
+        changed = holders[0]
+        print(f"  {len(connections)} listed pins, all in {changed.design}", flush=True)
+
+    levels = []
+    for layout in layouts:
+        rows, strays = level_rows(layout, connections if layout is changed else ())
         used = sum(1 for row in rows if row[-1] != "free")
         print(f"  {layout.design}: {len(rows)} clusters, {used} not free", flush=True)
         if strays:
@@ -753,7 +847,8 @@ def write_map(arguments):
     lines = ["Spare cells", "===========", "",
              "Each level of the design contains clusters of spare cells, placed and FIXED at the floorplan, so",
              "that a late fix can be made in the metal layers alone. This page is generated by",
-             "``scripts/spare_cells.py`` through ``make spare-map`` from the final layouts listed below and must",
+             f"``scripts/spare_cells.py`` through ``make {'metal-spare-map' if connections else 'spare-map'}`` "
+             "from the final layouts listed below and must",
              "not be edited by hand.", ""]
     lines += pin_offsets.simple_table(["Level", "Final DEF", "SHA-256, first 16"],
                                       [[layout.design, f"``{short_path(layout.path)}``", f"``{layout.sha}``"]
@@ -774,6 +869,8 @@ def write_map(arguments):
                   "buffers.", ""]
         lines += pin_offsets.simple_table(["Cluster", "Lower left", "Upper right", "Domain", "Clock branch",
                                            "flop_0 scan", "flop_1 scan", "State"], rows)
+        if layout is changed:
+            lines += used_section(layout, connections, arguments.connections)
     output = arguments.output
     with open(output + ".partial", "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -782,10 +879,38 @@ def write_map(arguments):
     return 0
 
 
+# Table of the spare pins that a connection list changes
+def used_section(layout, connections, path):
+    with open(path, "rb") as handle:
+        sha = hashlib.sha256(handle.read()).hexdigest()[:16]
+    name = path if not os.path.isabs(path) else short_path(path)
+
+    def quoted(net):
+        return "-" if net == "-" else f"``{net}``"
+    rows = []
+    for entry in connections:
+        if not SPARE.match(entry.instance):
+            continue
+        now = layout.net(entry.instance, entry.pin)
+        if now is not None and layout.nets[now] == [(entry.instance, entry.pin)]:
+            now = None
+        rows.append([f"``{entry.instance}``", f"``{layout.master(entry.instance)}``", entry.pin,
+                     quoted(entry.before), quoted(entry.after), f"``{now}``" if now else "open"])
+    lines = ["", "Used spare cells", "~~~~~~~~~~~~~~~~", ""]
+    if not rows:
+        return lines + [f"The connection list ``{name}`` (SHA-256 ``{sha}``) uses no spare cell of this level."]
+    lines += [f"The connection list ``{name}`` (SHA-256 ``{sha}``) connects the",
+              "spare cells below. The nets before and after are the list's, and the layout column gives the net",
+              "that the final DEF has on the pin. A used cell's other pins stay on their ties.", ""]
+    return lines + pin_offsets.simple_table(["Cell", "Master", "Pin", "Net before", "Net after", "Layout"], rows)
+
+
 # Fault copies for the check's own test
 def make_fault(arguments):
     library = Library(arguments.lef)
     layout = Layout(arguments.layout, library)
+    if arguments.kind in ("used-pin", "apply-list"):
+        return list_fault(arguments, library, layout)
     clusters, _ = clusters_of(layout)
     number = arguments.cluster
     if number not in clusters:
@@ -837,22 +962,99 @@ def make_fault(arguments):
 
 
 def move_connection(text, start, source, target, connection):
-    def head(net):
-        names = {net, re.sub(r"([\[\]])", r"\\\1", net)}
-        for name in names:
-            match = re.compile(rf"^\s*- {re.escape(name)}(?=\s)", re.M).search(text, start)
-            if match:
-                end = re.compile(r"\s[+;]").search(text, match.end()).start()
-                return match.end(), end
-        raise SpareError(f"no net {net}")
+    text = remove_connection(text, start, source, connection)
+    return add_connection(text, start, target, connection)
 
-    begin, end = head(source)
+
+# Span of a net's name and connections in the NETS section
+def net_head(text, start, net):
+    names = {net, re.sub(r"([\[\]])", r"\\\1", net)}
+    for name in names:
+        match = re.compile(rf"^\s*- {re.escape(name)}(?=\s)", re.M).search(text, start)
+        if match:
+            end = re.compile(r"\s[+;]").search(text, match.end()).start()
+            return match.end(), end
+    raise SpareError(f"no net {net}")
+
+
+def remove_connection(text, start, net, connection):
+    begin, end = net_head(text, start, net)
     at = text.find(" " + connection, begin, end)
     if at < 0:
-        raise SpareError(f"{connection} is not on {source}")
-    text = text[:at] + text[at + len(connection) + 1:]
-    begin, _ = head(target)
+        raise SpareError(f"{connection} is not on {net}")
+    return text[:at] + text[at + len(connection) + 1:]
+
+
+def add_connection(text, start, net, connection):
+    begin, _ = net_head(text, start, net)
     return text[:begin] + " " + connection + text[begin:]
+
+
+# Copies of a DEF with a connection list applied, or applied and then one of
+# its spare pins put back on its old net
+def list_fault(arguments, library, layout):
+    if not arguments.connections:
+        raise SpareError(f"{arguments.kind} needs --connections")
+    connections, faults = metal_connections.read_list(arguments.connections)
+    if faults:
+        raise SpareError(f"{arguments.connections}: {'; '.join(faults[:3])}")
+    with open(arguments.layout) as handle:
+        text = handle.read()
+    start = re.search(r"^NETS \d+ ;", text, re.M).end()
+
+    def now(instance, pin):
+        net = layout.net(instance, pin)
+        return None if net is not None and layout.nets[net] == [(instance, pin)] else net
+
+    expected = {}
+    if arguments.kind == "apply-list":
+        created = {}
+        for entry in connections:
+            connection = f"( {entry.instance} {entry.pin} )"
+            before, after = metal_connections.net(entry.before), metal_connections.net(entry.after)
+            if entry.instance not in layout.components:
+                raise SpareError(f"{entry.instance} is not in {arguments.layout}")
+            if now(entry.instance, entry.pin) != before:
+                raise SpareError(f"{entry.instance} {entry.pin} is on {layout.net(entry.instance, entry.pin) or 'no net'}, "
+                                 f"not {entry.before} as listed")
+            if layout.net(entry.instance, entry.pin):
+                text = remove_connection(text, start, layout.net(entry.instance, entry.pin), connection)
+            if after in layout.nets:
+                text = add_connection(text, start, after, connection)
+            elif after:
+                created.setdefault(after, []).append(connection)
+            expected[(entry.instance, entry.pin)] = after
+        end = re.search(r"^END NETS", text, re.M).start()
+        text = text[:end] + "".join(f"    - {net} {' '.join(pins)} + USE SIGNAL ;\n" for net, pins in created.items()) + text[end:]
+        text = re.sub(r"^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) + len(created)} ;", text, count=1, flags=re.M)
+        print(f"Applied {len(connections)} listed pins, {len(created)} new nets: {', '.join(created) or 'none'}", flush=True)
+    else:
+        entry = next((entry for entry in connections if SPARE.match(entry.instance)
+                      and metal_connections.net(entry.before) and metal_connections.net(entry.after)), None)
+        if entry is None:
+            raise SpareError(f"{arguments.connections} moves no spare pin from one net to another")
+        if layout.net(entry.instance, entry.pin) != entry.after:
+            raise SpareError(f"{entry.instance} {entry.pin} is on {layout.net(entry.instance, entry.pin) or 'no net'} "
+                             f"in {arguments.layout}, not on {entry.after} as listed")
+        if entry.before not in layout.nets:
+            raise SpareError(f"no net {entry.before} in {arguments.layout}")
+        text = move_connection(text, start, entry.after, entry.before, f"( {entry.instance} {entry.pin} )")
+        expected[(entry.instance, entry.pin)] = entry.before
+        print(f"Moved {entry.instance} {entry.pin} from {entry.after} back to {entry.before}, against the list", flush=True)
+
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+
+    # Read the copy back
+    copy = Layout(arguments.output, library)
+    for (instance, pin), net in expected.items():
+        found = copy.net(instance, pin)
+        if found is not None and copy.nets[found] == [(instance, pin)]:
+            found = None
+        if found != net:
+            raise SpareError(f"{arguments.output}: {instance} {pin} is on {found or 'no net'}, not {net or 'open'}")
+    print(f"Wrote {arguments.output}", flush=True)
+    return 0
 
 
 def main():
@@ -866,18 +1068,22 @@ def main():
     checking.add_argument("--reach", type=float, help="largest distance in um from a register to a cluster")
     checking.add_argument("--items", help=f"comma-separated items of {','.join(ITEMS)}")
     checking.add_argument("--level", help="level name in the check lines, by default the DEF's design")
+    checking.add_argument("--connections", help="connection list of a metal change, which adds the items "
+                          + ", ".join(CONNECTION_ITEMS))
 
     mapping = commands.add_parser("map", help="write the spare map")
     mapping.add_argument("--layout", dest="layouts", action="append", required=True, help="final DEF of a level")
     mapping.add_argument("--lef", action="append", required=True)
     mapping.add_argument("--output", required=True)
+    mapping.add_argument("--connections", help="connection list of a metal change of one of the levels")
 
     faulting = commands.add_parser("fault", help="write a copy of a DEF with one spare fault")
-    faulting.add_argument("kind", choices=("gate-input", "move-cluster"))
+    faulting.add_argument("kind", choices=("gate-input", "move-cluster", "used-pin", "apply-list"))
     faulting.add_argument("layout")
     faulting.add_argument("output")
     faulting.add_argument("--lef", action="append", required=True)
     faulting.add_argument("--cluster", type=int, default=0)
+    faulting.add_argument("--connections", help="connection list, for used-pin and apply-list")
     arguments = parser.parse_args()
 
     if arguments.command == "check":
