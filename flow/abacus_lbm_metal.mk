@@ -137,3 +137,42 @@ metal-route: $(metal_DIR)/6_2_route.def
 metal-final: $(metal_DIR)/6_final.odb
 metal-report: $(metal_DIR)/6_final.spef
 metal-gds: $(metal_DIR)/6_final.gds
+
+# Pictures: the changed area with its nets and cells marked, and the routed top
+doc/images/abacus_lbm_metal_change.png: $(metal_DIR)/6_final.def $(METAL_CONNECTIONS) flow/abacus_lbm_metal/change_image.tcl
+	@mkdir -p $(@D)
+	$(metal_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1400 METAL_CONNECTIONS=$(METAL_CONNECTIONS) \
+	$(VIEWER_WINDOW) flow/abacus_lbm_metal/change_image.tcl > $(metal_DIR)/logs/change_image.log 2>&1 || { tail -20 $(metal_DIR)/logs/change_image.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+doc/images/abacus_lbm_metal_routed.png: $(metal_DIR)/6_final.def flow/abacus_lbm/routed_image.tcl
+	@mkdir -p $(@D)
+	$(metal_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1600 \
+	$(VIEWER_WINDOW) flow/abacus_lbm/routed_image.tcl > $(metal_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(metal_DIR)/logs/routed_image.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: metal-images
+metal-images: doc/images/abacus_lbm_metal_change.png doc/images/abacus_lbm_metal_routed.png
+
+# The frozen check on a copy of the changed top in which one net outside the
+# list, _10177_ of the read decode, was routed again, must fail on that net
+METAL_FROZEN_FAULT = $(BUILD)/own_checks/metal_frozen_fault
+METAL_FROZEN_NET := _10177_
+metal-frozen-fault: $(metal_DIR)/6_final.def
+	@rm -rf $(METAL_FROZEN_FAULT)
+	@mkdir -p $(METAL_FROZEN_FAULT)/reports
+	echo $(METAL_FROZEN_NET) > $(METAL_FROZEN_FAULT)/nets.txt
+	$(metal_ENV) FLOW_BUILD=$(METAL_FROZEN_FAULT) METAL_ROUTE_DEF=$(metal_DIR)/6_final.def METAL_ROUTE_NETS=$(METAL_FROZEN_FAULT)/nets.txt \
+	METAL_ROUTE_OUTPUT=$(METAL_FROZEN_FAULT)/routed.def $(LAYOUT) flow/abacus_lbm_metal/route.tcl > $(METAL_FROZEN_FAULT)/route.log 2>&1 \
+		|| { tail -20 $(METAL_FROZEN_FAULT)/route.log; exit 1; }
+	python3 flow/abacus_lbm_metal/splice_def.py --base $(metal_DIR)/6_final.def --routed $(METAL_FROZEN_FAULT)/routed.def \
+		--nets $(METAL_FROZEN_FAULT)/nets.txt --output $(METAL_FROZEN_FAULT)/6_final.def
+	@! cmp -s $(metal_DIR)/6_final.def $(METAL_FROZEN_FAULT)/6_final.def || { echo "the route drew $(METAL_FROZEN_NET) as before"; exit 1; }
+	sed 's#^def = .*#def = "$(METAL_FROZEN_FAULT)/6_final.def"#' signoff/abacus_lbm_metal.toml > $(METAL_FROZEN_FAULT)/abacus_lbm_metal.toml
+	-signoff run $(METAL_FROZEN_FAULT)/abacus_lbm_metal.toml --only frozen -v --out $(METAL_FROZEN_FAULT)/signoff \
+		> $(METAL_FROZEN_FAULT)/signoff.log 2>&1
+	grep -E "^(PASS|FAIL)  frozen" $(METAL_FROZEN_FAULT)/signoff.log
+	grep -E "^FAIL  frozen" $(METAL_FROZEN_FAULT)/signoff.log > /dev/null
+	grep -E "$(METAL_FROZEN_NET)" $(METAL_FROZEN_FAULT)/signoff.log | head -4
+	@echo "caught  frozen_rerouted_net: $(METAL_FROZEN_NET)"
+.PHONY: metal-frozen-fault

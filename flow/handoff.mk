@@ -7,9 +7,11 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # Name of the run that made the final layouts, for the manifest
 HANDOFF_RUN ?= $(abspath $(BUILD))
-# Folders of each level's final files
+# Folders of each level's final files. Release 1.5 hands off the changed top,
+# whose spare map marks the cells that its connection list uses.
 collide_tile_HANDOFF_DIR ?= $(collide_tile_DIR)
-abacus_lbm_HANDOFF_DIR ?= $(abacus_lbm_DIR)
+abacus_lbm_HANDOFF_DIR ?= $(BUILD)/abacus_lbm_metal
+HANDOFF_SPARE_LIST = $(if $(filter $(BUILD)/abacus_lbm_metal,$(abacus_lbm_HANDOFF_DIR)),--connections $(METAL_CONNECTIONS))
 
 # The tile's final stage writes its parasitics beside its database
 $(collide_tile_DIR)/6_final.spef: $(collide_tile_DIR)/6_final.odb
@@ -80,7 +82,7 @@ $(HANDOFF)/abacus_lbm/abacus_lbm_feed_points.toml: $(abacus_lbm_DIR)/2_floorplan
 $(HANDOFF)/spare_map.rst: $(collide_tile_HANDOFF_DIR)/6_final.def $(abacus_lbm_HANDOFF_DIR)/6_final.def scripts/spare_cells.py
 	@mkdir -p $(@D)
 	$(SPARE_CELLS) map --layout $(collide_tile_HANDOFF_DIR)/6_final.def --layout $(abacus_lbm_HANDOFF_DIR)/6_final.def \
-		$(addprefix --lef ,$(SPARE_TOP_LEF)) --output $@
+		$(addprefix --lef ,$(SPARE_TOP_LEF)) $(HANDOFF_SPARE_LIST) --output $@
 
 # Manifest: every view checked, listed with its checksum, the commit and the
 # run. It is written again on every call, so that it names the checkout as it is.

@@ -25,29 +25,41 @@ own_space := $(own_empty) $(own_empty)
 own_comma := ,
 join_comma = $(subst $(own_space),$(own_comma),$(strip $(1)))
 
-.PHONY: signoff signoff-collide_tile signoff-abacus_lbm scan-shift-tile scan-shift-top \
+.PHONY: signoff signoff-collide_tile signoff-abacus_lbm signoff-abacus_lbm_metal scan-shift-tile scan-shift-top \
 	four-state four-state-gates pin-offsets check-targets clock-slew physical-check-faults power-split
 
 # Rebuild every level, run each whole sign-off in turn, then the project's own
 # checks. Each step leaves a verdict and exits 0, so that a failed step stops
-# none after it; the summary fails if any step failed.
+# none after it; the summary fails if any step failed. Release 1.5 rebuilds
+# release 1.4's layouts, holds them to their committed digests, makes the
+# metal-only change on the top, and signs off the tile and the changed top.
+METAL_TOP_FILES = TOP_FINAL_NETLIST=$(BUILD)/abacus_lbm_metal/6_final.v TOP_FINAL_DEF=$(BUILD)/abacus_lbm_metal/6_final.def \
+	TOP_FINAL_SPEF=$(BUILD)/abacus_lbm_metal/6_final.spef abacus_lbm_FLAT_TOP_NETLIST=$(BUILD)/abacus_lbm_metal/6_final.v \
+	abacus_lbm_FLAT_TOP_SPEF=$(BUILD)/abacus_lbm_metal/6_final.spef
 signoff:
 	@rm -rf $(SIGNOFF_VERDICTS)
 	@mkdir -p $(SIGNOFF_VERDICTS)
 	@$(SIGNOFF_STEP) tile_gds $(MAKE) --no-print-directory collide_tile-gds collide_tile-abstract
-	@$(SIGNOFF_STEP) top_gds $(MAKE) --no-print-directory abacus_lbm-gds abacus_lbm-report signoff/abacus_lbm_power.toml
+	@$(SIGNOFF_STEP) base_gds $(MAKE) --no-print-directory abacus_lbm-gds abacus_lbm-report signoff/abacus_lbm_power.toml
+	@$(SIGNOFF_STEP) base_digests $(MAKE) --no-print-directory metal-base-check
+	@$(SIGNOFF_STEP) metal_gds $(MAKE) --no-print-directory metal-synth metal-gds metal-report
 	@$(SIGNOFF_STEP) tile_signoff $(MAKE) --no-print-directory signoff-collide_tile
-	@$(SIGNOFF_STEP) top_signoff $(MAKE) --no-print-directory signoff-abacus_lbm
+	@$(SIGNOFF_STEP) metal_signoff $(MAKE) --no-print-directory signoff-abacus_lbm_metal
 	@$(SIGNOFF_STEP) tile_scan_shift $(MAKE) --no-print-directory scan-shift-tile
-	@$(SIGNOFF_STEP) top_scan_shift $(MAKE) --no-print-directory scan-shift-top
-	@$(SIGNOFF_STEP) four_state $(MAKE) --no-print-directory four-state
-	@$(SIGNOFF_STEP) four_state_gates $(MAKE) --no-print-directory four-state-gates
-	@$(SIGNOFF_STEP) pin_offsets $(MAKE) --no-print-directory pin-offsets
-	@$(SIGNOFF_STEP) targets $(MAKE) --no-print-directory check-targets
-	@$(SIGNOFF_STEP) clock_slew $(MAKE) --no-print-directory clock-slew
-	@$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory abacus_lbm-flat
-	@$(SIGNOFF_STEP) clock_skew $(MAKE) --no-print-directory abacus_lbm-skew
-	@$(SIGNOFF_STEP) spare_check $(MAKE) --no-print-directory spare-check
+	@$(SIGNOFF_STEP) top_scan_shift $(MAKE) --no-print-directory scan-shift-top $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) four_state $(MAKE) --no-print-directory four-state FOUR_STATE_RTL_DIR=$(BUILD)/abacus_lbm_metal/src/rtl
+	@$(SIGNOFF_STEP) four_state_gates $(MAKE) --no-print-directory four-state-gates $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) pin_offsets $(MAKE) --no-print-directory pin-offsets $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) targets $(MAKE) --no-print-directory check-targets $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) clock_slew $(MAKE) --no-print-directory clock-slew $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory abacus_lbm-flat $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) clock_skew $(MAKE) --no-print-directory abacus_lbm-skew $(METAL_TOP_FILES)
+	@$(SIGNOFF_STEP) spare_check $(MAKE) --no-print-directory metal-spare-check
+	@$(SIGNOFF_STEP) list_check $(MAKE) --no-print-directory metal-list-check
+	@$(SIGNOFF_STEP) masks $(MAKE) --no-print-directory metal-masks
+	@$(SIGNOFF_STEP) views $(MAKE) --no-print-directory metal-views
+	@$(SIGNOFF_STEP) bench_short $(MAKE) --no-print-directory metal-bench-short
+	@$(SIGNOFF_STEP) probe $(MAKE) --no-print-directory metal-probe
 	@$(SIGNOFF_STEP) top_views $(MAKE) --no-print-directory $(foreach corner,ss tt ff,$(HANDOFF)/abacus_lbm/abacus_lbm_$(corner).lib) top-ahb-views
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
 
@@ -59,7 +71,7 @@ power-split:
 # A release run gives SIGNOFF_FLAGS=--record, which writes its figures to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-collide_tile signoff-abacus_lbm: signoff-%:
+signoff-collide_tile signoff-abacus_lbm signoff-abacus_lbm_metal: signoff-%:
 	@mkdir -p $(OWN_CHECKS)
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_CHECKS)/signoff_$*.log
 	@tail -n 1 $(OWN_CHECKS)/signoff_$*.log | grep -Eq '^SIGNOFF (PASS|OPEN)'

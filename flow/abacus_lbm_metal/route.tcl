@@ -8,12 +8,22 @@ source flow/common/setup.tcl
 read_kit_lefs
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_VIEWS)/collide_tile.lef
-read_def $build/6_1_connect.def
+set input [expr {[info exists ::env(METAL_ROUTE_DEF)] ? $::env(METAL_ROUTE_DEF) : "$build/6_1_connect.def"}]
+set nets_file [expr {[info exists ::env(METAL_ROUTE_NETS)] ? $::env(METAL_ROUTE_NETS) : "$build/metal_nets.txt"}]
+set output [expr {[info exists ::env(METAL_ROUTE_OUTPUT)] ? $::env(METAL_ROUTE_OUTPUT) : "$build/6_2_route_scratch.def"}]
+read_def $input
 set db_block [ord::get_db_block]
 
-set stream [open $build/metal_nets.txt]
+# Take the wires off the nets to route, where they still have some
+set stream [open $nets_file]
 set changed [split [string trim [read $stream]] "\n"]
 close $stream
+foreach name $changed {
+    set net [$db_block findNet $name]
+    if {$net eq "NULL"} { error "route: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 # Hold every other routed net as special wiring
 set held 0
@@ -49,5 +59,5 @@ global_route -critical_nets_percentage 0 -verbose
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -no_timing \
     -output_drc $reports/6_2_route_drc.rpt -verbose 1
 
-write_def $build/6_2_route_scratch.def
+write_def $output
 puts "route: done"
