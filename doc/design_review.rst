@@ -587,3 +587,53 @@ covers the finding, with its result in the release 1.4 run (``runs/release.rst``
      - The spare check's ``reach`` item on the top's final database (``make
        spare-check``) and its placed one (``make spare-check-top-placed``)
      - Met: worst 25.6 um at the top on the final layout
+
+Review of the metal-only change
+-------------------------------
+
+Release 1.5 changes only signal wires and vias of release 1.4's routed top
+(``eco/metal/``). Its checks must show that the change touches nothing but the
+listed nets, that it was made on the released base, and that the accepted
+writes to the read-only registers leave a run alone. Each row names the check
+that covers the finding. Their results are recorded with the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 30 30 13
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - Every net outside the change, supply included, must keep its wires on
+       every layer
+     - The frozen table of ``signoff/abacus_lbm_metal.toml`` holds every wired
+       layer (M1 to M9, V1 to V8) and lists the change's seven nets under
+       ``except``, so the same check shows every other net unchanged.
+     - The frozen check of ``signoff/abacus_lbm_metal.toml`` on the changed
+       top; once on a database in which one net outside the list was routed
+       again (``make metal-frozen-fault``)
+     - See ``runs/abacus_lbm_metal.rst``
+   * - M2
+     - The change must be made on release 1.4's layout as released
+     - Both levels' full SHA-256 of the final DEF and database are committed
+       in ``eco/metal/base_digests.sha256``, from a ``THREADS=8`` build whose
+       DEF digests match those of release 1.4's spare map. ``make
+       metal-base-check`` compares every rebuild of the base with them, in
+       ``make signoff``.
+     - ``make metal-base-check``; ``make metal-base-check-fault``, with a
+       changed base DEF
+     - See ``runs/abacus_lbm_metal.rst``
+   * - M3
+     - An accepted write to STATUS, DEPTH or PROGRESS must change no register
+       and nothing of a run
+     - Only the write term is taken out of the address-phase refusal. The
+       register write still decodes only CONTROL and OMEGA to STRIPS, so the
+       accepted write reaches no register.
+     - The patched bench's read-only write tests during busy runs at W = 17
+       and W = 128 (``eco/metal/bench.patch``): CONTROL, OMEGA to STRIPS and
+       DEPTH unchanged, STATUS and PROGRESS following the bench's model, and
+       the output equal to the model's
+     - See ``runs/abacus_lbm_metal.rst``

@@ -57,6 +57,85 @@ release 1.3 moved by up to 123.5 ps is back where release 1.2 had it. Time the
 chip again with the views of release 1.4. The spare map (``spare_map.rst``)
 lists the spare clusters that a later metal-only fix may use.
 
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change on release 1.4's routed top. Only signal
+wires and vias change, on M1 to M7 and V1 to V6. No cell is added, removed,
+moved or resized, and the tile is release 1.4's. Eight pins change net
+(``eco/metal/connections.txt``): those of the OAI21 and the first inverter of
+spare cluster 17, and one input of each of two gates of the design, one of them
+now held by the cluster's low tie.
+
+Registers
+~~~~~~~~~
+
+Two things change at the AHB-Lite port:
+
+* A word write (``ahb_size`` = 2) to STATUS (0x04), DEPTH (0x24) or PROGRESS
+  (0x28) takes one wait state and ends with OKAY. It changes no register and
+  has no effect on a run. Release 1.4 answered it with the two-cycle ERROR.
+* DEPTH[7:4] is REVISION and reads 1, so DEPTH reads 0x18 at N = 8 where
+  release 1.4 reads 0x08. DEPTH[3:0] still reads N.
+
+Everything else is release 1.4's at every port and register, in both modes. A
+transfer with ``ahb_size`` other than 2 still gets ERROR at any offset, as does
+every transfer to an unmapped offset, and the reads of the other registers are
+unchanged. AHB-Lite masters commonly take an ERROR response as a bus fault,
+and a driver that writes a block of registers back from a copy writes the
+read-only ones too, which release 1.5 now accepts. Use REVISION to tell release
+1.5 from release 1.4. Note that a configuration write in such a block is still
+refused while ENABLE is set or the core is busy (:doc:`interface`).
+
+Views of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Take the top's views again. ``make metal-views`` checks the tile's views
+against the checksums of release 1.4's release run, and the top's abstract and
+timing models against release 1.4's top.
+
+=====================================  ==============================================
+Views                                  Release 1.5 against release 1.4
+=====================================  ==============================================
+``collide_tile.gds``, ``.lef`` and     release 1.4's, equal by checksum
+the three timing models
+``abacus_lbm.gds``                     differs on M1 to M7 and V1 to V6 alone
+``abacus_lbm.lef``                     release 1.4's pins and outline
+``abacus_lbm_ss.lib``, ``_tt.lib``,    every arc and the fabric clock's minimum
+``_ff.lib``                            period within 5 ps of release 1.4's, but for
+                                       the excepted arcs below
+``abacus_lbm.v``, ``abacus_lbm_pg.v``  new, since eight pins change net and seven
+and ``abacus_lbm.spef``                nets are routed again
+=====================================  ==============================================
+
+A floorplan made for release 1.4 stands. The setup and hold arcs of the
+AHB-Lite inputs whose logic the change rewires may move by more than 5 ps, so
+they are held to the AHB-Lite port budget instead. ``make metal-arcs-table``
+writes them to ``runs/abacus_lbm_metal_arcs.csv``, and the table below gives
+them from the release run. Time the AHB-Lite interface again with release
+1.5's timing models.
+
+.. Excepted arcs: fill in the table of runs/abacus_lbm_metal_arcs.csv from the
+   release run (make metal-arcs-table) here.
+
+The comparison of release 1.4's AHB-Lite views with release 1.2's, above,
+stands as it was, because release 1.4's layout is frozen and its views cannot
+change.
+
+Masks
+~~~~~
+
+The GDS differs from release 1.4's on M1 to M7 and V1 to V6 alone, which
+``make metal-masks`` checks, so only those masks are made again.
+
+==================================  ==============
+Layers                              Masks
+==================================  ==============
+M1 to M7, V1 to V6                  new
+M8, M9, V7, V8                      release 1.4's
+every base layer, below M1 (cells)  release 1.4's
+==================================  ==============
+
 Outline and pins
 ----------------
 

@@ -52,7 +52,12 @@ Registers
 
 The registers are 32 bits wide at word addresses on ``fabric_clk``. Only word
 transfers (``ahb_size`` = 2) are accepted. Fields not listed read zero and are
-ignored on write.
+ignored on write. A word write to a read-only register (STATUS, DEPTH or
+PROGRESS) is accepted and ignored.
+
+This page describes release 1.5. The RTL in ``rtl/`` is release 1.4's, and
+``make`` applies ``eco/metal/rtl.patch`` to a copy of it for release 1.5
+(``make metal-sources``, into ``build/abacus_lbm_metal/src/``).
 
 =======  =========  ======  ===========  =================================================================
 Offset   Name       Access  Reset        Fields
@@ -66,13 +71,15 @@ Offset   Name       Access  Reset        Fields
 0x18     WIDTH      RW      128          [7:0] strip width W, 2N+1 to 128
 0x1C     ROWS       RW      1            [15:0] strip height H, 1 to 65535
 0x20     STRIPS     RW      1            [15:0] strips in a run, 1 to 65535
-0x24     DEPTH      RO      N            [3:0] cascade depth N
+0x24     DEPTH      RO      0x10 + N     [3:0] cascade depth N, [7:4] REVISION, reads 1
 0x28     PROGRESS   RO      0            [15:0] strips written in the current or last run
 =======  =========  ======  ===========  =================================================================
 
 Offsets above 0x28 are unmapped. STATUS[4] DONE and PROGRESS exist since
 release 1.3. In release 1.2 and earlier, offset 0x28 is unmapped and a read of
-it gets the ERROR response.
+it gets the ERROR response. DEPTH[7:4] REVISION exists since release 1.5 and
+reads 0 in earlier releases, so DEPTH reads 0x18 in release 1.5 and 0x08 in
+release 1.4 at N = 8.
 
 Status fields
 ~~~~~~~~~~~~~
@@ -172,10 +179,14 @@ write of ROWS or STRIPS as zero                the feeder would wait for 65,536 
 write that sets ENABLE while READY is 0        the core could not see ENABLE low first
 write that clears ENABLE while a start is      the core may not have seen the rise yet
 pending (BUSY from the write alone)
-write to STATUS, DEPTH or PROGRESS             read-only
 any transfer to an unmapped offset             no register
 any transfer with ``ahb_size`` other than 2    only word transfers
 =============================================  =============================================
+
+A word write to STATUS, DEPTH or PROGRESS is not refused, whatever the state
+of ENABLE, a start or the core. It takes the usual wait state and ends with OKAY
+at edge C, and it changes no register and nothing of a start or a run.
+Release 1.4 and earlier refused it with ERROR.
 
 Note that the refusal of a configuration write follows ENABLE, a pending start
 and the core's BUSY through its synchronizer, and not the BUSY of the
@@ -236,6 +247,8 @@ ENABLE cleared during a run                              The run stops before th
                                                          A new run then starts once the flush is done.
 Configuration write while a start is pending or the      Refused with ERROR.
 core is busy
+Word write to STATUS, DEPTH or PROGRESS while a start    Accepted with OKAY and ignored. The start, the run
+is pending or the core is busy                           and what STATUS and PROGRESS show are unchanged.
 Core reset during a run                                  The run ends at once. The tiles' row marks become
                                                          flush, credits return to 128, READY clears.
 Core reset while ENABLE is high                          No start until ENABLE has been seen low again.

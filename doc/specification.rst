@@ -279,6 +279,13 @@ at whose end a write's data is checked and written and a read's register is
 sampled. A refused transfer then gives the two-cycle ERROR response.
 :doc:`interface` gives the cycles and every case where requests meet.
 
+A word write to a read-only register (STATUS, DEPTH or PROGRESS) is not
+refused. It gets OKAY and changes nothing, because AHB-Lite masters commonly
+take ERROR as a bus fault, and a driver that writes a block of registers back
+from a copy writes the read-only ones too. Release 1.4 refused these writes.
+DEPTH[7:4] reads REVISION, which is 1 in release 1.5 and 0 before it, so
+software can tell the releases apart.
+
 A run ends after its strips, or at the next strip boundary once ENABLE has been
 seen low during the run (even if it is high again by then), or once the feeder
 has found a misplaced TLAST. The decision to stop is taken before the
@@ -326,8 +333,8 @@ start acknowledged, so that word was loaded after the core took the start.
 Offset 0x28 is decoded with the other registers in the address phase, and the
 result is held with the rest of the sampled address phase. A read of PROGRESS
 therefore takes the usual wait state and OKAY, and ``ahb_rdata`` takes the
-shown count from the read multiplexer at the decision edge. A write to 0x28 is
-refused by the address decode, as a write to STATUS or DEPTH is.
+shown count from the read multiplexer at the decision edge. A word write to
+0x28 is accepted and ignored, as one to STATUS or DEPTH is.
 
 Resets
 ------
