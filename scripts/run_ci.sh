@@ -45,6 +45,8 @@ step tile_early signoff_partial tile_early signoff/collide_tile.toml --early bui
 step top_synthesis make --no-print-directory collide_tile-abstract abacus_lbm-synth
 step top_early signoff_partial top_early signoff/abacus_lbm.toml --early build/abacus_lbm/1_synth.v --out build/signoff/ci_top_early
 step tile_floorplan make --no-print-directory collide_tile-check
+step metal_function make --no-print-directory metal-sources metal-bench-short
+step metal_list make --no-print-directory metal-list-check metal-list-check-fault
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
