@@ -115,8 +115,30 @@ writes them to ``runs/abacus_lbm_metal_arcs.csv``, and the table below gives
 them from the release run. Time the AHB-Lite interface again with release
 1.5's timing models.
 
-.. Excepted arcs: fill in the table of runs/abacus_lbm_metal_arcs.csv from the
-   release run (make metal-arcs-table) here.
+Each excepted input's largest shift of its setup or hold tables against
+release 1.4's, and the least slack of the view against the port budget, are
+given in ps. A negative shift is a smaller constraint. Every other arc of the
+three views moved by at most 1.04 ps, and the fabric clock's minimum period by
++0.22 ps (SS), +0.39 ps (TT) and +0.51 ps (FF).
+
+===============  =====  ========  ========  ========  =========  =========  =========
+Input            Arc    Shift SS  Shift TT  Shift FF  Slack SS   Slack TT   Slack FF
+===============  =====  ========  ========  ========  =========  =========  =========
+``ahb_write``    setup  -28.02    -19.90    -15.58    1,101.8    1,163.9    1,199.9
+``ahb_write``    hold   +2.56     +1.90     +1.64     55.9       33.2       23.0
+``ahb_addr[5]``  setup  -20.76    -14.22    -10.77    1,054.8    1,129.6    1,172.6
+``ahb_addr[5]``  hold   +0.88     +0.76     +0.72     57.1       35.2       26.2
+``ahb_addr[4]``  setup  -14.96    -8.61     -6.46     1,047.3    1,127.9    1,173.8
+``ahb_addr[4]``  hold   +0.72     +0.61     +0.60     50.5       28.9       19.5
+``ahb_addr[3]``  setup  -14.96    -8.61     -6.46     1,026.4    1,110.7    1,158.8
+``ahb_addr[3]``  hold   +0.89     +0.76     +0.72     60.7       37.1       27.3
+``ahb_addr[2]``  setup  -14.96    -8.61     -6.46     1,051.3    1,127.7    1,172.8
+``ahb_addr[2]``  hold   +0.89     +0.76     +0.72     55.6       32.7       23.2
+===============  =====  ========  ========  ========  =========  =========  =========
+
+The inputs are those of the write term of the address-phase refusal, which the
+change ties off (``scripts/abacus_lbm_metal_exceptions.txt``). Their paths into
+the refusal register end at the tied gate, so their setup arcs shrink.
 
 The comparison of release 1.4's AHB-Lite views with release 1.2's, above,
 stands as it was, because release 1.4's layout is frozen and its views cannot
@@ -125,8 +147,11 @@ change.
 Masks
 ~~~~~
 
-The GDS differs from release 1.4's on M1 to M7 and V1 to V6 alone, which
-``make metal-masks`` checks, so only those masks are made again.
+The change is drawn on M1 to M7 and V1 to V6, and the GDS differs from
+release 1.4's on those layers alone, which ``make metal-masks`` checks. These
+are the masks that the change needs. In release 1.5's layout the differing
+shapes lie on M1 to M6 and V1 to V5 (431 shapes), and M7 and V6 come out equal
+to release 1.4's.
 
 ==================================  ==============
 Layers                              Masks
