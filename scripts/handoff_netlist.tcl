@@ -48,11 +48,13 @@ foreach line [split $annotation \n] {
     if {$name eq "" || [string match "Found *" $name]} {
         continue
     }
+    # A port's net goes by the port's name, since the net query takes no port
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [expr {[get_ports -quiet $name] eq "" ? "" : [get_nets -quiet $name]}]
     }
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
     if {$loads} {
