@@ -615,7 +615,9 @@ that covers the finding. Their results are recorded with the release run.
      - The frozen check of ``signoff/abacus_lbm_metal.toml`` on the changed
        top; once on a database in which one net outside the list was routed
        again (``make metal-frozen-fault``)
-     - See ``runs/abacus_lbm_metal.rst``
+     - Met: frozen passes 24 of 24 items with 7 nets rerouted, the list's 7;
+       the fault run fails on ``_10177_`` on every layer that it crosses
+       (``runs/abacus_lbm_metal.rst``)
    * - M2
      - The change must be made on release 1.4's layout as released
      - Both levels' full SHA-256 of the final DEF and database are committed
@@ -625,7 +627,8 @@ that covers the finding. Their results are recorded with the release run.
        ``make signoff``.
      - ``make metal-base-check``; ``make metal-base-check-fault``, with a
        changed base DEF
-     - See ``runs/abacus_lbm_metal.rst``
+     - Met: 4 of 4 layouts equal in the release run; the fault run on a DEF
+       with one point moved by 36 nm is caught (``runs/abacus_lbm_metal.rst``)
    * - M3
      - An accepted write to STATUS, DEPTH or PROGRESS must change no register
        and nothing of a run
@@ -636,4 +639,7 @@ that covers the finding. Their results are recorded with the release run.
        and W = 128 (``eco/metal/bench.patch``): CONTROL, OMEGA to STRIPS and
        DEPTH unchanged, STATUS and PROGRESS following the bench's model, and
        the output equal to the model's
-     - See ``runs/abacus_lbm_metal.rst``
+     - Met: the ``read_only`` run passes on the patched RTL, in the changed
+       top's sign-off bench (16 of 16) and on its final netlist (gate
+       simulation, 24 of 24); it fails on eight faulted copies of the RTL
+       (``runs/abacus_lbm_metal.rst``)

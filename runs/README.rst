@@ -483,6 +483,42 @@ Table
      - none
      - clean at both levels
      - 180,805 cells (tile 20,193, top 19,261) and 2,533 spares; 8,337 top buffers; skew 86.0 ps; 317.83 mW; IR 0.96% / 1.02%; AHB-Lite views up to +141.7 ps off release 1.2's (pending)
+   * - release 1.5 change on release 1.4's layout, trial (equivalence and frozen only)
+     - abacus_lbm
+     - rewired, routed, final DEF
+     - not timed
+     - n/a
+     - not timed
+     - none
+     - 0 router violations
+     - 0 cells changed, 7 nets rerouted, 80 um of new wire; equivalence with the patched synthesis passes (``abacus_lbm_metal.rst``)
+   * - release 1.5, sign-off of the change without the bench patch (partial)
+     - abacus_lbm
+     - GDS
+     - +55.6 (SS)
+     - 0
+     - +2.4 (FF)
+     - none
+     - clean
+     - 21 checks pass; power and drop not judged, since the workload run read DEPTH 0x18 against the unpatched bench's 0x08, REVISION in the gates
+   * - release 1.5 (``0897806``), whole sign-off from a clean checkout
+     - both
+     - GDS, tile PASS, top FAIL (goals only)
+     - +24.6 tile, +55.6 top (SS)
+     - 0
+     - +9.9 tile, +2.4 top (FF)
+     - none
+     - clean at both levels
+     - the die-area goal had no pending row for ``abacus_lbm-metal``; 21 steps passed, 1 failed; same files as the next run
+   * - release 1.5 (``bcc2ede``), whole sign-off from a clean checkout
+     - both
+     - GDS, tile PASS, top OPEN (goals only)
+     - +24.6 tile, +55.6 top (SS)
+     - 0
+     - +9.9 tile, +2.4 top (FF)
+     - none
+     - clean at both levels
+     - 0 cells changed, 7 nets rerouted; 317.83 mW; IR 0.96% / 1.02%; masks M1 to M6 and V1 to V5; views within 1.04 ps but the listed arcs (``release.rst``)
 
 RTL freeze
 ----------
@@ -522,6 +558,14 @@ report, a review or a failing test, and its own row here.
        data-phase acceptance of the ECO is no longer needed
        (``doc/design_review.rst``, S1 to S7)
      - in release 1.4
+   * - Word writes to STATUS, DEPTH and PROGRESS accepted and ignored,
+       REVISION 1 in DEPTH[7:4], as a metal-only change
+     - ``eco/metal/rtl.patch`` on ``rtl/config_registers.sv``; the base's
+       files stay locked
+     - Bus masters take ERROR as a fault, and drivers write register blocks
+       back whole; REVISION tells release 1.5 from 1.4
+       (``doc/design_review.rst``, M1 to M3)
+     - in release 1.5, as a patch that make applies to a copy
 
 *AHB-Lite response.* ``ahb_readyout`` and ``ahb_resp`` followed the bus inputs
 through the write checks in the same cycle, which left that logic 10% of the

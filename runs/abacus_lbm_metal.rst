@@ -8,9 +8,9 @@ PROGRESS is accepted and ignored, and DEPTH[7:4] reads REVISION 1. Release
 The change is a list of connections, applied to that final database by a
 scripted stage, and its sign-off configuration is
 ``signoff/abacus_lbm_metal.toml`` (``abacus_lbm-metal``). The figures below
-come from the layout of commit ``0897806``, built in the working folder and
-again by the release run of the same commit (``release.rst``), which gave the
-same files.
+come from the layout of commit ``0897806`` built in the working folder, and
+the sign-off figures from the release run of commit ``bcc2ede``
+(``release.rst``). Both release runs built the same files, by MD5.
 
 The base
 --------
@@ -119,7 +119,9 @@ it crosses::
 Timing
 ------
 
-Sign-off's figures of release 1.4's release run and of the changed top, in ps.
+Sign-off's figures of release 1.4's release run and of the changed top in the
+partial sign-off of the working folder, in ps; the release run of ``bcc2ede``
+gave the same setup and hold (+55.6 ps at SS, +2.4 ps at FF).
 
 ======================  =========  ===========
 Corner and mode         Release    Release
@@ -142,6 +144,28 @@ hold, shift FF          +2.4       +2.4
 The top's hold at FF stays at +2.4 ps (2.435 against 2.434 ps). The paths
 through the two rewired gates are far from either bound: the setup arcs of
 the excepted inputs shrink and their hold arcs move by under 3 ps.
+
+REVISION's term lengthens no fabric path past release 1.4's worst. A timing
+session on each layout at SS (the base's report parasitics) gave:
+
+==============================================  ==========  ==========
+Fabric clock path                               Release     Release
+                                                1.4         1.5
+==============================================  ==========  ==========
+minimum period (``report_clock_min_period``)    759.08 ps   759.29 ps
+worst register path, ``u_status_sync.stage2``   +1,153.2    +1,153.3
+to ``scan_lockup_fabric_3``, slack
+clock network delay at its launch               369.8 ps    370.7 ps
+``ahb_rdata[4]`` D, setup slack                 +755.7      +756.1
+``ahb_rdata[4]`` D, hold slack                  +109.0      +109.2
+``phase_refused`` D, setup slack                +1,037.2    +1,037.6
+``phase_refused`` D, hold slack                 +61.1       +61.0
+==============================================  ==========  ==========
+
+The worst fabric path does not cross the changed nets. The fabric clock tree
+arrives about 0.9 ps later on both its ends, since the new wires of cluster
+17 run beside its leaf wires, which moves the minimum period by +0.2 ps and
+leaves the path's slack as it was.
 
 Views
 -----

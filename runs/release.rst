@@ -1,3 +1,147 @@
+Release 1.5
+===========
+
+Release 1.5 is a metal-only change on release 1.4's routed top
+(``abacus_lbm_metal.rst``): word writes to STATUS, DEPTH and PROGRESS are
+accepted and ignored, and DEPTH[7:4] reads REVISION 1. The tile is release
+1.4's and signed off again. The changed top's whole sign-off
+(``abacus_lbm-metal``) ends OPEN on the die-area goal alone, with the frozen
+check passing. The own checks pass but for the top's utilization and the
+AHB-Lite views against release 1.2, both in ``signoff/pending`` as in release
+1.4.
+
+Run
+---
+
+A clean clone of commit ``bcc2ede``, beside the project's shared folder so
+that the sign-off's lock check ran, was built with
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
+in one run of 45 min. The summary ended ``22 passed, 0 failed``.
+
+==============================  ============================================
+Step                            Result
+==============================  ============================================
+Tile and base top flows         tile 139 s, base top 213 s
+Base digests                    4 of 4 layouts equal release 1.4's
+Change (patched synthesis,      68 s; the route left no violation
+stages, GDS, parasitics)
+Tile sign-off                   SIGNOFF PASS, 26 passed, 636 s
+Changed top's sign-off          SIGNOFF OPEN, 29 passed, goals open, 1,344 s
+Scan shift                      tile 383 to 384 flops a chain, top 3,424
+                                to 3,433, every chain through
+Four-state after reset          patched RTL and final netlists pass
+Pin offsets                     0 of 417 and 0 of 2,919 pairs differ
+Targets                         all met but the top's utilization (pending)
+Clock-path slew                 worst 69.2 ps (top, SS)
+Flat timing                     every tile pair and the flat design, SS and FF
+Clock skew                      86.0 ps (SS), 53.2 ps (FF)
+Spare check                     tile as in release 1.4; top with the list's
+                                used pins, 355 spares free (1.84%), reach
+                                27.2 um
+Connection list                 8 pins, 6 on cluster 17's spares, as the map
+Masks                           431 shapes on M1 to M6 and V1 to V5
+Views against release 1.4       11 checks pass
+Patched bench, short runs       4 runs pass
+Probe                           12 runs pass
+AHB-Lite views against 1.2      miss at SS, TT and FF, as in release 1.4
+                                (pending)
+==============================  ============================================
+
+Changed top's sign-off report lines::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       24 of 24 items passed       (cells 0, 0, 0, 0; nets rerouted 7)
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed       (port skew 39.7 ps)
+    PASS  ir           2 of 2 items passed          (VDD 0.96%, VSS 1.02%)
+    PASS  mutants      2 of 2 items passed          (28 of 30, 17 of 20)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  goals        9 of 10 items passed
+            fail die_area_um2: 67074 (at most 54300) [open: ...]
+    figures: setup_slack_ns=0.055629 hold_slack_ns=0.002434 power_mw=317.83 synth_cells=10048
+    SIGNOFF OPEN abacus_lbm-metal (not signed off): 29 passed; open: goals
+
+An earlier clean-clone run of commit ``0897806`` built the same files, by MD5,
+and ended ``21 passed, 1 failed`` in 49 min: the changed top's sign-off
+ended FAIL on the die-area goal, since the pending row named the base
+configuration alone. Commit ``bcc2ede`` adds the row for ``abacus_lbm-metal``.
+
+==============================  ==================  ==================
+Figure                          Release 1.4         Release 1.5
+==============================  ==================  ==================
+Tile: setup SS, hold FF         +24.6 / +9.9 ps     +24.6 / +9.9 ps
+Top: setup SS, hold FF          +55.6 / +2.4 ps     +55.6 / +2.4 ps
+Skew, SS / FF                   86.0 / 53.2 ps      86.0 / 53.2 ps
+Port skew, core clock, SS       39.7 ps             39.7 ps
+Clock-path transition, top      69.2 ps             69.2 ps
+Cells added, removed, moved,    n/a                 0, 0, 0, 0
+resized
+Nets rerouted                   n/a                 7, the list's 7
+Workload power                  317.83 mW           317.83 mW
+Static drop, top VDD / VSS      0.96% / 1.02%       0.96% / 1.02%
+Mutants, top (all / control)    28 of 30, 17 of 20  28 of 30, 17 of 20
+Spare cells free at the top     357                 355
+==============================  ==================  ==================
+
+Rebuild
+-------
+
+The changed top was built in the working folder and in both release clones
+at ``THREADS=8``. Each build's final DEF, database and netlist agree by MD5,
+and so do the base's, which also equal the committed digests:
+
+=================================  ======================================
+File                               MD5
+=================================  ======================================
+``abacus_lbm_metal/6_final.def``   ``387df6fd0d48e92efd9b1b9acdc42515``
+``abacus_lbm_metal/6_final.odb``   ``013d85486b33f76302b223e1d27d8303``
+``abacus_lbm_metal/6_final.v``     ``f99a537fe6a13d82cecabb2173355cfe``
+=================================  ======================================
+
+Hand-off and fault runs
+-----------------------
+
+In the same clone, after the hand-off readback's fix for port nets
+(``2399238``, a script that no stage reads), ``make THREADS=8 handoff
+handoff-check`` built the views of the tile and the changed top with the spare
+map, which marks cluster 17 used, and read every one back without a miss: 38
+checks passed, and the manifest read the map back with 16 and 21 clusters.
+``make handoff-faults`` caught 14 of 14 bad views. In the clone of
+``0897806`` the lost-net fault had ended in the readback's own error on a
+port net, ``ahb_addr[0]``, which the first entry of release 1.5's
+parasitics names, and was counted as missed; that fix names the net.
+
+The change's own fault runs were run in the working folder on the same files:
+
+=================================  ==============================================
+Run                                Result
+=================================  ==============================================
+``make metal-base-check-fault``    a base DEF with one point moved by 36 nm
+                                   caught
+``make metal-frozen-fault``        ``_10177_`` routed again, caught by frozen on
+                                   every layer that it crosses
+``make metal-masks-fault``         an M9 shape moved, a cell moved, and the base
+                                   against itself, all caught
+``make metal-list-check-fault``    a cluster outside the map, a core_clk
+                                   cluster, a pin named twice and a line of
+                                   three fields, all caught
+``make metal-spare-check-fault``   a used pin on another net, a free spare's
+                                   input on a logic net, a list that uses every
+                                   spare (share and reach), all caught
+``make metal-views-faults``        13 passed, 0 failed: 8 faults caught and 5
+                                   good inputs passed
+``make metal-sim-faults``          the short runs on the release 1.4 decode and
+                                   the probe on a word loaded every cycle, both
+                                   caught
+=================================  ==============================================
+
+``signoff lock`` passed in the release run (``lock 2 of 2``) and passes on the
+working tree.
+
 Release 1.4
 ===========
 

@@ -17,6 +17,24 @@ abacus_lbm,site_updates_of_peak,0.999571
 abacus_lbm,synth_cells,10049
 abacus_lbm,timed_endpoints,26302
 abacus_lbm,wire_length_um,267103
+abacus_lbm-metal,bench_cascade_depth,8
+abacus_lbm-metal,bench_cycles,5491
+abacus_lbm-metal,bench_site_updates_per_cycle,6.997
+abacus_lbm-metal,bench_workload_end_ns,5248
+abacus_lbm-metal,cell_area_um2,2634.27
+abacus_lbm-metal,core_area_um2,66746.3
+abacus_lbm-metal,die_area_um2,67074.3
+abacus_lbm-metal,excepted_endpoints,268
+abacus_lbm-metal,exceptions,11
+abacus_lbm-metal,hold_slack_ns,0.002434
+abacus_lbm-metal,max_delays_ns,5.415
+abacus_lbm-metal,period_ns,0.943
+abacus_lbm-metal,power_mw,317.83
+abacus_lbm-metal,setup_slack_ns,0.055629
+abacus_lbm-metal,site_updates_of_peak,0.999571
+abacus_lbm-metal,synth_cells,10048
+abacus_lbm-metal,timed_endpoints,26302
+abacus_lbm-metal,wire_length_um,267146
 abacus_lbm-progress,bench_cascade_depth,8
 abacus_lbm-progress,bench_cycles,5491
 abacus_lbm-progress,bench_site_updates_per_cycle,6.997
