@@ -142,6 +142,11 @@ Run                                Result
 ``signoff lock`` passed in the release run (``lock 2 of 2``) and passes on the
 working tree.
 
+CI on a clean clone of commit ``d99f2c7`` (the release records on top of
+``bcc2ede`` and the hand-off fix) with an empty HOME gave ``11 passed, 0
+failed`` in 12.4 min, with the patched bench's short runs on the patched RTL
+and the connection list's check and its fault runs.
+
 Release 1.4
 ===========
 

@@ -21,7 +21,7 @@ the base RTL in `rtl/`, which is release 1.4's and locked, with
 and held to the committed digests in `eco/metal/base_digests.sha256`, with
 eight pins rewired by the connection list `eco/metal/connections.txt` onto the
 OAI21, an inverter and the low tie of spare cluster 17, and seven nets routed
-again on M1 to M6. No cell is added, removed, moved or resized, and the tile
+again, with new shapes on M1 to M6 and V1 to V5 alone. No cell is added, removed, moved or resized, and the tile
 is release 1.4's (`runs/abacus_lbm_metal.rst`).
 
 ![The change: its seven nets in green, the used spare cells in yellow, the rewired gates in blue](doc/images/abacus_lbm_metal_change.png)
@@ -58,7 +58,7 @@ AHB-Lite views against release 1.2 passing as pending, as in release 1.4.
 | Bus latency | at most 11 cycles | 8 | `make check-targets` |
 | Throughput | 6.997 site-updates per cycle | 6.997 | workload run |
 | Power | within 1% of 317.83 mW | 317.83 mW | top sign-off |
-| Rebuild | the changed top made again exactly at `THREADS=8` | final DEF, database and netlist equal by MD5 in three builds | two builds, `runs/release.rst` |
+| Rebuild | the changed top made again exactly at `THREADS=8` | final DEF, database and netlist equal by MD5 in three builds | three builds, `runs/release.rst` |
 | Top utilization | 52% of the free area | 16.3% without spares: **missed**, as in release 1.4 | `make check-targets` |
 | Top die area (goal) | 54,300 um2 | 67,074 um2: **missed**, as in release 1.4 | top sign-off |
 | Top AHB-Lite views against release 1.2 | within 10 ps | release 1.4's misses stand: **missed** | `make top-ahb-views` |
@@ -104,6 +104,9 @@ Signed off or met:
   threshold mix and bus latency, the patched bench's short runs and the probe.
 * The hand-off of the tile and the changed top with the spare map
   (`make handoff handoff-check`), and its fault runs (`make handoff-faults`).
+* CI: 11 passed, 0 failed on a clean clone of commit `d99f2c7` with an empty
+  HOME in 12.4 min, with the patched bench's short runs and the connection
+  list's check; later commits change documents only.
 
 Open:
 
