@@ -1,0 +1,103 @@
+Top, 1.2 GHz grade
+==================
+
+The grade closes the top at 833 ps at SS (1.2 GHz), with the release's
+uncertainty (30 ps setup, 8 ps hold) and 5% derates, and the stream and bus
+budgets of ``signoff/abacus_lbm_fast.limits.toml``. This record starts from
+release 1.5's routed top and follows the changes that take it there.
+
+Slack survey of release 1.5
+---------------------------
+
+The survey times release 1.5's top (the metal-only change) flat at SS, as
+sign-off does: ``build/abacus_lbm_metal/6_final.v`` and ``6_final.spef`` with
+the eight tiles' ``build/collide_tile/6_final.v`` and ``6_final.spef``, read
+by ``flow/abacus_lbm/flat_design.tcl``, and ``constraints/abacus_lbm_func.sdc``::
+
+    make -f Makefile -f flow/slack_survey.mk THREADS=4 slack-survey-top
+
+``scripts/slack_survey.tcl`` writes ``build/own_checks/slack_survey/abacus_lbm.csv``
+and ``scripts/slack_histogram.py`` the table in ``abacus_lbm.txt``. The list
+keeps the paths that start or end in the top's own logic or run from one tile
+to another; 3,528 paths lie inside a tile (the tile's 441 register paths, eight
+times) and belong to the tile's survey. A second search through each tile's
+inputs finds nothing under 110 ps, so no path from outside a tile hides behind
+one inside it. The endpoints outside the tiles equal a walk over all 57,691.
+
+The worst here is +56.4 ps, from ``s_axis_tvalid`` into the input feeder.
+Tile 7's site stream into the writer's entry gate, sign-off's worst at
++55.6 ps, keeps +59.6 ps here. The survey reads the router's
+extraction and sign-off extracts afresh; the 4 ps and the swapped order are not
+explained yet.
+
+At 833 ps a register path loses all 110 ps. A port path loses 110 ps less the
+shrink of its outside budget: 66 ps for the streams (377 to 333 ps) and 55 ps
+for the bus (472 to 417 ps). The streams' budget shrink itself (44 ps) is not
+the path's loss; counted at 44 ps, the feeder's stream inputs would keep
++12.4 ps instead of -9.6 ps.
+
+Slack at 943 ps, 56 endpoints::
+
+    Register paths: 20                      Port paths: 36
+      +50 to +60      1                       +50 to +60     1
+      +60 to +70      0                       +60 to +70     2
+      +70 to +80      1                       +70 to +80     3
+      +80 to +90      6                       +80 to +90     7
+      +90 to +100     8                       +90 to +100    3
+      +100 to +110    4                       +100 to +110  20
+
+======================  ========  =========  ==========  ====  ==========
+Group                   Kind      Endpoints  At 943 ps   Loss  At 833 ps
+======================  ========  =========  ==========  ====  ==========
+writer_entry_gate       register  1          +59.6       110   -50.4
+writer_packer           register  16         +79.2       110   -30.8
+writer_to_run_control   register  1          +97.7       110   -12.3
+feeder_stream_inputs    port      13         +56.4       66    -9.6
+run_control_to_feeder   register  2          +103.6      110   -6.4
+result_bus_out          port      7          +82.2       55    +27.2
+writer_ready            port      16         +101.9      66    +35.9
+======================  ========  =========  ==========  ====  ==========
+
+All 20 register paths and the 2 worst stream inputs fail at 833 ps.
+
+The groups, with their worst paths at 943 ps:
+
+* Writer's entry gate, 1 endpoint: tile 7's
+  ``u_output_register.site_out_mark[0]`` to ``u_writer.u_entry_gate.u_icg/ENA``
+  +59.6 ps. The stream leaves tile 7 at 413 ps and crosses the die through ten
+  buffers (263 ps) before the writer's logic, then five more (125 ps) to the
+  gate. The gate's clock arrives 121 ps before tile 7's flop clock, and the gate
+  needs 48.5 ps of setup.
+* Feeder's stream inputs, 13 endpoints: ``s_axis_tvalid`` to
+  ``u_feeder.in_strip[14]`` +56.4 ps, ``[15]`` +62.4 ps, ``[7]`` +66.2 ps. Sixteen
+  of the path's 18 cells are SLVT already; five are buffers on the wire
+  (about 110 ps), and the feeder's flops take the clock 44 ps before the mean
+  arrival that the budget counts from.
+* Writer's packer, 16 endpoints: ``u_writer.u_packer.offset[1]`` to
+  ``fine[84]`` +79.2 ps, ``fine[76]`` +83.8 ps, ``fine[74]`` +84.2 ps.
+* Writer to run control, 1: ``u_writer.write_enable`` to
+  ``u_run_control.busy`` +97.7 ps.
+* Run control to feeder, 2: ``u_run_control.run_strips[0]`` to
+  ``u_feeder.flush_row[2]`` +103.6 ps, ``[3]`` +106.2 ps.
+* Result bus out, 7: tile 7's ``result_bus_out[239]`` to the port +82.2 ps,
+  ``[231]`` +83.7 ps, ``[233]`` +86.6 ps.
+* Writer's ready, 16: ``m_axis_tready`` to ``u_writer.row[13]`` +101.9 ps,
+  ``row[6]`` +102.0 ps.
+
+Planned fixes:
+
+* Writer's entry gate: placement beside tile 7's east edge, or a later clock
+  arrival at the gate; it needs 50 ps. Either lever alone covers it: the
+  crossing's buffers take 263 ps and the gate's clock comes 121 ps early. A
+  later gate clock also moves the writer's gated flops, whose paths (the
+  packer's among them) must be timed again with it.
+* Feeder's stream inputs: threshold and placement; they need 10 ps. The
+  threshold has little left on the worst path, so placement of the feeder's
+  input logic by the ``s_axis`` pins, or the feeder flops' clock arrival, carries
+  most of it.
+* Writer's packer (``offset`` to ``fine``, 31 ps): SLVT cells and sizing on the
+  shift's select, by synthesis under the top's SLVT limit of 28%.
+* Writer to run control and run control to feeder (12 and 6 ps): sizing and
+  placement of the few cells, or SLVT where sizing falls short.
+* Result bus out and the writer's ready: no fix needed; they keep 27 and 36 ps
+  at 833 ps.
