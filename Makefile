@@ -56,9 +56,9 @@ define block_flow
 
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SETUP := flow/common/setup.tcl flow/$(1)/setup.tcl
-$(1)_ENV := FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_LIB=$(KIT_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(1)_ENV := FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_LIB=$$(or $$($(1)_LIB),$(KIT_LIB)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_VTS="$$($(1)_VTS)" FLOW_DONT_USE="$$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)" FLOW_SDC=$$($(1)_SDC) FLOW_CORNERS=SS \
-	FLOW_SHIFT_SDC=$$($(1)_SHIFT_SDC) FLOW_HOOKS="$(LAYOUT_HOOKS)"
+	FLOW_SHIFT_SDC=$$($(1)_SHIFT_SDC) FLOW_HOOKS="$(LAYOUT_HOOKS)" $$($(1)_EXTRA_ENV)
 $(1)_STAGE_WORDS := $$(TOOL_VERSIONS) threads $(THREADS) vts $$($(1)_VTS) dont_use $$($(1)_DONT_USE) $$($(1)_LAYOUT_DONT_USE)
 
 # Synthesis
@@ -77,7 +77,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.hash | $$(call kit_liberty,SS,
 	grep -h "^Cells" $$($(1)_DIR)/logs/1_synth.log
 
 # Layout stages: name, script, input, other scripts that the stage reads
-$$(eval $$(call layout_stage,$(1),2_floorplan,floorplan,1_synth.v,flow/common/scan_swap.tcl flow/common/port_flops.tcl flow/common/spare_cells.tcl flow/$(1)/floorplan.tcl))
+$$(eval $$(call layout_stage,$(1),2_floorplan,floorplan,1_synth.v,flow/common/scan_swap.tcl flow/common/port_flops.tcl flow/common/spare_cells.tcl flow/$(1)/floorplan.tcl $$($(1)_FLOORPLAN_FILES)))
 $$(eval $$(call layout_stage,$(1),3_1_global,global_place,2_floorplan.odb))
 $$(eval $$(call layout_stage,$(1),3_2_scan,scan_stitch,3_1_global.odb))
 $$(eval $$(call layout_stage,$(1),3_3_repair,repair,3_2_scan.odb))
@@ -147,16 +147,17 @@ $(1)-abstract: $$(foreach corner,ss tt ff,$$($(1)_DIR)/abstract/$(1)_$$(corner).
 endef
 
 # One layout stage: $(1) block, $(2) stage name, $(3) script, $(4) input in the
-# block's folder, $(5) other scripts that it reads
+# block's folder, $(5) other scripts that it reads. A grade may name a script of
+# its own for a stage as <block>_SCRIPT_<script>.
 define layout_stage
 
-$$($(1)_DIR)/stamps/$(2).hash: STAMP_FILES = $$($(1)_DIR)/$(4) flow/common/$(3).tcl $$($(1)_SETUP) $(5) $$($(1)_SDC)
+$$($(1)_DIR)/stamps/$(2).hash: STAMP_FILES = $$($(1)_DIR)/$(4) $$(or $$($(1)_SCRIPT_$(3)),flow/common/$(3).tcl) $$($(1)_SETUP) $(5) $$($(1)_SDC)
 $$($(1)_DIR)/stamps/$(2).hash: STAMP_WORDS = $$($(1)_STAGE_WORDS)
 $$($(1)_DIR)/stamps/$(2).hash: $$($(1)_DIR)/$(4)
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/stamps/$(2).hash | $$(foreach corner,$(KIT_CORNERS),$$(call kit_liberty,$$(corner),$$($(1)_VTS)))
 	@mkdir -p $$($(1)_DIR)/logs
 	$$($(1)_ENV) FLOW_INPUT=$$($(1)_DIR)/$(4) FLOW_STAGE=$(2) \
-	$$(LAYOUT) flow/common/$(3).tcl > $$($(1)_DIR)/logs/$(2).log 2>&1 || { tail -30 $$($(1)_DIR)/logs/$(2).log; exit 1; }
+	$$(LAYOUT) $$(or $$($(1)_SCRIPT_$(3)),flow/common/$(3).tcl) > $$($(1)_DIR)/logs/$(2).log 2>&1 || { tail -30 $$($(1)_DIR)/logs/$(2).log; exit 1; }
 	grep -h "^stage " $$($(1)_DIR)/logs/$(2).log || true
 
 endef
@@ -238,3 +239,5 @@ help:
 -include flow/abacus_lbm_metal_checks.mk
 -include flow/abacus_lbm_metal_views.mk
 include flow/cells.mk
+-include flow/slack_survey.mk
+-include flow/fast_grade.mk

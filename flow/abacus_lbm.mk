@@ -133,19 +133,21 @@ doc/images/abacus_lbm_placed.png: $(abacus_lbm_DIR)/3_place.def flow/abacus_lbm/
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
 # Stages after placement: $(1) stage, $(2) script, $(3) input in the top's
-# folder, $(4) other files that the stage reads. They time both corners.
+# folder, $(4) other files that the stage reads. They time both corners. A grade
+# may name a script of its own for a stage as abacus_lbm_SCRIPT_<script>.
 abacus_lbm_TILE_FAST := $(abacus_lbm_TILE_VIEWS)/collide_tile_ff.lib
 # The routed database that the final stage reads; an ECO stage may stand in between
 abacus_lbm_ROUTED := 5_3_eco.odb
 define abacus_lbm_stage
 
-$(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_FILES = $(abacus_lbm_DIR)/$(3) $(abacus_lbm_SETUP) flow/abacus_lbm/$(2).tcl \
-	flow/abacus_lbm/corners.tcl $(abacus_lbm_SDC) $(abacus_lbm_SHIFT_SDC) $(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST) $(4)
+$(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_FILES = $(abacus_lbm_DIR)/$(3) $(abacus_lbm_SETUP) $$(or $$(abacus_lbm_SCRIPT_$(2)),flow/abacus_lbm/$(2).tcl) \
+	flow/abacus_lbm/corners.tcl $(abacus_lbm_SDC) $(abacus_lbm_SHIFT_SDC) $(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST) $(4) \
+	$$(abacus_lbm_STAGE_FILES_$(2))
 $(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_WORDS = $(abacus_lbm_WORDS)
 $(abacus_lbm_DIR)/stamps/$(1).hash: $(abacus_lbm_DIR)/$(3)
 $(abacus_lbm_DIR)/$(1).odb: $(abacus_lbm_DIR)/stamps/$(1).hash | $(foreach corner,$(KIT_CORNERS),$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
 	$(abacus_lbm_ENV) FLOW_INPUT=$(abacus_lbm_DIR)/$(3) FLOW_STAGE=$(1) \
-	$(LAYOUT) flow/abacus_lbm/$(2).tcl > $(abacus_lbm_DIR)/logs/$(1).log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/$(1).log; exit 1; }
+	$(LAYOUT) $$(or $$(abacus_lbm_SCRIPT_$(2)),flow/abacus_lbm/$(2).tcl) > $(abacus_lbm_DIR)/logs/$(1).log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/$(1).log; exit 1; }
 	grep -h "^stage \|^clock \|^route " $(abacus_lbm_DIR)/logs/$(1).log || true
 
 endef
