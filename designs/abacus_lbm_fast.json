@@ -32,7 +32,7 @@
     {
       "port": "core_clk",
       "period_ns": 0.83,
-      "target_ns": 0.83
+      "target_ns": 0.833
     },
     {
       "port": "fabric_clk",

@@ -552,3 +552,52 @@ site stream ports carry an input and output delay of 55% of the cycle, and the
 bus ports 60%, because the bus also crosses the feeder's and the writer's
 margins at the ends of the row. Both have a minimum input delay that allows for
 the skew between neighbours.
+
+1.2 GHz grade
+-------------
+
+Release 1.6 adds a second grade of the engine, closed at 833 ps (1.2 GHz) at
+the same slow corner (SS, 0.63 V, 100 C), with hold at FF and the same 30 ps
+and 8 ps of uncertainty. It carries release 1.5's function, built again from
+release 1.5's RTL, and keeps release 1.5's outlines, pins, macro places and
+tile places at both levels, so a chip can take either grade in the same slot.
+The engine then updates 8.4 billion sites a second, against 7.4 billion at
+1.06 GHz. The grade's constraints are ``constraints/collide_tile_fast_*.sdc``
+and ``constraints/abacus_lbm_fast_*.sdc``.
+
+========================================  ==========  ==========  ========================================
+Item                                      1.06 GHz    1.2 GHz     Derivation
+========================================  ==========  ==========  ========================================
+Core period                               943 ps      833 ps
+Lattice stream ports (top)                377 ps      333 ps      40% of the period
+Pass-through bus ports (top)              472 ps      417 ps      50% of the period
+AHB-Lite ports and ``fabric_rst_n``       1,125 ps    1,125 ps    fabric clock unchanged at 400 MHz
+Shift mode                                10 ns       10 ns       ports 4 ns, 100 MHz tester clock
+Core and fabric crossings                 943 ps      833 ps      one core period
+``core_rst_n`` to its synchronizer        472 ps      417 ps      half a period
+Clock-path transition                     94 ps       83 ps       10% of the period
+Tile site stream, bus, configuration      55, 60,     the same    shares of the period
+and scan ports                            50, 20%     shares
+Row-buffer read data into the tile        210 ps      210 ps      macro access does not scale with the
+                                                                  clock, so 593 ps remain in the tile
+Static IR drop                            0.4%, 1.6%  0.4%, 1.6%  1.70 mW for each macro at 1.2 GHz
+Energy per site-update                    42.85 pJ    45.0 pJ     release 1.5's power over 6.997 sites a
+                                          measured    at most     cycle at 1.06 GHz, plus 5% for leakage
+SLVT share of the engine's cells          28%         28%
+========================================  ==========  ==========  ========================================
+
+The tile's data path is 943 - 30 - 24.6 = 888 ps in release 1.5, and must come
+to 803 ps, 85 ps (9.6%) shorter. The faster threshold on the collision's cones
+is the main lever, because SLVT cells are about 15% faster than LVT at SS, and
+synthesis chooses them under the tile's leakage price. A register path loses
+the whole 110 ps, while a port path loses only 110 ps less the shrink of its
+outside budget (66 ps for the top's streams, 55 ps for its bus).
+
+The port-skew bound of the sign-off command is the larger of 5% of the period
+and 30 ps, 41.65 ps at 833 ps. The grade's clock stage aims the read stream's
+registers at 22 ps ahead of the mean, within 30 ps.
+
+The top's bench runs the core clock at 830 ps, 3 ps faster than the signed-off
+period. At 833 ps three core cycles come within 1 ps of one fabric cycle
+(2,500 ps), and the bench's search for a fabric phase would wait up to 833
+fabric cycles a call. The tile's bench runs at 833 ps.

@@ -86,12 +86,13 @@ signoff/abacus_lbm_power.toml: $(abacus_lbm_DIR)/2_floorplan.odb
 
 # Placement: global, scan stitch, repair, legalization
 $(abacus_lbm_DIR)/stamps/place.hash: STAMP_FILES = $(abacus_lbm_DIR)/2_floorplan.odb $(abacus_lbm_SETUP) \
-	flow/abacus_lbm/place.tcl flow/abacus_lbm/scan_stitch.tcl $(abacus_lbm_SDC) $(abacus_lbm_TILE_FILES)
+	$(or $(abacus_lbm_SCRIPT_place),flow/abacus_lbm/place.tcl) flow/abacus_lbm/scan_stitch.tcl $(abacus_lbm_SDC) $(abacus_lbm_TILE_FILES) \
+	$(abacus_lbm_STAGE_FILES_place)
 $(abacus_lbm_DIR)/stamps/place.hash: STAMP_WORDS = $(abacus_lbm_WORDS)
 $(abacus_lbm_DIR)/stamps/place.hash: $(abacus_lbm_DIR)/2_floorplan.odb
 $(abacus_lbm_DIR)/3_place.odb $(abacus_lbm_DIR)/3_place.def &: $(abacus_lbm_DIR)/stamps/place.hash | $(call kit_liberty,SS,$(abacus_lbm_VTS))
 	$(abacus_lbm_ENV) FLOW_INPUT=$(abacus_lbm_DIR)/2_floorplan.odb \
-	$(LAYOUT) flow/abacus_lbm/place.tcl > $(abacus_lbm_DIR)/logs/3_place.log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/3_place.log; exit 1; }
+	$(LAYOUT) $(or $(abacus_lbm_SCRIPT_place),flow/abacus_lbm/place.tcl) > $(abacus_lbm_DIR)/logs/3_place.log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/3_place.log; exit 1; }
 	grep -h "^stage " $(abacus_lbm_DIR)/logs/3_place.log
 
 # Floorplan check of the placed top

@@ -57,3 +57,25 @@ signoff/abacus_lbm_fast_power.toml: $(FAST_TOP_DIR)/reports/power_sources.toml
 
 $(FAST_TOP_DIR)/reports/power_sources.toml: abacus_lbm_fast-floorplan
 	@test -f $@
+
+# Sign-off of the grade
+signoff-collide_tile_fast signoff-abacus_lbm_fast: signoff-%: fast-sources
+	@mkdir -p $(OWN_CHECKS)
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_CHECKS)/signoff_$*.log
+	@tail -n 1 $(OWN_CHECKS)/signoff_$*.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
+
+# Steps of the grade, for make signoff and make signoff-fast
+define fast_signoff_steps
+	@$(SIGNOFF_STEP) fast_tile_gds $(MAKE) --no-print-directory collide_tile_fast-gds collide_tile_fast-abstract
+	@$(SIGNOFF_STEP) fast_top_gds $(MAKE) --no-print-directory abacus_lbm_fast-gds abacus_lbm_fast-report signoff/abacus_lbm_fast_power.toml
+	@$(SIGNOFF_STEP) fast_tile_signoff $(MAKE) --no-print-directory signoff-collide_tile_fast
+	@$(SIGNOFF_STEP) fast_top_signoff $(MAKE) --no-print-directory signoff-abacus_lbm_fast
+	@$(SIGNOFF_STEP) fast_own_checks $(MAKE) --no-print-directory fast-own-checks
+endef
+
+.PHONY: signoff-fast
+signoff-fast:
+	@rm -rf $(SIGNOFF_VERDICTS)
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	$(fast_signoff_steps)
+	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)

@@ -47,6 +47,10 @@ step top_early signoff_partial top_early signoff/abacus_lbm.toml --early build/a
 step tile_floorplan make --no-print-directory collide_tile-check
 step metal_function make --no-print-directory metal-sources metal-bench-short
 step metal_list make --no-print-directory metal-list-check metal-list-check-fault
+step fast_tile_flow make --no-print-directory collide_tile_fast-place
+step fast_tile_early signoff_partial fast_tile_early signoff/collide_tile_fast.toml --early build/collide_tile_fast/3_place.def --out build/signoff/ci_fast_tile_early
+step fast_top_synthesis make --no-print-directory collide_tile_fast-abstract abacus_lbm_fast-synth
+step fast_top_early signoff_partial fast_top_early signoff/abacus_lbm_fast.toml --early build/abacus_lbm_fast/1_synth.v --out build/signoff/ci_fast_top_early
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
