@@ -241,3 +241,5 @@ help:
 include flow/cells.mk
 -include flow/slack_survey.mk
 -include flow/fast_grade.mk
+-include flow/fast_checks.mk
+-include flow/fast_handoff.mk
