@@ -89,13 +89,15 @@ $(HANDOFF)/spare_map.rst: $(collide_tile_HANDOFF_DIR)/6_final.def $(abacus_lbm_H
 # The manifest looks for each level's database in <build>/<level>, so a folder
 # of links stands in for the build folder.
 HANDOFF_LAYOUTS := $(HANDOFF_WORK)/layouts
+# A speed grade names itself and its period here, as --grade and --period
+HANDOFF_MANIFEST_FLAGS ?=
 $(HANDOFF)/manifest.toml: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_VIEWS)) $(HANDOFF)/spare_map.rst \
 		scripts/handoff_manifest.py FORCE
 	@mkdir -p $(HANDOFF_LAYOUTS)
 	@$(foreach level,$(HANDOFF_LEVELS),ln -sfn $(abspath $($(level)_HANDOFF_DIR)) $(HANDOFF_LAYOUTS)/$(level) &&) true
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --build $(HANDOFF_LAYOUTS) --run '$(HANDOFF_RUN)' \
 		--levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --feed-points abacus_lbm \
-		--spare-map $(HANDOFF)/spare_map.rst
+		--spare-map $(HANDOFF)/spare_map.rst $(HANDOFF_MANIFEST_FLAGS)
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/manifest.toml
@@ -155,6 +157,8 @@ handoff-check: $(HANDOFF)/manifest.toml | $(foreach corner,SS FF,$(call kit_libe
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_FAULT_NAMES := empty_view corner_header lost_pin lost_ground moved_bus_pin pin_off_edge changed_abstract extra_port \
 	slow_fast_view tight_budget lost_net lost_supply changed_block renamed_top
+# Input budget of the read stream in the top's constraints, which tight_budget raises
+HANDOFF_STREAM_BUDGET ?= 377
 
 define handoff_fault
 	@echo "=== fault $(1)"
@@ -224,7 +228,7 @@ handoff-faults: $(HANDOFF)/manifest.toml | $(foreach corner,SS FF,$(call kit_lib
 	@sed -e 's/^library (abacus_lbm_ss)/library (abacus_lbm_ff)/' -e 's/, corner SS (/, corner FF (/' \
 		$(call handoff_fault_source,abacus_lbm,abacus_lbm_ss.lib) > $(call handoff_fault_view,slow_fast_view,abacus_lbm,abacus_lbm_ff.lib)
 	@# Ask 900 ps of the cycle for the read stream's inputs
-	@sed 's/-max 377 $$stream_inputs/-max 900 $$stream_inputs/' $(call handoff_fault_source,abacus_lbm,abacus_lbm_func.sdc) \
+	@sed 's/-max $(HANDOFF_STREAM_BUDGET) $$stream_inputs/-max 900 $$stream_inputs/' $(call handoff_fault_source,abacus_lbm,abacus_lbm_func.sdc) \
 		> $(call handoff_fault_view,tight_budget,abacus_lbm,abacus_lbm_func.sdc)
 	@# Drop the first net of the top's parasitics
 	@perl -0pe 's/^\*D_NET .*?^\*END\n//ms' $(call handoff_fault_source,abacus_lbm,abacus_lbm.spef) \

@@ -119,6 +119,15 @@ def check_spare_map(path, handoff, levels):
     return counts
 
 
+def sdc_period(path, clock):
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["create_clock"] and "-name" in words and "-period" in words:
+            if words[words.index("-name") + 1] == clock:
+                return float(words[words.index("-period") + 1])
+    raise ViewError(f"no create_clock of {clock} with a period")
+
+
 def check_feed_points(path):
     counts = {}
     for line in open(path):
@@ -233,7 +242,12 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--feed-points", nargs="*", default=[], help="levels that hand off the feed points of their mesh")
     parser.add_argument("--spare-map", help="the spare map, read back against each level's netlist")
+    parser.add_argument("--grade", help="speed grade that the views are built for")
+    parser.add_argument("--period", type=float, help="clock period of the grade in ps, held against each level's constraints")
+    parser.add_argument("--clock", default="core_clk", help="clock that the grade's period applies to")
     arguments = parser.parse_args()
+    if (arguments.grade is None) != (arguments.period is None):
+        parser.error("--grade and --period go together")
 
     # Views that every level must hand off
     expected = []
@@ -287,6 +301,18 @@ def main():
             continue
         entries.append((level, kind, condition, path, os.path.getsize(path), digest(path)))
         print(f"  {os.path.relpath(path, arguments.handoff):32} {os.path.getsize(path):>11} bytes", flush=True)
+
+    # Every level's functional constraints must clock the grade at its period
+    if arguments.period is not None:
+        for level in arguments.levels:
+            try:
+                period = sdc_period(os.path.join(arguments.handoff, level, f"{level}_func.sdc"), arguments.clock)
+            except (ViewError, OSError, ValueError) as error:
+                misses.append(f"period of {level}: {error}")
+                continue
+            if period != arguments.period:
+                misses.append(f"period of {level}: {arguments.clock} at {period:g} ps in {level}_func.sdc, "
+                              f"grade {arguments.grade} at {arguments.period:g} ps")
 
     # Nothing else may stand in the level folders
     listed = {entry[3] for entry in expected}
@@ -355,6 +381,11 @@ def main():
              f"dirty = {toml_value(bool(changed))}",
              f"run = {toml_value(arguments.run)}",
              f"build = {toml_value(os.path.abspath(arguments.build))}", ""]
+    if arguments.grade is not None:
+        lines += ["[grade]",
+                  f"name = {toml_value(arguments.grade)}",
+                  f"clock = {toml_value(arguments.clock)}",
+                  f"period_ps = {arguments.period:g}", ""]
     for level in arguments.levels:
         lines.append(f"[run.{level}]")
         lines += [f"{key} = {toml_value(value)}" for key, value in runs[level].items()]
@@ -381,7 +412,8 @@ def main():
         handle.write("\n".join(lines))
     os.replace(output + ".partial", output)
     print(f"Wrote {output}")
-    print(f"check handoff_views pass {len(entries)} views of {len(arguments.levels)} levels, commit {describe}")
+    grade = f", grade {arguments.grade} at {arguments.period:g} ps" if arguments.grade is not None else ""
+    print(f"check handoff_views pass {len(entries)} views of {len(arguments.levels)} levels, commit {describe}{grade}")
     return 0
 
 
