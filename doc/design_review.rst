@@ -643,3 +643,66 @@ that covers the finding. Their results are recorded with the release run.
        top's sign-off bench (16 of 16) and on its final netlist (gate
        simulation, 24 of 24); it fails on eight faulted copies of the RTL
        (``runs/abacus_lbm_metal.rst``)
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Release 1.6 closes release 1.5's function at 833 ps in release 1.5's outlines,
+pins and places (``runs/collide_tile_fast.rst``, ``runs/abacus_lbm_fast.rst``).
+Each row names the check that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 30 30 13
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - The tile's outline follows its netlist, so a faster netlist would grow
+       the side and move every tile, macro and pin of the top
+     - The grade's tile floorplan (``flow/collide_tile_fast/floorplan.tcl``)
+       takes the side, every pin and every spare place from release 1.5's
+       abstract and floorplan, checks each pin to the database unit, and
+       reports the utilization that the faster netlist brings
+     - ``make fast-compare-tile fast-compare-top``, with ``make
+       fast-abstract-fault`` (a tile pin moved by one M4 track, a macro moved by
+       1 um); pin offsets in ``make fast-own-checks``
+     - Met: both outlines, all pins and all tile and macro places equal; the
+       tile's abstract equals release 1.5's byte for byte; utilization 62.1%
+       with scan, 4.1 points over 58%; both faults caught
+   * - F2
+     - The top's worst path is a register path, which loses the whole 110 ps
+     - The survey of release 1.5's layouts grouped every path under 110 ps by
+       cause before the first fast run, each group with its planned fix
+       (``make slack-survey``); ``make fast-slack-survey`` repeats it on the
+       grade's layouts
+     - The fast top's sign-off setup slack at SS
+     - Met: top setup +17.4 ps at SS on the writer's entry gate, which
+       synthesis and repair at 833 ps closed with SLVT buffers on the
+       crossing wire; a placement fix of its cone (run 2) was tried and
+       rejected (``runs/abacus_lbm_fast.rst``)
+   * - F3
+     - The tile's need is 85 ps (9.6%) and the flow's repair takes no SLVT
+     - Synthesis at 833 ps under the tile's leakage price (0.2) restructures
+       the collision's cones and takes 14.3% SLVT; layout repair stays in LVT,
+       and no SLVT flop or clock gate was needed
+     - SLVT share after synthesis, placement, clock tree and routing in the
+       run records; ``make check-targets`` in ``make fast-own-checks``
+     - Met: tile setup +21.8 ps at 833 ps; the engine's SLVT share 13.5%,
+       6.4%, 5.9%, 6.0% after those stages, 6.0% of the final logic cells
+   * - F4
+     - At 833 ps the locked top bench nearly locks the two clocks
+     - ``designs/abacus_lbm_fast.json`` runs the bench's core clock at
+       830 ps (``period_ns``) and gives 833 ps as the timing target
+       (``target_ns``), since sign-off holds the SDC's period to the target
+     - The fast top sign-off's bench and gate-level runs, with their times
+     - Met: see the release run
+   * - F5
+     - The port-skew bound tightens to 41.65 ps
+     - The grade's clock stage (``flow/abacus_lbm_fast/clock.tcl``) aims the
+       read stream's registers at 22 ps ahead of the mean
+     - The fast top sign-off's port skew
+     - Met: lead 21.8 ps at the clock stage, port skew 21.3 ps at sign-off

@@ -145,7 +145,7 @@ $(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_FILES = $(abacus_lbm_DIR)/$(3) $(abacu
 	flow/abacus_lbm/corners.tcl $(abacus_lbm_SDC) $(abacus_lbm_SHIFT_SDC) $(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST) $(4) \
 	$$(abacus_lbm_STAGE_FILES_$(2))
 $(abacus_lbm_DIR)/stamps/$(1).hash: STAMP_WORDS = $(abacus_lbm_WORDS)
-$(abacus_lbm_DIR)/stamps/$(1).hash: $(abacus_lbm_DIR)/$(3)
+$(abacus_lbm_DIR)/stamps/$(1).hash: $(abacus_lbm_DIR)/$(3) $(abacus_lbm_TILE_FILES) $(abacus_lbm_TILE_FAST)
 $(abacus_lbm_DIR)/$(1).odb: $(abacus_lbm_DIR)/stamps/$(1).hash | $(foreach corner,$(KIT_CORNERS),$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
 	$(abacus_lbm_ENV) FLOW_INPUT=$(abacus_lbm_DIR)/$(3) FLOW_STAGE=$(1) \
 	$(LAYOUT) $$(or $$(abacus_lbm_SCRIPT_$(2)),flow/abacus_lbm/$(2).tcl) > $(abacus_lbm_DIR)/logs/$(1).log 2>&1 || { tail -30 $(abacus_lbm_DIR)/logs/$(1).log; exit 1; }

@@ -79,3 +79,24 @@ signoff-fast:
 	@mkdir -p $(SIGNOFF_VERDICTS)
 	$(fast_signoff_steps)
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
+
+# Pictures of the grade's routed levels
+doc/images/collide_tile_fast_routed.png: $(FAST_TILE_DIR)/6_final.def flow/common/routed_image.tcl
+	@mkdir -p $(@D) $(FAST_TILE_DIR)/logs
+	$(collide_tile_ENV) FLOW_BUILD=$(FAST_TILE_DIR) FLOW_DEF=$< FLOW_IMAGE=$@ \
+	$(VIEWER_WINDOW) flow/common/routed_image.tcl > $(FAST_TILE_DIR)/logs/6_final_image.log 2>&1 || { tail -20 $(FAST_TILE_DIR)/logs/6_final_image.log; exit 1; }
+
+doc/images/abacus_lbm_fast_routed.png: $(FAST_TOP_DIR)/6_final.def flow/abacus_lbm/routed_image.tcl
+	@mkdir -p $(@D) $(FAST_TOP_DIR)/logs
+	$(abacus_lbm_ENV) FLOW_BUILD=$(FAST_TOP_DIR) TILE_VIEWS=$(FAST_TILE_DIR)/abstract FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1600 \
+	$(VIEWER_WINDOW) flow/abacus_lbm/routed_image.tcl > $(FAST_TOP_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(FAST_TOP_DIR)/logs/routed_image.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: fast-images
+fast-images: doc/images/collide_tile_fast_routed.png doc/images/abacus_lbm_fast_routed.png
+
+# Slack survey of the grade's own routed layouts at 833 ps, by release 1.5's groups
+.PHONY: fast-slack-survey
+fast-slack-survey: fast-sources
+	$(call FAST_MAKE,slack-survey-tile slack-survey-top SURVEY_DIR=$(OWN_CHECKS)/fast_slack_survey SURVEY_TOP_DIR=$(FAST_TOP_DIR) \
+		SURVEY_MEASURED=833)

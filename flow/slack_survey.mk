@@ -7,6 +7,8 @@ SURVEY_LIMIT_PS ?= 110
 SURVEY_TILE_DIR ?= $(collide_tile_DIR)
 SURVEY_TOP_DIR ?= $(BUILD)/abacus_lbm_metal
 SURVEY_TIMEOUT ?= 3600
+# Period at which the layout was built, where it is not 943 ps
+SURVEY_MEASURED ?=
 
 survey_TILE_ENV = $(collide_tile_ENV) SURVEY_LEVEL=collide_tile SURVEY_ODB=$(SURVEY_TILE_DIR)/6_final.odb \
 	SURVEY_SPEF=$(SURVEY_TILE_DIR)/6_final.spef SURVEY_LIMIT_PS=$(SURVEY_LIMIT_PS)
@@ -22,7 +24,7 @@ define survey_level
 	$(2) SURVEY_CSV=$(SURVEY_DIR)/$(1).csv timeout $(SURVEY_TIMEOUT) $(LAYOUT) scripts/slack_survey.tcl \
 		> $(SURVEY_DIR)/$(1).log 2>&1 || { tail -20 $(SURVEY_DIR)/$(1).log; exit 1; }
 	grep -h "^survey: " $(SURVEY_DIR)/$(1).log
-	python3 scripts/slack_histogram.py $(SURVEY_DIR)/$(1).csv > $(SURVEY_DIR)/$(1).txt.partial
+	python3 scripts/slack_histogram.py $(if $(SURVEY_MEASURED),--measured $(SURVEY_MEASURED)) $(SURVEY_DIR)/$(1).csv > $(SURVEY_DIR)/$(1).txt.partial
 	mv $(SURVEY_DIR)/$(1).txt.partial $(SURVEY_DIR)/$(1).txt
 	cat $(SURVEY_DIR)/$(1).txt
 endef

@@ -101,3 +101,102 @@ Planned fixes:
   placement of the few cells, or SLVT where sizing falls short.
 * Result bus out and the writer's ready: no fix needed; they keep 27 and 36 ps
   at 833 ps.
+
+Run 1: synthesis at 833 ps, release 1.5's stages, the read stream's lead at 22 ps
+-------------------------------------------------------------------------------
+
+The first run builds the top from release 1.5's patched RTL with the grade's
+constraints (``constraints/abacus_lbm_fast_*.sdc``) on the grade's tile
+(``runs/collide_tile_fast.rst``, run 1), through release 1.5's stages. The one
+stage of its own is the clock tree (``flow/abacus_lbm_fast/clock.tcl``), which
+runs release 1.5's with the read stream's registers aimed 22 ps ahead of the
+mean instead of 35 ps, so that with the stage's balance tolerance of 8 ps
+their lead stays within 30 ps::
+
+    make THREADS=8 abacus_lbm_fast-gds abacus_lbm_fast-report
+
+The fast tile's abstract equals release 1.5's, so the floorplan stage gives
+release 1.5's outline (607.392 by 110.430 um), margins, tile and macro places,
+and the same mesh and feed points (``signoff/abacus_lbm_fast_power.toml``
+equals ``signoff/abacus_lbm_power.toml`` in every source). Synthesis at 833 ps
+met the clock by its estimate with 5 ps to spare, at 10,009 cells (release
+1.5: 10,083), 54 of them SLVT.
+
+==============  =========  ==========  ============  =============
+Stage           WNS (ps)   Cells       SLVT cells    SLVT share
+==============  =========  ==========  ============  =============
+Synthesis       met        10,009      54            0.5%
+Floorplan       +84.3      10,331      52            0.5%
+Placement       +75.3      14,629      468           3.2%
+Clock tree      +20.2      18,144      599           3.3%
+Global route    +22.8      19,988      1,079         5.4%
+Final           +27.6      74,240      3,415         4.6%
+==============  =========  ==========  ============  =============
+
+The stage figures time the top on the tile's views at SS. With the tiles, the
+engine holds 13.5% SLVT after synthesis, 6.4% after placement, 5.9% after the
+clock tree, 6.0% after global route and 5.2% at the end, fill and decap
+included. The clock stage put the read stream's registers 21.8 ps ahead of
+the mean after one delay buffer (release 1.5: 39.7 ps), and the final hold
+ECO added 361 hold buffers.
+
+The survey repeated on this layout (``make fast-slack-survey``, the same
+script and groups on the grade's flat top at 833 ps, with the router's
+extraction) finds 362 endpoints under 110 ps, 37 of them register paths and
+none below +30 ps:
+
+========================  =========  ==========  ==========
+Group                     Kind       At 943 ps   At 833 ps
+                                     (1.5)       (grade)
+========================  =========  ==========  ==========
+Writer's entry gate       register   +59.6       +30.0
+Writer's ready            port       +101.9      +36.6
+Feeder's stream inputs    port       +56.4       +46.8
+Result bus out            port       +82.2       +60.5
+Writer, other             register               +76.0
+Writer to run control     register   +97.7       +78.7
+Tile to tile (scan)       register               +81.4
+Writer's packer           register   +79.2       +97.3
+Run control to feeder     register   +103.6      +99.5
+========================  =========  ==========  ==========
+
+Sign-off, which extracts afresh and times the tiles by their views, puts the
+entry gate at +17.4 ps and leaves it the top's worst path, ahead of
+``result_bus_out[244]`` (+59.9 ps) and ``m_axis_tready`` (+70.3 ps). The
+planned fixes of the feeder's stream inputs and the packer were not needed:
+synthesis at 833 ps and repair closed them.
+
+The entry gate's path is still the top's worst. Tile 7's ``site_out_mark[0]``
+leaves the tile at 547 ps and crosses to the writer's enable logic through
+eleven buffers, now all SLVT (237 ps against 263 ps), and the gate's clock
+comes 44 ps ahead of the tile's. Its cause, the placement of the enable's
+cone, is run 2's subject.
+
+Run 2: the entry gate's cone moved beside tile 7 (rejected)
+-----------------------------------------------------------
+
+Run 1's entry path crosses the die and back. Global placement put the writer's
+column count and its copy of the last kept column in the band over tiles 3 to
+5, 200 um from the writer, with the enable's cone among them (``_17216_``,
+``_17288_`` and ``_17289_`` at x = 408 um), so tile 7's stream ran west from
+x = 590 um and back east to the gate at x = 518 um. Run 2 added a step after
+global placement that moved the gate, the 78 cells of its enable's cone, the
+14 writer registers that feed the cone and the 31 cells that feed only them
+into the east margin at the height of tile 7's stream pins (598.16, 21.72 um),
+and ran to global route in a scratch folder.
+
+=================  ==========  ==========
+Stage              Run 1       Run 2
+=================  ==========  ==========
+Placement          +75.3 ps    +58.8 ps
+Clock tree         +20.2 ps    +21.0 ps
+Global route       +22.8 ps    +10.1 ps
+=================  ==========  ==========
+
+The entry path left the worst ten, but the writer's ``write_enable`` to the
+run control's ``busy`` became the worst at global route (+10.1 ps): its cone
+now spreads along the band through 17 buffers, and the writer's register
+clocks 54 ps after ``busy``. The packer's ``offset`` to ``fine`` paths fell to
++26.7 ps. With 12.7 ps less at global route than run 1, the move was dropped
+before detailed routing, and the release keeps run 1's placement, whose
+entry path meets at +17.4 ps at sign-off.

@@ -96,3 +96,79 @@ Planned fixes:
 * Port paths (``scan_out``): sizing and placement of the lockup latches and
   their output wires, 5.4 ps short if the budget stays at 20% of the period.
   These ports carry data in shift mode alone, so the budget may move instead.
+
+Run 1: synthesis at 833 ps, release 1.5's settings otherwise
+------------------------------------------------------------
+
+The first run changes only what the grade must change: the constraints at
+833 ps (``constraints/collide_tile_fast_*.sdc``), release 1.5's patched
+sources, and the floorplan stage of the grade
+(``flow/collide_tile_fast/floorplan.tcl``), which takes the side, every pin and
+every spare cell from release 1.5's abstract and floorplan. Synthesis keeps
+the tile's leakage price (0.2) and its 10% margin, and layout repair stays in
+LVT, as in release 1.5. Flops, latches and clock gates stay LVT::
+
+    make THREADS=8 collide_tile_fast-abstract collide_tile_fast-gds
+
+Synthesis at 833 ps rebuilds the collision's cones rather than only swapping
+thresholds. It meets the clock by its own estimate with 2 ps to spare, at
+20,162 cells against 18,094 (+11.4%), 2,679 um2 against 2,486 (+7.7%), and
+2,884 SLVT cells (14.3%) against 1,713 (9.5%). The side stays 69.66 um, so the
+utilization with scan comes to 62.1%, 4.1 points over the 58% at which
+release 1.5's floorplan sizes the die:
+
+.. code-block:: text
+
+    floorplan: cell area 2918.4 um2 with scan, die 69.66 um a side from release 1.5, utilization 62.1%, +4.1 points over 58%
+    floorplan: 1345 pins at release 1.5's places
+    floorplan: 272 spares at release 1.5's places
+
+==============  =========  ==========  ============  =============
+Stage           WNS (ps)   Cells       SLVT cells    SLVT share
+==============  =========  ==========  ============  =============
+Synthesis       met        20,162      2,884         14.3%
+Floorplan       +99.7      20,434      2,881         14.1%
+Placement       +33.6      20,898      1,400         6.7%
+Clock tree      +16.2      21,977      1,363         6.2%
+Global route    +15.1      22,269      1,358         6.1%
+Final           +14.7      39,787      2,148         5.4%
+==============  =========  ==========  ============  =============
+
+The stage figures are the stages' own reports at SS with OCV, uncertainty,
+scan and clock gates in; the final count holds fill and decap cells. Placed
+timing (+33.6 ps) was inside 5% of the period before the clock tree, so the
+run went on to routing unchanged. The SLVT share falls at global placement,
+because timing-driven placement and repair resize cells and layout repair
+takes no SLVT cell, so a resized SLVT cell comes back as LVT. The share stays
+far under the 28% limit at every stage; the final logic cells hold 6.1% SLVT
+(``make fast-own-checks``).
+
+The whole sign-off of ``signoff/collide_tile_fast.toml`` on this layout
+(``signoff run``, before the release run) passed 26 checks and failed only
+``record``, which needs a recorded run. Release 1.5's column is its release
+run's sign-off:
+
+==========================  ===============  ===============
+Figure                      Release 1.5      1.2 GHz grade
+==========================  ===============  ===============
+Period                      943 ps           833 ps
+Setup slack, SS             +24.6 ps         +21.8 ps
+Hold slack, FF              +9.9 ps          +9.6 ps
+Port skew                   13.5 ps          9.5 ps
+Clock-path transition       37.2 ps          38.3 ps
+Utilization (sign-off)      62.9%            68.0%
+Workload power              13.8 mW          16.7 mW
+Static drop                 0.11%            0.13%
+==========================  ===============  ===============
+
+The worst path now runs from ``stage3_momentum_x[1]`` to
+``stage4_term_speed[16]`` (+21.8 ps), in the squares, and the brackets follow
+at +22.0 ps. The collision's cones therefore gained about 113 ps each from the
+restructured synthesis, against the 85 ps (9.6%) that the data path needed.
+No SLVT flop or clock gate was needed, so the flow still reads the first
+threshold's sequential library alone, and the scan-out ports, which the
+survey put 5.4 ps short, pass with the rest.
+
+The fast abstract equals release 1.5's byte for byte
+(``make fast-compare-tile``: size 69.66 um, 1,345 signal pins equal in
+direction, layer and shape).

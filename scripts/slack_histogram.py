@@ -5,7 +5,9 @@ Reads the survey's CSV (level,kind,start,end,slack_ps,group,loss_833_ps) and
 prints the slack at 943 ps in 10 ps bins, register and port paths apart, then one
 row per group: endpoints, worst slack at 943 ps, what the group loses at 833 ps
 and its worst slack there. Any line that does not parse, and an input without
-rows, end the run with status 1.
+rows, end the run with status 1. With --measured PERIOD the slack was taken on a
+layout built for PERIOD, such as the 1.2 GHz grade's, and the group table gives
+each group's worst slack there alone.
 """
 
 import csv
@@ -60,7 +62,7 @@ def read(path):
     return rows
 
 
-def histogram(rows, kind):
+def histogram(rows, kind, period):
     slacks = [row["slack"] for row in rows if row["kind"] == kind]
     print(f"{kind.capitalize()} paths: {len(slacks)}")
     if not slacks:
@@ -68,7 +70,7 @@ def histogram(rows, kind):
         return
     low = math.floor(min(slacks) / BIN) * BIN
     high = math.floor(max(slacks) / BIN) * BIN
-    print(f"  {'Slack at 943 ps':<16} {'Paths':>6}")
+    print(f"  {'Slack at ' + period + ' ps':<16} {'Paths':>6}")
     edge = low
     while edge <= high:
         count = sum(1 for slack in slacks if edge <= slack < edge + BIN)
@@ -79,19 +81,36 @@ def histogram(rows, kind):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: slack_histogram.py SURVEY.csv")
-    rows = read(sys.argv[1])
+    arguments = sys.argv[1:]
+    measured = None
+    if len(arguments) == 3 and arguments[0] == "--measured" and arguments[1].isdigit():
+        measured = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1:
+        fail("usage: slack_histogram.py [--measured PERIOD] SURVEY.csv")
+    rows = read(arguments[0])
     levels = sorted({row["level"] for row in rows})
-    print(f"Slack survey of {', '.join(levels)}: {len(rows)} endpoints under 110 ps at 943 ps")
+    period = measured or "943"
+    print(f"Slack survey of {', '.join(levels)}: {len(rows)} endpoints under 110 ps at {period} ps")
     print("(histogram bars: one # for up to 5 paths)")
     print()
     for kind in KINDS:
-        histogram(rows, kind)
+        histogram(rows, kind, period)
 
     groups = {}
     for row in rows:
         groups.setdefault((row["group"], row["kind"]), []).append(row)
+    if measured:
+        print(f"{'Group':<34} {'Kind':<9} {'Endpoints':>9} {'Worst ' + measured:>10}")
+        ordered = sorted(groups.items(), key=lambda item: min(row["slack"] for row in item[1]))
+        for (group, kind), members in ordered:
+            print(f"{group:<34} {kind:<9} {len(members):>9} {min(row['slack'] for row in members):>+10.1f}")
+        print()
+        print("Worst paths of each group:")
+        for (group, kind), members in ordered:
+            for row in sorted(members, key=lambda row: row["slack"])[:3]:
+                print(f"  {group}: {row['start']} -> {row['end']}  {row['slack']:+.1f} ps")
+        return
     print(f"{'Group':<34} {'Kind':<9} {'Endpoints':>9} {'Worst 943':>10} {'Loss':>11} {'Worst 833':>10}")
     ordered = sorted(groups.items(), key=lambda item: min(row["slack"] - row["loss"] for row in item[1]))
     for (group, kind), members in ordered:
