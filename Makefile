@@ -230,6 +230,9 @@ help:
 	@echo "make doc/images/collide_tile_placed.png         picture of the placed tile"
 	@echo "make doc/images/collide_tile_routed.png         picture of the routed tile"
 	@echo "make handoff | handoff-check | handoff-faults   hand-off views of both levels, their readback, its fault runs"
+	@echo "make collide_tile_fast-<stage> | abacus_lbm_fast-<stage>   the 1.2 GHz grade's levels, stages as above"
+	@echo "make signoff-fast | fast-own-checks | fast-slack-survey     the grade's sign-off, own checks and slack survey"
+	@echo "make handoff-fast | handoff-fast-check | handoff-fast-faults  the grade's hand-off views and their readback"
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/view_checks.mk

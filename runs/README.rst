@@ -519,6 +519,42 @@ Table
      - none
      - clean at both levels
      - 0 cells changed, 7 nets rerouted; 317.83 mW; IR 0.96% / 1.02%; masks M1 to M6 and V1 to V5; views within 1.04 ps but the listed arcs (``release.rst``)
+   * - 1.2 GHz grade, slack survey of release 1.5 at 943 ps (``collide_tile_fast.rst``, ``abacus_lbm_fast.rst``)
+     - both
+     - routed release 1.5
+     - +18.1 tile, +56.4 top (SS, router's extraction)
+     - 0
+     - not timed
+     - none
+     - n/a
+     - 445 tile endpoints and 56 top endpoints under 110 ps, all 441 tile register paths and 20 top register paths short at 833 ps
+   * - 1.2 GHz grade, tile run 1: synthesis at 833 ps, release 1.5's side, pins and spares
+     - collide_tile
+     - GDS, sign-off all but record
+     - +33.6 placed, +14.7 final, +21.8 sign-off (SS, 833 ps)
+     - 0
+     - +9.6 (FF)
+     - none
+     - clean
+     - 20,162 cells synthesized (+11.4%), 14.3% SLVT after synthesis, 6.1% in the final logic; utilization 62.1% with scan at the floorplan; abstract equal to release 1.5's
+   * - 1.2 GHz grade, top run 1: read stream aimed 22 ps ahead
+     - abacus_lbm
+     - GDS
+     - +75.3 placed, +22.8 global route, +17.4 sign-off (SS, 833 ps)
+     - 0
+     - +9.8 (FF)
+     - none
+     - clean
+     - outline, tile and macro places, pins and feed points equal to release 1.5's; read stream 21.8 ps ahead; port skew 21.3 ps; 361 hold buffers in the ECO
+   * - 1.2 GHz grade, top run 2: entry gate's cone moved beside tile 7 (rejected)
+     - abacus_lbm
+     - global route
+     - +58.8 placed, +10.1 global route (SS, 833 ps)
+     - 0
+     - not timed
+     - none
+     - n/a
+     - the writer's ``write_enable`` to ``busy`` became the worst path; run 1 kept
 
 RTL freeze
 ----------
