@@ -161,6 +161,40 @@ M8, M9, V7, V8                      release 1.4's
 every base layer, below M1 (cells)  release 1.4's
 ==================================  ==============
 
+The 1.2 GHz grade
+-----------------
+
+Release 1.6 adds a second grade of the block, closed at 833 ps (1.2 GHz) at SS
+and built from release 1.5's RTL. Its abstracts are release 1.5's: the tile's
+LEF is the same file byte for byte, and the top's outline, every pin's layer,
+shape and place, and the places and orientations of the 8 tiles and 27 macros
+are equal (``make fast-compare-tile fast-compare-top``). The feed points are
+the same too, so either grade drops into the same slot with the same bumps.
+``make handoff`` builds the grade's views into ``build/handoff_fast/`` beside
+release 1.5's, and its manifest names the grade and its period.
+
+=========================  ===============================  ===============================
+Item                       Release 1.5 (1.06 GHz)           1.2 GHz grade
+=========================  ===============================  ===============================
+Core clock                 943 ps                           833 ps
+Stream and bus budgets     377 ps and 472 ps                333 ps and 417 ps
+AHB-Lite budgets           1,125 ps                         1,125 ps
+Timing views               ``build/handoff/``               ``build/handoff_fast/``, the
+                                                            top's clock-to-output about 5 ps
+                                                            later at SS and 12 ps at FF
+Workload power             317.8 mW                         368.9 mW at 830 ps
+Energy per site-update     42.85 pJ                         43.93 pJ
+Static drop, top           1.02%                            1.16%
+SLVT share                 2.9% (tile 2.9%, top 3.2%)       6.0% (tile 6.1%, top 5.4%)
+Read stream's clock lead   39.7 ps                          21.8 ps
+=========================  ===============================  ===============================
+
+Use the timing views of the grade that you place: the grade's tile and top
+are synthesized and laid out again, so their netlists, parasitics and arcs
+differ from release 1.5's even where the abstract is the same. The figures of
+this table come from the grade's sign-off runs recorded in
+``runs/release.rst``.
+
 Outline and pins
 ----------------
 
