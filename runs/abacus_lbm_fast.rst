@@ -103,7 +103,7 @@ Planned fixes:
   at 833 ps.
 
 Run 1: synthesis at 833 ps, release 1.5's stages, the read stream's lead at 22 ps
--------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 The first run builds the top from release 1.5's patched RTL with the grade's
 constraints (``constraints/abacus_lbm_fast_*.sdc``) on the grade's tile

@@ -100,7 +100,9 @@ Planned fixes:
 Run 1: synthesis at 833 ps, release 1.5's settings otherwise
 ------------------------------------------------------------
 
-The first run changes only what the grade must change: the constraints at
+This run was started while the survey above was still being written, and the
+survey was committed (``0654826``) before the top's first run. The first run
+changes only what the grade must change: the constraints at
 833 ps (``constraints/collide_tile_fast_*.sdc``), release 1.5's patched
 sources, and the floorplan stage of the grade
 (``flow/collide_tile_fast/floorplan.tcl``), which takes the side, every pin and
