@@ -31,22 +31,28 @@ FAST_SLEW_LIMIT := 83
 # The RTL's four-state run is made in this make with the grade's sources. The
 # second make names those sources by their copies' paths, which the run's file
 # list does not map, so it would read lbm_pkg twice.
+# The steps take the step runner as $(1), so that make signoff can run them
+# among its own steps, each with its verdict, rather than as one step.
+define fast_own_check_steps
+	@$(1) fast_tile_scan_shift $(FAST_CHECK) scan-shift-tile
+	@$(1) fast_top_scan_shift $(FAST_CHECK) scan-shift-top
+	@$(1) fast_four_state $(MAKE) --no-print-directory four-state FOUR_STATE_RTL_DIR=$(FAST_SRC)/rtl FOUR_STATE_WORK=$(FAST_OWN)
+	@$(1) fast_four_state_gates $(FAST_CHECK) four-state-gates
+	@$(1) fast_pin_offsets $(FAST_CHECK) pin-offsets PIN_OFFSETS_DOC=$(FAST_PIN_OFFSETS_DOC)
+	@$(1) fast_targets $(FAST_CHECK) check-targets
+	@$(1) fast_clock_slew $(MAKE) --no-print-directory fast-clock-slew
+	@$(1) fast_flat_timing $(MAKE) --no-print-directory fast-flat
+	@$(1) fast_clock_skew $(MAKE) --no-print-directory fast-skew
+	@$(1) fast_spare_check $(FAST_CHECK) spare-check
+	@$(1) fast_spare_map $(MAKE) --no-print-directory fast-spare-map
+	@$(1) fast_tile_abstract $(MAKE) --no-print-directory fast-compare-tile
+	@$(1) fast_top_outline $(MAKE) --no-print-directory fast-compare-top
+endef
+
 fast-own-checks: fast-sources
 	@rm -rf $(FAST_VERDICTS)
 	@mkdir -p $(FAST_VERDICTS)
-	@$(FAST_STEP) tile_scan_shift $(FAST_CHECK) scan-shift-tile
-	@$(FAST_STEP) top_scan_shift $(FAST_CHECK) scan-shift-top
-	@$(FAST_STEP) four_state $(MAKE) --no-print-directory four-state FOUR_STATE_RTL_DIR=$(FAST_SRC)/rtl FOUR_STATE_WORK=$(FAST_OWN)
-	@$(FAST_STEP) four_state_gates $(FAST_CHECK) four-state-gates
-	@$(FAST_STEP) pin_offsets $(FAST_CHECK) pin-offsets PIN_OFFSETS_DOC=$(FAST_PIN_OFFSETS_DOC)
-	@$(FAST_STEP) targets $(FAST_CHECK) check-targets
-	@$(FAST_STEP) clock_slew $(MAKE) --no-print-directory fast-clock-slew
-	@$(FAST_STEP) flat_timing $(MAKE) --no-print-directory fast-flat
-	@$(FAST_STEP) clock_skew $(MAKE) --no-print-directory fast-skew
-	@$(FAST_STEP) spare_check $(FAST_CHECK) spare-check
-	@$(FAST_STEP) spare_map $(MAKE) --no-print-directory fast-spare-map
-	@$(FAST_STEP) tile_abstract $(MAKE) --no-print-directory fast-compare-tile
-	@$(FAST_STEP) top_outline $(MAKE) --no-print-directory fast-compare-top
+	$(call fast_own_check_steps,$(FAST_STEP))
 	@bash scripts/signoff_step.sh --summary $(FAST_VERDICTS)
 
 # Outline and pins against release 1.5

@@ -70,7 +70,8 @@ define fast_signoff_steps
 	@$(SIGNOFF_STEP) fast_top_gds $(MAKE) --no-print-directory abacus_lbm_fast-gds abacus_lbm_fast-report signoff/abacus_lbm_fast_power.toml
 	@$(SIGNOFF_STEP) fast_tile_signoff $(MAKE) --no-print-directory signoff-collide_tile_fast
 	@$(SIGNOFF_STEP) fast_top_signoff $(MAKE) --no-print-directory signoff-abacus_lbm_fast
-	@$(SIGNOFF_STEP) fast_own_checks $(MAKE) --no-print-directory fast-own-checks
+	@mkdir -p $(OWN_CHECKS)/fast
+	$(call fast_own_check_steps,$(SIGNOFF_STEP))
 endef
 
 .PHONY: signoff-fast
