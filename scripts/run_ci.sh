@@ -35,9 +35,25 @@ signoff_partial() {
   [ "${status}" -eq 0 ] && [[ "$(tail -n 1 "${verdicts}/${name}.log")" == "SIGNOFF PARTIAL"* ]]
 }
 
+# Wait for the builds started beside the function steps, and show how they ended
+wait_builds() {
+  wait "${builds}"
+  local status=$?
+  tail -n 5 build/ci/builds.log
+  return "${status}"
+}
+
+# Build the tile and both fast levels in the background while the function
+# steps simulate, since the flow steps below only read what these make
+mkdir -p build/ci
+make --no-print-directory collide_tile-abstract metal-sources collide_tile_fast-place collide_tile_fast-abstract \
+  abacus_lbm_fast-synth > build/ci/builds.log 2>&1 &
+builds=$!
+
 # Steps of CI
 step top_function signoff_partial top_function signoff/abacus_lbm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile_function signoff_partial tile_function signoff/collide_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
+step builds wait_builds
 step tile_flow make --no-print-directory ci-flow
 step tile_spares make --no-print-directory spare-check-placed spare-check-placed-fault
 step tile_equivalence make --no-print-directory ci-equivalence
