@@ -253,7 +253,8 @@ Clocks and resets
 ==============  ==============  ================================  ==========
 Clock           Port            Functional                        Scan shift
 ==============  ==============  ================================  ==========
-``core_clk``    ``core_clk``    943 ps                            10 ns
+``core_clk``    ``core_clk``    943 ps, 833 ps in the 1.2 GHz     10 ns
+                                grade
 ``fabric_clk``  ``fabric_clk``  2.5 ns, asynchronous to core_clk  10 ns
 ==============  ==============  ================================  ==========
 

@@ -11,7 +11,7 @@ Top ports
 =====================  =====  =====  ==========================================================
 Port                   Dir    Bits   Meaning
 =====================  =====  =====  ==========================================================
-core_clk               in     1      core clock, 943 ps
+core_clk               in     1      core clock, 943 ps, or 833 ps in the 1.2 GHz grade
 core_rst_n             in     1      core reset, asynchronous, active low
 fabric_clk             in     1      AHB-Lite clock, 2.5 ns, asynchronous to core_clk
 fabric_rst_n           in     1      fabric reset and HRESETn, active low, released on fabric_clk

@@ -7,7 +7,8 @@ core cycle, passes through a cascade of N collide tiles, each of which applies
 one stream-and-collide step, and leaves on a second 256-bit stream. N is 8 at
 the design point, so the engine performs 8 site-updates per cycle, of which 7
 survive once the halo is dropped. The engine is one hard macro on ASAP7 at
-1.06 GHz (943 ps at SS, 0.63 V, 100 C).
+1.06 GHz (943 ps at SS, 0.63 V, 100 C), and in a second grade at 1.2 GHz
+(833 ps), described at the end of this page.
 
 The engine is built at two levels. The tile ``collide_tile`` is hardened once
 and placed N times in a row. The top ``abacus_lbm`` holds the tiles, the 27
