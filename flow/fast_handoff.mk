@@ -22,15 +22,13 @@ FAST_HANDOFF_MAKE = $(MAKE) --no-print-directory $(FAST_TILE_VARS) $(FAST_TOP_VA
 .PHONY: handoff-fast handoff-fast-check handoff-fast-faults handoff-fast-layouts handoff-fast-views \
 	handoff-fast-views-faults handoff-all
 
-# Stop on a layout that is missing or that make would build again
+# Stop on a layout that is missing. Staleness is left to the stage stamps,
+# whose rules always run, so make -q would call every layout out of date.
 handoff-fast-layouts:
 	@echo "Checking the grade's layouts in $(FAST_TILE_DIR) and $(FAST_TOP_DIR)"
 	@missing=$$(for file in $(FAST_HANDOFF_INPUTS); do test -s $$file || echo $$file; done); \
 	if [ -n "$$missing" ]; then echo "the grade's layouts are not finished, missing:" $$missing; exit 1; fi
-	@stale=$$(for file in $(filter-out %.def %.v %.toml,$(FAST_HANDOFF_INPUTS)); do \
-		$(FAST_HANDOFF_MAKE) -q $$file || echo $$file; done); \
-	if [ -n "$$stale" ]; then echo "the grade's layouts are older than their inputs:" $$stale; exit 1; fi
-	@echo "$(words $(FAST_HANDOFF_INPUTS)) final files of the grade, none to build again"
+	@echo "$(words $(FAST_HANDOFF_INPUTS)) final files of the grade present"
 
 # Build the grade's views, read them back and run the release's faults on them
 handoff-fast: handoff-fast-layouts
