@@ -699,7 +699,10 @@ Each row names the check that covers the finding.
        830 ps (``period_ns``) and gives 833 ps as the timing target
        (``target_ns``), since sign-off holds the SDC's period to the target
      - The fast top sign-off's bench and gate-level runs, with their times
-     - Met: see the release run
+     - Met: 12 bench runs of 16 items pass at 830 ps, the core and handshake
+       resets' run ending at 49 us against the 100 us watchdog (release 1.5:
+       44 us), in 9.9 s of wall time for all twelve; gate simulation 24 of 24
+       (``runs/release.rst``)
    * - F5
      - The port-skew bound tightens to 41.65 ps
      - The grade's clock stage (``flow/abacus_lbm_fast/clock.tcl``) aims the

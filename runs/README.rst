@@ -555,6 +555,24 @@ Table
      - none
      - n/a
      - the writer's ``write_enable`` to ``busy`` became the worst path; run 1 kept
+   * - release 1.6 (``2b38588``), whole sign-off from a clean checkout
+     - both grades
+     - GDS, fast tile PASS, fast top OPEN (goals only)
+     - +21.8 tile, +17.4 top at 833 ps (SS)
+     - 0
+     - +9.6 tile, +9.8 top (FF)
+     - none
+     - clean at both levels
+     - 26 steps passed, 1 failed: the grade's own checks as one step failed on the pending top utilization's inner miss line; same files as the next run
+   * - release 1.6 (``30fab8d``), whole sign-off from a clean checkout
+     - both grades
+     - GDS, release 1.5 as before, fast tile PASS, fast top OPEN (goals only)
+     - +21.8 tile, +17.4 top at 833 ps (SS)
+     - 0
+     - +9.6 tile, +9.8 top (FF)
+     - none
+     - clean at both levels
+     - 39 steps passed; 368.86 mW, 43.93 pJ per site-update; IR 1.16%; port skew 21.3 ps; skew 96.2 ps; SLVT 6.0%; both fast levels equal by MD5 in three builds (``release.rst``)
 
 RTL freeze
 ----------

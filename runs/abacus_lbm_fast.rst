@@ -200,3 +200,18 @@ clocks 54 ps after ``busy``. The packer's ``offset`` to ``fine`` paths fell to
 +26.7 ps. With 12.7 ps less at global route than run 1, the move was dropped
 before detailed routing, and the release keeps run 1's placement, whose
 entry path meets at +17.4 ps at sign-off.
+
+Sign-off in the release run
+---------------------------
+
+The release run of commit ``30fab8d`` (``release.rst``) built run 1's layout
+again, equal by MD5, and ended ``SIGNOFF OPEN abacus_lbm-fast (not signed
+off): 28 passed; open: goals``, the die-area goal alone. Setup is +17.4 ps at
+SS and hold +9.8 ps at FF in both modes, port skew 21.3 ps against 41.65 ps,
+clock skew 60.1 ps, the workload 368.86 mW at 830 ps (43.93 pJ per
+site-update against 45.0) and the static drop 1.16%.
+
+The bench runs at 830 ps. Its twelve runs pass in 9.9 s of wall time, and the
+run of the core and handshake resets, which searches for a fabric phase in
+every call, ends at 49 us of simulated time against its 100 us watchdog
+(release 1.5 at 943 ps: 44 us). Gate-level simulation passes 24 of 24.

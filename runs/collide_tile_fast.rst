@@ -174,3 +174,11 @@ survey put 5.4 ps short, pass with the rest.
 The fast abstract equals release 1.5's byte for byte
 (``make fast-compare-tile``: size 69.66 um, 1,345 signal pins equal in
 direction, layer and shape).
+
+Sign-off in the release run
+---------------------------
+
+The release run of commit ``30fab8d`` (``release.rst``) built run 1's layout
+again, equal by MD5, and ended ``SIGNOFF PASS collide_tile-fast: 26 passed``,
+with the figures of the table above. The mutants check leaves release 1.5's
+one survivor (``tile_window.sv``, the reset value of ``east_south_flush``).

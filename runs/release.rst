@@ -1,3 +1,108 @@
+Release 1.6
+===========
+
+Release 1.6 adds the 1.2 GHz grade of release 1.5 (``collide_tile_fast.rst``,
+``abacus_lbm_fast.rst``): release 1.5's patched RTL built again at 833 ps in
+release 1.5's outlines, pins, tile places, macro places and feed points.
+Release 1.5 is rebuilt and signed off in the same run, and its results equal
+its own release run's. ``collide_tile-fast`` ends SIGNOFF PASS and
+``abacus_lbm-fast`` SIGNOFF OPEN on the die-area goal alone, which keeps
+release 1.5's outline (``signoff/pending``).
+
+Run
+---
+
+A clean clone of commit ``30fab8d``, beside the project's shared folder so
+that the sign-off's lock check ran, was built with
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
+in one run of 108 min. The summary ended ``39 passed, 0 failed``.
+
+==============================  ============================================
+Step                            Result
+==============================  ============================================
+Release 1.5                     every step as in its release run: base
+                                digests 4 of 4, tile SIGNOFF PASS (26
+                                passed), abacus_lbm-metal SIGNOFF OPEN (29
+                                passed, goals open), own checks pass but
+                                the pending top utilization and AHB-Lite
+                                views
+Grade's tile and top flows      tile 152 s, top 250 s
+Grade's tile sign-off           SIGNOFF PASS, 26 passed, 762 s
+Grade's top sign-off            SIGNOFF OPEN, 28 passed, goals open,
+                                1,741 s
+Scan shift                      tile 383 to 384 flops a chain, top 3,424
+                                to 3,433, every chain through
+Four-state after reset          patched RTL and final netlists pass
+Pin offsets                     0 of 417 and 0 of 2,919 pairs differ
+Targets                         all met but the top's utilization (16.7%,
+                                pending); SLVT 6.0% (tile 6.1%, top 5.4%)
+Clock-path slew                 worst 67.0 ps (top, SS), limit 83 ps
+Flat timing                     every tile pair and the flat design, SS and
+                                FF, at 833 ps
+Clock skew                      96.2 ps (SS), 54.3 ps (FF)
+Spare check and map             tile 1.22%, reach 12.4 um; top 1.79%, reach
+                                24.7 um; every cluster free
+Outline and pins                tile LEF equal to release 1.5's; top
+                                outline, 1,185 pins, 8 tile and 27 macro
+                                places equal
+==============================  ============================================
+
+Grade's top sign-off report lines::
+
+    PASS  lock         3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed        (core clock 0.83 ns)
+    PASS  clocks       13 of 13 items passed        (port skew 21.3 ps)
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed          (1.16%)
+    PASS  mutants      2 of 2 items passed          (28 of 30, 17 of 20)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  goals        5 of 6 items passed
+            fail die_area_um2: 67074 (at most 54300) [open: ...]
+    figures: setup_slack_ns=0.017396 hold_slack_ns=0.009753 power_mw=368.86 energy_pj_per_site_update=43.931 synth_cells=9974
+    SIGNOFF OPEN abacus_lbm-fast (not signed off): 28 passed; open: goals
+
+==============================  ==================  ==================
+Figure                          Release 1.5         1.2 GHz grade
+==============================  ==================  ==================
+Period                          943 ps              833 ps
+Tile: setup SS, hold FF         +24.6 / +9.9 ps     +21.8 / +9.6 ps
+Top: setup SS, hold FF          +55.6 / +2.4 ps     +17.4 / +9.8 ps
+Skew through the hierarchy,     86.0 / 53.2 ps      96.2 / 54.3 ps
+SS / FF
+Port skew, core clock, SS       41.3 ps             21.3 ps
+Clock-path transition, top      69.2 ps             67.0 ps
+Workload power                  317.83 mW           368.86 mW
+Energy per site-update          42.85 pJ            43.93 pJ
+Static drop, top / tile         1.02% / 0.11%       1.16% / 0.13%
+SLVT share, logic cells         2.9%                6.0%
+Synthesized cells, tile / top   18,094 / 10,048     20,162 / 9,974
+==============================  ==================  ==================
+
+Both fast levels' final DEF, database and netlist are equal by MD5 in three
+builds at ``THREADS=8``: the working build, a second build folder
+(``make BUILD=... abacus_lbm_fast-final``) and this run (tile DEF
+``5d208cc5...``, top DEF ``ea59fc1e...``).
+
+An earlier clean-clone run of commit ``2b38588`` built the same files and
+ended ``26 passed, 1 failed`` in 108 min. Every sign-off ended as above, but
+``make signoff`` ran the grade's own checks as one step, whose log held the
+inner miss line of the pending top utilization, so the step failed with exit
+0. Commit ``30fab8d`` runs them as steps of their own.
+
+Hand-off
+--------
+
+In the same clone, after commit ``89ab519`` (the grade's hand-off guard, which
+had called every layout of the grade out of date), ``make THREADS=8
+handoff-check handoff-fast-check handoff-fast-faults`` built both grades'
+views in 4.7 min. Release 1.5's readback passed 38 checks and the grade's 38,
+each with 22 views of 2 levels and the spare map, the grade's manifest naming
+``1.2 GHz`` and 833 ps. The release's fault runs on the grade's views caught
+14 of 14.
+
 Release 1.5
 ===========
 
@@ -55,7 +160,7 @@ Changed top's sign-off report lines::
     PASS  bench        16 of 16 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  slack        36 of 36 items passed
-    PASS  clocks       13 of 13 items passed       (port skew 39.7 ps)
+    PASS  clocks       13 of 13 items passed       (port skew 41.3 ps)
     PASS  ir           2 of 2 items passed          (VDD 0.96%, VSS 1.02%)
     PASS  mutants      2 of 2 items passed          (28 of 30, 17 of 20)
     PASS  drc          3 of 3 items passed
@@ -76,7 +181,7 @@ Figure                          Release 1.4         Release 1.5
 Tile: setup SS, hold FF         +24.6 / +9.9 ps     +24.6 / +9.9 ps
 Top: setup SS, hold FF          +55.6 / +2.4 ps     +55.6 / +2.4 ps
 Skew, SS / FF                   86.0 / 53.2 ps      86.0 / 53.2 ps
-Port skew, core clock, SS       39.7 ps             39.7 ps
+Port skew, core clock, SS       41.3 ps             41.3 ps
 Clock-path transition, top      69.2 ps             69.2 ps
 Cells added, removed, moved,    n/a                 0, 0, 0, 0
 resized

@@ -17,6 +17,25 @@ abacus_lbm,site_updates_of_peak,0.999571
 abacus_lbm,synth_cells,10049
 abacus_lbm,timed_endpoints,26302
 abacus_lbm,wire_length_um,267103
+abacus_lbm-fast,bench_cascade_depth,8
+abacus_lbm-fast,bench_cycles,5509
+abacus_lbm-fast,bench_site_updates_per_cycle,6.997
+abacus_lbm-fast,bench_workload_end_ns,4643
+abacus_lbm-fast,cell_area_um2,2705.48
+abacus_lbm-fast,core_area_um2,66746.3
+abacus_lbm-fast,die_area_um2,67074.3
+abacus_lbm-fast,energy_pj_per_site_update,43.931
+abacus_lbm-fast,excepted_endpoints,268
+abacus_lbm-fast,exceptions,11
+abacus_lbm-fast,hold_slack_ns,0.009753
+abacus_lbm-fast,max_delays_ns,5.25
+abacus_lbm-fast,period_ns,0.833
+abacus_lbm-fast,power_mw,368.862
+abacus_lbm-fast,setup_slack_ns,0.017396
+abacus_lbm-fast,site_updates_of_peak,0.999571
+abacus_lbm-fast,synth_cells,9974
+abacus_lbm-fast,timed_endpoints,26302
+abacus_lbm-fast,wire_length_um,261314
 abacus_lbm-metal,bench_cascade_depth,8
 abacus_lbm-metal,bench_cycles,5491
 abacus_lbm-metal,bench_site_updates_per_cycle,6.997
@@ -68,3 +87,18 @@ collide_tile,setup_slack_ns,0.024585
 collide_tile,synth_cells,18094
 collide_tile,timed_endpoints,13504
 collide_tile,wire_length_um,114041
+collide_tile-fast,bench_cycles,4367
+collide_tile-fast,bench_site_updates_per_cycle,1
+collide_tile-fast,bench_workload_end_ns,3654
+collide_tile-fast,cell_area_um2,3176.43
+collide_tile-fast,core_area_um2,4703.22
+collide_tile-fast,die_area_um2,4852.52
+collide_tile-fast,excepted_endpoints,0
+collide_tile-fast,exceptions,2
+collide_tile-fast,hold_slack_ns,0.009559
+collide_tile-fast,period_ns,0.833
+collide_tile-fast,power_mw,16.6973
+collide_tile-fast,setup_slack_ns,0.021799
+collide_tile-fast,synth_cells,20162
+collide_tile-fast,timed_endpoints,13504
+collide_tile-fast,wire_length_um,119030

@@ -1,16 +1,30 @@
 # Abacus-LBM
 
 Abacus-LBM is an eight-step cascaded stream-collide engine for D2Q9 lattice
-Boltzmann, built as one hard macro on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
-100 C). A strip of up to 128 sites arrives row by row on a 256-bit AXI4-Stream,
-passes through a cascade of N = 8 collide tiles, each of which applies one
-timestep with bounce-back walls, inlets and BGK collision, and leaves on a
-second 256-bit stream. The tile `collide_tile` is hardened once and placed 8
-times in a row; the top `abacus_lbm` adds the 27 row-buffer macros in one
-upright row along its north edge, the input feeder, the output writer and the
-AHB-Lite configuration registers.
+Boltzmann, built as one hard macro on ASAP7 in two grades: 1.06 GHz (943 ps at
+SS, 0.63 V, 100 C) and 1.2 GHz (833 ps). A strip of up to 128 sites arrives
+row by row on a 256-bit AXI4-Stream, passes through a cascade of N = 8 collide
+tiles, each of which applies one timestep with bounce-back walls, inlets and
+BGK collision, and leaves on a second 256-bit stream. The tile `collide_tile`
+is hardened once and placed 8 times in a row; the top `abacus_lbm` adds the 27
+row-buffer macros in one upright row along its north edge, the input feeder,
+the output writer and the AHB-Lite configuration registers.
 
-![Top of release 1.5, routed: signal wires on M4 to M7, spare clusters marked in yellow](doc/images/abacus_lbm_metal_routed.png)
+![Top of the 1.2 GHz grade, routed: signal wires on M4 to M7, spare clusters marked in yellow](doc/images/abacus_lbm_fast_routed.png)
+
+**Release 1.6** adds the 1.2 GHz grade of release 1.5. It carries release
+1.5's function, built again from release 1.5's patched RTL, in release 1.5's
+outlines, pins, tile places, macro places and feed points, so a chip can take
+either grade in the same slot. At 1.2 GHz the engine updates 8.4 billion sites
+a second against 7.4 billion at 1.06 GHz. The grade has its own constraints
+(`constraints/*_fast_*.sdc`), design files (`designs/*_fast.json`), sign-off
+configurations (`signoff/*_fast.toml`) and build folders
+(`build/collide_tile_fast`, `build/abacus_lbm_fast`), and runs the levels' own
+stages through `flow/fast_grade.mk` with two stages of its own: the tile's
+floorplan, which takes release 1.5's side, pins and spare places, and the top's
+clock tree, which aims the read stream's registers 22 ps ahead of the mean.
+Release 1.5 does not change, and `make signoff` still rebuilds it and signs it
+off beside the grade (`runs/collide_tile_fast.rst`, `runs/abacus_lbm_fast.rst`).
 
 **Release 1.5** is a metal-only change on release 1.4's routed top. A word
 write to STATUS, DEPTH or PROGRESS is now accepted with OKAY and ignored, and
@@ -28,12 +42,42 @@ is release 1.4's (`runs/abacus_lbm_metal.rst`).
 
 ## Targets and results
 
-The figures come from the release run of commit `bcc2ede` (`runs/release.rst`):
+The figures come from the release run of commit `30fab8d` (`runs/release.rst`):
 `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout, which
-rebuilt release 1.4's layouts, checked their digests, made the change, ran the
-tile's and the changed top's whole sign-offs and the project's own checks.
-The summary ended `22 passed, 0 failed`, with the top's utilization and the
-AHB-Lite views against release 1.2 passing as pending, as in release 1.4.
+rebuilt release 1.4's layouts, checked their digests, made release 1.5's
+change, built the 1.2 GHz grade, ran the four whole sign-offs and the
+project's own checks on both grades, in 108 min. The summary ended `39 passed,
+0 failed`, with the top utilization of both grades and release 1.5's AHB-Lite
+views against release 1.2 passing as pending.
+
+### 1.2 GHz grade
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | release 1.5's patched benches pass at 833 ps (tile) and 830 ps (top) on the RTL and both levels' netlists; the probe on the patched RTL | tile bench 9 of 9 and gate simulation 12 of 12; top bench 16 of 16 and gate simulation 24 of 24; probe 12 of 12 | both sign-offs, `make metal-probe` |
+| Sign-off | `collide_tile-fast` `SIGNOFF PASS`; `abacus_lbm-fast` `SIGNOFF OPEN` on the die-area goal alone, or PASS | `collide_tile-fast` `SIGNOFF PASS`, 26 passed; `abacus_lbm-fast` `SIGNOFF OPEN`, 28 passed, goals open on the die area alone | both sign-off runs |
+| Setup, SS, 833 ps | met in both modes at both levels | tile +21.8 ps, top +17.4 ps | both sign-offs |
+| Hold, FF | met in both modes at both levels | tile +9.6 ps, top +9.8 ps | both sign-offs |
+| Drop-in | both abstracts' outlines and pins equal to release 1.5's; tile and macro places equal; pin offsets zero | tile LEF equal byte for byte; top outline, 1,185 pins, 8 tile and 27 macro places equal; 0 offsets | `make fast-own-checks` |
+| Port skew | read stream's lead at most 30 ps; sign-off port skew within 41.65 ps | lead 21.8 ps at the clock stage; port skew 21.3 ps | top clock stage, top sign-off |
+| Flat timing | every tile pair and the whole flat design at SS and FF | all met; whole design +14.7 ps setup (SS), +10.2 ps hold (FF) | `make fast-own-checks` |
+| Skew through the hierarchy | at most 100 ps at SS and FF | 96.2 ps (SS), 54.3 ps (FF) | `make fast-own-checks` |
+| Clock-path transition | at most 83 ps at every pin of the trees | worst 67.0 ps (top, SS) | `make fast-own-checks` |
+| Threshold mix | SLVT at most 28% of the engine's cells after every stage | 13.5% after synthesis, 6.4% placed, 5.9% after the tree, 6.0% routed and final (tile 6.1%, top 5.4%) | stage reports, `make fast-own-checks` |
+| Energy per site-update | at most 45.0 pJ | 43.93 pJ (368.86 mW at 830 ps) | top sign-off |
+| Static drop | tile 0.4%, top 1.6%, 1.70 mW per macro | tile 0.13%, top 1.16% | both sign-offs |
+| Spares | share 1% to 2%, reach 20 um (tile) and 30 um (top), all free | tile 1.22%, 12.4 um; top 1.79%, 24.7 um; every cluster free | `make fast-own-checks` |
+| Scan | 8 chains a tile and 8 at the top, shifting through | tile 383 to 384 flops a chain, top 3,424 to 3,433, every chain through | `make fast-own-checks` |
+| Kept from release 1.5 | bus latency 8, throughput 6.997, layers, channels, cell ceilings | 8; 6.997; M1 to M6 and M1 to M7; 7 channels of 2.052 um; tile 20,162 and top 9,974 synthesized cells | both sign-offs, `make fast-own-checks` |
+| Rebuild | both levels made again exactly at `THREADS=8` | final DEF, database and netlist of both levels equal by MD5 in three builds | `runs/release.rst` |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC with the spare map, read back | 38 checks pass; the release's fault runs 14 of 14 | `make handoff-fast handoff-fast-check handoff-fast-faults` |
+| Top die area (goal) | 54,300 um2 | 67,074 um2: **missed**, release 1.5's outline | top sign-off |
+| Top utilization | 52% of the free area | 16.7%: **missed**, release 1.5's outline | `make fast-own-checks` |
+
+### Release 1.5, 1.06 GHz
+
+Release 1.5's layouts, rebuilt in the same run, came out equal to its own
+release run (commit `bcc2ede`), so the figures below stand for both runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,6 +107,18 @@ AHB-Lite views against release 1.2 passing as pending, as in release 1.4.
 | Top die area (goal) | 54,300 um2 | 67,074 um2: **missed**, as in release 1.4 | top sign-off |
 | Top AHB-Lite views against release 1.2 | within 10 ps | release 1.4's misses stand: **missed** | `make top-ahb-views` |
 
+## What the 1.2 GHz grade changes
+
+| Item | Release 1.5 | 1.2 GHz grade |
+|---|---|---|
+| Core clock, SS | 943 ps | 833 ps (the top's bench runs at 830 ps) |
+| Stream, bus and reset budgets | 377, 472 and 472 ps | 333, 417 and 417 ps |
+| Clock-path transition limit | 94 ps | 83 ps |
+| Tile netlist | 18,094 cells, 9.5% SLVT | 20,162 cells, 14.3% SLVT after synthesis |
+| Tile floorplan | side from the netlist at 58% | release 1.5's side, pins and spare places; 62.1% with scan |
+| Read stream's clock lead | 39.7 ps | 21.8 ps |
+| Layout | release 1.4's with the metal change | built from RTL, same abstracts and places |
+
 ## What changed since release 1.4
 
 | Change | Release 1.4 | Release 1.5 |
@@ -81,7 +137,26 @@ it was not asked to route.
 
 ## What is signed off and what is open
 
-Signed off or met:
+Signed off or met, the 1.2 GHz grade:
+
+* The tile: whole sign-off of `collide_tile-fast` `SIGNOFF PASS` (26 passed), with setup
+  +21.8 ps at SS and hold +9.6 ps at FF at 833 ps.
+* The top: whole sign-off of `abacus_lbm-fast` `SIGNOFF OPEN`, 28 passed, with only the die-area goal open: setup +17.4 ps at
+  SS and hold +9.8 ps at FF in both modes, port skew 21.3 ps against 41.65 ps,
+  energy 43.93 pJ per site-update against 45.0, static drop 1.16%, the patched
+  bench at 830 ps (16 of 16), gate-level simulation, equivalence, mutants,
+  routing, DRC and LVS.
+* The grade's own checks (`make fast-own-checks`, 13 steps): both abstracts
+  and all places equal to release 1.5's, scan shift through every chain,
+  four-state, flat timing with every tile pair at SS and FF, skew 96.2 ps,
+  clock-path transition 67.0 ps against 83, SLVT share 6.0%, bus latency,
+  channels, pin offsets, spares all free; and their fault runs.
+* The grade's hand-off with its spare map (`make handoff-fast
+  handoff-fast-check`, 38 checks) and the release's fault runs on it (14 of
+  14).
+* Both fast levels rebuild exactly at `THREADS=8`.
+
+Signed off or met, release 1.5:
 
 * The tile: whole sign-off `SIGNOFF PASS` on release 1.4's files, whose views
   equal release 1.4's by checksum.
@@ -91,7 +166,7 @@ Signed off or met:
   with the patched RTL's synthesis and with the patched RTL, the patched
   bench, gate-level simulation, coverage and mutants (28 of 30 and 17 of 20
   caught), setup and hold in both modes at every corner, clocks with the port
-  skew (39.7 ps against 47.15 ps), slew and capacitance, static drop,
+  skew (41.3 ps against 47.15 ps), slew and capacitance, static drop,
   routing, DRC and LVS.
 * The base: both levels' final DEF and database equal to
   `eco/metal/base_digests.sha256`, checked in `make signoff`.
@@ -103,17 +178,27 @@ Signed off or met:
   four-state check on the patched RTL and the netlists, pin offsets,
   threshold mix and bus latency, the patched bench's short runs and the probe.
 * The hand-off of the tile and the changed top with the spare map
-  (`make handoff handoff-check`), and its fault runs (`make handoff-faults`).
-* CI: 11 passed, 0 failed on a clean clone of commit `d99f2c7` with an empty
-  HOME in 12.4 min, with the patched bench's short runs and the connection
-  list's check; later commits change documents only.
+  (`make handoff handoff-check`, 38 checks in this run), and its fault runs
+  (`make handoff-faults`, 14 of 14 in release 1.5's run).
+* CI: 16 passed, 0 failed on a clean clone of commit `064fc0d` with an empty
+  HOME in 14.1 min, beside the release run, with the grade's early checks on
+  both fast levels; later commits change documents only.
 
 Open:
 
 * The top's utilization, 16.3% without spares (16.6% with) against 52%, and
   the die area, 67,074 um2 against the goal of 54,300 um2 (each with its
   figure and reason in `signoff/pending`), as in release 1.4
-  (`doc/floorplan.rst`).
+  (`doc/floorplan.rst`). The 1.2 GHz grade keeps the same outline, so its
+  top's utilization (16.7%) and die area stay open too
+  (`abacus_lbm-fast:goals:die_area_um2`).
+* The grade's skew through the hierarchy at SS is 96.2 ps, 3.8 ps under the
+  100 ps limit, against 86.0 ps in release 1.5.
+* The grade's top worst path is still the writer's entry gate (+17.4 ps at
+  SS), closed by the repair's SLVT buffers on the crossing wire. A fix at its
+  cause, a placement of the gate's cone beside tile 7, was tried
+  and lost 12.7 ps at global route on another cross-die path, so it was
+  dropped (`runs/abacus_lbm_fast.rst`, run 2).
 * The top's AHB-Lite timing views against release 1.2's, missed by release
   1.4 at every corner (`signoff/pending`). The rows stand as they were: a
   metal-only change on a frozen base cannot move them.
@@ -124,7 +209,8 @@ Open:
   with the patched bench and in random runs, and no output differed. The
   patched bench's README argues each equivalent at the ports, so no test was
   added; the argument is not a proof, and they stay listed. The tile's one
-  survivor stays listed, since the tile's bench is locked.
+  survivor stays listed, since the tile's bench is locked. The 1.2 GHz
+  grade's sign-offs leave the same survivors at both levels.
 * The row-buffer macros have no layout and a typical view only, so power and
   drop figures that rest on them are estimates.
 
@@ -140,7 +226,12 @@ and is required. Build output goes to `build/`.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make collide_tile-gds collide_tile-abstract` | the tile from RTL to GDS, and its views |
 | `make abacus_lbm-gds abacus_lbm-report` | the top from RTL to GDS on the tile's views, with its parasitics |
-| `make signoff` | release 1.4's layouts from a clean checkout, their digests, the metal-only change, the sign-off command on the tile and the changed top, and the project's own checks |
+| `make signoff` | release 1.4's layouts from a clean checkout, their digests, the metal-only change, the sign-off command on the tile and the changed top, and the project's own checks; then the same for the 1.2 GHz grade |
+| `make signoff-fast` | the 1.2 GHz grade alone: both levels, their whole sign-offs and the grade's own checks |
+| `make collide_tile_fast-gds abacus_lbm_fast-gds` | the 1.2 GHz grade's levels from RTL to GDS; every stage target of the levels has a `_fast` twin |
+| `make fast-own-checks fast-abstract-fault` | the grade's own checks, with the comparison of its outlines and pins with release 1.5's, and that comparison on a moved pin |
+| `make slack-survey fast-slack-survey` | every path under 110 ps by cause, on release 1.5's layouts at 943 ps and on the grade's at 833 ps |
+| `make handoff-fast handoff-fast-check handoff-fast-faults` | the grade's hand-off views in `build/handoff_fast/`, their readback and fault runs; `make handoff` builds both grades' |
 | `make metal-sources metal-synth` | the patched RTL and benches under `build/abacus_lbm_metal/src/`, and their synthesis |
 | `make metal-gds metal-report` | the change on the rebuilt base: rewiring, route of the changed nets, final database, GDS and parasitics |
 | `make metal-base-check metal-frozen-fault` | the base against its digests, and the frozen check on a copy with one more net routed again |
@@ -166,7 +257,8 @@ step. Release 1.4 is locked and rebuilt by `make signoff` on the way; release 1.
 | `eco/metal/` | release 1.5's RTL and bench patches, connection list and the base's digests |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbenches of the top and of one tile, the probe of the run-progress handshake, and their lists of runs |
-| `constraints/` | SDC for each level and mode |
+| `constraints/` | SDC for each level and mode, of both grades |
+| `designs/` | design files of the tile and of the 1.2 GHz grade's levels |
 | `flow/` | layout flow in OpenROAD Tcl, by stage and by level, and the hand-off views |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
