@@ -103,6 +103,9 @@ each with 22 views of 2 levels and the spare map, the grade's manifest naming
 ``1.2 GHz`` and 833 ps. The release's fault runs on the grade's views caught
 14 of 14.
 
+CI gave ``16 passed, 0 failed`` on a clean clone of commit ``2ba92a4`` with an
+empty HOME, in 14.7 min, with the early checks of both fast levels.
+
 Release 1.5
 ===========
 

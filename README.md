@@ -180,9 +180,9 @@ Signed off or met, release 1.5:
 * The hand-off of the tile and the changed top with the spare map
   (`make handoff handoff-check`, 38 checks in this run), and its fault runs
   (`make handoff-faults`, 14 of 14 in release 1.5's run).
-* CI: 16 passed, 0 failed on a clean clone of commit `064fc0d` with an empty
-  HOME in 14.1 min, beside the release run, with the grade's early checks on
-  both fast levels; later commits change documents only.
+* CI: 16 passed, 0 failed on a clean clone of commit `2ba92a4` with an empty
+  HOME in 14.7 min, with the grade's early checks on both fast levels; later
+  commits change documents only.
 
 Open:
 
