@@ -246,3 +246,4 @@ include flow/cells.mk
 -include flow/fast_grade.mk
 -include flow/fast_checks.mk
 -include flow/fast_handoff.mk
+-include flow/abacus_lbm_n6.mk

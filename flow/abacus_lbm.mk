@@ -96,9 +96,12 @@ $(abacus_lbm_DIR)/3_place.odb $(abacus_lbm_DIR)/3_place.def &: $(abacus_lbm_DIR)
 	grep -h "^stage " $(abacus_lbm_DIR)/logs/3_place.log
 
 # Floorplan check of the placed top
+# The tile and macro counts are release 1.5's unless a derivative names its own
+TOP_TILE_COUNT ?= 8
+TOP_MACRO_COUNT ?= 27
 $(abacus_lbm_DIR)/reports/check_top_floorplan.log: $(abacus_lbm_DIR)/3_place.def scripts/check_top_floorplan.tcl \
 	flow/abacus_lbm/setup.tcl
-	$(abacus_lbm_ENV) FLOW_DEF=$(abacus_lbm_DIR)/3_place.def \
+	$(abacus_lbm_ENV) FLOW_DEF=$(abacus_lbm_DIR)/3_place.def TOP_TILE_COUNT=$(TOP_TILE_COUNT) TOP_MACRO_COUNT=$(TOP_MACRO_COUNT) \
 	$(VIEWER) scripts/check_top_floorplan.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 
@@ -198,10 +201,13 @@ abacus_lbm_FLAT_TOP_SPEF ?= $(abacus_lbm_DIR)/6_final.spef
 abacus_lbm_FLAT_TILE_NETLIST ?= $(abacus_lbm_TILE_LAYOUT)/6_final.v
 abacus_lbm_FLAT_TILE_SPEF ?= $(abacus_lbm_TILE_LAYOUT)/6_final.spef
 abacus_lbm_FLAT_SDC ?= $(abacus_lbm_SDC)
+# The flat design that both scripts source; a derivative names its own
+abacus_lbm_FLAT_DESIGN ?= flow/abacus_lbm/flat_design.tcl
 abacus_lbm_SKEW_LIMIT ?= 100
 abacus_lbm_FLAT_TIMEOUT ?= 1800
 abacus_lbm_FLAT_ENV = $(abacus_lbm_ENV) TOP_NETLIST=$(abacus_lbm_FLAT_TOP_NETLIST) TOP_SPEF=$(abacus_lbm_FLAT_TOP_SPEF) \
-	TILE_NETLIST=$(abacus_lbm_FLAT_TILE_NETLIST) TILE_SPEF=$(abacus_lbm_FLAT_TILE_SPEF) FLAT_SDC=$(abacus_lbm_FLAT_SDC)
+	TILE_NETLIST=$(abacus_lbm_FLAT_TILE_NETLIST) TILE_SPEF=$(abacus_lbm_FLAT_TILE_SPEF) FLAT_SDC=$(abacus_lbm_FLAT_SDC) \
+	FLAT_DESIGN=$(abacus_lbm_FLAT_DESIGN)
 
 # Run a script at each corner in turn: $(1) the script, $(2) more environment.
 # Every corner runs, and a session that ends without its verdict is a miss.

@@ -95,7 +95,11 @@ proc driver_of {inst pin} {
     set driver [$net getFirstOutput]
     expr {$driver eq "NULL" ? "" : [$driver getInst]}
 }
-expect {[llength $tiles] == 8} "[llength $tiles] tiles"
+# The counts default to release 1.5's eight tiles and 27 macros; a derivative
+# names its own by TOP_TILE_COUNT and TOP_MACRO_COUNT
+set tile_count [expr {[info exists ::env(TOP_TILE_COUNT)] ? $::env(TOP_TILE_COUNT) : 8}]
+set macro_count [expr {[info exists ::env(TOP_MACRO_COUNT)] ? $::env(TOP_MACRO_COUNT) : 27}]
+expect {[llength $tiles] == $tile_count} "[llength $tiles] tiles, $tile_count expected"
 set cascade [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles]
 set in_order 1
 foreach previous [lrange $cascade 0 end-1] tile [lrange $cascade 1 end] {
@@ -116,7 +120,7 @@ set last_tile [lindex $cascade end]
 
 # Row-buffer macros upright in one row along the north edge
 puts "Macros"
-expect {[llength $macros] == 27} "[llength $macros] row-buffer macros"
+expect {[llength $macros] == $macro_count} "[llength $macros] row-buffer macros, $macro_count expected"
 set turned 0
 foreach macro $macros {
     if {[$macro getOrient] ni {R0 MY}} {

@@ -1,7 +1,9 @@
 # Core clock skew across the hierarchy
 
 set limit $::env(SKEW_LIMIT)
-source flow/abacus_lbm/flat_design.tcl
+# The flat design of the top and its tiles; a derivative names its own by
+# FLAT_DESIGN, and the default is release 1.5's
+source [expr {[info exists ::env(FLAT_DESIGN)] && $::env(FLAT_DESIGN) ne "" ? $::env(FLAT_DESIGN) : "flow/abacus_lbm/flat_design.tcl"}]
 
 # Read the late arrival of the active edge at every core_clk register and macro
 # The macro's view marks rclk and wclk as clocks, but all_registers lists rclk alone.

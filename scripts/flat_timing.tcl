@@ -2,7 +2,9 @@
 
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
-source flow/abacus_lbm/flat_design.tcl
+# The flat design of the top and its tiles; a derivative names its own by
+# FLAT_DESIGN, and the default is release 1.5's
+source [expr {[info exists ::env(FLAT_DESIGN)] && $::env(FLAT_DESIGN) ne "" ? $::env(FLAT_DESIGN) : "flow/abacus_lbm/flat_design.tcl"}]
 
 # Group the register clock pins by tile
 set starts {}
