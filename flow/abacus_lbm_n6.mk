@@ -80,3 +80,71 @@ doc/images/abacus_lbm_n6_routed.png: $(N6_DIR)/6_final.def flow/abacus_lbm/route
 
 .PHONY: n6-images
 n6-images: doc/images/abacus_lbm_n6_placed.png doc/images/abacus_lbm_n6_routed.png
+
+# Simulations of the derivative's sources
+# The bench and the probe read the depth from DEPTH, so they run on the copy as
+# they are. The file list takes the copy's prefix off the design JSON's names.
+N6_SIM_WORK := $(N6_DIR)/sim
+define n6_file_list
+	python3 -c "import json, sys; source = sys.argv[1]; d = json.load(open(source + '/design.json')); \
+		files = ['rtl/macro/fakeregfile_128x64.sv', 'tests/sim/asap7_icg_model.sv'] \
+		+ [f.removeprefix('$(N6_SRC)/') for f in d['files'] + d['bench']['files']] + sys.argv[2:]; \
+		print('\n'.join(source + '/' + f for f in files))" $(N6_SRC) $(1) > $(2)
+endef
+
+# Run every sign-off bench run under the run-progress probe
+.PHONY: n6-probe
+n6-probe: n6-sources
+	@rm -rf $(N6_SIM_WORK)/probe
+	@mkdir -p $(N6_SIM_WORK)/probe
+	@$(call n6_file_list,tb/abacus_lbm_progress_tb.sv,$(N6_SIM_WORK)/probe/files.f)
+	@python3 -c "import json; print('\n'.join(json.load(open('$(N6_SRC)/design.json'))['bench']['plusargs']))" \
+		> $(N6_SIM_WORK)/probe/runs.txt
+	@echo "Simulating $$(wc -l < $(N6_SIM_WORK)/probe/runs.txt) runs of $(N6_SRC) under the probe, logs in $(N6_SIM_WORK)/probe"
+	$(call metal_sim_runs,n6_probe,$(N6_SIM_WORK)/probe,abacus_lbm_progress_tb)
+	@grep -h "FIGURE cascade_depth" $(N6_SIM_WORK)/probe/*.log | sort | uniq -c
+	@! grep -h "FIGURE cascade_depth" $(N6_SIM_WORK)/probe/*.log | grep -qv "FIGURE cascade_depth 6$$"
+
+# Release 1.4's tile against its committed digests, for a sign-off of the
+# derivative alone, which rebuilds the tile but not release 1.4's top
+N6_TILE_DIGEST_FILES = --file collide_tile/6_final.def=$(METAL_TILE_DIR)/6_final.def \
+	--file collide_tile/6_final.odb=$(METAL_TILE_DIR)/6_final.odb
+.PHONY: n6-tile-digests n6-tile-digests-fault
+n6-tile-digests:
+	python3 scripts/base_digests.py check --list $(METAL_BASE_LIST) --level collide_tile --key tile_digests \
+		$(N6_TILE_DIGEST_FILES)
+
+# The check on a copy of the tile's final DEF with one via moved must fail
+N6_TILE_DIGEST_FAULT = $(OWN_CHECKS)/n6_tile_digest_fault
+n6-tile-digests-fault:
+	@rm -rf $(N6_TILE_DIGEST_FAULT)
+	@mkdir -p $(N6_TILE_DIGEST_FAULT)
+	ln -s $(abspath $(METAL_TILE_DIR))/6_final.odb $(N6_TILE_DIGEST_FAULT)/6_final.odb
+	perl -pe 'if (!$$done && s/^(\s+NEW M2 \( )(\d+)/$$1 . ($$2 + 36)/e) { $$done = 1 }' \
+		$(METAL_TILE_DIR)/6_final.def > $(N6_TILE_DIGEST_FAULT)/6_final.def
+	@test $$(diff $(METAL_TILE_DIR)/6_final.def $(N6_TILE_DIGEST_FAULT)/6_final.def | grep -c '^>') -eq 1
+	! $(MAKE) --no-print-directory n6-tile-digests METAL_TILE_DIR=$(N6_TILE_DIGEST_FAULT) > $(N6_TILE_DIGEST_FAULT)/check.log 2>&1
+	grep -E "^MISS  collide_tile/6_final.def differs" $(N6_TILE_DIGEST_FAULT)/check.log
+	@echo "caught  tile_def_changed"
+
+# Steps of the derivative, for make signoff and make signoff-n6: its layout,
+# its sign-off and its own checks. The tile's sign-off comes first, once for
+# every top that reads the tile.
+define n6_signoff_steps
+	@$(SIGNOFF_STEP) n6_top_gds $(MAKE) --no-print-directory abacus_lbm_n6-gds abacus_lbm_n6-report signoff/abacus_lbm_n6_power.toml
+	@$(SIGNOFF_STEP) n6_top_signoff $(MAKE) --no-print-directory signoff-abacus_lbm_n6
+	@$(SIGNOFF_STEP) n6_probe $(MAKE) --no-print-directory n6-probe
+	$(call n6_own_check_steps,$(SIGNOFF_STEP))
+endef
+
+# The derivative alone from a clean checkout: release 1.4's tile, its digests
+# and its sign-off, then the six-tile top
+.PHONY: signoff-n6
+signoff-n6:
+	@rm -rf $(SIGNOFF_VERDICTS)
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	@$(SIGNOFF_STEP) tile_gds $(MAKE) --no-print-directory collide_tile-gds collide_tile-abstract
+	@$(SIGNOFF_STEP) tile_digests $(MAKE) --no-print-directory n6-tile-digests
+	@$(SIGNOFF_STEP) tile_signoff $(MAKE) --no-print-directory signoff-collide_tile
+	$(n6_signoff_steps)
+	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)

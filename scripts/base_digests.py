@@ -48,6 +48,7 @@ def main():
                         help="a layout under its name in the list")
     parser.add_argument("--spare-map", help="spare map whose DEF prefixes a written list must match")
     parser.add_argument("--key", default="base_digests")
+    parser.add_argument("--level", help="check only this level's layouts of the list")
     arguments = parser.parse_args()
 
     files = dict(item.split("=", 1) for item in arguments.file)
@@ -78,6 +79,11 @@ def main():
         return 0
 
     expected = read_list(arguments.list)
+    if arguments.level:
+        expected = {name: value for name, value in expected.items() if name.startswith(arguments.level + "/")}
+        if not expected:
+            print(f"check {arguments.key} miss {arguments.list} lists no layout of {arguments.level}")
+            return 1
     misses = []
     for name in sorted(set(expected) | set(digests)):
         if name not in digests:

@@ -160,6 +160,112 @@ proc tap_location {net} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Place the early driver of a tap on the port's net at the port, so that the
+# port's net stays short: midway to the gates, the port's own driver left the
+# first delay buffer there a transition of 102.6 ps at SS against the limit of
+# 94 ps. The repeater below then halves the long wire to the gates.
+set place_text "    \$early_driver setLocation \[expr \{(\$tap_x + \$gates_x) / 2\}\] \[expr \{(\$tap_y + \$gates_y) / 2\}\]\n"
+set place_at [string first $place_text $script]
+if {$place_at < 0 || [string first $place_text $script [expr {$place_at + 1}]] >= 0} {
+    error "$release_stage: the early driver's place was not found once"
+}
+set script [string cat [string range $script 0 [expr {$place_at - 1}]] \
+    "    place_early_driver \$early_driver \$tap \$tap_x \$tap_y \$gates_x \$gates_y\n" \
+    [string range $script [expr {$place_at + [string length $place_text]}] end]]
+proc place_early_driver {driver tap tap_x tap_y gates_x gates_y} {
+    if {[$tap getFirstOutput] ne "NULL"} {
+        $driver setLocation [expr {($tap_x + $gates_x) / 2}] [expr {($tap_y + $gates_y) / 2}]
+        return
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    $driver setLocation $tap_x [expr {max($tap_y, [$core yMin])}]
+}
+
+# Schedule the macros by wire rather than by delay buffers. A delay buffer
+# takes about 22 ps, so release 1.5's schedule leaves a group anywhere from
+# 36 to 58 ps ahead; at six tiles it left tiles 0 and 2's macros 41 ps ahead,
+# and hold into them missed by 3 ps at FF after global routing. Here each
+# group's climb driver moves along the strip, away from its branch, until the
+# macros lead their tile's registers by the target within 1.5 ps. A group
+# that leads by less than the target stays where it is.
+set schedule_start [string first "# Schedule each tile's macros ahead of its registers by the macros' hold" $script]
+set schedule_end [string first "# Keep repair off the trunk and the branches" $script]
+if {$schedule_start < 0 || $schedule_end < $schedule_start} {
+    error "$release_stage: the macros' schedule was not found"
+}
+set macro_schedule {
+set macro_advance 50
+set schedule_tolerance 1.5
+proc group_macros {driver} {
+    set group {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "wclk"} { lappend group [$load getInst] }
+        }
+    }
+    return $group
+}
+proc macro_lead {index group} {
+    expr {[mean [lindex [tile_arrivals] $index]] - [mean [macro_arrivals $group]]}
+}
+foreach entry $macro_groups {
+    lassign $entry index name driver
+    set group [group_macros $driver]
+    set climb [$db_block findInst clock_climb_$name]
+    set feed [[[$climb findITerm A] getNet] getFirstOutput]
+    set feed_x [lindex [[$feed getInst] getLocation] 0]
+    set start_x [lindex [$climb getLocation] 0]
+    set away [expr {$start_x >= $feed_x ? 1 : -1}]
+    set lead [macro_lead $index $group]
+    set moved 0
+    # Regula falsi between the last place ahead of the target and the last
+    # behind it, once both are known; before that, a step by the last slope
+    set ahead_moved 0
+    set ahead_lead $lead
+    set behind_moved ""
+    set slope [expr {0.3 / $dbu}]
+    set step 0
+    while {abs($lead - $macro_advance) > $schedule_tolerance && $lead > $macro_advance - $schedule_tolerance - 30 \
+            && [incr step] <= $balance_steps} {
+        if {$behind_moved eq ""} {
+            set guess [expr {$moved + ($lead - $macro_advance) / $slope}]
+        } else {
+            set guess [expr {$ahead_moved + ($ahead_lead - $macro_advance) * ($behind_moved - $ahead_moved) \
+                / double($ahead_lead - $behind_lead)}]
+        }
+        set guess [expr {min(max($guess, 0), 120.0 * $dbu)}]
+        $climb setPlacementStatus PLACED
+        $climb setLocation [expr {$start_x + $away * round($guess / $site_width) * $site_width}] \
+            [lindex [$climb getLocation] 1]
+        detailed_placement
+        $climb setPlacementStatus FIRM
+        estimate_parasitics -placement
+        set new_moved [expr {abs([lindex [$climb getLocation] 0] - $start_x)}]
+        set new_lead [macro_lead $index $group]
+        if {$new_moved == $moved} break
+        if {$behind_moved eq "" && $new_lead != $lead} {
+            set slope [expr {($lead - $new_lead) / double($new_moved - $moved)}]
+            if {$slope <= 0} { set slope [expr {0.3 / $dbu}] }
+        }
+        if {$new_lead > $macro_advance} {
+            set ahead_moved $new_moved
+            set ahead_lead $new_lead
+        } else {
+            set behind_moved $new_moved
+            set behind_lead $new_lead
+        }
+        set moved $new_moved
+        set lead $new_lead
+    }
+    puts [format "clock: tile %d, branch %s macros %.1f ps ahead of its registers, climb moved %.1f um" \
+        $index $name $lead [microns $moved]]
+}
+
+}
+set script [string cat [string range $script 0 [expr {$schedule_start - 1}]] $macro_schedule \
+    [string range $script $schedule_end end]]
+
 # Report the leaves again after repair, before the stage is saved
 set save_text "report_stage 4_cts\n"
 set save_at [string first $save_text $script]
