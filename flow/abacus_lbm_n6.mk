@@ -30,13 +30,15 @@ $(N6_SRC)/design.json: $(N6_DIR)/stamps/sources.hash $(N6_DESIGN)
 n6-sources: $(N6_SRC)/design.json
 
 # Top settings: release 1.5's constraints and stages, with the derivative's
-# clock stage and flat design
+# clock stage, routed ECO and flat design
 N6_VARS = abacus_lbm_DIR=$(N6_DIR) \
 	'abacus_lbm_RTL=$(addprefix $(N6_SRC)/,$(abacus_lbm_RTL))' \
 	abacus_lbm_FLAT_DIR=$(BUILD)/own_checks/n6_flat \
 	abacus_lbm_FLAT_DESIGN=flow/abacus_lbm_n6/flat_design.tcl \
 	abacus_lbm_SCRIPT_clock=flow/abacus_lbm_n6/clock.tcl \
 	abacus_lbm_STAGE_FILES_clock=flow/abacus_lbm/clock.tcl \
+	abacus_lbm_SCRIPT_eco=flow/abacus_lbm_n6/eco.tcl \
+	abacus_lbm_STAGE_FILES_eco=flow/abacus_lbm/eco.tcl \
 	TOP_TILE_COUNT=6 TOP_MACRO_COUNT=21
 
 N6_MAKE = @echo "make $(1) with the six-tile settings"; $(MAKE) --no-print-directory $(N6_VARS) $(1)

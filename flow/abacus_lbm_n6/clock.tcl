@@ -194,7 +194,7 @@ if {$schedule_start < 0 || $schedule_end < $schedule_start} {
     error "$release_stage: the macros' schedule was not found"
 }
 set macro_schedule {
-set macro_advance 50
+set macro_advance 55
 set schedule_tolerance 1.5
 proc group_macros {driver} {
     set group {}
