@@ -30,7 +30,7 @@ $(N6_SRC)/design.json: $(N6_DIR)/stamps/sources.hash $(N6_DESIGN)
 n6-sources: $(N6_SRC)/design.json
 
 # Top settings: release 1.5's constraints and stages, with the derivative's
-# clock stage, routed ECO and flat design
+# placement (its scan stitch), clock stage, routed ECO and flat design
 N6_VARS = abacus_lbm_DIR=$(N6_DIR) \
 	'abacus_lbm_RTL=$(addprefix $(N6_SRC)/,$(abacus_lbm_RTL))' \
 	abacus_lbm_FLAT_DIR=$(BUILD)/own_checks/n6_flat \
@@ -39,6 +39,8 @@ N6_VARS = abacus_lbm_DIR=$(N6_DIR) \
 	abacus_lbm_STAGE_FILES_clock=flow/abacus_lbm/clock.tcl \
 	abacus_lbm_SCRIPT_eco=flow/abacus_lbm_n6/eco.tcl \
 	abacus_lbm_STAGE_FILES_eco=flow/abacus_lbm/eco.tcl \
+	abacus_lbm_SCRIPT_place=flow/abacus_lbm_n6/place.tcl \
+	abacus_lbm_STAGE_FILES_place=flow/abacus_lbm/place.tcl \
 	TOP_TILE_COUNT=6 TOP_MACRO_COUNT=21
 
 N6_MAKE = @echo "make $(1) with the six-tile settings"; $(MAKE) --no-print-directory $(N6_VARS) $(1)
@@ -76,7 +78,7 @@ doc/images/abacus_lbm_n6_placed.png: $(N6_DIR)/3_place.def flow/abacus_lbm/image
 
 doc/images/abacus_lbm_n6_routed.png: $(N6_DIR)/6_final.def flow/abacus_lbm/routed_image.tcl
 	@mkdir -p $(@D) $(N6_DIR)/logs
-	$(abacus_lbm_ENV) FLOW_BUILD=$(N6_DIR) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1600 \
+	$(abacus_lbm_ENV) FLOW_BUILD=$(N6_DIR) FLOW_DEF=$< FLOW_IMAGE=$@ IMAGE_WIDTH=1200 \
 	$(VIEWER_WINDOW) flow/abacus_lbm/routed_image.tcl > $(N6_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(N6_DIR)/logs/routed_image.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
@@ -136,6 +138,7 @@ define n6_signoff_steps
 	@$(SIGNOFF_STEP) n6_top_gds $(MAKE) --no-print-directory abacus_lbm_n6-gds abacus_lbm_n6-report signoff/abacus_lbm_n6_power.toml
 	@$(SIGNOFF_STEP) n6_top_signoff $(MAKE) --no-print-directory signoff-abacus_lbm_n6
 	@$(SIGNOFF_STEP) n6_probe $(MAKE) --no-print-directory n6-probe
+	@$(SIGNOFF_STEP) n6_tile_reuse $(MAKE) --no-print-directory n6-tile-reuse
 	$(call n6_own_check_steps,$(SIGNOFF_STEP))
 endef
 

@@ -186,15 +186,19 @@ proc place_early_driver {driver tap tap_x tap_y gates_x gates_y} {
 # 36 to 58 ps ahead; at six tiles it left tiles 0 and 2's macros 41 ps ahead,
 # and hold into them missed by 3 ps at FF after global routing. Here each
 # group's climb driver moves along the strip, away from its branch, until the
-# macros lead their tile's registers by the target within 1.5 ps. A group
-# that leads by less than the target stays where it is.
+# macros lead their tile's registers by 57 ps at SS or the least hold slack
+# into them comes down to 6 ps, whichever comes first. The nets from a tile
+# to its macros are under dont_touch, so repair never pads them, and wire
+# delay shrinks less at FF than the tiles' cells: at 55 ps alone, tile 1's
+# macros kept 3.5 ps of hold here and missed by 0.45 ps at sign-off.
 set schedule_start [string first "# Schedule each tile's macros ahead of its registers by the macros' hold" $script]
 set schedule_end [string first "# Keep repair off the trunk and the branches" $script]
 if {$schedule_start < 0 || $schedule_end < $schedule_start} {
     error "$release_stage: the macros' schedule was not found"
 }
 set macro_schedule {
-set macro_advance 55
+set macro_advance 57
+set macro_hold_margin 6.0
 set schedule_tolerance 1.5
 proc group_macros {driver} {
     set group {}
@@ -209,6 +213,26 @@ proc group_macros {driver} {
 proc macro_lead {index group} {
     expr {[mean [lindex [tile_arrivals] $index]] - [mean [macro_arrivals $group]]}
 }
+# Least hold slack into the group's macros, over both corners and modes, on
+# the nets that repair may not pad
+proc macro_hold {group} {
+    set least 1e9
+    foreach macro $group {
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {rclk wclk}} continue
+            if {![[$iterm getNet] isDoNotTouch]} continue
+            set slack [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] slack_min]
+            if {$slack < $least} { set least $slack }
+        }
+    }
+    return $least
+}
+# The schedule's measure: how far the group may still be delayed, the lesser
+# of its lead over the target and its hold slack over the margin
+proc schedule_gap {index group} {
+    expr {min([macro_lead $index $group] - $::macro_advance, [macro_hold $group] - $::macro_hold_margin)}
+}
 foreach entry $macro_groups {
     lassign $entry index name driver
     set group [group_macros $driver]
@@ -217,22 +241,20 @@ foreach entry $macro_groups {
     set feed_x [lindex [[$feed getInst] getLocation] 0]
     set start_x [lindex [$climb getLocation] 0]
     set away [expr {$start_x >= $feed_x ? 1 : -1}]
-    set lead [macro_lead $index $group]
+    set gap [schedule_gap $index $group]
     set moved 0
-    # Regula falsi between the last place ahead of the target and the last
-    # behind it, once both are known; before that, a step by the last slope
+    # Regula falsi between the last place short of the target and the last
+    # past it, once both are known; before that, a step by the last slope
     set ahead_moved 0
-    set ahead_lead $lead
+    set ahead_gap $gap
     set behind_moved ""
     set slope [expr {0.3 / $dbu}]
     set step 0
-    while {abs($lead - $macro_advance) > $schedule_tolerance && $lead > $macro_advance - $schedule_tolerance - 30 \
-            && [incr step] <= $balance_steps} {
+    while {($moved == 0 ? $gap : abs($gap)) > $schedule_tolerance && [incr step] <= $balance_steps} {
         if {$behind_moved eq ""} {
-            set guess [expr {$moved + ($lead - $macro_advance) / $slope}]
+            set guess [expr {$moved + $gap / $slope}]
         } else {
-            set guess [expr {$ahead_moved + ($ahead_lead - $macro_advance) * ($behind_moved - $ahead_moved) \
-                / double($ahead_lead - $behind_lead)}]
+            set guess [expr {$ahead_moved + $ahead_gap * ($behind_moved - $ahead_moved) / double($ahead_gap - $behind_gap)}]
         }
         set guess [expr {min(max($guess, 0), 120.0 * $dbu)}]
         $climb setPlacementStatus PLACED
@@ -242,24 +264,36 @@ foreach entry $macro_groups {
         $climb setPlacementStatus FIRM
         estimate_parasitics -placement
         set new_moved [expr {abs([lindex [$climb getLocation] 0] - $start_x)}]
-        set new_lead [macro_lead $index $group]
+        set new_gap [schedule_gap $index $group]
+        puts [format "clock: tile %d, branch %s climb %.1f um off, %.1f ps to go" $index $name [microns $new_moved] $new_gap]
         if {$new_moved == $moved} break
-        if {$behind_moved eq "" && $new_lead != $lead} {
-            set slope [expr {($lead - $new_lead) / double($new_moved - $moved)}]
+        if {$behind_moved eq "" && $new_gap != $gap} {
+            set slope [expr {($gap - $new_gap) / double($new_moved - $moved)}]
             if {$slope <= 0} { set slope [expr {0.3 / $dbu}] }
         }
-        if {$new_lead > $macro_advance} {
+        if {$new_gap > 0} {
             set ahead_moved $new_moved
-            set ahead_lead $new_lead
+            set ahead_gap $new_gap
         } else {
             set behind_moved $new_moved
-            set behind_lead $new_lead
+            set behind_gap $new_gap
         }
         set moved $new_moved
-        set lead $new_lead
+        set gap $new_gap
     }
-    puts [format "clock: tile %d, branch %s macros %.1f ps ahead of its registers, climb moved %.1f um" \
-        $index $name $lead [microns $moved]]
+    # A place past the target is taken back to the last one short of it
+    if {$gap < -$schedule_tolerance} {
+        $climb setPlacementStatus PLACED
+        $climb setLocation [expr {$start_x + $away * $ahead_moved}] [lindex [$climb getLocation] 1]
+        detailed_placement
+        $climb setPlacementStatus FIRM
+        estimate_parasitics -placement
+        set moved [expr {abs([lindex [$climb getLocation] 0] - $start_x)}]
+    }
+    set lead [macro_lead $index $group]
+    set hold [macro_hold $group]
+    puts [format "clock: tile %d, branch %s macros %.1f ps ahead of its registers, hold %.1f ps, climb moved %.1f um" \
+        $index $name $lead $hold [microns $moved]]
 }
 
 }
