@@ -247,3 +247,5 @@ include flow/cells.mk
 -include flow/fast_checks.mk
 -include flow/fast_handoff.mk
 -include flow/abacus_lbm_n6.mk
+-include flow/abacus_lbm_n6_handoff.mk
+-include flow/abacus_lbm_n6_checks.mk

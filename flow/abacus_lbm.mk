@@ -204,6 +204,8 @@ abacus_lbm_FLAT_SDC ?= $(abacus_lbm_SDC)
 # The flat design that both scripts source; a derivative names its own
 abacus_lbm_FLAT_DESIGN ?= flow/abacus_lbm/flat_design.tcl
 abacus_lbm_SKEW_LIMIT ?= 100
+# Spread of the tiles' clock pins; empty leaves it unchecked
+abacus_lbm_LEAF_LIMIT ?=
 abacus_lbm_FLAT_TIMEOUT ?= 1800
 abacus_lbm_FLAT_ENV = $(abacus_lbm_ENV) TOP_NETLIST=$(abacus_lbm_FLAT_TOP_NETLIST) TOP_SPEF=$(abacus_lbm_FLAT_TOP_SPEF) \
 	TILE_NETLIST=$(abacus_lbm_FLAT_TILE_NETLIST) TILE_SPEF=$(abacus_lbm_FLAT_TILE_SPEF) FLAT_SDC=$(abacus_lbm_FLAT_SDC) \
@@ -245,6 +247,6 @@ abacus_lbm-routed-image: doc/images/abacus_lbm_routed.png
 abacus_lbm-flat: | $(foreach corner,SS TT FF,$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
 	$(call abacus_lbm_flat_sessions,flat_timing)
 abacus_lbm-skew: | $(foreach corner,SS TT FF,$(call kit_liberty,$(corner),$(abacus_lbm_VTS)))
-	$(call abacus_lbm_flat_sessions,clock_skew,SKEW_LIMIT=$(abacus_lbm_SKEW_LIMIT))
+	$(call abacus_lbm_flat_sessions,clock_skew,SKEW_LIMIT=$(abacus_lbm_SKEW_LIMIT) LEAF_LIMIT=$(abacus_lbm_LEAF_LIMIT))
 abacus_lbm-check: $(abacus_lbm_DIR)/reports/check_top_floorplan.log
 abacus_lbm-image: doc/images/abacus_lbm_placed.png

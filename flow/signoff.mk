@@ -33,7 +33,9 @@ join_comma = $(subst $(own_space),$(own_comma),$(strip $(1)))
 # none after it; the summary fails if any step failed. Release 1.5 rebuilds
 # release 1.4's layouts, holds them to their committed digests, makes the
 # metal-only change on the top, and signs off the tile and the changed top.
-# Release 1.6 then builds and signs off the 1.2 GHz grade (flow/fast_grade.mk).
+# Release 1.6 then builds and signs off the 1.2 GHz grade (flow/fast_grade.mk),
+# and release 1.7 the six-tile derivative on the same tile and its sign-off
+# (flow/abacus_lbm_n6.mk).
 METAL_TOP_FILES = TOP_FINAL_NETLIST=$(BUILD)/abacus_lbm_metal/6_final.v TOP_FINAL_DEF=$(BUILD)/abacus_lbm_metal/6_final.def \
 	TOP_FINAL_SPEF=$(BUILD)/abacus_lbm_metal/6_final.spef abacus_lbm_FLAT_TOP_NETLIST=$(BUILD)/abacus_lbm_metal/6_final.v \
 	abacus_lbm_FLAT_TOP_SPEF=$(BUILD)/abacus_lbm_metal/6_final.spef
@@ -63,6 +65,7 @@ signoff:
 	@$(SIGNOFF_STEP) probe $(MAKE) --no-print-directory metal-probe
 	@$(SIGNOFF_STEP) top_views $(MAKE) --no-print-directory $(foreach corner,ss tt ff,$(HANDOFF)/abacus_lbm/abacus_lbm_$(corner).lib) top-ahb-views
 	$(fast_signoff_steps)
+	$(n6_signoff_steps)
 	@bash scripts/signoff_step.sh --summary $(SIGNOFF_VERDICTS)
 
 # Workload power of both sign-off runs, by level and by cell class

@@ -194,6 +194,8 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=0.28)
     parser.add_argument("--tile-utilization", type=float, default=0.58)
     parser.add_argument("--top-utilization", type=float, default=0.52)
+    parser.add_argument("--top-utilization-key", default="top_utilization",
+                        help="key of the top's utilization in its verdict line")
     parser.add_argument("--channel-limit", type=float, default=10.0)
     parser.add_argument("--latency-limit", type=int, default=11)
     arguments = parser.parse_args()
@@ -273,14 +275,14 @@ def main():
         verdict("channels", bool(gaps) and min(gaps) > 0 and max(gaps) <= arguments.channel_limit,
                 f"{len(gaps)} channels of {min(gaps):.3f} to {max(gaps):.3f} um between {detail['tiles']} tiles, "
                 f"at most {arguments.channel_limit:g} um")
-        verdict("top_utilization", share >= arguments.top_utilization,
+        verdict(arguments.top_utilization_key, share >= arguments.top_utilization,
                 f"{100 * share:.1f}% final without spares ({100 * detail['with_spares']:.1f}% with "
                 f"{detail['spares']} spare cells), {cell_area:.0f} um2 of the top's {detail['cells']} cells in "
                 f"{free:.0f} um2 of free area, at least {100 * arguments.top_utilization:.0f}%")
     except (TargetError, OSError, KeyError, ValueError) as error:
         if not any(key == "channels" for key, _, _ in results):
             failed("channels", error)
-        failed("top_utilization", error)
+        failed(arguments.top_utilization_key, error)
 
     # Count registers from result_bus_in to result_bus_out
     print("Bus latency", flush=True)

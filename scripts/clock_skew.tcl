@@ -66,4 +66,43 @@ puts [format "clock skew: latest %.1f ps at %s" $latest $latest_pin]
 set verdict [expr {$skew <= $limit ? "pass" : "miss"}]
 puts [format "check clock_skew_%s %s %.1f ps over %d core_clk clock pins at %s, at most %.1f ps" \
     $corner $verdict $skew [llength $all] $corner $limit]
-exit [expr {$verdict ne "pass"}]
+
+# Tile leaves, only when a limit is given
+# A hierarchical pin reads its driver's arrival, without the top's wire to the
+# pin, so each tile's core_clk is read at the cells that it clocks inside the tile.
+set leaf_verdict pass
+if {[info exists ::env(LEAF_LIMIT)] && $::env(LEAF_LIMIT) ne ""} {
+    set leaf_limit $::env(LEAF_LIMIT)
+    set leaves {}
+    set unread {}
+    foreach tile $tiles {
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/core_clk]] {
+            if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || abs($arrival) > 1e6} continue
+            lappend loads [list $arrival [get_full_name $pin]]
+        }
+        if {![llength $loads]} {
+            lappend unread [tile_label $tile]
+            continue
+        }
+        lassign [lindex [lsort -real -index 0 $loads] end] arrival pin
+        puts [format "clock skew: leaf of %-7s %6.1f ps at %s" [tile_label $tile] $arrival $pin]
+        lappend leaves [list $arrival [tile_label $tile]]
+    }
+    if {[llength $unread]} {
+        set leaf_verdict miss
+        puts "check tile_leaves_$corner miss no clock arrival behind the core_clk pin of [join $unread {, }]"
+    } else {
+        set leaves [lsort -real -index 0 $leaves]
+        lassign [lindex $leaves 0] earliest earliest_tile
+        lassign [lindex $leaves end] latest latest_tile
+        set spread [expr {$latest - $earliest}]
+        puts [format "clock skew: leaves earliest %.1f ps at %s, latest %.1f ps at %s" $earliest $earliest_tile $latest $latest_tile]
+        set leaf_verdict [expr {$spread <= $leaf_limit ? "pass" : "miss"}]
+        puts [format "check tile_leaves_%s %s %.1f ps over %d tile clock pins at %s, at most %.1f ps" \
+            $corner $leaf_verdict $spread [llength $leaves] $corner $leaf_limit]
+    }
+}
+exit [expr {$verdict ne "pass" || $leaf_verdict ne "pass"}]

@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+import view_checksums
+
 
 class ViewError(Exception):
     pass
@@ -128,6 +130,15 @@ def sdc_period(path, clock):
     raise ViewError(f"no create_clock of {clock} with a period")
 
 
+# Instances of each block that a netlist places, the kit's cells left out
+def block_counts(path):
+    counts = {}
+    for master in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", open(path).read(), re.M):
+        if master != "module" and not re.search(r"_ASAP7_75t_\w+$", master):
+            counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
 def check_feed_points(path):
     counts = {}
     for line in open(path):
@@ -245,9 +256,27 @@ def main():
     parser.add_argument("--grade", help="speed grade that the views are built for")
     parser.add_argument("--period", type=float, help="clock period of the grade in ps, held against each level's constraints")
     parser.add_argument("--clock", default="core_clk", help="clock that the grade's period applies to")
+    parser.add_argument("--cascade-depth", type=int,
+                        help="tiles in the cascade, held against the first level's instances in the last level's netlist")
+    parser.add_argument("--tile-release", help="release whose tile the top places")
+    parser.add_argument("--tile-layout", help="release whose layout that tile is")
+    parser.add_argument("--tile-list", help="content checksums that the tile's views must match")
+    parser.add_argument("--tile-view", action="append", default=[], metavar="NAME=PATH",
+                        help="a view of the tile that the top places, listed with its content checksum")
     arguments = parser.parse_args()
     if (arguments.grade is None) != (arguments.period is None):
         parser.error("--grade and --period go together")
+    if (arguments.tile_release is None) != (not arguments.tile_view):
+        parser.error("--tile-release and --tile-view go together")
+    if arguments.cascade_depth is not None and len(arguments.levels) < 2:
+        parser.error("--cascade-depth needs the tile's level and the top's")
+    # A later --tile-view of a name replaces the earlier one
+    tile_views = {}
+    for item in arguments.tile_view:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            parser.error(f"--tile-view {item}: expected NAME=PATH")
+        tile_views[name] = path
 
     # Views that every level must hand off
     expected = []
@@ -313,6 +342,44 @@ def main():
             if period != arguments.period:
                 misses.append(f"period of {level}: {arguments.clock} at {period:g} ps in {level}_func.sdc, "
                               f"grade {arguments.grade} at {arguments.period:g} ps")
+
+    # The top must place as many tiles as the cascade is deep
+    blocks = {}
+    if arguments.cascade_depth is not None:
+        tile, top = arguments.levels[0], arguments.levels[-1]
+        try:
+            blocks = block_counts(os.path.join(arguments.handoff, top, f"{top}.v"))
+        except OSError as error:
+            misses.append(f"cascade depth: {error}")
+        else:
+            print(f"  {top}.v places " + ", ".join(f"{count} {name}" for name, count in sorted(blocks.items())), flush=True)
+            if blocks.get(tile, 0) != arguments.cascade_depth:
+                misses.append(f"cascade depth {arguments.cascade_depth}: {top}.v places {blocks.get(tile, 0)} {tile}")
+
+    # The tile's views, by content checksum, against the release's list
+    tile_sums = {}
+    if tile_views:
+        expected_sums = {}
+        if arguments.tile_list:
+            try:
+                expected_sums = view_checksums.read_list(arguments.tile_list)
+            except (view_checksums.ViewError, OSError) as error:
+                misses.append(f"tile views: {error}")
+        for name, path in tile_views.items():
+            try:
+                tile_sums[name] = view_checksums.checksum(path)
+            except (view_checksums.ViewError, OSError) as error:
+                misses.append(f"tile view {name}: {error}")
+                continue
+            print(f"  tile {name:27} {tile_sums[name][:16]}  {path}", flush=True)
+            if expected_sums and name not in expected_sums:
+                misses.append(f"tile view {name}: not in {arguments.tile_list}")
+            elif expected_sums and tile_sums[name] != expected_sums[name]:
+                misses.append(f"tile view {name}: {path} differs from {arguments.tile_list}, "
+                              f"{tile_sums[name][:16]} against {expected_sums[name][:16]}")
+        for name in expected_sums:
+            if name not in tile_views:
+                misses.append(f"tile view {name}: listed in {arguments.tile_list} but not given")
 
     # Nothing else may stand in the level folders
     listed = {entry[3] for entry in expected}
@@ -386,6 +453,27 @@ def main():
                   f"name = {toml_value(arguments.grade)}",
                   f"clock = {toml_value(arguments.clock)}",
                   f"period_ps = {arguments.period:g}", ""]
+    if arguments.cascade_depth is not None:
+        lines += ["[design]",
+                  f"top = {toml_value(arguments.levels[-1])}",
+                  f"cascade_depth = {arguments.cascade_depth}", "",
+                  "[design.blocks]"]
+        lines += [f"{name} = {count}" for name, count in sorted(blocks.items())]
+        lines.append("")
+    if tile_views:
+        lines += ["[tile]",
+                  f"level = {toml_value(arguments.levels[0])}",
+                  f"release = {toml_value(arguments.tile_release)}"]
+        if arguments.tile_layout is not None:
+            lines.append(f"layout_release = {toml_value(arguments.tile_layout)}")
+        if arguments.tile_list is not None:
+            lines.append(f"list = {toml_value(arguments.tile_list)}")
+        lines.append("")
+        for name, path in tile_views.items():
+            lines += ["[[tile.view]]",
+                      f"name = {toml_value(name)}",
+                      f"path = {toml_value(os.path.abspath(path))}",
+                      f"content_sha256 = {toml_value(tile_sums[name])}", ""]
     for level in arguments.levels:
         lines.append(f"[run.{level}]")
         lines += [f"{key} = {toml_value(value)}" for key, value in runs[level].items()]
@@ -412,8 +500,12 @@ def main():
         handle.write("\n".join(lines))
     os.replace(output + ".partial", output)
     print(f"Wrote {output}")
-    grade = f", grade {arguments.grade} at {arguments.period:g} ps" if arguments.grade is not None else ""
-    print(f"check handoff_views pass {len(entries)} views of {len(arguments.levels)} levels, commit {describe}{grade}")
+    notes = f", grade {arguments.grade} at {arguments.period:g} ps" if arguments.grade is not None else ""
+    if arguments.cascade_depth is not None:
+        notes += f", cascade depth {arguments.cascade_depth}"
+    if tile_views:
+        notes += f", release {arguments.tile_release}'s tile in {len(tile_views)} views"
+    print(f"check handoff_views pass {len(entries)} views of {len(arguments.levels)} levels, commit {describe}{notes}")
     return 0
 
 
