@@ -292,8 +292,9 @@ foreach entry $macro_groups {
     }
     set lead [macro_lead $index $group]
     set hold [macro_hold $group]
-    puts [format "clock: tile %d, branch %s macros %.1f ps ahead of its registers, hold %.1f ps, climb moved %.1f um" \
-        $index $name $lead $hold [microns $moved]]
+    set hold_text [expr {$hold < 1e6 ? [format "least hold %.1f ps" $hold] : "no net that repair may not pad"}]
+    puts [format "clock: tile %d, branch %s macros %.1f ps ahead of its registers, %s, climb moved %.1f um" \
+        $index $name $lead $hold_text [microns $moved]]
 }
 
 }
