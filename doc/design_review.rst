@@ -709,3 +709,56 @@ Each row names the check that covers the finding.
        read stream's registers at 22 ps ahead of the mean
      - The fast top sign-off's port skew
      - Met: lead 21.8 ps at the clock stage, port skew 21.3 ps at sign-off
+
+Review of the six-tile derivative
+---------------------------------
+
+Release 1.7 builds ``abacus_lbm`` at N = 6 on release 1.5's tile
+(``runs/abacus_lbm_n6.rst``). Each row names the check that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 30 30 13
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - The top's clock stage cannot build a six-tile trunk: it halves over
+       exactly eight tile pins, and a plain three-leaf branch leaves the outer
+       leaves 71.7 um longer, about 10 ps at SS
+     - ``flow/abacus_lbm_n6/clock.tcl``: root at the channel between tiles 2
+       and 3, a branch under tiles 1 and 4, the middle leaf matched by a
+       detour of its buffer along the strip, the six leaf arrivals reported at
+       SS and FF; the macros on branches of their own
+     - The clock stage's report; ``make n6-own-checks`` (the six tiles' clock
+       pins within 5 ps and the skew through the hierarchy at SS and FF, flat
+       hold between every tile pair at FF), with ``make n6-check-faults``
+     - Met: leaves within 1.3 ps (SS) and 1.7 ps (FF) at the tree stage, 1.9
+       and 2.1 ps on the final layout; skew 99.3 ps (SS) and 58.9 ps (FF);
+       every tile pair meets hold at FF
+   * - N2
+     - The flat timing, skew and floorplan checks refuse six tiles
+     - ``flow/abacus_lbm_n6/flat_design.tcl`` runs the locked flat design at
+       six tiles; ``scripts/flat_timing.tcl`` and ``scripts/clock_skew.tcl``
+       take its path from ``FLAT_DESIGN``, and
+       ``scripts/check_top_floorplan.tcl`` its counts from
+       ``TOP_TILE_COUNT`` and ``TOP_MACRO_COUNT``, with release 1.5's as
+       defaults
+     - The derivative's flat timing, skew and floorplan steps in ``make
+       signoff``, release 1.5's same steps unchanged; each changed check seen
+       to fail at six tiles in ``make n6-check-faults``
+     - Met: all three pass at six tiles; release 1.5's skew logs came out byte
+       for byte as before; 12 of 12 faults caught
+   * - N3
+     - The six-tile engine alone cannot pass its levels check from a clean
+       checkout, since no tile sign-off would have judged the tile's GDS
+     - ``make signoff-n6`` rebuilds release 1.4's tile, checks it against the
+       base digests (``make n6-tile-digests``) and signs it off before the
+       six-tile top; ``make signoff`` signs the tile off once for every top
+     - ``make signoff-n6``; the release run's levels check
+     - Met in the release run (``runs/release.rst``); ``make signoff-n6`` from
+       a clean checkout was not run on its own

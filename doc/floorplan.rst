@@ -294,6 +294,60 @@ and ties carry dont_touch. The clock gates and flops do not, because the tree
 builder must reach their clock pins, and every stage that saves a database
 puts back the master of any that a repair has resized.
 
+Six-tile derivative
+-------------------
+
+The six-tile top of release 1.7 is built through the same floorplan stage,
+which takes every size from the tile's abstract and the netlist. The stack of
+strip, tiles, rows under the band and macro band does not depend on N, so
+only the width changes.
+
+=======================  =====================  ====================================================
+Part                     Six tiles              Why
+=======================  =====================  ====================================================
+Width                    463.968 um             17.280 + 6 x 69.66 + 5 x 2.052 + 18.468 um, release
+                                                1.5's margins
+Height                   110.430 um             release 1.5's stack
+Die                      51,236 um2             against 67,074 um2 at eight tiles
+Macros                   21                     three over each tile, the writer's three with tile 5's
+Free area                12,771 um2             7,560 um2 of it in the band beside the macros
+Mesh                     release 1.5's straps   1.2 um at 5.4 um a rail on M8 and M9, 540 feed points
+                                                a rail, generated from the outline
+Spare clusters           21                     release 1.4's rule over the new outline
+=======================  =====================  ====================================================
+
+The pins follow release 1.5's rules: the stream pins at the two ends of the
+south edge, AHB-Lite west of the centre, ``core_clk`` at the centre, and the
+bus at tile 0's and tile 5's bus pin heights on the west and east edges. The
+writer's entry path, release 1.5's worst, now comes from tile 5.
+
+The area goal of 42,400 um2 and the 52% utilization are missed for release
+1.5's reason. The row of six tiles with its channels (428.2 um) times the
+stack (110.4 um) is 47,300 um2 before either margin, and the top's cells
+(2,523 um2) fill a fifth of the free area (20.0%), which the band alone would
+hold at 52% with room to spare. Both are listed in ``signoff/pending``.
+
+With six tiles ``core_clk``'s centre falls on the channel between tiles 2 and
+3, and three leaves a side cannot be balanced by halving. The derivative's
+clock stage (``flow/abacus_lbm_n6/clock.tcl``) puts the root in the strip at
+that channel, a repeater halfway to each side, and a branch buffer under tile
+1 and under tile 4, each driving the leaves of its three tiles. The outer
+leaves' wires are a tile pitch (71.7 um) longer than the middle one's, about
+10 ps at SS, so the middle leaf's buffer stands off its pin along the strip,
+towards the root, and its wire runs out to the buffer and back. The stage moves
+the buffer until the middle tile's clock pin sees the mean of the outer two.
+The six leaves then agree within 1.3 ps at SS and 1.7 ps at FF at the tree
+stage, and within 1.9 and 2.1 ps on the final layout.
+
+Each side's macros have a branch of their own, driven by the root beside the
+tiles' branch, since the writer's extra climb on the east branch made tile 5's
+leaf 4.4 ps later than tile 3's. Each group of macros is scheduled by moving
+its climb driver along the strip, away from its branch, until the macros lead
+their tile's registers by 57 ps at SS or the least hold slack into them comes
+down to 6 ps, whichever comes first. The nets from a tile's pins to its macros
+are under dont_touch, so repair never pads them, and the macros end 60 to 63
+ps ahead, against release 1.5's 44.5 ps (``runs/abacus_lbm_n6.rst``).
+
 Checks
 ------
 

@@ -195,6 +195,41 @@ differ from release 1.5's even where the abstract is the same. The figures of
 this table come from the grade's sign-off runs recorded in
 ``runs/release.rst``.
 
+The six-tile derivative
+-----------------------
+
+Release 1.7 adds ``abacus_lbm`` at a cascade depth of 6, on release 1.5's
+tile. The cell keeps the name ``abacus_lbm`` and release 1.5's ports, clocks,
+modes and budgets, so a chip takes one variant, never both. ``make handoff``
+builds its views into ``build/handoff_n6/``, and its manifest names the
+cascade depth, the period and the tile's release, with the tile views'
+checksums, which equal release 1.5's.
+
+=========================  ===============================  ===============================
+Item                       Release 1.5                      Six-tile derivative
+=========================  ===============================  ===============================
+Outline                    607.392 x 110.430 um             463.968 x 110.430 um
+Tiles and macros           8 and 27                         6 and 21
+South-edge pins            release 1.5's places             the same rules over the shorter
+                                                            edge: streams at the two ends,
+                                                            AHB-Lite west of the centre,
+                                                            ``core_clk`` at the centre, so
+                                                            their x positions differ
+East-edge bus pins         at tile 7's bus pin heights      at tile 5's, the same heights
+Feed points                ``abacus_lbm_feed_points.toml``  the derivative's own, 540 a rail,
+                                                            from its outline
+Bus latency                8 cycles                         6 cycles
+Throughput                 6.997 site-updates a cycle       5.438 site-updates a cycle
+Workload power             317.8 mW                         see ``runs/release.rst``
+``DEPTH``                  0x18                             0x16
+=========================  ===============================  ===============================
+
+The workload power of both is the sign-off's figure, which counts the top's
+cells, the macros' Liberty power with 1.5 mW a macro, and no power inside the
+tiles, whose timing views carry none. Use the derivative's own timing views:
+its top is synthesized and laid out again, so its netlist, parasitics and arcs
+differ from release 1.5's.
+
 Outline and pins
 ----------------
 

@@ -79,7 +79,7 @@ Offsets above 0x28 are unmapped. STATUS[4] DONE and PROGRESS exist since
 release 1.3. In release 1.2 and earlier, offset 0x28 is unmapped and a read of
 it gets the ERROR response. DEPTH[7:4] REVISION exists since release 1.5 and
 reads 0 in earlier releases, so DEPTH reads 0x18 in release 1.5 and 0x08 in
-release 1.4 at N = 8.
+release 1.4 at N = 8. The six-tile derivative of release 1.7 reads 0x16.
 
 Status fields
 ~~~~~~~~~~~~~

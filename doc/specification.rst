@@ -602,3 +602,41 @@ The top's bench runs the core clock at 830 ps, 3 ps faster than the signed-off
 period. At 833 ps three core cycles come within 1 ps of one fabric cycle
 (2,500 ps), and the bench's search for a fabric phase would wait up to 833
 fabric cycles a call. The tile's bench runs at 833 ps.
+
+Six-tile derivative
+-------------------
+
+Release 1.7 adds a smaller engine, ``abacus_lbm`` at a cascade depth of 6, the
+smallest that this specification accepts. It carries release 1.5's function,
+clocks, modes, budgets and ports at 943 ps, and places six of release 1.5's
+tiles, unchanged, under 21 row-buffer macros. The cell keeps the name
+``abacus_lbm``, so a chip takes one variant or the other, never both.
+
+Its sources are the locked RTL with release 1.5's patches and
+``eco/n6/rtl.patch``, which changes only the default of ``CASCADE_DEPTH`` from 8
+to 6. The tile has no parameter that depends on N, so its netlist, layout and
+views are release 1.5's, compared by checksum. The row-buffer band and the
+writer scale with N, and the feeder, configuration and run control do not.
+
+=================================  ==============  ======================  ==========================================
+Item                               Release 1.5     Six-tile derivative     Derivation
+=================================  ==============  ======================  ==========================================
+Cascade depth N                    8               6                       ``CASCADE_DEPTH``
+``DEPTH`` register                 0x18            0x16                    REVISION 1 in bits 7 to 4, N in 3 to 0
+Columns kept a tile                112 of 128      116 of 128              128 - 2N
+Site-updates a cycle               7.0 (6.997)     5.4375 (5.438)          N(128 - 2N)/128, measured in brackets
+Site-updates a second              7.4 billion     5.8 billion             at 1.06 GHz
+Result-bus latency                 8 cycles        6 cycles                one register a tile, at most 11
+Row-buffer macros                  27              21                      three a tile, three for the writer
+Outline                            607.392 x       463.968 x               17.280 + N x 69.66 + (N - 1) x 2.052
+                                   110.430 um      110.430 um              + 18.468 um wide
+Die area goal                      54,300 um2      42,400 um2              tiles, macros with halos and the top's
+                                                                           2,808 um2 of cells over 0.52
+Energy per site-update             42.85 pJ        at most 45.0 pJ         release 1.5's bound
+=================================  ==============  ======================  ==========================================
+
+The throughput bound is 98% of N(128 - 2N)/128, 5.33 site-updates a cycle at
+N = 6. The timing, clock, power, scan, spare and layer budgets are release
+1.5's (``signoff/abacus_lbm_n6.limits.toml``). The six tiles' clock pins must
+agree within 5 ps at SS and at FF, since the tile's port budgets leave no more
+than that to the skew between neighbours.
