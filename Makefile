@@ -233,6 +233,9 @@ help:
 	@echo "make collide_tile_fast-<stage> | abacus_lbm_fast-<stage>   the 1.2 GHz grade's levels, stages as above"
 	@echo "make signoff-fast | fast-own-checks | fast-slack-survey     the grade's sign-off, own checks and slack survey"
 	@echo "make handoff-fast | handoff-fast-check | handoff-fast-faults  the grade's hand-off views and their readback"
+	@echo "make abacus_lbm_n6-<stage> | signoff-n6      the six-tile derivative's top, stages as above, and its sign-off alone"
+	@echo "make n6-own-checks | n6-check-faults | n6-probe                the derivative's own checks, their faults, the probe"
+	@echo "make handoff-n6 | handoff-n6-check | handoff-n6-faults | n6-tile-reuse  its hand-off views, readback, tile reuse"
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/view_checks.mk

@@ -220,13 +220,16 @@ Feed points                ``abacus_lbm_feed_points.toml``  the derivative's own
                                                             from its outline
 Bus latency                8 cycles                         6 cycles
 Throughput                 6.997 site-updates a cycle       5.438 site-updates a cycle
-Workload power             317.8 mW                         see ``runs/release.rst``
+Workload power             317.8 mW                         246.1 mW
 ``DEPTH``                  0x18                             0x16
 =========================  ===============================  ===============================
 
 The workload power of both is the sign-off's figure, which counts the top's
-cells, the macros' Liberty power with 1.5 mW a macro, and no power inside the
-tiles, whose timing views carry none. Use the derivative's own timing views:
+cells, the macros' Liberty power with 1.5 mW a macro, and each tile at the
+power of the tile's own sign-off (13.78 mW), since the tile's timing views
+carry none. Without the tile's sign-off beside it, the top's figure leaves the
+tiles out (163.67 mW in the derivative's first sign-off, against 246.05 mW).
+Use the derivative's own timing views:
 its top is synthesized and laid out again, so its netlist, parasitics and arcs
 differ from release 1.5's.
 

@@ -54,6 +54,25 @@ abacus_lbm-metal,site_updates_of_peak,0.999571
 abacus_lbm-metal,synth_cells,10048
 abacus_lbm-metal,timed_endpoints,26302
 abacus_lbm-metal,wire_length_um,267146
+abacus_lbm-n6,bench_cascade_depth,6
+abacus_lbm-n6,bench_cycles,5215
+abacus_lbm-n6,bench_site_updates_per_cycle,5.438
+abacus_lbm-n6,bench_workload_end_ns,4988
+abacus_lbm-n6,cell_area_um2,2564.16
+abacus_lbm-n6,core_area_um2,50985.4
+abacus_lbm-n6,die_area_um2,51236
+abacus_lbm-n6,energy_pj_per_site_update,42.6848
+abacus_lbm-n6,excepted_endpoints,268
+abacus_lbm-n6,exceptions,11
+abacus_lbm-n6,hold_slack_ns,0.003278
+abacus_lbm-n6,max_delays_ns,5.415
+abacus_lbm-n6,period_ns,0.943
+abacus_lbm-n6,power_mw,246.047
+abacus_lbm-n6,setup_slack_ns,0.068178
+abacus_lbm-n6,site_updates_of_peak,1.00009
+abacus_lbm-n6,synth_cells,9924
+abacus_lbm-n6,timed_endpoints,22978
+abacus_lbm-n6,wire_length_um,220151
 abacus_lbm-progress,bench_cascade_depth,8
 abacus_lbm-progress,bench_cycles,5491
 abacus_lbm-progress,bench_site_updates_per_cycle,6.997
