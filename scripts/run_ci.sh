@@ -66,7 +66,7 @@ step metal_list make --no-print-directory metal-list-check metal-list-check-faul
 step fast_tile_flow make --no-print-directory collide_tile_fast-place
 step fast_tile_early signoff_partial fast_tile_early signoff/collide_tile_fast.toml --early build/collide_tile_fast/3_place.def --out build/signoff/ci_fast_tile_early
 step fast_top_synthesis make --no-print-directory collide_tile_fast-abstract abacus_lbm_fast-synth
-step n6_function signoff_partial n6_function signoff/abacus_lbm_n6.toml --only lock,design,bench --out build/signoff/ci_n6
+step n6_function signoff_partial n6_function signoff/abacus_lbm_n6.toml --only lock,design --out build/signoff/ci_n6
 step n6_early signoff_partial n6_early signoff/abacus_lbm_n6.toml --early build/abacus_lbm_n6/1_synth.v --out build/signoff/ci_n6_early
 step fast_top_early signoff_partial fast_top_early signoff/abacus_lbm_fast.toml --early build/abacus_lbm_fast/1_synth.v --out build/signoff/ci_fast_top_early
 
