@@ -573,6 +573,69 @@ Table
      - none
      - clean at both levels
      - 39 steps passed; 368.86 mW, 43.93 pJ per site-update; IR 1.16%; port skew 21.3 ps; skew 96.2 ps; SLVT 6.0%; both fast levels equal by MD5 in three builds (``release.rst``)
+   * - six-tile engine, bench on its sources before layout (``abacus_lbm_n6.rst``)
+     - abacus_lbm
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, ``cascade_depth`` 6, 5.438 site-updates a cycle; probe 12 of 12
+   * - six-tile engine, clock run 1: three-leaf branches with the climbs on them
+     - abacus_lbm
+     - clock tree (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - leaves 6.7 ps apart at SS, the east 4 ps late; the read stream's tap reached the port's net and the stage stopped
+   * - six-tile engine, clock runs 2 and 3: climbs on branches of their own
+     - abacus_lbm
+     - global route
+     - +15.3 (SS)
+     - 0
+     - -3.0 (FF)
+     - none
+     - n/a
+     - macros 41 to 61 ps ahead; tap's delay buffer at 102.6 ps of transition against 94
+   * - six-tile engine, clock run 5: macros scheduled by wire to 50 ps
+     - abacus_lbm
+     - GDS
+     - +0.4 global route, +21.7 final (SS)
+     - 0
+     - -2.1 (FF)
+     - none
+     - n/a
+     - routed ECO stopped on the tap's dont_touch (RSZ-3017) until the derivative's ECO freed it
+   * - six-tile engine, clock run 6: macros 55 ps ahead
+     - abacus_lbm
+     - GDS, sign-off
+     - +23.8 final, +16.5 sign-off (SS)
+     - 0
+     - +2.2 final, -0.45 sign-off (FF)
+     - none
+     - clean
+     - SIGNOFF FAIL on hold into tile 1's macro, levels (no tile sign-off) and record; lockup latches on two spare clocks
+   * - six-tile engine, run 7: macros to 57 ps or 6 ps of hold, spares kept out of the stitch (kept)
+     - abacus_lbm
+     - GDS, sign-off
+     - +51.4 global route, +71.4 final, +68.2 sign-off (SS)
+     - 0
+     - +5.2 final, +3.3 sign-off (FF)
+     - none
+     - clean
+     - SIGNOFF OPEN, 28 passed, die area alone; 246.05 mW, 42.68 pJ per site-update; leaves 1.9 / 2.1 ps; skew 99.3 ps; equal by MD5 in two build folders
+   * - release 1.7 (``eb8c7a1``), whole sign-off from a clean checkout
+     - all three products
+     - GDS, releases 1.5 and 1.6 as before, six-tile top OPEN (goals only)
+     - +68.2 six-tile top (SS, 943 ps)
+     - 0
+     - +3.3 six-tile top (FF)
+     - none
+     - clean
+     - 54 steps passed in 129 min; six-tile top equal by MD5 in three builds; port skew 34.4 ps; IR 1.10% (``release.rst``)
 
 RTL freeze
 ----------

@@ -138,3 +138,41 @@ Hold at FF, final flow  not run     -2.1        +2.2        +5.2
 Setup at SS, final      not run     +21.7       +23.8       +71.4
 Clock spread at tree    108.4       82.7        not read    90.0
 ======================  ==========  ==========  ==========  ==========
+
+Sign-off
+--------
+
+With the tile's own sign-off beside it, the kept layout's first recorded
+sign-off, and the release run's on the same files (``release.rst``), gave::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        5 of 6 items passed
+            fail die_area_um2: 51236 (at most 42400) [open: ...]
+    figures: setup_slack_ns=0.068178 hold_slack_ns=0.003278 power_mw=246.05 energy_pj_per_site_update=42.685
+    SIGNOFF OPEN abacus_lbm-n6 (not signed off): 28 passed; open: goals
+
+The worst setup path is tile 5's site stream into the writer's entry gate,
+release 1.5's worst, and the worst hold is tile 3's first macro's write data.
+The workload power counts each tile at its own sign-off's 13.78 mW: the first
+sign-off, without a tile sign-off beside it, gave 163.67 mW, the top's cells
+and macros alone.
+
+Open and weak
+-------------
+
+- Skew through the hierarchy is 99.3 ps at SS, 0.7 ps under the limit. It is
+  the macros' lead (60 to 63 ps) plus the tiles' own spread, and the lead is
+  what hold into the macros at FF needs with these branches. A schedule by
+  cells instead of wire, whose delay shrinks at FF as the tiles' does, was not
+  tried.
+- The die area (51,236 um2 against 42,400) and utilization (20.0% against
+  52%) are missed for release 1.5's reason and listed in ``signoff/pending``.
+- The tap on the port's net and the ECO's delay of the read stream's tap are
+  in the scripts but did not run on the kept layout.
+- Mutant survivors at the top are three of release 1.5's five: a row-buffer
+  write enable stuck at 1, the run control's copy outside RUN_COPY and a
+  tile's reset stuck at 1.
+- ``make signoff-n6`` was not run alone from a clean checkout; ``make
+  signoff`` ran the same steps with the tile's sign-off made once.

@@ -1,3 +1,100 @@
+Release 1.7
+===========
+
+Release 1.7 adds the six-tile engine (``abacus_lbm_n6.rst``): ``abacus_lbm`` at
+a cascade depth of 6 on release 1.5's tile, with release 1.5's function at
+943 ps. Releases 1.5 and 1.6 are rebuilt and signed off in the same run, and
+their layouts equal their own release runs' by MD5. ``abacus_lbm-n6`` ends
+SIGNOFF OPEN on the die-area goal alone (``signoff/pending``).
+
+Run
+---
+
+A clean clone of commit ``eb8c7a1``, beside the project's shared folder so
+that the sign-off's lock check ran, was built with
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
+in one run of 129 min. The summary ended ``54 passed, 0 failed``. The two
+later commits change CI's step list and the tool notes only.
+
+==============================  ============================================
+Step                            Result
+==============================  ============================================
+Release 1.5                     every step as in its release run: base
+                                digests 4 of 4, tile SIGNOFF PASS (26
+                                passed), abacus_lbm-metal SIGNOFF OPEN (29
+                                passed, goals open)
+Release 1.6                     every step as in its release run:
+                                collide_tile-fast SIGNOFF PASS,
+                                abacus_lbm-fast SIGNOFF OPEN (28 passed,
+                                goals open), own checks as before
+Six-tile top flow               201 s, from synthesis to GDS and parasitics
+Six-tile sign-off               SIGNOFF OPEN, 28 passed, goals open,
+                                1,170 s
+Probe on its RTL                12 of 12
+Tile reuse                      12 files equal release 1.5's tile: 5 views
+                                named by the sign-off, 5 by the hand-off's
+                                manifest, the final DEF and database
+Scan shift                      8 chains of 2,658 to 2,665 top flops, each
+                                through g_tile[0] to g_tile[5]
+Four-state after reset          its RTL and final netlist pass
+Flat timing                     every tile pair and the flat design at SS
+                                and FF; whole design +18.1 ps setup (SS),
+                                +4.3 ps hold (FF)
+Clock skew and leaves           99.3 ps (SS), 58.9 ps (FF); six leaves
+                                within 1.9 ps (SS) and 2.1 ps (FF)
+Clock-path slew                 worst 67.9 ps (top, SS), limit 94 ps
+Targets                         all met but the top's utilization (20.0%,
+                                pending as n6_top_utilization); SLVT 2.9%;
+                                bus latency 6; 5 channels of 2.052 um
+Pin offsets                     0 of 417 and 0 of 2,085 pairs differ
+Spare check and map             top 1.96%, reach 24.6 um; every cluster of
+                                both levels free
+Placed-top floorplan            6 tiles, 21 macros, every rule met
+==============================  ============================================
+
+Six-tile sign-off report lines::
+
+    PASS  lock         3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  clocks       13 of 13 items passed        (port skew 34.4 ps, skew 90.5 ps)
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed          (0.96% VDD, 1.10% VSS)
+    PASS  mutants      2 of 2 items passed          (28 of 30, 19 of 20)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        5 of 6 items passed
+            fail die_area_um2: 51236 (at most 42400) [open: ...]
+    figures: bench_cascade_depth=6 bench_site_updates_per_cycle=5.438 power_mw=246.05 setup_slack_ns=0.068178 hold_slack_ns=0.003278 energy_pj_per_site_update=42.685 synth_cells=9924
+    SIGNOFF OPEN abacus_lbm-n6 (not signed off): 28 passed; open: goals
+
+==============================  ==================  ==================
+Figure                          Release 1.5         Six-tile engine
+==============================  ==================  ==================
+Cascade depth, DEPTH            8, 0x18             6, 0x16
+Site-updates a cycle            6.997               5.438
+Die                             67,074 um2          51,236 um2
+Top: setup SS, hold FF          +55.6 / +2.4 ps     +68.2 / +3.3 ps
+Skew through the hierarchy,     86.0 / 53.2 ps      99.3 / 58.9 ps
+SS / FF
+Port skew, core clock, SS       41.3 ps             34.4 ps
+Workload power                  317.83 mW           246.05 mW
+Energy per site-update          42.85 pJ            42.68 pJ
+Static drop, top                1.02%               1.10%
+Bus latency                     8 cycles            6 cycles
+==============================  ==================  ==================
+
+The six-tile top's final DEF, database and netlist are equal by MD5 in three
+builds at ``THREADS=8``: the development build, a second build folder and this
+clone (DEF ``6fe97bc3``). In the same clone, ``make THREADS=8 handoff-check
+handoff-fast-check handoff-n6-check handoff-n6-faults n6-tile-reuse-fault``
+read every view of all three products back without a miss (the derivative's
+38 checks), caught the release's 14 faults on the derivative with each bad
+view changed, its own two, and both faults of the tile reuse check. ``make
+THREADS=4 n6-check-faults n6-tile-digests-fault`` then caught 12 of 12 faults
+of the derivative's own checks and the changed tile DEF.
+
 Release 1.6
 ===========
 

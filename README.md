@@ -1,16 +1,33 @@
 # Abacus-LBM
 
-Abacus-LBM is an eight-step cascaded stream-collide engine for D2Q9 lattice
-Boltzmann, built as one hard macro on ASAP7 in two grades: 1.06 GHz (943 ps at
-SS, 0.63 V, 100 C) and 1.2 GHz (833 ps). A strip of up to 128 sites arrives
-row by row on a 256-bit AXI4-Stream, passes through a cascade of N = 8 collide
-tiles, each of which applies one timestep with bounce-back walls, inlets and
-BGK collision, and leaves on a second 256-bit stream. The tile `collide_tile`
-is hardened once and placed 8 times in a row; the top `abacus_lbm` adds the 27
-row-buffer macros in one upright row along its north edge, the input feeder,
-the output writer and the AHB-Lite configuration registers.
+Abacus-LBM is a cascaded stream-collide engine for D2Q9 lattice Boltzmann,
+built as one hard macro on ASAP7 in three products: the eight-step engine at
+1.06 GHz (943 ps at SS, 0.63 V, 100 C) and at 1.2 GHz (833 ps), and a six-step
+engine at 1.06 GHz. A strip of up to 128 sites arrives row by row on a 256-bit
+AXI4-Stream, passes through a cascade of N collide tiles, each of which
+applies one timestep with bounce-back walls, inlets and BGK collision, and
+leaves on a second 256-bit stream. The tile `collide_tile` is hardened once
+and placed N times in a row; the top `abacus_lbm` adds three row-buffer macros
+a tile in one upright row along its north edge, the input feeder, the output
+writer and the AHB-Lite configuration registers.
 
-![Top of the 1.2 GHz grade, routed: signal wires on M4 to M7, spare clusters marked in yellow](doc/images/abacus_lbm_fast_routed.png)
+![Six-tile top, routed: signal wires on M4 to M7, spare clusters marked in yellow](doc/images/abacus_lbm_n6_routed.png)
+
+**Release 1.7** adds the six-tile engine: `abacus_lbm` at N = 6, the smallest
+cascade depth that the specification accepts, with release 1.5's function,
+clocks, ports and budgets at 1.06 GHz. It places six of release 1.5's tiles,
+unchanged and compared by checksum, under 21 row-buffer macros in an outline
+of 463.968 x 110.430 um (51,236 um2 against 67,074), and updates 5.438 sites a
+cycle. Its sources are the locked RTL with release 1.5's patches and
+`eco/n6/rtl.patch`, which sets `CASCADE_DEPTH`'s default to 6, so DEPTH reads
+0x16. It has its own design file (`designs/abacus_lbm_n6.json`), sign-off
+configuration (`signoff/abacus_lbm_n6.toml`) and build folder
+(`build/abacus_lbm_n6`), and runs release 1.5's top stages through
+`flow/abacus_lbm_n6.mk` with four scripts of its own: a clock trunk for six
+tiles with the middle leaves matched by a detour, a scan stitch that leaves the
+spares free, a routed ECO that may delay the read stream's tap, and a flat
+design of six tiles (`runs/abacus_lbm_n6.rst`). Releases 1.5 and 1.6 do not
+change, and `make signoff` rebuilds and signs off all three products.
 
 **Release 1.6** adds the 1.2 GHz grade of release 1.5. It carries release
 1.5's function, built again from release 1.5's patched RTL, in release 1.5's
@@ -42,15 +59,44 @@ is release 1.4's (`runs/abacus_lbm_metal.rst`).
 
 ## Targets and results
 
-The figures come from the release run of commit `30fab8d` (`runs/release.rst`):
+The figures come from the release run of commit `eb8c7a1` (`runs/release.rst`):
 `make THREADS=8 signoff SIGNOFF_FLAGS=--record` from a clean checkout, which
 rebuilt release 1.4's layouts, checked their digests, made release 1.5's
-change, built the 1.2 GHz grade, ran the four whole sign-offs and the
-project's own checks on both grades, in 108 min. The summary ended `39 passed,
-0 failed`, with the top utilization of both grades and release 1.5's AHB-Lite
-views against release 1.2 passing as pending.
+change, built the 1.2 GHz grade and the six-tile engine, ran the six whole
+sign-offs and the project's own checks on all three products, in 129 min.
+The summary ended `54 passed, 0 failed`, with the top utilization of every
+product and release 1.5's AHB-Lite views against release 1.2 passing as
+pending. Later commits change CI's step list, the tool notes and documents
+only.
+
+### Six-tile engine (release 1.7)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | the locked benches with release 1.5's patch pass on the derivative's RTL and netlist with `FIGURE cascade_depth 6`; the probe on its RTL | bench 16 of 16 (`cascade_depth` 6), gate simulation 24 of 24, probe 12 of 12 | top sign-off, `make n6-probe` |
+| Sign-off | `abacus_lbm-n6` `SIGNOFF OPEN` on the die-area goal alone, or PASS | `SIGNOFF OPEN`, 28 passed, goals open on the die area alone | top sign-off |
+| Tile | release 1.5's files by checksum, not rebuilt | GDS, LEF and three Liberty views named by the sign-off and the hand-off, and the tile's final DEF and database, equal | `make n6-tile-reuse`, `make n6-tile-digests` |
+| Setup, SS, 943 ps | met in both modes | +68.2 ps, tile 5's site stream into the writer's entry gate | top sign-off |
+| Hold, FF | met in both modes | +3.3 ps, into tile 3's first macro | top sign-off |
+| Flat timing | every tile pair and the whole flat design at SS and FF | all met; whole design +18.1 ps setup (SS), +4.3 ps hold (FF) | `make n6-own-checks` |
+| Clocks | six tile leaves within 5 ps at SS and FF; skew at most 100 ps; clock-path transition at most 94 ps | leaves 1.9 ps (SS) and 2.1 ps (FF); skew 99.3 ps (SS) and 58.9 ps (FF); worst transition 67.9 ps | `make n6-own-checks` |
+| Throughput | at least 5.33 site-updates a cycle and 98% of 5.4375 | 5.438, 100.0% | workload run |
+| Power | at most 45.0 pJ per site-update; static drop within 1.6% with 1.5 mW a macro | 42.68 pJ (246.05 mW, the tiles at their own sign-off's 13.78 mW); drop 0.96% (VDD), 1.10% (VSS) | top sign-off |
+| Bus latency | at most 11 cycles, 6 expected | 6 | `make n6-own-checks` |
+| Scan | 8 chains at the top through the six tiles | 8 chains of 2,658 to 2,665 top flops, each through `g_tile[0]` to `g_tile[5]` | `make n6-own-checks` |
+| Threshold mix, layers, channels, cells | SLVT at most 28%; M1 to M7, supply on M8 and M9; channels at most 10 um; the top's cells under 34,000 | 2.9% (top 2.8%); M1 to M7 and M8, M9; 5 channels of 2.052 um; 9,924 synthesized | `make n6-own-checks`, top sign-off |
+| Spares | share 1% to 2%, reach 30 um, every cluster free | 1.96%, 24.6 um, all 21 clusters free | `make n6-own-checks` |
+| Pin offsets | tile 0's west and tile 5's east bus pins | 2,085 pairs across 5 boundaries, 0 differ | `make n6-own-checks` |
+| Rebuild | final DEF, database and netlist equal by MD5 in two builds at `THREADS=8` | equal in three builds: two build folders and the release clone | `runs/release.rst` |
+| Hand-off | the derivative's views with its spare map and manifest, read back, faults caught | readback 38 checks pass; the release's fault runs 14 of 14, each bad view changed; 2 of 2 of its own (wrong depth, changed tile view) | `make handoff-n6 handoff-n6-check handoff-n6-faults` |
+| Die area (goal) | 42,400 um2 | 51,236 um2: **missed**, release 1.5's cause (`signoff/pending`) | top sign-off |
+| Top utilization | 52% of the free area | 20.0%: **missed**, listed as `n6_top_utilization` | `make n6-own-checks` |
 
 ### 1.2 GHz grade
+
+Both grades' layouts came out equal to release 1.6's run (commit `30fab8d`) by
+MD5 of the final DEF (release 1.5's top `387df6fd`, the fast tile `5d208cc5`,
+the fast top `ea59fc1e`), and every sign-off figure below was repeated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,7 +123,8 @@ views against release 1.2 passing as pending.
 ### Release 1.5, 1.06 GHz
 
 Release 1.5's layouts, rebuilt in the same run, came out equal to its own
-release run (commit `bcc2ede`), so the figures below stand for both runs.
+release run (commit `bcc2ede`) and to release 1.6's, so the figures below
+stand for all three runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -137,7 +184,27 @@ it was not asked to route.
 
 ## What is signed off and what is open
 
-Signed off or met, the 1.2 GHz grade:
+Signed off or met, the six-tile engine:
+
+* The top: whole sign-off of `abacus_lbm-n6` `SIGNOFF OPEN`, 28 passed, with
+  only the die-area goal open: setup +68.2 ps at SS and hold +3.3 ps at FF in
+  both modes, port skew 34.4 ps against 47.15 ps, energy 42.68 pJ per
+  site-update against 45.0, static drop 1.10%, the patched bench at depth 6
+  (16 of 16, 5.438 site-updates a cycle), gate-level simulation, equivalence,
+  mutants (28 of 30 and 19 of 20 caught), routing, DRC and LVS, and the
+  levels check on the tile's own sign-off of the same GDS.
+* The tile: release 1.5's, by checksum of every view that the sign-off and
+  the hand-off name, signed off once in the same run for every top.
+* The derivative's own checks (`make n6-own-checks`, 11 steps): scan shift
+  through six tiles, four-state on its RTL and netlist, flat timing with every
+  tile pair at SS and FF, skew and the six tiles' leaves, clock-path
+  transition, threshold mix, bus latency, channels, pin offsets, spares all
+  free, the placed-top floorplan at 6 tiles and 21 macros; and their fault
+  runs (`make n6-check-faults`, 12 of 12).
+* The derivative's hand-off with its spare map and manifest, read back, and
+  the release's fault runs on it, with two of its own (38 checks; faults 14 of
+  14 and 2 of 2; `make handoff-n6 handoff-n6-check handoff-n6-faults`).
+
 
 * The tile: whole sign-off of `collide_tile-fast` `SIGNOFF PASS` (26 passed), with setup
   +21.8 ps at SS and hold +9.6 ps at FF at 833 ps.
@@ -180,12 +247,23 @@ Signed off or met, release 1.5:
 * The hand-off of the tile and the changed top with the spare map
   (`make handoff handoff-check`, 38 checks in this run), and its fault runs
   (`make handoff-faults`, 14 of 14 in release 1.5's run).
-* CI: 16 passed, 0 failed on a clean clone of commit `2ba92a4` with an empty
-  HOME in 14.7 min, with the grade's early checks on both fast levels; later
+* CI: 18 passed, 0 failed on a clean clone of commit `752c439` with an empty
+  HOME in 16.2 min, while the release run was going, with the six-tile
+  engine's lock, design and early checks and the grade's early checks; later
   commits change documents only.
 
 Open:
 
+* The six-tile top's die area, 51,236 um2 against 42,400, and utilization,
+  20.0% against 52%, missed for release 1.5's reason: the row of six tiles
+  with its channels times the stack is 47,300 um2 before either margin
+  (`signoff/pending`, `doc/floorplan.rst`).
+* The six-tile top's skew through the hierarchy at SS is 99.3 ps, 0.7 ps
+  under the 100 ps limit. Its macros lead their tiles' registers by 60 to 63
+  ps (release 1.5: 44.5), which hold into them at FF needs, since the nets
+  from a tile to its macros are not padded (`runs/abacus_lbm_n6.rst`).
+* `make signoff-n6` was not run alone from a clean checkout; the release run
+  covers the same steps in `make signoff`.
 * The top's utilization, 16.3% without spares (16.6% with) against 52%, and
   the die area, 67,074 um2 against the goal of 54,300 um2 (each with its
   figure and reason in `signoff/pending`), as in release 1.4
@@ -226,7 +304,11 @@ and is required. Build output goes to `build/`.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make collide_tile-gds collide_tile-abstract` | the tile from RTL to GDS, and its views |
 | `make abacus_lbm-gds abacus_lbm-report` | the top from RTL to GDS on the tile's views, with its parasitics |
-| `make signoff` | release 1.4's layouts from a clean checkout, their digests, the metal-only change, the sign-off command on the tile and the changed top, and the project's own checks; then the same for the 1.2 GHz grade |
+| `make signoff` | release 1.4's layouts from a clean checkout, their digests, the metal-only change, the sign-off command on the tile and the changed top, and the project's own checks; then the same for the 1.2 GHz grade and the six-tile engine |
+| `make signoff-n6` | the six-tile engine alone: release 1.4's tile, its digests and sign-off, then the six-tile top, its sign-off and own checks |
+| `make abacus_lbm_n6-gds abacus_lbm_n6-report` | the six-tile top from RTL to GDS; every stage target of the top has an `_n6` twin |
+| `make n6-own-checks n6-check-faults n6-probe` | the six-tile engine's own checks, their fault runs and the probe on its RTL |
+| `make handoff-n6 handoff-n6-check handoff-n6-faults n6-tile-reuse` | its hand-off views in `build/handoff_n6/`, readback, fault runs and the tile's checksums; `make handoff` builds all three products' |
 | `make signoff-fast` | the 1.2 GHz grade alone: both levels, their whole sign-offs and the grade's own checks |
 | `make collide_tile_fast-gds abacus_lbm_fast-gds` | the 1.2 GHz grade's levels from RTL to GDS; every stage target of the levels has a `_fast` twin |
 | `make fast-own-checks fast-abstract-fault` | the grade's own checks, with the comparison of its outlines and pins with release 1.5's, and that comparison on a moved pin |
@@ -255,10 +337,11 @@ step. Release 1.4 is locked and rebuilt by `make signoff` on the way; release 1.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.4, one module per file; `rtl/macro/` holds the macro's simulation model |
 | `eco/metal/` | release 1.5's RTL and bench patches, connection list and the base's digests |
+| `eco/n6/` | the six-tile engine's patch of the cascade depth |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbenches of the top and of one tile, the probe of the run-progress handshake, and their lists of runs |
 | `constraints/` | SDC for each level and mode, of both grades |
-| `designs/` | design files of the tile and of the 1.2 GHz grade's levels |
+| `designs/` | design files of the tile, the 1.2 GHz grade's levels and the six-tile engine |
 | `flow/` | layout flow in OpenROAD Tcl, by stage and by level, and the hand-off views |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
