@@ -61,8 +61,13 @@ Plan review
      - A run starts only from idle with ENABLE seen low since the last start or
        reset. The copy is kept only if ENABLE is still high three core cycles
        later. The fabric's BUSY resets to 1.
-     - ``fabric_reset`` (reset at each fabric cycle around the ENABLE write),
-       ``core_reset``, ``enable``
+     - ``fabric_reset`` (a fabric reset at each fabric cycle around a write
+       that sets ENABLE on an idle core): each trial shows that the write is
+       given up or the start is kept, because the reset reaches ENABLE only
+       after the core has checked its copy, so no trial reaches the copy.
+       ``core_reset``, ``enable``. The discard of a copy that a fabric reset
+       changes, which can happen only for a start queued behind an earlier
+       run's drain, is covered by no test of the project.
    * - R6
      - H = 0 waits for 65,536 rows, W = 0 aliases the 7-bit row-buffer
        addresses, and W of 2N or less keeps no site.

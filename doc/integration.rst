@@ -321,9 +321,12 @@ Reset             Least length          Release                       Effect of 
 
 The resets need no order. Either may come alone, and after both the core starts
 only once ENABLE has been seen low. Reset the stream partners with
-``core_rst_n``, because the block holds ``s_axis_tready`` and ``m_axis_tvalid``
-low during it and drops whatever it held. A transfer sampled at the first
-``fabric_clk`` edge after the fabric reset's release gets a second wait state.
+``core_rst_n``, because the block drops whatever it held. Its
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tkeep`` and ``m_axis_tlast`` are
+low from the third ``core_clk`` edge that samples ``core_rst_n`` low
+(:doc:`interface`, Top ports), so a beat can still move at the two edges
+before. A transfer sampled at the first ``fabric_clk`` edge after the fabric
+reset's release gets a second wait state.
 
 Port budgets
 ------------

@@ -43,9 +43,11 @@ scan_out               out    8      scan chain outputs
 
 Both streams follow AXI4-Stream. A beat moves in a cycle where TVALID and
 TREADY are both high. The writer holds TDATA, TKEEP and TLAST stable while
-TVALID is high and TREADY low. ``s_axis_tready`` is low during ``core_rst_n``,
-while the core is idle and after a stop decision. ``m_axis_tvalid``, ``m_axis_tkeep`` and
-``m_axis_tlast`` are low during ``core_rst_n``.
+TVALID is high and TREADY low. ``s_axis_tready`` is low while the core is idle
+and after a stop decision. ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tkeep`` and ``m_axis_tlast`` are low from the third ``core_clk`` edge
+that samples ``core_rst_n`` low, because the reset passes a two-flop
+synchronizer.
 
 Registers
 ---------
@@ -92,7 +94,9 @@ Status fields
 * CONFIG_ERROR is set by the core when its copy of the configuration is out of
   range at a start. The run is then refused.
 * FRAME_ERROR is set by the feeder when TLAST does not fall on the last beat of
-  an input row. The run then stops at the next strip boundary.
+  an input row. The run then stops at the next strip boundary. The feeder
+  frames rows by its beat count and only checks TLAST, so the strip with the
+  error is processed as counted.
 * READY is set once the core, after its reset, has sampled ENABLE low. While it
   is clear, a write that sets ENABLE is refused.
 * DONE is set when a run ends after its last strip, once all STRIPS strips
@@ -103,7 +107,7 @@ Status fields
 
 Both error bits are sticky. They clear when a run starts and at a core reset.
 DONE is sticky too. It clears when the core takes a start, also one that is
-then cancelled or refused, and at a core reset.
+then withdrawn or refused, and at a core reset.
 
 Run progress
 ~~~~~~~~~~~~
@@ -178,7 +182,10 @@ write of WIDTH outside 2N+1 to 128             the row counters would alias or k
 write of ROWS or STRIPS as zero                the feeder would wait for 65,536 rows
 write that sets ENABLE while READY is 0        the core could not see ENABLE low first
 write that clears ENABLE while a start is      the core may not have seen the rise yet
-pending (BUSY from the write alone)
+pending, from the write that sets ENABLE
+until the core acknowledges its start
+decision, also while an earlier run still
+drains
 any transfer to an unmapped offset             no register
 any transfer with ``ahb_size`` other than 2    only word transfers
 =============================================  =============================================
@@ -221,7 +228,9 @@ sampled high after a reset.
   later takes the usual single wait state.
 * STATUS reads 0x1 (BUSY alone) in a read decided at edge R+2 or R+3. From
   edge R+4 on, CONFIG_ERROR, READY and FRAME_ERROR follow the core's state
-  through the two-flop synchronizers.
+  through the two-flop synchronizers. A write to OMEGA through STRIPS decided
+  at R+2 or R+3 is refused, because the synchronized BUSY leaves reset at 1.
+  From R+4 on it follows the core.
 * BUSY, DONE and PROGRESS wait for the first run-progress word. Its request
   leaves at edge R+2, and the word is taken at edge R+5 at the earliest and
   R+7 at the latest. A read decided at edge R+5 or earlier returns BUSY 1,
@@ -237,21 +246,28 @@ Where requests meet
 Event                                                    Outcome
 =======================================================  ===================================================
 A credit spent and one returned in one cycle             The count is unchanged.
-ENABLE written to 1 during the core's copy               The core copies only from idle after seeing ENABLE
-                                                         low, so a write during a run has no effect until
-                                                         the next start.
-Fabric reset during the core's copy                      The copy is discarded, because ENABLE is low three
-                                                         core cycles after the copy.
-ENABLE cleared during a run                              The run stops before the next strip's first beat,
-                                                         even if ENABLE is set again before that boundary.
-                                                         A new run then starts once the flush is done.
+Write of 1 to CONTROL while ENABLE is 1, at any time     Accepted and ignored. It is not a write that sets
+                                                         ENABLE, so it starts nothing and hides nothing.
+Fabric reset after the write that sets ENABLE            The start is kept, and the run stops at the next
+                                                         strip boundary and flushes. Only where ENABLE
+                                                         clears before the core copies the registers, or in
+                                                         the core cycle after the copy, is the start
+                                                         withdrawn, with no beat taken. That can happen only
+                                                         while the core still drains an earlier run.
+ENABLE cleared during a run                              The run stops at a strip boundary, even if ENABLE
+                                                         is set again before that boundary. Configuration
+                                                         and run control in :doc:`specification` gives how
+                                                         soon after the clear a strip is still taken. A new
+                                                         run then starts once the flush is done.
 Configuration write while a start is pending or the      Refused with ERROR.
 core is busy
 Word write to STATUS, DEPTH or PROGRESS while a start    Accepted with OKAY and ignored. The start, the run
 is pending or the core is busy                           and what STATUS and PROGRESS show are unchanged.
 Core reset during a run                                  The run ends at once. The tiles' row marks become
                                                          flush, credits return to 128, READY clears.
-Core reset while ENABLE is high                          No start until ENABLE has been seen low again.
+Core reset while ENABLE is high                          No start until ENABLE has been seen low again. A
+                                                         start still pending ends when READY falls, so
+                                                         ENABLE can then be cleared.
 Fabric reset during a run                                ENABLE clears, the run stops at the next strip
                                                          boundary and flushes.
 Both resets                                              Both domains start from reset. The core starts only
@@ -280,7 +296,7 @@ response                                                 From the first edge wit
 Transfer sampled at edge R, the first edge after a       Two wait states. It is decided at edge R+2, the
 fabric reset                                             first edge at which the configuration registers are
                                                          out of reset. A write to OMEGA through STRIPS is
-                                                         refused there, because BUSY still reads 1.
+                                                         refused there, as Reset of the fabric side gives.
 A strip's end in the cycle of a run start                Cannot happen, because the writer signals the last
                                                          strip end of a run before the drain ends and the
                                                          core starts only from idle. Were they to meet, the

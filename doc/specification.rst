@@ -40,9 +40,10 @@ Rows are packed back to back from bit 0 of a row's first beat, so site ``j`` of
 a row occupies bits ``146j+145`` to ``146j`` of the row's bit string, and beat
 ``b`` carries bits ``256b+255`` to ``256b``. Every row starts on a new beat, so a
 row of W sites takes ``ceil(146 W / 256)`` beats, and a 128-site row is exactly
-73 beats. TLAST marks the last beat of each row on both streams. On the output
-stream TKEEP marks the bytes of the last beat that hold row bits, and the rest
-of that beat reads zero.
+73 beats. TLAST marks the last beat of each row on both streams. On the read
+stream the bits of a row's last beat above the row are ignored. On the output
+stream TKEEP marks the bytes of the last beat that hold row bits, and every bit
+of that beat above the row reads zero.
 
 Runs and strips
 ---------------
@@ -222,7 +223,9 @@ five stages at 943 ps on the SS corner, so ``TILE_LATENCY`` is 10.
 ``TILE_LATENCY`` in ``rtl/lbm_pkg.sv`` is the number of cycles from a valid site
 on ``site_in`` to the site that it releases on ``site_out``. Stages 2 onward
 advance every cycle and carry a valid bit. Their registers are clock-gated by
-that valid bit. The pass-through bus register is not gated.
+that valid bit. The pass-through bus register is neither gated nor reset, so
+the top's ``result_bus_out`` is its ``result_bus_in`` of N cycles before in
+every cycle, during ``core_rst_n`` too.
 
 The tile receives its configuration from the top's run copy and registers it on
 arrival. The configuration is stable from a run's start to the end of its
@@ -266,10 +269,13 @@ The fabric side holds the registers of :doc:`interface`. The core starts a run
 only from idle, when the synchronized CONTROL.ENABLE is high and has been seen
 low since the last start or reset. It copies the registers at that start and
 keeps the copy only if ENABLE is still high three core cycles later, longer
-than the synchronizer's latency, so a fabric reset that lands during the copy
-cancels the start. It then checks its copy (W from 2N+1 to 128, H and the strip
+than the synchronizer's latency, so a copy taken while a fabric reset clears
+the registers is discarded. A fabric reset clears ENABLE at the third
+``fabric_clk`` edge that samples ``fabric_rst_n`` low, after an idle core has
+copied, so it can withdraw only a start that waits for the drain of an earlier
+run. The core then checks its copy (W from 2N+1 to 128, H and the strip
 count not zero) and sets the sticky error bit instead of starting where the copy
-is out of range. Every start decision (started, cancelled or refused) is
+is out of range. Every start decision (started, withdrawn or refused) is
 acknowledged to the fabric side.
 
 The AHB-Lite front end drives ``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata``
@@ -290,12 +296,15 @@ software can tell the releases apart.
 A run ends after its strips, or at the next strip boundary once ENABLE has been
 seen low during the run (even if it is high again by then), or once the feeder
 has found a misplaced TLAST. The decision to stop is taken before the
-feeder accepts the first beat of a strip. Once that beat is accepted, the whole
-strip is processed. After a decision to stop, ``s_axis_tready`` stays low until
-the next run. The feeder then issues the N+1 flush rows. The core stays busy
-until the last flush site has left the last tile (``N TILE_LATENCY`` cycles
-after it was issued), every credit has returned, and the writer's last beat has
-been accepted.
+feeder accepts the first beat of a strip. ENABLE cleared at a ``fabric_clk``
+edge (the decision edge of the write, or the third edge that samples
+``fabric_rst_n`` low) stops the run before every strip whose first beat would
+be accepted more than four ``core_clk`` cycles later. Once a strip's first beat
+is accepted, the whole strip is processed. After a decision to stop,
+``s_axis_tready`` stays low until the next run. The feeder then issues the N+1
+flush rows. The core stays busy until the last flush site has left the last
+tile (``N TILE_LATENCY`` cycles after it was issued), every credit has
+returned, and the writer's last beat has been accepted.
 
 Run progress
 ~~~~~~~~~~~~
@@ -374,8 +383,10 @@ Reset              Minimum length       Effect of this reset alone
 
 The minimum lengths cover the two synchronizer stages, the tile's own reset
 register and the three-cycle start check with margin. No port accepts a
-transfer while the logic behind it is in reset. ``s_axis_tready`` and
-``m_axis_tvalid`` are held low during ``core_rst_n``. ``ahb_readyout`` reads 1
+transfer while the logic behind it is in reset. ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tkeep`` and ``m_axis_tlast`` go low at the third
+``core_clk`` edge that samples ``core_rst_n`` low (:doc:`interface`, Top
+ports). ``ahb_readyout`` reads 1
 from the first ``fabric_clk`` edge with ``fabric_rst_n`` low until release, and
 a transfer sampled at the first edge after release gets a second wait state.
 
